@@ -1,0 +1,570 @@
+Aricant-FEI interface
+=====================
+
+The block has two flit streams, a monitor port, an AHB-Lite slave with one
+interrupt, two clocks with their resets, and the scan ports. Everything that is
+seen at these ports is given here. The codes, the pipeline and the floorplan are
+in the Aricant-FEI plan.
+
+Ports
+-----
+
+All flit ports are on ``clk_link``. The AHB-Lite ports and ``irq`` are on
+``clk_fab``. Every output is driven straight from a register, except
+``scan_out``, which comes from the last flop of each chain.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 8 8 62
+
+   * - port
+     - dir
+     - edge
+     - function
+   * - ``clk_link``
+     - in
+     - south
+     - link clock, 1.35 GHz
+   * - ``rst_link_n``
+     - in
+     - south
+     - link reset, active low, asynchronous to both clocks
+   * - ``clk_fab``
+     - in
+     - north
+     - fabric clock, 400 MHz, asynchronous to ``clk_link``
+   * - ``rst_fab_n``
+     - in
+     - north
+     - fabric reset, active low, asynchronous to both clocks
+   * - ``w_ds_valid``, ``w_ds_flit[319:0]``
+     - in
+     - west
+     - downstream flits from the host side
+   * - ``e_ds_valid``, ``e_ds_flit[319:0]``
+     - out
+     - east
+     - downstream flits toward the device
+   * - ``e_us_valid``, ``e_us_flit[319:0]``
+     - in
+     - east
+     - upstream flits from the device side
+   * - ``w_us_valid``, ``w_us_flit[319:0]``
+     - out
+     - west
+     - upstream flits toward the host
+   * - ``mon_valid``, ``mon_code[2:0]``, ``mon_seq[7:0]``
+     - out
+     - south
+     - one checker event a cycle
+   * - ``ahb_hsel``, ``ahb_haddr[13:0]``, ``ahb_htrans[1:0]``,
+       ``ahb_hwrite``, ``ahb_hsize[2:0]``, ``ahb_hwdata[31:0]``,
+       ``ahb_hready``
+     - in
+     - north
+     - AHB-Lite slave inputs
+   * - ``ahb_hreadyout``, ``ahb_hresp``, ``ahb_hrdata[31:0]``
+     - out
+     - north
+     - AHB-Lite slave outputs
+   * - ``irq``
+     - out
+     - north
+     - interrupt, active high level
+   * - ``scan_en``
+     - in
+     - south
+     - scan shift enable, low in functional mode
+   * - ``scan_in[15:0]``, ``scan_out[15:0]``
+     - in, out
+     - south
+     - scan chain inputs and outputs
+
+Flit streams
+------------
+
+A flit is 320 bits, moved in one cycle and qualified by its valid bit. There is
+no backpressure, and a flit may arrive in every cycle on each input.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 15:0
+     - header
+   * - 87:16
+     - beat 0 (bits 79:16 data, 87:80 check)
+   * - 159:88
+     - beat 1
+   * - 231:160
+     - beat 2
+   * - 303:232
+     - beat 3
+   * - 319:304
+     - CRC-16 over bits 303:0
+
+Within beat ``b``, which starts at flit bit ``16 + 72b``, the low 64 bits are
+data and the high 8 bits are the check bits of the SEC-DED code.
+
+.. list-table::
+   :header-rows: 1
+
+   * - header bits
+     - field
+   * - 7:0
+     - sequence number (data flits)
+   * - 9:8
+     - class
+   * - 10
+     - poison
+   * - 11
+     - replay
+   * - 15:12
+     - type: 0 idle, 1 data, 2 ack, 3 nak, others reserved
+
+An ack or nak carries the sequence number that it names in flit bits 23:16
+(beat 0, bits 7:0). Flits of type other than data are control flits.
+
+A flit on ``w_ds_flit`` with ``w_ds_valid`` high in cycle ``n`` leaves on
+``e_ds_flit`` with ``e_ds_valid`` high in cycle ``n + 6``, and likewise from
+``e_us_flit`` to ``w_us_flit``. The latency is the same for every flit,
+corrupted or not. A flit that no rule hits leaves unchanged. When
+``*_valid`` is low the flit bits of that output carry no meaning.
+
+Bytes of a flit
+~~~~~~~~~~~~~~~
+
+Masks are described by byte. Byte ``B`` (0 to 39) is flit bits
+``8B + 7`` down to ``8B``. Bytes 0 and 1 are the header, bytes 2 to 37 the four
+beats (beat ``b`` is bytes ``2 + 9b`` to ``10 + 9b``), and bytes 38 and 39 the
+CRC field. The symbols of the symbol code are bytes 2 to 19 (pair 0, beats 0
+and 1) and bytes 20 to 37 (pair 1, beats 2 and 3), symbol ``i`` of pair ``k``
+being byte ``2 + 18k + i``.
+
+Injection
+---------
+
+Each direction has RULES rules (12 in this release, register space for 16).
+A rule is written only while it is disarmed, and is armed by a write of its
+control word. From the first flit that starts its entry into the block at least
+two link cycles after the arming write takes effect, the rule examines every
+valid flit of its direction.
+
+A rule matches a flit when
+
+* ``(header & MATCH.mask) == (MATCH.value & MATCH.mask)``, and
+* the sequence window is off, or ``(seq - SEQ.low) mod 256 <= (SEQ.high - SEQ.low) mod 256``,
+  where ``seq`` is header bits 7:0.
+
+A rule keeps a skip count ``k``, cleared on arming. On each match, if
+``k == N - 1`` (with ``N = COUNT.every``, and 0 read as 1) the match is a hit
+candidate and ``k`` returns to 0, otherwise ``k`` counts up. A hit candidate
+is a hit unless ``COUNT.limit`` is nonzero and the rule has already injected
+``COUNT.limit`` times. Each hit injects the rule's current mask into the flit
+and counts one injection. The match count and the injection count saturate at
+65535.
+
+Masks
+~~~~~
+
+A mask is described by two pointers, each a byte index (0 to 39) and an 8-bit
+vector. The mask has bit ``8B + l`` set where pointer byte ``B`` has vector bit
+``l`` set. A pointer with a zero vector, or a byte index above 39, adds
+nothing. In fixed mode (``CTRL.fixed`` set) the pointers come from ``POS``. In
+random mode they come from the rule's 32-bit pattern generator ``v``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - kind
+     - pointer 0
+     - pointer 1
+   * - 0, single bit anywhere
+     - byte ``v[5:0] mod 40``, vector ``1 << v[8:6]``
+     - none
+   * - 1, two bits in one beat
+     - byte ``2 + 9b + a``, vector ``1 << c``
+     - byte ``2 + 9b + d``, vector ``1 << e``
+   * - 2, one symbol
+     - byte ``2 + (v[5:0] mod 36)``, vector ``v[13:6]``, or 1 if that is 0
+     - none
+   * - 3
+     - as kind 0
+     - none
+
+For kind 1, ``b = v[1:0]``, ``a = v[5:2] mod 9``, ``c = v[8:6]``,
+``d = v[12:9] mod 9``, and ``e = v[15:13]``, except that ``e = c ^ 1`` where
+``d == a`` and ``v[15:13] == c``. The reductions are by one subtraction only:
+``x mod 40`` is ``x - 40`` for ``x >= 40``, ``x mod 36`` is ``x - 36`` for
+``x >= 36``, and ``x mod 9`` is ``x - 9`` for ``x >= 9``.
+
+The generator is loaded with ``SEED`` on arming (1 where ``SEED`` is 0) and
+steps once after each hit of its rule:
+``v <= {v[30:0], v[31] ^ v[21] ^ v[1] ^ v[0]}``. The mask of a hit is the one
+described by the generator value before that step. In fixed mode the generator
+still steps.
+
+When several rules hit one flit, their masks are ORed. The outgoing flit is the
+incoming flit XOR the ORed mask, with CRC fix-up when any rule that hit has
+``CTRL.fixup`` set (see the CRC below).
+
+Codes and CRC
+~~~~~~~~~~~~~
+
+The CRC register starts at 0xFFFF. For each flit bit ``i`` from 0 up to 303,
+``f = c[15] ^ flit[i]`` and ``c = (c << 1) ^ (f ? 0x1021 : 0)`` on 16 bits.
+The CRC field holds the final ``c``. ``L(m)`` is the same CRC of ``m[303:0]``
+started at 0. With fix-up, the outgoing CRC field is the incoming field XOR
+``m[319:304]`` XOR ``L(m)``; without it, the incoming field XOR
+``m[319:304]``.
+
+The arrival syndrome of a flit is its CRC over bits 303:0 XOR its CRC field,
+and the outgoing syndrome is the same for the outgoing flit. A flit arrives
+clean when its arrival syndrome is zero.
+
+The SEC-DED code is a (72,64) Hsiao code on each beat. The syndrome of beat
+bits ``x[71:0]`` is the XOR of ``col(j)`` over the set bits ``j``. For
+``j < 56``, ``col(j)`` is the ``j``-th byte of weight 3 in ascending order
+(0x07, 0x0B, 0x0D, 0x0E, 0x13, ...); for ``56 <= j < 64`` it is the
+``(j-56)``-th byte of weight 5 in ascending order (0x1F, 0x2F, 0x37, 0x3B,
+0x3D, 0x3E, 0x4F, 0x57); for ``j >= 64`` it is ``1 << (j - 64)``.
+
+The symbol code is RS(18,16) over GF(2^8) with the field polynomial
+``x^8 + x^4 + x^3 + x^2 + 1`` (0x11D) and ``alpha = 0x02``. A pair with symbols
+``e[0..17]`` has syndromes ``S0 = sum e[i]`` and
+``S1 = sum alpha^i * e[i]``.
+
+Predicted outcome
+~~~~~~~~~~~~~~~~~
+
+For each injected flit the block predicts what the far side will do, from the
+ORed mask ``m`` and the outgoing syndrome, under each of the two codes.
+
+Beat outcome under SEC-DED, for the error ``e`` (the mask bits of one beat) with
+syndrome ``s``:
+
+* ``s == 0``: no error indicated; wrong data if ``e[63:0] != 0``.
+* ``s`` equals ``col(j)``: bit ``j`` is corrected; wrong data if
+  ``(e ^ (1 << j))[63:0] != 0``.
+* otherwise: uncorrectable.
+
+Pair outcome under the symbol code, for the errors ``e[0..17]`` of one pair:
+
+* no nonzero symbol: no error.
+* one nonzero symbol: corrected.
+* two or more, with ``S0 == 0`` and ``S1 == 0``: wrong data, no error
+  indicated.
+* two or more, with both syndromes nonzero and
+  ``j = (log S1 - log S0) mod 255 <= 17``: wrong data, corrected.
+* otherwise: uncorrectable.
+
+The verdict under each code is the first that applies:
+
+.. list-table::
+   :header-rows: 1
+
+   * - value
+     - verdict
+     - condition
+   * - 3
+     - detect
+     - the outgoing syndrome is nonzero
+   * - 2
+     - miscorrect
+     - ``m[15:0] != 0``; or the flit is a control flit and ``m[303:0] != 0``;
+       or a data flit with a beat (pair) that decodes to wrong data
+   * - 1
+     - poison
+     - a data flit with an uncorrectable beat (pair)
+   * - 0
+     - correct
+     - otherwise
+
+The type is taken from the incoming header.
+
+Monitor port
+------------
+
+``mon_valid`` is high for one cycle for each reported event, with its code and
+the sequence number of the flit that caused it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - code
+     - event
+     - latency
+   * - 0
+     - replay data mismatch: a replayed flit differs from the stored copy in
+       beats or header bits 9:0 or 15:12
+     - 7 cycles
+   * - 1
+     - replay poison mismatch: the poison bit differs from the stored copy
+     - 7 cycles
+   * - 2
+     - replay with no nak or timeout behind it
+     - 7 cycles
+   * - 3
+     - replay out of order or from the wrong point
+     - 7 cycles
+   * - 4
+     - sequence gap: an original data flit other than the next expected
+     - 7 cycles
+   * - 5
+     - ack or nak outside the window of outstanding flits
+     - 13 cycles from ``e_us_flit``
+   * - 6
+     - retry timer expired
+     - 5 cycles from the tracker cycle of expiry
+   * - 7
+     - window overflow: an original data flit with 255 flits outstanding
+     - 7 cycles
+
+The tracker works in tracker cycles. The tracker cycle of a downstream flit
+is 2 cycles after it is on ``w_ds_flit``, and that of an upstream ack or nak is
+8 cycles after it is on ``e_us_flit``. Every event is reported on the port 5
+cycles after its tracker cycle, so codes 0 to 4 and 7 come 7 cycles after the
+flit is on ``w_ds_flit`` and code 5 comes 13 cycles after the ack or nak is on
+``e_us_flit``. ``mon_seq`` is the sequence number of the downstream flit, the
+number named by the ack or nak, or for code 6 the roll-back point ``A + 1``.
+
+A downstream flit with several events reports the lowest code. Code 5 or 6
+meeting a downstream event in one tracker cycle, or code 6 meeting code 5, is
+dropped from the port and counted in ``MON_DROPS``. Every event sets
+its status bit and counts in its counter, whether or not it reaches the port.
+The retry protocol and these events are defined in the retry protocol section
+of the Aricant-FEI plan.
+
+AHB-Lite slave
+--------------
+
+The slave takes one transfer at a time. A transfer is a NONSEQ or SEQ with
+``ahb_hsel`` and ``ahb_hready`` high. Every register is a 32-bit word, and a
+transfer is answered with the two-cycle ERROR response when:
+
+* ``ahb_hsize`` is not 2 (32 bits), or ``ahb_haddr[1:0]`` is not 0;
+* the address is not in the register map;
+* the link domain is in reset, as seen by the fabric half (a transfer already
+  waiting for the link half then also ends with ERROR);
+* it writes a rule word other than ``CTRL`` while that rule is armed.
+
+Otherwise the slave holds ``ahb_hreadyout`` low until the link half has made
+the access, then ends the transfer with OKAY and, for a read, the data. Reads
+of reserved bits give 0 and writes to them are ignored.
+
+Register map
+------------
+
+Addresses are byte addresses in the 16 KB space of ``ahb_haddr``. RW fields
+reset to 0 on link reset. W1C bits are cleared by writing 1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 16 8 64
+
+   * - address
+     - name
+     - access
+     - contents
+   * - 0x000
+     - ``ID``
+     - RO
+     - 0x46454901
+   * - 0x004
+     - ``CONFIG``
+     - RO
+     - [4:0] RULES
+   * - 0x008
+     - ``STATUS``
+     - W1C
+     - event bits, below
+   * - 0x00C
+     - ``IRQ_ENABLE``
+     - RW
+     - one enable for each ``STATUS`` bit
+   * - 0x010
+     - ``TIME``
+     - RO
+     - link cycles since link reset, 32 bits, wrapping
+   * - 0x014
+     - ``MON_DROPS``
+     - RO
+     - tracker events dropped from the monitor port, saturating at 2^32-1
+   * - 0x040 + 4c
+     - ``EVENTS[c]``
+     - RO
+     - count of monitor events of code ``c``, saturating at 2^32-1
+   * - 0x100
+     - ``TRK_CTRL``
+     - RW
+     - [0] enable the tracker and replay checks
+   * - 0x104
+     - ``TRK_TIMEOUT``
+     - RW
+     - [23:0] retry timeout in link cycles; 0 turns the timer off
+   * - 0x108
+     - ``TRK_STATE``
+     - RO
+     - [7:0] next expected, [15:8] last acknowledged, [23:16] next replay,
+       [24] replay allowed
+   * - 0x10C
+     - ``REPLAYS``
+     - RO
+     - replayed flits compared, saturating at 2^32-1
+   * - 0x180 + 0x20d
+     - ``LOG_CTRL``
+     - RW
+     - [0] enable, [1] wrap when full (else stop), [2] clear (reads 0)
+   * - 0x184 + 0x20d
+     - ``LOG_STATE``
+     - RO
+     - [7:0] records held (0 to 128), [14:8] next entry, [15] full,
+       [31:16] records dropped, saturating
+   * - 0x400 + 0x200d + 0x20r
+     - rule ``r`` of direction ``d``
+     - 
+     - eight words, below
+   * - 0x2000 + 0x800d + 0x10i + 4w
+     - log entry ``i``, word ``w``
+     - RO
+     - log record, below
+
+Direction ``d`` is 0 for downstream and 1 for upstream. Rule registers of a
+rule number at or above RULES read 0 and ignore writes.
+
+``STATUS`` bits: [7:0] monitor event of each code, [8] downstream log full,
+[9] upstream log full, [10] downstream log drop, [11] upstream log drop,
+[12] monitor drop, [13] downstream arrival CRC error, [14] upstream arrival
+CRC error. ``irq`` is high while ``STATUS & IRQ_ENABLE`` is nonzero, seen
+through a synchronizer in the fabric domain.
+
+Rule words
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 14 10 66
+
+   * - offset
+     - name
+     - access
+     - contents
+   * - 0x00
+     - ``CTRL``
+     - RW
+     - [0] arm, [1] fix-up, [3:2] kind, [4] fixed, [5] sequence window on
+   * - 0x04
+     - ``MATCH``
+     - RW
+     - [15:0] value, [31:16] mask
+   * - 0x08
+     - ``SEQ``
+     - RW
+     - [7:0] low, [15:8] high
+   * - 0x0C
+     - ``COUNT``
+     - RW
+     - [15:0] every, [31:16] limit (0: no limit)
+   * - 0x10
+     - ``SEED``
+     - RW
+     - generator seed
+   * - 0x14
+     - ``POS``
+     - RW
+     - [5:0] byte 0, [13:6] vector 0, [19:14] byte 1, [27:20] vector 1
+   * - 0x18
+     - ``COUNTS``
+     - RO
+     - [15:0] matches, [31:16] injections, since arming
+   * - 0x1C
+     - ``GEN``
+     - RO
+     - the generator value
+
+A write of ``CTRL`` while the rule is armed changes only the arm bit. A write
+of any other word while it is armed is answered with ERROR and changes nothing.
+
+Log record
+~~~~~~~~~~
+
+Each direction's log holds 128 records of four words. A record is written for
+every flit that at least one rule hits, in the order of the flits.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 90
+
+   * - word
+     - contents
+   * - 0
+     - [1:0] SEC-DED verdict, [3:2] symbol-code verdict, [4] several rules hit,
+       [5] fix-up applied, [6] the flit arrived with a CRC error,
+       [11:8] lowest rule that hit, [31:16] hit vector (bit ``r`` for rule ``r``)
+   * - 1
+     - the lowest hit rule's mask pointers: [5:0] byte 0, [13:6] vector 0,
+       [19:14] byte 1, [27:20] vector 1, [29:28] kind
+   * - 2
+     - [15:0] incoming header, [31:16] outgoing syndrome
+   * - 3
+     - ``TIME`` in the cycle in which the flit entered the block
+
+Records fill entries 0, 1, 2 and so on. When the log holds 128 records it
+either stops, dropping and counting new records, or wraps, overwriting the
+oldest; ``LOG_STATE`` gives the next entry, which is the oldest once the log
+has wrapped. Clearing empties the log and the drop count.
+
+A read of word 0 of an entry reads that whole record from the log memory into
+a holding register and returns word 0. A read of word 1, 2 or 3 of any entry
+returns that word of the holding register, so the four words of one record are
+read without tearing. A record that meets a read of the log memory in the same
+cycle waits in a one-entry buffer and is written in the next free cycle; one
+that finds the buffer full is dropped and counted.
+
+Resets
+------
+
+Each reset input is asynchronous and is synchronized in its own domain. A reset
+must be held low for at least the minimum length given in the plan.
+
+While the link domain is in reset, both flit outputs have valid low, the input
+flits are neither forwarded, stored nor checked, the monitor port is idle, and
+every register, rule, log pointer, tracker state and stored-copy flag returns
+to its reset value. The contents of the memories are kept but no copy is
+considered present. AHB transfers are answered with ERROR.
+
+While the fabric domain is in reset, ``ahb_hreadyout`` is high,
+``ahb_hresp`` is OKAY, no transfer is taken, and ``irq`` is low. The link
+domain goes on forwarding, injecting, checking and logging with its
+configuration.
+
+Concurrent requests
+-------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - requests that meet
+     - outcome
+   * - a log read and a log record in the same cycle
+     - the read goes first, the record waits in the one-entry buffer
+   * - a replay read and an original write of one sequence number in one
+       cycle
+     - cannot happen, since one downstream flit arrives per cycle; a replay
+       in the cycle after its original compares against the new copy
+   * - a nak in the cycle before or after a replay
+     - the tracker takes the nak and the replay in the order in which they
+       leave and arrive at the block; see the retry protocol
+   * - a rule written while armed
+     - ``CTRL``: only the arm bit changes; other words: ERROR, no change
+   * - two monitor events in one cycle
+     - the replay-path event is reported, the other is counted in
+       ``MON_DROPS``, both set their status bits and counters
+   * - an AHB transfer during link reset, or in the first cycle after it ends
+     - ERROR, until the fabric half sees the link domain out of reset
+   * - an AHB transfer during fabric reset
+     - not taken
+   * - an AHB transfer in the first cycle after fabric reset ends
+     - taken and answered normally
