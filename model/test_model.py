@@ -1,0 +1,425 @@
+#!/usr/bin/env python3
+"""Self-tests of the reference model against independent computations."""
+
+import os
+import random
+import sys
+import tempfile
+
+HERE = os.path.dirname(os.path.abspath(__file__))
+sys.path.insert(0, HERE)
+
+import fei_model as fei
+import gen_vectors
+
+CASES = os.environ.get("FEI_CASES", os.path.join(HERE, "..", "tests", "cases"))
+
+
+# independent helpers
+
+def reverse_byte(value):
+    return int(format(value, "08b")[::-1], 2)
+
+
+def crc_table():
+    table = []
+    for top in range(256):
+        c = top << 8
+        for _ in range(8):
+            c = ((c << 1) ^ 0x1021) if c & 0x8000 else (c << 1)
+        table.append(c & 0xFFFF)
+    return table
+
+
+CRC_TABLE = crc_table()
+
+
+def crc_by_table(bits, start):
+    # bit 0 goes first, so each byte enters the msb-first table reversed
+    c = start
+    for index in range(38):
+        byte = reverse_byte((bits >> (8 * index)) & 0xFF)
+        c = ((c << 8) & 0xFFFF) ^ CRC_TABLE[(c >> 8) ^ byte]
+    return c
+
+
+def carryless_multiply(a, b):
+    product = 0
+    while b:
+        if b & 1:
+            product ^= a
+        b >>= 1
+        a <<= 1
+        if a & 0x100:
+            a ^= 0x11D
+    return product
+
+
+def alpha_power(power):
+    value = 1
+    for _ in range(power):
+        value = carryless_multiply(value, 2)
+    return value
+
+
+ALPHA = [alpha_power(i) for i in range(18)]
+
+
+def slow_syndromes(symbols):
+    s0 = 0
+    s1 = 0
+    for i, symbol in enumerate(symbols):
+        s0 ^= symbol
+        s1 ^= carryless_multiply(ALPHA[i], symbol)
+    return s0, s1
+
+
+def rs_by_search(symbols):
+    """Decodes by trying every single-symbol correction."""
+    if not any(symbols):
+        return fei.NO_ERROR, False
+    s0, s1 = slow_syndromes(symbols)
+    if (s0, s1) == (0, 0):
+        return fei.NO_ERROR, True
+
+    # the syndromes are linear, so a trial adds those of its own correction
+    for i in range(18):
+        for value in range(1, 256):
+            if s0 == value and s1 == carryless_multiply(ALPHA[i], value):
+                trial = list(symbols)
+                trial[i] ^= value
+                return fei.CORRECTED, any(trial)
+    return fei.UNCORRECTABLE, False
+
+
+def parity_rows():
+    rows = []
+    for k in range(8):
+        row = 0
+        for j, column in enumerate(fei.HSIAO_COLUMNS):
+            if (column >> k) & 1:
+                row |= 1 << j
+        rows.append(row)
+    return rows
+
+
+ROWS = parity_rows()
+
+
+def syndrome_by_rows(beat):
+    return sum((bin(beat & row).count("1") & 1) << k for k, row in enumerate(ROWS))
+
+
+def secded_by_search(error):
+    if syndrome_by_rows(error) == 0:
+        return fei.NO_ERROR, (error & fei.BEAT_DATA_ALL) != 0
+    for j in range(72):
+        if syndrome_by_rows(error ^ (1 << j)) == 0:
+            return fei.CORRECTED, ((error ^ (1 << j)) & fei.BEAT_DATA_ALL) != 0
+    return fei.UNCORRECTABLE, False
+
+
+def step_by_list(v):
+    bits = [(v >> i) & 1 for i in range(32)]
+    feedback = bits[31] ^ bits[21] ^ bits[1] ^ bits[0]
+    bits = [feedback] + bits[:31]
+    return sum(bit << i for i, bit in enumerate(bits))
+
+
+def read_vectors(name):
+    with open(os.path.join(CASES, name)) as source:
+        lines = [line.strip() for line in source if line.strip()]
+    assert lines[0].startswith("//"), name
+    return [int(line, 16) for line in lines[1:]]
+
+
+# crc
+
+def test_crc_table_equals_bitwise():
+    rng = random.Random(1)
+    for _ in range(200):
+        bits = rng.getrandbits(304)
+        assert fei.crc16(bits, 0xFFFF) == crc_by_table(bits, 0xFFFF)
+        assert fei.linear_crc(bits) == crc_by_table(bits, 0)
+
+
+def test_crc_is_affine():
+    rng = random.Random(2)
+    for _ in range(100):
+        x = rng.getrandbits(304)
+        m = rng.getrandbits(304)
+        assert fei.flit_crc(x ^ m) == fei.flit_crc(x) ^ fei.linear_crc(m)
+
+
+def test_outgoing_syndrome_equals_direct():
+    rng = random.Random(3)
+    for _ in range(300):
+        incoming = rng.getrandbits(320)
+        mask = rng.getrandbits(320) if rng.random() < 0.5 else 1 << rng.randrange(320)
+        fixup = rng.random() < 0.5
+        outgoing = fei.outgoing_flit(incoming, mask, fixup)
+        direct = fei.syndrome_of(outgoing)
+        assert direct == fei.outgoing_syndrome(fei.syndrome_of(incoming), mask, fixup)
+
+
+def test_fixup_passes_crc():
+    flit = fei.with_crc(fei.make_header(fei.TYPE_DATA, 5) | (0x1234 << 16))
+    for bit in range(16, 304):
+        assert fei.syndrome_of(fei.outgoing_flit(flit, 1 << bit, True)) == 0
+        assert fei.syndrome_of(fei.outgoing_flit(flit, 1 << bit, False)) != 0
+
+
+# sec-ded
+
+def test_hsiao_columns():
+    columns = fei.HSIAO_COLUMNS
+    assert columns[:5] == [0x07, 0x0B, 0x0D, 0x0E, 0x13]
+    assert columns[56:64] == [0x1F, 0x2F, 0x37, 0x3B, 0x3D, 0x3E, 0x4F, 0x57]
+    assert columns[64:] == [1 << k for k in range(8)]
+    assert len(set(columns)) == 72
+
+
+def test_secded_against_search():
+    rng = random.Random(4)
+    errors = [1 << j for j in range(72)]
+    errors += [(1 << a) | (1 << b) for a in range(72) for b in range(a + 1, 72) if rng.random() < 0.1]
+    errors += [sum(1 << j for j in rng.sample(range(72), rng.randrange(3, 8))) for _ in range(400)]
+    for error in errors:
+        assert fei.secded_outcome(error) == secded_by_search(error), hex(error)
+
+
+def test_every_double_is_uncorrectable():
+    for a in range(72):
+        for b in range(a + 1, 72):
+            assert fei.secded_outcome((1 << a) | (1 << b))[0] == fei.UNCORRECTABLE
+
+
+# symbol code
+
+def test_gf_tables_against_carryless():
+    rng = random.Random(5)
+    for _ in range(2000):
+        a = rng.randrange(256)
+        b = rng.randrange(256)
+        assert fei.gf_multiply(a, b) == carryless_multiply(a, b)
+
+
+def test_rs_against_search():
+    rng = random.Random(6)
+    cases = []
+    for count in (1, 2, 2, 2, 3):
+        for _ in range(40):
+            symbols = [0] * 18
+            for i in rng.sample(range(18), count):
+                symbols[i] = rng.randrange(1, 256)
+            cases.append(symbols)
+    for symbols in cases:
+        assert fei.rs_outcome(symbols) == rs_by_search(symbols), symbols
+
+
+# generator and pointers
+
+def test_generator_step():
+    rng = random.Random(7)
+    for _ in range(1000):
+        v = rng.getrandbits(32)
+        assert fei.generator_step(v) == step_by_list(v)
+    assert fei.generator_load(0) == 1
+    assert fei.generator_step(1) == 3
+
+
+def test_pointer_ranges():
+    rng = random.Random(8)
+    for _ in range(5000):
+        v = rng.getrandbits(32)
+        single = fei.single_pointers(v)
+        assert 0 <= single.byte0 < 40 and bin(single.vector0).count("1") == 1
+
+        double = fei.double_pointers(v)
+        assert (double.byte0 - 2) // 9 == (double.byte1 - 2) // 9
+        mask = fei.mask_from_pointers(double)
+        assert bin(mask).count("1") == 2
+
+        symbol = fei.symbol_pointers(v)
+        assert 2 <= symbol.byte0 < 38 and symbol.vector0 != 0
+
+
+def test_fixed_pointers_above_39_add_nothing():
+    pos = 45 | (0xFF << 6) | (39 << 14) | (0x81 << 20)
+    assert fei.mask_from_pointers(fei.fixed_pointers(pos)) == 0x81 << 312
+
+
+# rules
+
+def test_every_and_limit():
+    config = fei.RuleConfig(kind=fei.KIND_SINGLE, every=3, limit=2, seed=9,
+                            match_value=0x1000, match_mask=0xF000)
+    rule = fei.Rule(config)
+    hits = [rule.examine(0x1000 | n) is not None for n in range(12)]
+    assert hits == [False, False, True, False, False, True] + [False] * 6
+    assert rule.counts_word() == 12 | (2 << 16)
+    assert rule.examine(0x2000) is None and rule.matches == 12
+
+
+def test_sequence_window_wraps():
+    config = fei.RuleConfig(window=True, sequence_low=250, sequence_high=3)
+    inside = [n for n in range(256) if fei.rule_matches(config, n)]
+    assert inside == [0, 1, 2, 3, 250, 251, 252, 253, 254, 255]
+
+
+def test_counts_saturate():
+    rule = fei.Rule(fei.RuleConfig())
+    for _ in range(65540):
+        rule.examine(0)
+    assert rule.counts_word() == 0xFFFFFFFF
+
+
+def test_lane_ors_masks_and_logs_lowest():
+    lane = fei.Lane()
+    lane.arm(3, fei.RuleConfig(fixed=True, pos=5 | (0x01 << 6)))
+    lane.arm(7, fei.RuleConfig(fixed=True, fixup=True, pos=5 | (0x02 << 6), kind=2))
+    flit = fei.with_crc(fei.make_header(fei.TYPE_DATA, 9))
+    result = lane.pass_flit(flit, time=77)
+    assert result.mask == 0x03 << 40
+    assert fei.syndrome_of(result.flit) == 0
+    words = result.record.words()
+    assert words[0] == fei.VERDICT_POISON | (fei.VERDICT_CORRECT << 2) | 0x10 | 0x20 \
+        | (3 << 8) | (0x88 << 16)
+    assert words[1] == 5 | (0x01 << 6)
+    assert words[2] == 0x1009
+    assert words[3] == 77
+
+
+# tracker
+
+def data_flit(number, replay=False, poison=False, payload=0):
+    return fei.with_crc(fei.make_header(fei.TYPE_DATA, number, replay=replay, poison=poison)
+                        | (payload << 16))
+
+
+def control_flit(flit_type, number):
+    return fei.with_crc(fei.make_header(flit_type) | (number << 16))
+
+
+def test_nak_and_replay():
+    tracker = fei.Tracker()
+    for n in range(4):
+        assert tracker.cycle(data_flit(n, payload=n)).events == []
+    assert tracker.cycle(upstream=control_flit(fei.TYPE_NAK, 1)).events == []
+    assert tracker.allowed and tracker.replay_next == 2
+    assert tracker.cycle(data_flit(2, replay=True, payload=2)).events == []
+    result = tracker.cycle(data_flit(3, replay=True, poison=True, payload=5))
+    assert result.events == [(fei.EVENT_DATA_MISMATCH, 3), (fei.EVENT_POISON_MISMATCH, 3)]
+    assert result.port == (fei.EVENT_DATA_MISMATCH, 3) and result.drops == 0
+    assert not tracker.allowed
+    assert tracker.cycle(data_flit(4, replay=True)).port == (fei.EVENT_UNASKED_REPLAY, 4)
+
+
+def test_gap_overflow_and_window():
+    tracker = fei.Tracker()
+    assert tracker.cycle(data_flit(2)).events == [(fei.EVENT_SEQUENCE_GAP, 2)]
+    assert tracker.copies[0] is None and tracker.expected == 3
+    result = tracker.cycle(data_flit(3), control_flit(fei.TYPE_ACK, 9))
+    assert result.port == (fei.EVENT_OUTSIDE_WINDOW, 9) and result.drops == 0
+
+    tracker = fei.Tracker()
+    for n in range(255):
+        tracker.cycle(data_flit(n))
+    assert tracker.outstanding() == 255
+    assert tracker.cycle(data_flit(255)).port == (fei.EVENT_WINDOW_OVERFLOW, 255)
+
+
+def test_damaged_flit_hides_gap():
+    tracker = fei.Tracker()
+    tracker.cycle(data_flit(0))
+    tracker.cycle(data_flit(1) ^ (1 << 100))
+    assert tracker.cycle(data_flit(2)).events == []
+    assert tracker.copies[1] is None
+    assert tracker.cycle(data_flit(4)).events == [(fei.EVENT_SEQUENCE_GAP, 4)]
+
+
+def test_timeout_and_drop():
+    tracker = fei.Tracker(timeout=3)
+    tracker.cycle(data_flit(0))
+    tracker.cycle()
+    result = tracker.cycle(upstream=control_flit(fei.TYPE_ACK, 200))
+    assert result.port == (fei.EVENT_OUTSIDE_WINDOW, 200)
+    assert result.events[-1] == (fei.EVENT_TIMEOUT, 0) and result.drops == 1
+    assert tracker.allowed and tracker.replay_next == 0
+
+
+def test_disabled_tracker_follows_traffic():
+    tracker = fei.Tracker(enabled=False)
+    assert tracker.cycle(data_flit(7)).port is None
+    assert tracker.expected == 8
+
+
+# vector files
+
+def test_vector_files_are_current():
+    with tempfile.TemporaryDirectory() as scratch:
+        gen_vectors.main_into(scratch)
+        for name in ("verdict_vectors.hex", "generator_vectors.hex", "crc_vectors.hex"):
+            with open(os.path.join(scratch, name)) as fresh, open(os.path.join(CASES, name)) as kept:
+                assert fresh.read() == kept.read(), name
+
+
+def test_verdict_vectors_recomputed():
+    vectors = read_vectors("verdict_vectors.hex")
+    assert len(vectors) >= 400
+    for value in vectors:
+        mask = value & fei.FLIT_ALL
+        header = (value >> 320) & 0xFFFF
+        arrival = (value >> 336) & 0xFFFF
+        fixup = bool((value >> 352) & 1)
+        assert (value >> 353) & 0x7F == 0 and value >> 384 == 0
+
+        incoming = fei.with_crc(header) ^ (arrival << 304)
+        outgoing = fei.outgoing_flit(incoming, mask, fixup)
+        syndrome = fei.syndrome_of(outgoing)
+        assert (value >> 368) & 0xFFFF == syndrome
+
+        secded = [secded_by_search(fei.beat_of(mask, b)) for b in range(4)]
+        symbol = [rs_by_search(fei.pair_symbols_of(mask, k)) for k in range(2)]
+        expected = fei.verdict(mask, header, syndrome, secded) \
+            | (fei.verdict(mask, header, syndrome, symbol) << 2)
+        assert (value >> 360) & 0xFF == expected, hex(value)
+
+
+def test_generator_vectors_recomputed():
+    vectors = read_vectors("generator_vectors.hex")
+    for value in vectors:
+        seed = value & fei.MASK32
+        kind = (value >> 32) & 3
+        assert (value >> 34) & ((1 << 30) - 1) == 0
+        v = seed if seed else 1
+        for k in range(8):
+            word = (value >> (64 + 32 * k)) & fei.MASK32
+            assert word == fei.random_pointers(v, kind).word(kind)
+            v = step_by_list(v)
+
+
+def test_crc_vectors_recomputed():
+    for value in read_vectors("crc_vectors.hex"):
+        bits = value & fei.CRC_COVERED_ALL
+        assert (value >> 304) & 0xFFFF == crc_by_table(bits, 0xFFFF)
+        assert value >> 320 == crc_by_table(bits, 0)
+
+
+def main():
+    tests = [(name, item) for name, item in sorted(globals().items())
+             if name.startswith("test_") and callable(item)]
+    failed = 0
+    for name, test in tests:
+        try:
+            test()
+            print("pass", name)
+        except Exception as error:
+            failed += 1
+            print("FAIL", name, repr(error)[:300])
+    print("%d of %d tests passed" % (len(tests) - failed, len(tests)))
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
