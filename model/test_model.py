@@ -348,6 +348,15 @@ def test_timeout_and_drop():
     assert tracker.allowed and tracker.replay_next == 0
 
 
+def test_nak_of_last_flit_allows_no_replay():
+    tracker = fei.Tracker(timeout=2)
+    tracker.cycle(data_flit(0))
+    tracker.cycle(upstream=control_flit(fei.TYPE_NAK, 0))
+    assert not tracker.allowed and tracker.outstanding() == 0
+    assert tracker.cycle(data_flit(0, replay=True)).port == (fei.EVENT_UNASKED_REPLAY, 0)
+    assert [tracker.cycle().port for _ in range(3)] == [None] * 3
+
+
 def test_disabled_tracker_follows_traffic():
     tracker = fei.Tracker(enabled=False)
     assert tracker.cycle(data_flit(7)).port is None
