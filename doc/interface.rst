@@ -329,9 +329,10 @@ flit is on ``w_ds_flit`` and code 5 comes 13 cycles after the ack or nak is on
 ``e_us_flit``. ``mon_seq`` is the sequence number of the downstream flit, the
 number named by the ack or nak, or for code 6 the roll-back point ``A + 1``.
 
-A downstream flit with several events reports the lowest code. Code 5 or 6
-meeting a downstream event in one tracker cycle, or code 6 meeting code 5, is
-dropped from the port and counted in ``MON_DROPS``. Every event sets
+A downstream flit with several events reports the lowest code, and its other
+events are not counted in ``MON_DROPS``. Code 5 or 6 meeting a downstream
+event in one tracker cycle, or code 6 meeting code 5, is dropped from the port
+and counted in ``MON_DROPS``. Every event sets
 its status bit and counts in its counter, whether or not it reaches the port.
 The retry protocol and these events are defined in the retry protocol section
 of the Aricant-FEI plan.
@@ -504,7 +505,9 @@ every flit that at least one rule hits, in the order of the flits.
        [11:8] lowest rule that hit, [31:16] hit vector (bit ``r`` for rule ``r``)
    * - 1
      - the lowest hit rule's mask pointers: [5:0] byte 0, [13:6] vector 0,
-       [19:14] byte 1, [27:20] vector 1, [29:28] kind
+       [19:14] byte 1, [27:20] vector 1, [29:28] ``CTRL.kind``; a pointer
+       that the kind leaves unused reads 0, and in fixed mode the pointers
+       are ``POS`` [27:0]
    * - 2
      - [15:0] incoming header, [31:16] outgoing syndrome
    * - 3
