@@ -1,0 +1,80 @@
+# times in ps, loads in fF
+
+# Both clock ports carry the tester's shift clock in this mode. The chain that passes from fabric
+# to link flops does so through a lockup latch, so paths between the two clocks are timed as
+# between related clocks.
+
+# link clock
+create_clock -name clk_link -period 10000 [get_ports clk_link]
+set_clock_uncertainty -setup 22 [get_clocks clk_link]
+set_clock_uncertainty -hold 8 [get_clocks clk_link]
+
+# fabric clock
+create_clock -name clk_fab -period 10000 [get_ports clk_fab]
+set_clock_uncertainty -setup 75 [get_clocks clk_fab]
+set_clock_uncertainty -hold 8 [get_clocks clk_fab]
+
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}
+
+# on-chip variation
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+
+# The memories have typical views only, so their arcs carry twice the derate. Their setup and
+# hold checks grow by the same 10% on both sides, since a smaller hold check would help.
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells {*/fakeregfile_64x64 */fakeram7_128x64}]
+set_timing_derate -late -cell_delay 1.10 [get_lib_cells {*/fakeregfile_64x64 */fakeram7_128x64}]
+set_timing_derate -early -cell_check 1.10 [get_lib_cells {*/fakeregfile_64x64 */fakeram7_128x64}]
+set_timing_derate -late -cell_check 1.10 [get_lib_cells {*/fakeregfile_64x64 */fakeram7_128x64}]
+
+# shift mode holds scan shift on
+set_case_analysis 1 [get_ports scan_en]
+
+# drivers and loads
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
+set_load 4 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+
+# Every port is given a fifth of the shift period outside. The functional ports carry no
+# meaning while shifting, but keep their paths timed.
+
+# scan chains
+set link [at_mean_arrival clk_link]
+set_input_delay {*}$link -max 2000 [get_ports {scan_in[*]}]
+set_input_delay {*}$link -min 0 [get_ports {scan_in[*]}]
+set_output_delay {*}$link -max 2000 [get_ports {scan_out[*]}]
+set_output_delay {*}$link -min 0 [get_ports {scan_out[*]}]
+
+# flit ports and monitor
+set link_inputs [get_ports {w_ds_valid w_ds_flit[*] e_us_valid e_us_flit[*]}]
+set link_outputs [get_ports {w_us_valid w_us_flit[*] e_ds_valid e_ds_flit[*] mon_valid mon_code[*] mon_seq[*]}]
+set_input_delay {*}$link -max 2000 $link_inputs
+set_input_delay {*}$link -min 0 $link_inputs
+set_output_delay {*}$link -max 2000 $link_outputs
+set_output_delay {*}$link -min 0 $link_outputs
+
+# AHB-Lite slave and interrupt
+set fabric [at_mean_arrival clk_fab]
+set ahb_inputs [get_ports {ahb_hsel ahb_haddr[*] ahb_htrans[*] ahb_hwrite ahb_hsize[*] ahb_hwdata[*] ahb_hready}]
+set ahb_outputs [get_ports {ahb_hreadyout ahb_hresp ahb_hrdata[*] irq}]
+set_input_delay {*}$fabric -max 2000 $ahb_inputs
+set_input_delay {*}$fabric -min 0 $ahb_inputs
+set_output_delay {*}$fabric -max 2000 $ahb_outputs
+set_output_delay {*}$fabric -min 0 $ahb_outputs
+
+# The resets are asserted asynchronously and enter their own synchronizers only, so each is
+# bounded like a crossing into its domain.
+
+# link reset into its synchronizer, bounded by one shift period
+set_max_delay -ignore_clock_latency 10000 -from [get_ports rst_link_n]
+# link reset has no clock to hold against
+set_false_path -hold -from [get_ports rst_link_n]
+# fabric reset into its synchronizer, bounded by one shift period
+set_max_delay -ignore_clock_latency 10000 -from [get_ports rst_fab_n]
+# fabric reset has no clock to hold against
+set_false_path -hold -from [get_ports rst_fab_n]
