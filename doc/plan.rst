@@ -1,0 +1,682 @@
+Aricant-FEI plan
+================
+
+Aricant-FEI is the flit error injector of the memory-channel tester ASIC. One
+block sits inline on each channel under test. It forwards every flit in both
+directions with a fixed latency, corrupts the flits that an armed injection
+rule selects, predicts what the far side will do with each corruption, and logs
+the injection with that verdict. It also keeps a copy of every downstream flit,
+so that each host replay can be checked against what the host first sent.
+
+The block is implemented flat, as one level with the top module ``fei``, on
+ASAP7 at 1.35 GHz. What is seen at its ports and registers is specified in the
+Aricant-FEI interface document, and the protocol that the tracker follows in
+Retry protocol and tracker.
+
+The block and its two streams
+-----------------------------
+
+Downstream flits come in on the west edge from the host-side PHY adapter and
+leave on the east edge toward the device. Upstream flits cross the other way.
+Each direction is a 320-bit stream qualified by a valid bit, with no
+backpressure, at one flit per link cycle. At 1.35 GHz that is 432 Gb/s, above
+the 400 Gb/s of the 16-lane, 25 Gb/s channel. The flit format is given in
+Aricant-FEI interface, Flit streams.
+
+Each direction has its own lane, predictor and log. A flit spends exactly six
+link cycles in its lane, whether or not a rule hits it. The downstream
+direction also feeds the replay model and the tracker, and the upstream acks
+and naks feed the tracker after they have been corrupted. Configuration, the
+counters and the logs are reached over a 32-bit AHB-Lite slave on the fabric
+clock, which also raises the interrupt. All configuration and every checker
+lives in the link clock domain.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 22 60
+
+   * - module
+     - instances
+     - function
+   * - ``fei_lane``
+     - ``u_ds``, ``u_us``
+     - flit pipeline S1 to S6, arrival CRC check, corruption and CRC fix-up
+   * - ``fei_rule``
+     - RULES in each lane
+     - match, skip and injection counters, pattern generator, descriptor of
+       the next mask
+   * - ``fei_mask``
+     - one in each lane
+     - decodes the descriptors of the rules that hit and ORs them over 320 bits
+   * - ``fei_crc``
+     - two in each lane
+     - CRC over bits 303:0, for the arrival syndrome and for L of the mask
+   * - ``fei_predict``
+     - ``u_pred_ds``, ``u_pred_us``
+     - outcome of each mask under both codes and the CRC, and the log record
+   * - ``fei_log``
+     - ``u_log_ds``, ``u_log_us``
+     - 128 records of 128 bits in two ``fei_sram_1p``, holding register
+   * - ``fei_replay``
+     - ``u_replay``
+     - 256 stored downstream flits in twenty ``fei_sram_2p``, copy flags,
+       replay compare
+   * - ``fei_track``
+     - ``u_track``
+     - sequence, ack and nak, roll-back point, retry timer, monitor events
+   * - ``fei_regs``
+     - ``u_regs``
+     - register map, counters, status and interrupt, link half of the bridge
+   * - ``fei_ahb``
+     - ``u_ahb``
+     - AHB-Lite slave and the fabric half of the bridge
+   * - ``fei_sram_2p``
+     - 20 in ``u_replay``
+     - wrapper of ``fakeregfile_64x64``
+   * - ``fei_sram_1p``
+     - 2 in each log
+     - wrapper of ``fakeram7_128x64``
+   * - ``fei_clock_gate``
+     - one per gated register group
+     - wrapper of the ASAP7 integrated clock gate
+   * - ``fei_sync``
+     - one per crossing bit
+     - two-flop synchronizer
+   * - ``fei_reset_sync``
+     - one per clock domain
+     - synchronizer of an asynchronous reset input
+
+Every macro, clock gate and synchronizer is instantiated through its wrapper.
+
+RULES, the number of rules in each direction, is the sizing parameter of the
+block. Its range is 3 to 16. It is 12 until trial synthesis, and is then set
+once to the value whose first synthesis count comes nearest 80,000 placed
+cells. Throughput is one flit per cycle per direction at every value, and the
+register map always has room for 16 rules.
+
+Codes and CRC
+-------------
+
+The SEC-DED code, the symbol code and the CRC are defined in Aricant-FEI
+interface, Codes and CRC, and the verdicts in Predicted outcome. The hardware
+rests on two properties of them.
+
+Both ECC codes are linear, so the syndrome of a corrupted beat or pair is the
+syndrome of its mask bits alone when the beats arrive as code words. The CRC
+is affine because of its all-ones start value. For a flit ``x`` with CRC field
+``f`` and a mask ``m``,
+``CRC(x XOR m) = CRC(x) XOR L(m)``, where ``L`` is the same CRC started at
+zero. The outgoing syndrome is therefore the arrival syndrome XOR
+``m[319:304]`` XOR ``L(m)`` without fix-up, and equals the arrival syndrome
+with fix-up. The outcome of an injection depends only on the mask and the
+arrival syndrome, and the lane never needs the CRC of the whole outgoing flit.
+
+Lane pipeline
+-------------
+
+A flit on the input port in cycle ``n`` is in S1 in cycle ``n + 1`` and on the
+output port, straight from S6, in cycle ``n + 6``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 10 42 40
+
+   * - register
+     - cycle
+     - contents
+     - work ahead of it
+   * - S1
+     - n+1
+     - flit as it arrived, at the entry edge
+     - input wire
+   * - S2
+     - n+2
+     - flit, arrival syndrome, rule hit vector
+     - arrival CRC tree, header and sequence compare, rule counters
+   * - S3
+     - n+3
+     - flit, one partial mask per group of four rules
+     - decode of each hit descriptor, OR within each group
+   * - S4
+     - n+4
+     - flit, mask
+     - OR of the groups
+   * - S5
+     - n+5
+     - corrupted header and beats, ``L(m)``
+     - flit XOR mask, CRC tree of the mask
+   * - S6
+     - n+6
+     - outgoing flit, at the exit edge
+     - CRC fix-up, wire across to the exit edge
+
+A rule prepares the descriptor of its next mask ahead of time as predecoded
+one-hot fields, so that S3 only gates and ORs. The generator steps after each
+hit. The rule state is updated in the S1 to S2 cycle, so that a hit and the
+next flit's match use the updated counters.
+
+The arrival syndrome is carried with the flit from S2 to S4 for the predictor,
+and the S2 copy of it decides what the replay model does with a downstream
+flit. A flit with a nonzero arrival syndrome is forwarded and corrupted as any
+other, and sets its direction's arrival CRC error status bit.
+
+Outcome predictor
+-----------------
+
+The predictor of each direction takes the mask, the incoming header, the
+fix-up flag, the hit vector, the lowest hit rule's pointers, the arrival
+syndrome and the entry time from S4, and ``L(m)`` from S5. It runs beside the
+lane, off the flit path, at one flit per cycle. Every syndrome it needs is an
+XOR tree of mask bits:
+
+* the SEC-DED syndrome of each beat, compared with the 72 columns of the code;
+* ``S0`` and ``S1`` of each symbol pair, with the count of nonzero symbols
+  (none, one, several) and the error position from the logarithms of the two
+  syndromes;
+* the outgoing syndrome, from the arrival syndrome, ``m[319:304]`` and
+  ``L(m)``.
+
+It decides the two verdicts in the order of Aricant-FEI interface, Predicted
+outcome, and assembles the four-word record of Log record. The RTL uses three
+register stages, so a record reaches its log 7 cycles after the flit arrived,
+one per hit flit and in the order of the flits.
+
+Replay model
+------------
+
+The replay model keeps the downstream flits by sequence number, as the host
+sent them and before any corruption. It compares each clean replayed flit with
+the stored copy of its number. The compare covers flit bits 303:0 except
+header bits 10 (poison) and 11 (replay), and leaves out the CRC field, which
+covers the replay bit. A poison bit that differs from the stored copy is a
+poison mismatch.
+
+The arrival CRC check takes the cycle that the replay path had to spare, so
+the replay flag still leaves the block exactly at the specification's maximum
+of 7 cycles.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 90
+
+   * - cycle
+     - downstream replay path
+   * - n
+     - flit on ``w_ds_flit``
+   * - n+1
+     - S1
+   * - n+2
+     - S2: flit and arrival check registered, macro accesses issued (below)
+   * - n+3
+     - macros read, 4:1 bank mux in each slice, result in the read register
+       at the end of the cycle
+   * - n+4
+     - slice compares registered beside the read registers
+   * - n+5
+     - data mismatch, poison mismatch and the tracker's events combined
+   * - n+6
+     - ``mon_*`` output register loaded at the end of the cycle
+   * - n+7
+     - event on the monitor port
+
+The accesses issued from S2 depend on the flit:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - downstream flit in S2
+     - access
+   * - clean original data flit
+     - writes its copy and sets its copy flag
+   * - clean replayed data flit, copy flag set
+     - reads the copy for the compare
+   * - clean replayed data flit, copy flag clear
+     - writes its copy and sets its copy flag, no compare
+   * - flit with a nonzero arrival syndrome
+     - none, and no compare
+   * - any other flit
+     - none
+
+Reads and writes are issued from the same stage and one flit arrives per
+cycle, so a read and a write never meet in one cycle. A replay in the cycle
+after its original reads the new copy.
+
+Copy flags
+~~~~~~~~~~
+
+A copy flag for each of the 256 sequence numbers says that the memory holds
+that number's copy. The flags are cleared by link reset, since the memory
+contents survive a reset but belong to traffic before it. A flag is set when
+its copy is stored. On a sequence gap, an original data flit ``S`` other than
+the expected ``E``, the flags from ``E`` up to ``S - 1`` are cleared in the
+same cycle, because those numbers were never stored (a damaged original leaves
+such a gap). A replay of one of those numbers that arrives in the next cycle
+sees the cleared flag. The tracker supplies ``E``.
+
+Memory organisation
+~~~~~~~~~~~~~~~~~~~
+
+The flit is stored as five 64-bit slices, slice ``s`` holding flit bits
+``64s + 63`` down to ``64s``. Each slice has four banks of
+``fakeregfile_64x64``, twenty macros in all. Sequence bits 7:6 select the bank
+and bits 5:0 the row. Each slice has its own bank mux, read register, flit
+copy and comparator, placed in the channel between its four macros.
+
+The two logs use four ``fakeram7_128x64``. Each log holds its record across
+two macros, bits 63:0 in one and 127:64 in the other, at the same 7-bit
+address.
+
+Memory release
+~~~~~~~~~~~~~~
+
+The tape-out release withdraws ``fakeregfile_128x64``. A set-up script
+derives the release from the installed ASAP7 memories at build time. It writes
+the LEF and Liberty views of ``fakeregfile_64x64`` and ``fakeram7_128x64`` to
+``build/release/`` and leaves the withdrawn view out, so that synthesis and
+layout cannot find it. Every netlist that the build writes is checked to hold
+no instance of it. The macros have typical views only, so every figure that
+rests on them is an estimate.
+
+Tracker and monitor port
+------------------------
+
+The tracker follows the downstream retry protocol as the host sees it, as
+specified in Retry protocol and tracker. It takes downstream flits from S2 of
+``u_ds`` with their arrival check, in their tracker cycle ``n + 2``. It takes
+upstream acks and naks from S5 of ``u_us`` with their outgoing number and the
+zero test of their outgoing syndrome, and applies them three cycles later, in
+their tracker cycle 8 cycles after they arrived on ``e_us_flit``. A flit with
+a damaged CRC takes no part, as that document states.
+
+Every event reaches the monitor port 5 cycles after its tracker cycle. Events
+of a downstream flit are combined with the replay compare in cycle ``n + 5``.
+The port carries one event a cycle, and a tracker event that meets a
+downstream event is dropped from the port and counted, as Aricant-FEI
+interface, Monitor port gives.
+
+The retry protocol and the tracker's pipeline are model-checked. The retry
+protocol document records what the models found and what they leave out.
+
+Register access and interrupt
+-----------------------------
+
+The fabric half of the bridge (``u_ahb``) takes one AHB-Lite transfer at a
+time. It holds the address, direction and write data in registers, flips its
+request toggle, and keeps ``ahb_hreadyout`` low. The link half (``u_regs``)
+sees the toggle through ``fei_sync``, samples the held request, makes the
+access, holds the read data and an error bit, and flips its response toggle.
+The fabric half then ends the transfer with OKAY or the two-cycle ERROR
+response. Size and alignment errors can be answered by the fabric half alone.
+An access takes about six fabric cycles with both clocks running. A read of
+word 0 of a log record takes a few link cycles more, because it reads both
+macros into the holding register.
+
+The interrupt is the OR of ``STATUS & IRQ_ENABLE``, formed in the link domain
+and passed to the fabric domain through ``fei_sync``, which the fabric reset
+holds low.
+
+Clocks, resets and crossings
+----------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 22 50
+
+   * - clock
+     - port
+     - period
+     - notes
+   * - link
+     - ``clk_link``
+     - 740.7 ps (func)
+     - lanes, rules, predictors, logs, replay model, tracker, registers
+   * - fabric
+     - ``clk_fab``
+     - 2.5 ns (func)
+     - AHB-Lite slave, asynchronous to the link clock
+   * - scan shift
+     - both ports
+     - 10 ns (shift)
+     - the two modes are ``func`` and ``shift``
+
+Crossings
+~~~~~~~~~
+
+Only toggles and single-bit levels pass through ``fei_sync``. The crossings
+are the request toggle, the response toggle, the interrupt level, and the
+reset state of each domain seen by the other. The held request (address,
+direction, write data) and the held response (read data, error) are not
+synchronized. The receiving half samples them directly in the cycle in which
+its synchronized toggle changes. A held bus is launched no later than its
+toggle and stays stable until the next transfer, and the toggle needs at least
+two edges of the receiving clock to pass the synchronizer. A maximum delay
+below one period of the receiving clock (740.7 ps into the link domain, 2.5 ns
+into the fabric domain) on every path between the clocks therefore leaves the
+bus settled before it is sampled. The constraints give these bounds with
+``set_max_delay -ignore_clock_latency`` and ``set_false_path -hold``, never
+with clock groups.
+
+Resets
+~~~~~~
+
+Each domain has an active-low asynchronous reset input (``rst_link_n``,
+``rst_fab_n``), synchronized by ``fei_reset_sync`` in its own domain. Flops
+have synchronous resets only, since no ASAP7 scan flop has an asynchronous
+one. Only control state is reset, and wide data registers follow their valid
+bits. Every ``fei_clock_gate`` enable includes its domain's synchronized reset,
+so that gated flops see clock edges throughout reset. Both clocks must run
+during either reset.
+
+What each reset does at the ports is given in Aricant-FEI interface, Resets.
+The bridge is built so that neither edge of either reset creates a request or
+a response:
+
+* Each half of the bridge is held in reset by its own reset and by the other
+  domain's, seen through ``fei_sync``.
+* The fabric half's pending flag, ``ahb_hreadyout`` and ``ahb_hresp`` follow
+  the fabric reset only. When the fabric half sees the link domain in reset, a
+  pending transfer ends with the ERROR response.
+* A toggle never changes because the other domain is in reset.
+* While a half is held in reset, its last-seen register follows the other
+  half's synchronized toggle.
+
+Each reset input must be held low for at least 20 ns with both clocks
+running. The length covers the longest chain that the start of the reset sets
+going, so that the block is settled before the release passes the same
+synchronizers. Each synchronizer is counted at 3 cycles of its clock, one for
+sampling and two stages (2.2 ns in the link domain, 7.5 ns in the fabric
+domain).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - link reset, from assertion
+     - time
+   * - link domain in reset through ``fei_reset_sync``
+     - 2.2 ns
+   * - fabric half sees the link domain in reset, 3 fabric cycles later
+     - 9.7 ns
+   * - deepest link pipeline clocked through, 13 link cycles from
+       ``e_us_flit`` to ``mon_*`` (9.6 ns)
+     - 11.8 ns
+   * - a request toggle flipped just before that lands in the link half,
+       which is still in reset and follows it
+     - 11.9 ns
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - fabric reset, from assertion
+     - time
+   * - fabric domain in reset through ``fei_reset_sync``
+     - 7.5 ns
+   * - a request toggle flipped just before that lands in the link half,
+       as the link half sees the fabric reset
+     - 9.7 ns
+   * - the access that it may still start ends in at most two link cycles
+     - 11.2 ns
+   * - its response toggle lands in the fabric half, which is still in reset
+       and follows it
+     - 18.7 ns
+
+Holding the link domain in reset for the depth of its deepest pipeline means
+that every stage register has been clocked while the inputs are ignored, so no
+value from before the reset is left in any pipeline register, with or without a
+reset of its own. The longest chain is 18.7 ns, and 20 ns (27 link cycles, 8
+fabric cycles) covers both resets, alone or together.
+
+Test structures
+---------------
+
+The block has full scan in 16 chains balanced to within 1% of their length,
+shifted at 10 ns on both clocks with ``scan_en`` high. The flops are swapped
+for scan flops after the floorplan and stitched by location after the first
+global placement. One chain carries all fabric-domain flops and continues
+through a lockup latch into link-domain flops. No chain ends on a
+synchronizer's first stage. The scan ports stand in the RTL, with
+``scan_out`` tied low until the chains are stitched.
+
+Every clock gate is an ASAP7 integrated clock gate behind ``fei_clock_gate``,
+with its test enable on ``scan_en``. The lanes gate their stage registers on
+valid, and the rules, logs and replay registers gate on their own enables. The
+memory wrappers hold every macro enable off while ``scan_en`` is high, so that
+shifting never writes or reads a macro.
+
+Floorplan
+---------
+
+The outline is a rectangle 1.25 times as tall as it is wide, at 60% starting
+utilization, and is fixed at RTL freeze from the measured area. The first
+outline comes from the plan's figures:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - item
+     - area
+   * - cells, 80,000 at about 0.14 um\ :sup:`2` each
+     - about 11,000 um\ :sup:`2`
+   * - 20 ``fakeregfile_64x64``, 8.36 x 28 um each
+     - 4,682 um\ :sup:`2`
+   * - 4 ``fakeram7_128x64``, 16.72 x 21.6 um each
+     - 1,445 um\ :sup:`2`
+   * - core at 60%, (11,000 + 6,127) / 0.6
+     - about 28,550 um\ :sup:`2`
+   * - core width, the square root of 28,550 / 1.25
+     - about 151 um
+   * - core height, 1.25 times the width
+     - about 189 um
+
+This is the plan's estimate. It will be replaced by the figures measured from
+the synthesized netlist.
+
+Regions
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 16 64
+
+   * - region
+     - height
+     - contents
+   * - south band
+     - about 62 um
+     - replay field: five slice groups, slice 0 at the west; each holds its
+       four banks in two rows, each row a pair facing across the slice's
+       channel (the west macro MY, the east macro R0)
+   * - lower middle
+     - about 51 um
+     - downstream lane with S1 at the west edge and S6 at the east edge,
+       ``u_pred_ds`` beside S4 and S5
+   * - upper middle
+     - about 51 um
+     - upstream lane with S1 at the east edge and S6 at the west edge,
+       ``u_pred_us`` beside S4 and S5
+   * - west, between the lanes
+     -
+     - tracker, where replays enter and naks leave
+   * - north band
+     - about 25 um
+     - the two macros of ``u_log_ds`` west of centre and those of ``u_log_us``
+       east of it, each pair facing across its own channel, with the register
+       file, bridge and AHB slave between them under the AHB pins
+
+The macro pins of both kinds lie on one edge on M4, so a facing pair shares
+one channel for its pins and the logic that they serve. The south band is two
+rows of 28 um macros with their halos, and the north band one row of 21.6 um
+macros. Five slice groups take 5 x 16.72 = 84 um of the width, which leaves
+about 13 um for each channel and the space between groups. Each slice's
+channel holds about 130 flops and 64 bank muxes, well under its area.
+
+The S2 flit feeds the replay field below the downstream lane. The rule
+configuration registers (146 bits per rule, about 1,750 flops per direction at
+12 rules) are placed with their lane rather than in the north band, because
+they fan out to the rules and the space between the log macros holds only
+about 1,100 um\ :sup:`2` of cells.
+
+Pins
+~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 58 30
+
+   * - edge
+     - ports
+     - layers
+   * - west
+     - ``w_ds_valid``, ``w_ds_flit`` over the lower middle, ``w_us_valid``,
+       ``w_us_flit`` over the upper middle
+     - M4 and M6
+   * - east
+     - ``e_ds_valid``, ``e_ds_flit`` over the lower middle, ``e_us_valid``,
+       ``e_us_flit`` over the upper middle
+     - M4 and M6
+   * - north
+     - ``ahb_*``, ``irq``, ``clk_fab``, ``rst_fab_n``
+     - M5
+   * - south
+     - ``mon_*``, ``scan_en``, ``scan_in``, ``scan_out``, ``clk_link``,
+       ``rst_link_n``
+     - M5
+
+Each flit bus and its valid, 321 pins, lies over the 51 um of its own lane.
+Split over two layers that is one pin every 0.32 um, or every seventh M4
+track (48 nm pitch) and every fifth M6 track (64 nm pitch).
+
+Power grid
+~~~~~~~~~~
+
+The grid has M1 and M2 rails along the rows, M5 and M6 straps, and an M8 and
+M9 mesh with the block's VDD and VSS pins on M9. The macros' power pins are on
+M4 and connect to the M5 straps above them. Signals route on M1 to M7 only.
+
+Clocking
+--------
+
+The link clock is one tree from ``clk_link`` on the south edge. The clock pins
+of all 24 macros (``rclk`` and ``wclk`` of each ``fakeregfile_64x64``,
+``clk`` of each ``fakeram7_128x64``) are on the register tree, balanced with
+the flops that launch and capture their data, so that macro hold is met by
+small padding rather than by skew. The clock gates sit at the roots of their
+register groups.
+
+The port registers of the four flit buses (S1 and S6 of both lanes, 1,284
+flops) are on short balanced branches of about 150 ps insertion delay at SS,
+and each arrives within 30 ps of the mean arrival of all of them. Port budgets
+count from that mean, so any spread comes off the budget of the ports.
+
+The fabric clock is a small tree from ``clk_fab`` on the north edge, within
+the north band.
+
+Budgets
+-------
+
+The link clock is checked at SS, 0.63 V, 100 C with a 5% OCV derate on cells
+and nets, and hold also at FF. Setup uncertainty is 22 ps on the link clock
+and 75 ps on the fabric clock, and hold uncertainty is 8 ps. The macros have
+typical views only, so their arcs carry a 10% derate. Figures given as
+"about" are the plan's estimates, to be replaced by measured ones.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 50 22
+
+   * - path
+     - derivation
+     - figure
+   * - input to S1, west
+     - 740.7 - 296 - 22
+     - 422 ps
+   * - input to S1, east
+     - 740.7 - 370 - 22
+     - 348 ps
+   * - S6 to output, west, and ``mon_*``
+     - 422 - 75 (S6 clock to output, derated) - 15 (a tenth of 150 ps)
+     - 332 ps
+   * - S6 to output, east
+     - 348 - 75 - 15
+     - 258 ps
+   * - AHB input to register
+     - 2500 - 1375 - 75
+     - 1,050 ps
+   * - S1 to S2, arrival check
+     - up to 154 inputs per syndrome bit, 8 levels of two-input XOR and the
+       wire across the lane
+     - about 350 ps of 719 ps
+   * - S2 to macro inputs
+     - 740.7 - 22 - 55 (50 ps setup, derated)
+     - 664 ps
+   * - macro read path
+     - 740.7 - 22 - 240 (218 ps clock to output, derated) - setup and derate
+       of the read register
+     - about 450 ps for bank mux and wire
+   * - macro hold
+     - 50 ps hold, 55 ps derated, + 8 ps uncertainty + measured skew
+     - 63 ps plus skew
+   * - static IR drop
+     - 3% of 0.7 V at the typical corner, each rail
+     - 21 mV
+   * - macro power
+     - 20 x 2.0 mW + 4 x 1.5 mW, 66 mA at 0.7 V
+     - 46 mW
+   * - threshold voltage mix
+     - SLVT at most 28% of cells, LVT unrestricted
+     - 28%
+
+A port budget counts from the mean clock arrival at the port registers. The 5%
+derate makes the launching clock late by 5% of its latency and the reference
+early by the same, so a tenth of the port registers' latency comes off each
+output budget. The S1 and S6 registers are placed within about 20 um of their
+edge, which leaves most of each port budget unused.
+
+The macro read path is the risk of the replay field. The spare cycle now holds
+the arrival check, so no register can go inside the bank mux. The 4:1 mux and
+the wire within one slice's channel take well under the 450 ps left. The path
+from S2 to the macro inputs holds the access decision, the copy flag of the
+flit's number (a 256-way selection) and the wire to the farthest slice, about
+150 um.
+
+Hold padding for the macros goes on the shared net of each slice, ahead of the
+fan-out to its four banks, so that one pad serves four macro pins.
+
+The static drop is measured from the M9 block pins with the workload's
+activity. The replay field draws 40 mW in the south band, and the logs 6 mW in
+the north band.
+
+The block is flat, so there is no hierarchy to time across and no boundary
+budget between levels.
+
+Verification figures
+--------------------
+
+Every testbench run prints the figures below that apply to it, and the
+sign-off goals hold them to the specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 36 24
+
+   * - figure
+     - measured over
+     - required
+   * - ``flit_rate_permille``
+     - flits delivered per thousand cycles in the lower of the two
+       directions, in the sustained workload run (``+test=workload``)
+     - 1000
+   * - ``flit_latency_min_cycles``, ``flit_latency_max_cycles``
+     - every flit of both directions, input port to output port
+     - 6 and 6
+   * - ``replay_flag_latency_max_cycles``
+     - every replayed flit, from ``w_ds_flit`` to its event on ``mon_*``
+     - at most 7
+
+The workload run also gives the activity for the power and drop checks.
