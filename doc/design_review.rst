@@ -1,0 +1,177 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before any design work, by
+working concrete cases through it. Each row below is a case that broke the
+plan as first written, with the fix that the Aricant-FEI plan and the
+Aricant-FEI interface document now carry, and the testbench run or sign-off
+check that covers it. Testbench runs are named by their plusargs.
+
+Review of the plan
+------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 9 31 26
+
+   * - item
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 1
+     - A clean flit with a one-bit mask at bit 16 and fix-up. Fix-up used the
+       CRC of the mask with the all-ones start value, which differs from the
+       needed correction by a nonzero constant, so every fixed-up flit failed
+       the far side's link check while the log said correct.
+     - high
+     - The CRC is treated as affine. Fix-up and the predictor use ``L(m)``,
+       the CRC of mask bits 303:0 started at zero.
+     - ``+test=verdicts``, with the testbench's own CRC check of every output
+       flit and single, double and symbol masks with fix-up
+   * - 2
+     - A rule armed with three injections done, then a link reset. No write
+       or match happens during reset, so the rule's clock gate never opened
+       and the rule stayed armed with its counts. A full log stayed full, and
+       at power-up these flops stayed unknown.
+     - high
+     - Every clock-gate enable includes its domain's synchronized reset.
+     - ``+test=resets`` (link reset in mid-traffic with armed rules and a
+       full log), and the four-state simulation after reset
+   * - 3
+     - A write to a rule's arm register is accepted, and the link domain
+       enters reset before the request toggle is synchronized. Holding the
+       whole fabric half in reset answered OKAY for a write never made, and
+       keeping the pending flag left the bus waiting forever.
+     - high
+     - The pending flag, ``ahb_hreadyout`` and ``ahb_hresp`` follow the
+       fabric reset only, and a pending transfer ends with ERROR once the
+       link reset is seen. Toggles never change on the other domain's reset,
+       and a half in reset follows the other half's synchronized toggle.
+     - ``+test=bridge``, each reset in each cycle of a read and a write
+       across the bridge, and ``+test=resets`` for the first access after
+       each reset
+   * - 4
+     - A nak naming 5 whose number is flipped with fix-up. The host was
+       assumed to correct it by ECC and replay from 6, while the tracker took
+       4 and flagged the replay.
+     - medium
+     - Acks, naks and idle flits carry no ECC, so the host acts on the number
+       as it arrives when the CRC passes, and the tracker takes it after
+       corruption.
+     - ``+test=tracker``, corrupted ack and nak numbers with fix-up and a host
+       model that acts on them
+   * - 5
+     - A replay mismatch of sequence 10 and an ack of 200 outside the window
+       fall due on the monitor port in one cycle, which carries one event.
+     - medium
+     - The replay-path event is reported, and the tracker event is dropped
+       from the port and counted in ``MON_DROPS``. Both set their status bits
+       and counters.
+     - ``+test=tracker``, checking the port, ``MON_DROPS`` and both status
+       bits
+   * - 6
+     - A double error in two symbols of one pair, or a three-bit error in one
+       beat, that the decoder reports as corrected with wrong data. The
+       verdict fell through to correct.
+     - medium
+     - Miscorrect is wrong decoded data without an uncorrectable indication,
+       whether the decoder reports no error or a corrected one.
+     - ``+test=verdicts``, with the reference model's vectors for these masks
+   * - 7
+     - Two rules each inject one bit into beat 0 of one flit. The ORed mask
+       is a double error, so SEC-DED gives poison, but the record held one
+       one-bit descriptor.
+     - medium
+     - The record holds the verdicts of the ORed mask, the hit vector, the
+       lowest hit rule's descriptor and a flag for several rules.
+     - ``+test=log``, two rules and all rules hitting one flit, checked field
+       by field
+   * - 8
+     - In wrap mode at one record per cycle, the four AHB reads of one record
+       take over 50 link cycles, and the entry is overwritten between them.
+     - medium
+     - A read of word 0 captures the whole record in a holding register, and
+       words 1 to 3 come from that register.
+     - ``+test=log``, wrap mode at full rate while records are read and
+       compared whole
+   * - 9
+     - With the external clock taken at the clock source, the east outputs
+       were 26 to 90 ps short. Budgets count from the mean clock arrival, so
+       only the derate of the insertion delay remains, but the clock to
+       output and a tenth of the port registers' latency were left out.
+     - medium (high as reported)
+     - The output budget takes off the clock to output and a tenth of the
+       latency, and the port registers sit on short balanced branches of
+       about 150 ps at SS.
+     - sign-off timing of every port path at SS in ``func`` mode, and the
+       port-register skew check
+   * - 10
+     - The macro views are typical only, so their 50 ps hold checks carry the
+       10% derate. Padding sized to 58 ps left slice 0's inputs about 5 ps
+       short at FF.
+     - medium
+     - Padding is sized to 55 ps plus 8 ps uncertainty and the measured skew.
+     - sign-off hold at FF on every macro input of the routed layout
+
+The review found no fault in sequence wrap of the bank address, a replay in
+the cycle after its original, arming latency, a fabric reset's entry and exit
+on the toggles, the first access after each reset, the outline's area and
+aspect ratio, the band sizes, flit pin density, the stage budgets of the read,
+write, CRC and hit fan-out paths, both latencies, or the macro power. Static
+IR drop could not be checked by arithmetic without the grid's pitches and
+widths, and is left to the sign-off drop check.
+
+Second reading
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 9 31 26
+
+   * - item
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 11
+     - The host sends sequence 20, and a bit of it flips before it reaches
+       the block. The damaged flit was stored as the replay reference, so the
+       host's correct replay of 20 was flagged as a data mismatch.
+     - high
+     - The arrival CRC is checked in the spare cycle of the replay path. A
+       flit that arrives damaged is neither stored nor compared, and its
+       number is left without a copy. The next clean original reports no
+       gap and clears the copy flags of the skipped numbers, and their
+       replays are stored without a compare.
+     - ``+test=replay``, damaged originals and a damaged sequence number
+   * - 12
+     - The held address and data of a bridge request pass through
+       synchronizers beside their toggle. Some bits resolve a cycle later
+       than the toggle, so the link half samples a mix of old and new bits
+       and writes the wrong register.
+     - high
+     - Only toggles and single-bit levels pass through synchronizers. The
+       held buses are sampled directly when the synchronized toggle changes,
+       with a maximum delay below one period of the receiving clock.
+     - ``+test=bridge``, and the sign-off crossing check
+   * - 13
+     - An upstream ack arrives with a CRC already broken and no rule hits it.
+       The host discards it, but the tracker moved its window. A downstream
+       flit that arrives damaged and is fixed up was logged as correct,
+       though the far side detects it.
+     - high
+     - The arrival syndrome is carried to the predictor, whose detect
+       verdict uses the outgoing syndrome, and to the tracker, which ignores
+       a damaged data flit and an ack or nak whose outgoing syndrome is
+       nonzero.
+     - ``+test=verdicts`` for a damaged flit with fix-up logged as detect,
+       ``+test=tracker`` for a damaged ack
+   * - 14
+     - A link reset in mid-traffic, then a replay of a number stored before
+       the reset. The memory keeps its contents through reset, so the replay
+       was compared with a stale copy that was never written after the reset.
+     - medium
+     - Link reset clears every copy flag. A replay with no copy is stored
+       without a compare.
+     - ``+test=resets``, a replay after a link reset in mid-traffic
