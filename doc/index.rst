@@ -1,0 +1,11 @@
+Aricant-FEI documents
+=====================
+
+.. toctree::
+   :maxdepth: 1
+
+   plan
+   interface
+   retry_protocol
+   design_review
+   integration
