@@ -69,10 +69,13 @@ Units
      - sequence, ack and nak, roll-back point, retry timer, monitor events
    * - ``fei_regs``
      - ``u_regs``
-     - register map, counters, status and interrupt, link half of the bridge
+     - register map, counters, status and interrupt
    * - ``fei_ahb``
      - ``u_ahb``
      - AHB-Lite slave and the fabric half of the bridge
+   * - ``fei_bridge_link``
+     - ``u_link`` in ``u_ahb``
+     - link half of the bridge, on the link clock
    * - ``fei_sram_2p``
      - 20 in ``u_replay``
      - wrapper of ``fakeregfile_64x64``
@@ -306,14 +309,15 @@ Register access and interrupt
 
 The fabric half of the bridge (``u_ahb``) takes one AHB-Lite transfer at a
 time. It holds the address, direction and write data in registers, flips its
-request toggle, and keeps ``ahb_hreadyout`` low. The link half (``u_regs``)
-sees the toggle through ``fei_sync``, samples the held request, makes the
-access, holds the read data and an error bit, and flips its response toggle.
-The fabric half then ends the transfer with OKAY or the two-cycle ERROR
-response. Size and alignment errors can be answered by the fabric half alone.
-An access takes about six fabric cycles with both clocks running. A read of
-word 0 of a log record takes a few link cycles more, because it reads both
-macros into the holding register.
+request toggle, and keeps ``ahb_hreadyout`` low. The link half
+(``u_ahb.u_link``) sees the toggle through ``fei_sync``, samples the held
+request, makes the access in the register file (``u_regs``), holds the read
+data and an error bit, and flips its response toggle. The fabric half then
+ends the transfer with OKAY or the two-cycle ERROR response. Size, alignment
+and link-reset errors are answered by the fabric half alone. An access takes
+about six fabric cycles with both clocks running. A read of word 0 of a log
+record takes a few link cycles more, because it reads both macros into the
+holding register.
 
 The interrupt is the OR of ``STATUS & IRQ_ENABLE``, formed in the link domain
 and passed to the fabric domain through ``fei_sync``, which the fabric reset
