@@ -389,11 +389,12 @@ a response:
   half's synchronized toggle.
 
 Each reset input must be held low for at least 20 ns with both clocks
-running. The length covers the longest chain that the start of the reset sets
-going, so that the block is settled before the release passes the same
-synchronizers. Each synchronizer is counted at 3 cycles of its clock, one for
-sampling and two stages (2.2 ns in the link domain, 7.5 ns in the fabric
-domain).
+running. The length covers the longest chain that the start of a reset sets
+going, so that the block has settled before the release passes the same
+synchronizers. A synchronizer is counted at 3 cycles of its clock at most,
+for sampling and two stages (2.2 ns in the link domain, 7.5 ns in the fabric
+domain), and at one cycle at least, so a domain leaves reset no sooner than
+one of its own cycles after the release.
 
 .. list-table::
    :header-rows: 1
@@ -408,8 +409,8 @@ domain).
    * - deepest link pipeline clocked through, 13 link cycles from
        ``e_us_flit`` to ``mon_*`` (9.6 ns)
      - 11.8 ns
-   * - a request toggle flipped just before that lands in the link half,
-       which is still in reset and follows it
+   * - a request toggle that the fabric half flipped just before it saw the
+       reset lands in the link half, which follows it
      - 11.9 ns
 
 .. list-table::
@@ -420,20 +421,26 @@ domain).
      - time
    * - fabric domain in reset through ``fei_reset_sync``
      - 7.5 ns
-   * - a request toggle flipped just before that lands in the link half,
-       as the link half sees the fabric reset
+   * - a request toggle flipped as the fabric domain entered reset lands in
+       the link half
      - 9.7 ns
-   * - the access that it may still start ends in at most two link cycles
-     - 11.2 ns
-   * - its response toggle lands in the fabric half, which is still in reset
-       and follows it
-     - 18.7 ns
+   * - the access that it starts flips the response toggle, at most 6 link
+       cycles later
+     - 14.1 ns
+   * - the response toggle lands in the fabric half, which follows it
+     - 21.6 ns
+
+With a 20 ns reset the link domain leaves reset no sooner than 20.7 ns after
+assertion and the fabric domain no sooner than 22.5 ns, after the last step of
+each chain. The link half of the bridge must therefore answer every access
+within 6 link cycles of seeing its request toggle, or a response from before a
+fabric reset could end the first transfer after it. 20 ns is 27 link cycles
+and 8 fabric cycles, and covers both resets alone or together.
 
 Holding the link domain in reset for the depth of its deepest pipeline means
-that every stage register has been clocked while the inputs are ignored, so no
-value from before the reset is left in any pipeline register, with or without a
-reset of its own. The longest chain is 18.7 ns, and 20 ns (27 link cycles, 8
-fabric cycles) covers both resets, alone or together.
+that every stage register has been clocked while the inputs are ignored. No
+value from before the reset is then left in any pipeline register, with or
+without a reset of its own.
 
 Test structures
 ---------------
