@@ -27,12 +27,12 @@ The ports and their functions are listed in Aricant-FEI interface, Ports.
      - clock
    * - west
      - ``w_ds_valid``, ``w_ds_flit[319:0]`` in, over the lower half of the
-       lane area; ``w_us_valid``, ``w_us_flit[319:0]`` out, above them
+       lane area, and ``w_us_valid``, ``w_us_flit[319:0]`` out, above them
      - M4, M6
      - ``clk_link``
    * - east
      - ``e_ds_valid``, ``e_ds_flit[319:0]`` out, over the lower half of the
-       lane area; ``e_us_valid``, ``e_us_flit[319:0]`` in, above them
+       lane area, and ``e_us_valid``, ``e_us_flit[319:0]`` in, above them
      - M4, M6
      - ``clk_link``
    * - north

@@ -23,13 +23,13 @@ backpressure, at one flit per link cycle. At 1.35 GHz that is 432 Gb/s, above
 the 400 Gb/s of the 16-lane, 25 Gb/s channel. The flit format is given in
 Aricant-FEI interface, Flit streams.
 
-Each direction has its own lane, predictor and log. A flit spends exactly six
+Each direction has a lane, a predictor and a log. A flit spends exactly six
 link cycles in its lane, whether or not a rule hits it. The downstream
 direction also feeds the replay model and the tracker, and the upstream acks
 and naks feed the tracker after they have been corrupted. Configuration, the
 counters and the logs are reached over a 32-bit AHB-Lite slave on the fabric
-clock, which also raises the interrupt. All configuration and every checker
-lives in the link clock domain.
+clock, which also raises the interrupt. All configuration and all checkers
+are in the link clock domain.
 
 Units
 -----
@@ -92,7 +92,8 @@ Units
      - one per clock domain
      - synchronizer of an asynchronous reset input
 
-Every macro, clock gate and synchronizer is instantiated through its wrapper.
+Macros, clock gates and synchronizers are instantiated only through these
+wrappers.
 
 RULES, the number of rules in each direction, is the sizing parameter of the
 block. Its range is 3 to 16. It is 12 until trial synthesis, and is then set
@@ -115,7 +116,8 @@ is affine because of its all-ones start value. For a flit ``x`` with CRC field
 zero. The outgoing syndrome is therefore the arrival syndrome XOR
 ``m[319:304]`` XOR ``L(m)`` without fix-up, and equals the arrival syndrome
 with fix-up. The outcome of an injection depends only on the mask and the
-arrival syndrome, and the lane never needs the CRC of the whole outgoing flit.
+arrival syndrome, and the lane does not need the CRC of the whole outgoing
+flit.
 
 Lane pipeline
 -------------
@@ -172,18 +174,18 @@ Outcome predictor
 The predictor of each direction takes the mask, the incoming header, the
 fix-up flag, the hit vector, the lowest hit rule's pointers, the arrival
 syndrome and the entry time from S4, and ``L(m)`` from S5. It runs beside the
-lane, off the flit path, at one flit per cycle. Every syndrome it needs is an
-XOR tree of mask bits:
+lane, off the flit path, at one flit per cycle. The syndromes it needs are XOR
+trees of mask bits:
 
-* the SEC-DED syndrome of each beat, compared with the 72 columns of the code;
+* the SEC-DED syndrome of each beat, compared with the 72 columns of the code,
 * ``S0`` and ``S1`` of each symbol pair, with the count of nonzero symbols
   (none, one, several) and the error position from the logarithms of the two
-  syndromes;
+  syndromes,
 * the outgoing syndrome, from the arrival syndrome, ``m[319:304]`` and
   ``L(m)``.
 
 It decides the two verdicts in the order of Aricant-FEI interface, Predicted
-outcome, and assembles the four-word record of Log record. The RTL uses three
+outcome, and assembles the record of Aricant-FEI interface, Log record. It uses three
 register stages, so a record reaches its log 7 cycles after the flit arrived,
 one per hit flit and in the order of the flits.
 
@@ -198,7 +200,7 @@ covers the replay bit. A poison bit that differs from the stored copy is a
 poison mismatch.
 
 The arrival CRC check takes the cycle that the replay path had to spare, so
-the replay flag still leaves the block exactly at the specification's maximum
+the replay flag still leaves the block at the specification's maximum
 of 7 cycles.
 
 .. list-table::
@@ -245,7 +247,7 @@ The accesses issued from S2 depend on the flit:
      - none
 
 Reads and writes are issued from the same stage and one flit arrives per
-cycle, so a read and a write never meet in one cycle. A replay in the cycle
+cycle, so a read and a write cannot meet in one cycle. A replay in the cycle
 after its original reads the new copy.
 
 Copy flags
@@ -280,9 +282,9 @@ The tape-out release withdraws ``fakeregfile_128x64``. A set-up script
 derives the release from the installed ASAP7 memories at build time. It writes
 the LEF and Liberty views of ``fakeregfile_64x64`` and ``fakeram7_128x64`` to
 ``build/release/`` and leaves the withdrawn view out, so that synthesis and
-layout cannot find it. Every netlist that the build writes is checked to hold
-no instance of it. The macros have typical views only, so every figure that
-rests on them is an estimate.
+layout cannot find it. Each netlist that the build writes is checked to hold
+no instance of it. The macros have typical views only, and figures that rest
+on them are estimates.
 
 Tracker and monitor port
 ------------------------
@@ -359,7 +361,7 @@ its synchronized toggle changes. A held bus is launched no later than its
 toggle and stays stable until the next transfer, and the toggle needs at least
 two edges of the receiving clock to pass the synchronizer. A maximum delay
 below one period of the receiving clock (740.7 ps into the link domain, 2.5 ns
-into the fabric domain) on every path between the clocks therefore leaves the
+into the fabric domain) on all paths between the clocks therefore leaves the
 bus settled before it is sampled. The constraints give these bounds with
 ``set_max_delay -ignore_clock_latency`` and ``set_false_path -hold``, never
 with clock groups.
@@ -394,7 +396,7 @@ going, so that the block has settled before the release passes the same
 synchronizers. A synchronizer is counted at 3 cycles of its clock at most,
 for sampling and two stages (2.2 ns in the link domain, 7.5 ns in the fabric
 domain), and at one cycle at least, so a domain leaves reset no sooner than
-one of its own cycles after the release.
+one of its cycles after the release.
 
 .. list-table::
    :header-rows: 1
@@ -456,8 +458,8 @@ synchronizer's first stage. The scan ports stand in the RTL, with
 Every clock gate is an ASAP7 integrated clock gate behind ``fei_clock_gate``,
 with its test enable on ``scan_en``. The lanes gate their stage registers on
 valid, and the rules, logs and replay registers gate on their own enables. The
-memory wrappers hold every macro enable off while ``scan_en`` is high, so that
-shifting never writes or reads a macro.
+memory wrappers hold the macro enables off while ``scan_en`` is high, so that
+shifting does not write or read a macro.
 
 Floorplan
 ---------
@@ -517,7 +519,7 @@ Regions
    * - north band
      - about 25 um
      - the two macros of ``u_log_ds`` west of centre and those of ``u_log_us``
-       east of it, each pair facing across its own channel, with the register
+       east of it, each pair facing across a channel, with the register
        file, bridge and AHB slave between them under the AHB pins
 
 The macro pins of both kinds lie on one edge on M4, so a facing pair shares
@@ -559,7 +561,7 @@ Pins
        ``rst_link_n``
      - M5
 
-Each flit bus and its valid, 321 pins, lies over the 51 um of its own lane.
+Each flit bus and its valid, 321 pins, lies over the 51 um of its lane.
 Split over two layers that is one pin every 0.32 um, or every seventh M4
 track (48 nm pitch) and every fifth M6 track (64 nm pitch).
 
@@ -669,7 +671,7 @@ budget between levels.
 Verification figures
 --------------------
 
-Every testbench run prints the figures below that apply to it, and the
+Each testbench run prints the figures below that apply to it, and the
 sign-off goals hold them to the specification.
 
 .. list-table::
