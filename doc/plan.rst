@@ -185,9 +185,9 @@ trees of mask bits:
   ``L(m)``.
 
 It decides the two verdicts in the order of Aricant-FEI interface, Predicted
-outcome, and assembles the record of Aricant-FEI interface, Log record. It uses three
-register stages, so a record reaches its log 7 cycles after the flit arrived,
-one per hit flit and in the order of the flits.
+outcome, and assembles the record of Aricant-FEI interface, Log record. It uses
+three register stages, so a record reaches its log 7 cycles after the flit
+arrived, one per hit flit and in the order of the flits.
 
 Replay model
 ------------
