@@ -334,8 +334,8 @@ events are not counted in ``MON_DROPS``. Code 5 or 6 meeting a downstream
 event in one tracker cycle, or code 6 meeting code 5, is dropped from the port
 and counted in ``MON_DROPS``. Every event sets
 its status bit and counts in its counter, whether or not it reaches the port.
-The retry protocol and these events are defined in the retry protocol section
-of the Aricant-FEI plan.
+The retry protocol and these events are defined in the document Retry
+protocol and tracker.
 
 AHB-Lite slave
 --------------
