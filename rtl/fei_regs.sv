@@ -44,7 +44,6 @@ module fei_regs #(
   input  logic [1:0]                   log_full_event,
   input  logic [1:0]                   log_drop_event,
 
-  output logic [31:0]                  time_now,
   output logic [31:0]                  time_at_entry,
   output logic                         irq_level
 );
@@ -79,6 +78,7 @@ module fei_regs #(
   logic [31:0]      mon_drops;
   logic [7:0][31:0] events;
   logic [31:0]      replays;
+  logic [31:0]      time_now;
 
   logic [1:0][31:0] rule_read;
   logic [31:0]      misc_read;
