@@ -1,0 +1,186 @@
+SHELL := /bin/bash
+.SHELLFLAGS := -euo pipefail -c
+.DELETE_ON_ERROR:
+.SUFFIXES:
+.DEFAULT_GOAL := synth
+
+export FLOW_HOME ?= /opt/orfs/flow
+PYTHON ?= python3
+TOP := fei
+RULES ?= 12
+
+BUILD := build
+STAGE_DIR := $(BUILD)/fei
+RELEASE_DIR := $(BUILD)/release
+HASH_DIR := $(BUILD)/hash
+SIM_DIR := $(BUILD)/sim
+VIEWS_DIR := $(BUILD)/views
+EQUIV_DIR := $(BUILD)/equiv
+
+RTL := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+MODELS := $(sort $(wildcard tb/models/*.sv))
+
+include tools/tools.mk
+
+.PHONY: FORCE release synth floorplan place cts route final views signoff model test \
+        sim_reset sim_scan equiv check_withdrawn clean
+
+# Each stage depends on a stamp that holds the digest of its inputs' content and settings.
+# The stamp is recomputed on every run but rewritten only when the digest changes, so a
+# stage is redone when what it reads changes, not when a file is merely touched.
+# $(call stage_inputs,STAGE,FILES,SETTINGS)
+define stage_inputs
+STAGE_FILES_$(1) := $(2)
+STAGE_SETTINGS_$(1) := $(3)
+$(HASH_DIR)/$(1).sha: $(2)
+endef
+
+FORCE:
+
+$(HASH_DIR)/%.sha: FORCE
+	@$(PYTHON) scripts/content_hash.py $@ $(STAGE_SETTINGS_$*) -- $(STAGE_FILES_$*)
+
+# memory release
+RELEASED := fakeregfile_64x64 fakeram7_128x64
+KIT_MEMORIES := $(foreach macro,$(RELEASED),$(FLOW_HOME)/platforms/asap7/lef/$(macro).lef \
+                                            $(FLOW_HOME)/platforms/asap7/lib/NLDM/$(macro).lib)
+$(eval $(call stage_inputs,release,scripts/memory_release.py $(MODELS) $(KIT_MEMORIES)))
+
+$(RELEASE_DIR)/manifest.txt: $(HASH_DIR)/release.sha
+	$(PYTHON) scripts/memory_release.py --models tb/models --out $(RELEASE_DIR)
+
+release: $(RELEASE_DIR)/manifest.txt
+
+# synthesis
+$(eval $(call stage_inputs,synth,$(RTL) tools/synth.tcl tools/tools.mk constraints/func.sdc \
+  $(RELEASE_DIR)/manifest.txt,RULES=$(RULES) SLVT=$(SYNTH_SLVT_GROUPS)))
+
+$(STAGE_DIR)/1_synth.v: $(HASH_DIR)/synth.sha
+	@mkdir -p $(STAGE_DIR)
+	rm -rf $(STAGE_DIR)/stages
+	SYNTH_OUT=$(STAGE_DIR) SYNTH_TOP=$(TOP) SYNTH_RULES=$(RULES) SYNTH_FILES="$(RTL)" \
+	  SYNTH_SDC=constraints/func.sdc $(SYNTH) > $(STAGE_DIR)/synth.log 2>&1 \
+	  || { tail -30 $(STAGE_DIR)/synth.log; exit 1; }
+	cp constraints/func.sdc $(STAGE_DIR)/1_synth.sdc
+	$(PYTHON) scripts/check_withdrawn.py $@
+	cat $(STAGE_DIR)/synth_counts.txt
+
+$(STAGE_DIR)/1_synth.sdc: $(STAGE_DIR)/1_synth.v ;
+
+synth: $(STAGE_DIR)/1_synth.v $(STAGE_DIR)/1_synth.sdc
+
+# layout stages: floorplan, place, cts, route, final
+-include flow/layout.mk
+
+final: $(STAGE_DIR)/6_final.checked
+
+$(STAGE_DIR)/6_final.checked: $(STAGE_DIR)/6_final.v
+	$(PYTHON) scripts/check_withdrawn.py $< $(STAGE_DIR)/6_final.def
+	touch $@
+
+check_withdrawn:
+	$(PYTHON) scripts/check_withdrawn.py $(wildcard $(STAGE_DIR)/1_synth.v $(STAGE_DIR)/6_final.v)
+
+# hand-off views
+VIEW_CORNERS := SS TT FF
+
+$(VIEWS_DIR)/fei.gds: $(STAGE_DIR)/6_final.gds
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(VIEWS_DIR)/fei.v: $(STAGE_DIR)/6_final.v $(STAGE_DIR)/6_final.checked
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(VIEWS_DIR)/fei_%.sdc: constraints/%.sdc
+	@mkdir -p $(@D)
+	cp $< $@
+
+# The timing views take their inputs' drive from the integrating level, so the views are
+# characterized from the functional constraints without the port driving cells.
+$(VIEWS_DIR)/characterize.sdc: constraints/func.sdc
+	@mkdir -p $(@D)
+	grep -v '^set_driving_cell' $< > $@
+
+$(eval $(call stage_inputs,abstract,flow/abstract.tcl $(STAGE_DIR)/6_final.odb))
+
+$(VIEWS_DIR)/fei.lef: $(HASH_DIR)/abstract.sha
+	@mkdir -p $(@D)
+	VIEW_DIR=$(VIEWS_DIR) $(LAYOUT) flow/abstract.tcl > $(VIEWS_DIR)/abstract.log 2>&1 \
+	  || { tail -30 $(VIEWS_DIR)/abstract.log; exit 1; }
+
+$(foreach corner,$(VIEW_CORNERS),$(eval $(call stage_inputs,views_$(corner), \
+  flow/views.tcl $(STAGE_DIR)/6_final.odb $(VIEWS_DIR)/characterize.sdc,$(corner))))
+
+# one session for each corner, so that no corner's clock to output leaks into another's view
+$(VIEWS_DIR)/fei_%.lib $(VIEWS_DIR)/fei_%.spef: $(HASH_DIR)/views_%.sha
+	VIEW_CORNER=$* VIEW_SDC=$(VIEWS_DIR)/characterize.sdc VIEW_DIR=$(VIEWS_DIR) \
+	  $(LAYOUT) flow/views.tcl > $(VIEWS_DIR)/views_$*.log 2>&1 \
+	  || { tail -30 $(VIEWS_DIR)/views_$*.log; exit 1; }
+
+views: $(VIEWS_DIR)/fei.gds $(VIEWS_DIR)/fei.lef $(VIEWS_DIR)/fei.v \
+       $(VIEWS_DIR)/fei_func.sdc $(VIEWS_DIR)/fei_shift.sdc \
+       $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/fei_$(corner).lib $(VIEWS_DIR)/fei_$(corner).spef)
+
+# simulation models: run-time copies of the kit's cells in each threshold flavour
+KIT_CELLS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+CELL_SOURCES := $(KIT_CELLS)/asap7sc7p5t_INVBUF_RVT_TT_201020.v $(KIT_CELLS)/asap7sc7p5t_SIMPLE_RVT_TT_201020.v \
+                $(KIT_CELLS)/asap7sc7p5t_AO_RVT_TT_201020.v $(KIT_CELLS)/asap7sc7p5t_OA_RVT_TT_201020.v \
+                $(KIT_CELLS)/asap7sc7p5t_SEQ_RVT_TT_220101.v $(KIT_CELLS)/empty.v
+CELL_MODELS := $(SIM_DIR)/cells/cells_R.v $(SIM_DIR)/cells/cells_L.v $(SIM_DIR)/cells/cells_SL.v
+
+# the flavours differ only in the name's suffix, and each copy keeps its primitives apart
+$(SIM_DIR)/cells/cells_%.v: $(CELL_SOURCES)
+	@mkdir -p $(@D)
+	cat $^ | sed -e 's/_ASAP7_75t_R\b/_ASAP7_75t_$*/g' -e 's/\baltos_/altos_$*_/g' > $@
+
+# four-state reset simulation: no control output unknown after both resets
+SIM_NETLIST ?= $(STAGE_DIR)/1_synth.v
+
+sim_reset: $(SIM_NETLIST) $(CELL_MODELS)
+	@mkdir -p $(SIM_DIR)/reset
+	cd $(SIM_DIR)/reset && timeout 900 $(SIM) --top reset_xcheck_tb $(abspath scripts/reset_xcheck_tb.sv) \
+	  $(abspath $(SIM_NETLIST) $(CELL_MODELS) $(MODELS)) 2>&1 | tee $(notdir $(SIM_NETLIST)).log
+	grep -Eq '$(SIM_PASS)' $(SIM_DIR)/reset/$(notdir $(SIM_NETLIST)).log
+
+# scan shift simulation through every chain of the stitched netlist
+SCAN_NETLIST ?= $(STAGE_DIR)/6_final.v
+SCAN_CHAINS ?= $(STAGE_DIR)/scan_chains.txt
+
+sim_scan: $(SCAN_NETLIST) $(SCAN_CHAINS) $(CELL_MODELS)
+	@mkdir -p $(SIM_DIR)/scan
+	$(PYTHON) scripts/scan_shift.py --netlist $(SCAN_NETLIST) --chains $(SCAN_CHAINS) \
+	  --out $(SIM_DIR)/scan/scan_shift_tb.sv
+	cd $(SIM_DIR)/scan && timeout 1800 $(SIM) --top scan_shift_tb scan_shift_tb.sv \
+	  $(abspath $(SCAN_NETLIST) $(CELL_MODELS) $(MODELS)) 2>&1 | tee $(notdir $(SCAN_NETLIST)).log
+	grep -Eq '$(SIM_PASS)' $(SIM_DIR)/scan/$(notdir $(SCAN_NETLIST)).log
+
+# equivalence of the last netlist with the RTL
+EQUIV_NETLIST ?= $(lastword $(wildcard $(STAGE_DIR)/1_synth.v $(STAGE_DIR)/6_final.v))
+
+equiv: $(EQUIV_NETLIST)
+	$(EQUIV) $(EQUIV_NETLIST) $(STAGE_DIR)/stages $(EQUIV_DIR)/$(basename $(notdir $(EQUIV_NETLIST))) \
+	  $(TOP) $(RULES) $(RTL)
+
+# protocol models
+ifneq ($(wildcard model/model.mk),)
+include model/model.mk
+else
+model:
+	@echo "model/model.mk is missing"; exit 1
+endif
+
+test:
+	scripts/run_tests.sh
+
+# sign-off rebuilds every stage from an empty build folder
+signoff:
+	rm -rf $(STAGE_DIR) $(RELEASE_DIR) $(HASH_DIR) $(SIM_DIR) $(VIEWS_DIR) $(EQUIV_DIR)
+	$(MAKE) views
+	signoff run signoff/fei.toml
+	$(MAKE) sim_reset SIM_NETLIST=$(STAGE_DIR)/6_final.v
+	$(MAKE) sim_scan
+	$(MAKE) check_floorplan
+
+clean:
+	rm -rf $(STAGE_DIR) $(RELEASE_DIR) $(HASH_DIR) $(SIM_DIR) $(VIEWS_DIR) $(EQUIV_DIR)
