@@ -19,6 +19,10 @@ read_rtl -top $env(SYNTH_TOP) -parameter RULES=$env(SYNTH_RULES) {*}$env(SYNTH_F
 
 read_sdc -read_dir /opt/signoff $env(SYNTH_SDC)
 
+# Port budgets count from the mean clock arrival at the registers, so the depth of the tree is
+# not charged to the port paths: the clocks are taken as balanced at the registers.
+set_clock_latency 0 [all_clocks]
+
 synthesize -stages $out/stages
 write_netlist $out/1_synth.v
 write_reference $out/reference.v
