@@ -1,0 +1,90 @@
+#!/usr/bin/env bash
+set -uo pipefail
+
+make=${MAKE:-make}
+log_dir=build/test
+mkdir -p "$log_dir"
+passed=0
+failed=0
+stopped=""
+
+report() {
+  local verdict=$1 name=$2 detail=$3
+  printf '%-5s %-28s %s\n' "$verdict" "$name" "$detail"
+  if [ "$verdict" = PASS ]; then passed=$((passed + 1)); else failed=$((failed + 1)); fi
+}
+
+# step NAME COMMAND...: passes when the command exits 0
+step() {
+  local name=$1
+  shift
+  local log=$log_dir/$name.log
+  local start=$SECONDS
+  if "$@" > "$log" 2>&1; then
+    report PASS "$name" "$((SECONDS - start)) s"
+    return 0
+  fi
+  report FAIL "$name" "$((SECONDS - start)) s, see $log"
+  tail -15 "$log" | sed 's/^/      /'
+  return 1
+}
+
+# refused NAME PATTERN COMMAND...: passes when a check rejects its bad input with its own verdict,
+# so that a crash or a missing tool is not taken for a rejection
+refused() {
+  local name=$1 verdict=$2
+  shift 2
+  local log=$log_dir/$name.log
+  if "$@" > "$log" 2>&1; then
+    report FAIL "$name" "accepted its bad input, see $log"
+  elif grep -Eq "$verdict" "$log"; then
+    report PASS "$name" "rejected its bad input"
+  else
+    report FAIL "$name" "ended without a verdict, see $log"
+    tail -15 "$log" | sed 's/^/      /'
+  fi
+}
+
+# layout stage NAME: skipped once an earlier stage failed
+stage() {
+  local name=$1
+  if [ -n "$stopped" ]; then
+    report FAIL "$name" "not run, $stopped failed"
+    return 1
+  fi
+  step "$name" "$make" "$name" || stopped=$name
+}
+
+# sign-off configuration and bench
+step lock signoff lock
+step signoff_bench signoff run signoff/fei.toml --only lock,design,bench
+
+# own checks on their bad inputs
+refused withdrawn_case 'withdrawn macro' python3 scripts/check_withdrawn.py tests/cases/withdrawn_macro.v
+refused reset_sim_case 'XCHECK FAIL' "$make" sim_reset SIM_NETLIST=tests/cases/unreset_control.v
+step scan_sim_tiny "$make" sim_scan SCAN_NETLIST=tests/cases/scan_tiny.v SCAN_CHAINS=tests/cases/scan_tiny_chains.txt
+refused scan_sim_case 'SCAN FAIL' "$make" sim_scan SCAN_NETLIST=tests/cases/scan_tiny_broken.v \
+  SCAN_CHAINS=tests/cases/scan_tiny_chains.txt
+
+# full-size flow as far as it goes
+stage release
+stage synth
+step reset_sim "$make" sim_reset SIM_NETLIST=build/fei/1_synth.v
+stage floorplan
+stage place
+if [ -f build/fei/3_place.def ]; then
+  step early signoff run signoff/fei.toml --early build/fei/3_place.def
+else
+  step early signoff run signoff/fei.toml --early build/fei/1_synth.v
+fi
+step check_floorplan "$make" check_floorplan
+stage cts
+stage route
+stage final
+if [ -f build/fei/6_final.v ] && [ -z "$stopped" ]; then
+  step scan_sim "$make" sim_scan
+fi
+step equiv "$make" equiv
+
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
