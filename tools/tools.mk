@@ -21,3 +21,7 @@ SIM_PASS = XCHECK PASS|SCAN PASS
 EQUIV_LIBS = $(call cell_libs,LVT,$(CELL_GROUPS)) $(call cell_libs,RVT,$(CELL_GROUPS)) \
              $(call cell_libs,SLVT,$(CELL_GROUPS)) $(sort $(wildcard $(RELEASE_DIR)/lib/*.lib))
 EQUIV = EQUIV_LIBS="$(EQUIV_LIBS)" THREADS=$(THREADS) tools/equiv.sh
+
+# open tools: GDS merge and layout pictures
+KLAYOUT = klayout
+VIEWER = openroad -no_init -no_splash -exit
