@@ -109,18 +109,21 @@ $(VIEWS_DIR)/fei.lef: $(HASH_DIR)/abstract.sha
 	VIEW_DIR=$(VIEWS_DIR) $(LAYOUT) flow/abstract.tcl > $(VIEWS_DIR)/abstract.log 2>&1 \
 	  || { tail -30 $(VIEWS_DIR)/abstract.log; exit 1; }
 
+$(VIEWS_DIR)/fei.spef: $(STAGE_DIR)/6_final.spef
+	@mkdir -p $(@D)
+	cp $< $@
+
 $(foreach corner,$(VIEW_CORNERS),$(eval $(call stage_inputs,views_$(corner), \
   flow/views.tcl $(STAGE_DIR)/6_final.odb $(VIEWS_DIR)/characterize.sdc,$(corner))))
 
 # one session for each corner, so that no corner's clock to output leaks into another's view
-$(VIEWS_DIR)/fei_%.lib $(VIEWS_DIR)/fei_%.spef: $(HASH_DIR)/views_%.sha
+$(VIEWS_DIR)/fei_%.lib: $(HASH_DIR)/views_%.sha
 	VIEW_CORNER=$* VIEW_SDC=$(VIEWS_DIR)/characterize.sdc VIEW_DIR=$(VIEWS_DIR) \
 	  $(LAYOUT) flow/views.tcl > $(VIEWS_DIR)/views_$*.log 2>&1 \
 	  || { tail -30 $(VIEWS_DIR)/views_$*.log; exit 1; }
 
-views: $(VIEWS_DIR)/fei.gds $(VIEWS_DIR)/fei.lef $(VIEWS_DIR)/fei.v \
-       $(VIEWS_DIR)/fei_func.sdc $(VIEWS_DIR)/fei_shift.sdc \
-       $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/fei_$(corner).lib $(VIEWS_DIR)/fei_$(corner).spef)
+views: $(VIEWS_DIR)/fei.gds $(VIEWS_DIR)/fei.lef $(VIEWS_DIR)/fei.v $(VIEWS_DIR)/fei.spef \
+       $(VIEWS_DIR)/fei_func.sdc $(VIEWS_DIR)/fei_shift.sdc $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/fei_$(corner).lib)
 
 # simulation models: run-time copies of the kit's cells in each threshold flavour
 KIT_CELLS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
@@ -129,10 +132,11 @@ CELL_SOURCES := $(KIT_CELLS)/asap7sc7p5t_INVBUF_RVT_TT_201020.v $(KIT_CELLS)/asa
                 $(KIT_CELLS)/asap7sc7p5t_SEQ_RVT_TT_220101.v $(KIT_CELLS)/empty.v
 CELL_MODELS := $(SIM_DIR)/cells/cells_R.v $(SIM_DIR)/cells/cells_L.v $(SIM_DIR)/cells/cells_SL.v
 
-# the flavours differ only in the name's suffix, and each copy keeps its primitives apart
+# the flavours differ only in the name's suffix, and each copy keeps its primitives and their guards apart
 $(SIM_DIR)/cells/cells_%.v: $(CELL_SOURCES)
 	@mkdir -p $(@D)
-	cat $^ | sed -e 's/_ASAP7_75t_R\b/_ASAP7_75t_$*/g' -e 's/\baltos_/altos_$*_/g' > $@
+	cat $^ | sed -e 's/_ASAP7_75t_R\b/_ASAP7_75t_$*/g' -e 's/\baltos_/altos_$*_/g' \
+	  -e 's/_udp_def_altos_/_udp_def_altos_$*_/g' > $@
 
 # four-state reset simulation: no control output unknown after both resets
 SIM_NETLIST ?= $(STAGE_DIR)/1_synth.v
@@ -180,7 +184,7 @@ signoff:
 	signoff run signoff/fei.toml
 	$(MAKE) sim_reset SIM_NETLIST=$(STAGE_DIR)/6_final.v
 	$(MAKE) sim_scan
-	$(MAKE) check_floorplan
+	$(MAKE) check-floorplan
 
 clean:
 	rm -rf $(STAGE_DIR) $(RELEASE_DIR) $(HASH_DIR) $(SIM_DIR) $(VIEWS_DIR) $(EQUIV_DIR)
