@@ -284,6 +284,7 @@ module fei #(
     .clk             (clk_link),
     .rst             (rst_link),
     .scan_en         (scan_en),
+    .in_number       (w_ds_flit[7:0]),
     .s2_valid        (s2_valid[DS]),
     .s2_flit         (s2_flit[DS]),
     .s2_clean        (s2_clean[DS]),

@@ -3,6 +3,7 @@ module fei_replay (
   input  logic         rst,
   input  logic         scan_en,
 
+  input  logic [7:0]   in_number,
   input  logic         s2_valid,
   input  logic [319:0] s2_flit,
   input  logic         s2_clean,
@@ -30,6 +31,9 @@ module fei_replay (
   logic         read_copy;
   logic         write_copy;
   logic         wrapped;
+  logic [7:0]   s1_number;
+  logic         s1_in_gap;
+  logic         copy_found;
   logic [255:0] copy;
   logic [255:0] no_copy;
   logic         copy_clock;
@@ -43,7 +47,7 @@ module fei_replay (
   assign sequence_number = s2_flit[7:0];
   assign bank_select = sequence_number[7:6];
   assign data_flit = s2_valid & s2_clean & (s2_flit[15:12] == 4'd1);
-  assign have_copy = copy[sequence_number];
+  assign have_copy = copy_found;
   assign read_copy = data_flit & s2_flit[11] & have_copy;
   assign write_copy = data_flit & ~read_copy;
 
@@ -57,6 +61,22 @@ module fei_replay (
     assign at_or_after_expected = (9'(k) >= {1'b0, expected});
     assign before_sequence = (9'(k) < {1'b0, sequence_number});
     assign no_copy[k] = gap & (wrapped ? (at_or_after_expected | before_sequence) : (at_or_after_expected & before_sequence));
+  end
+
+  // The copy flag of each flit is looked up in S1, as S2 of the flit ahead
+  // will leave it, so that S2 drives the macro enables from registers.
+  always_ff @(posedge clk) begin
+    s1_number <= in_number;
+  end
+
+  assign s1_in_gap = wrapped ? ((s1_number >= expected) | (s1_number < sequence_number)) : ((s1_number >= expected) & (s1_number < sequence_number));
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      copy_found <= 1'b0;
+    end else begin
+      copy_found <= (copy[s1_number] & ~(gap & s1_in_gap)) | (write_copy & (s1_number == sequence_number));
+    end
   end
 
   fei_clock_gate u_copy_gate (

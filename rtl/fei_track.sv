@@ -93,33 +93,44 @@ module fei_track (
   assign replay_after_flit = in_order ? sequence_after : replay_next;
   assign allowed_after_flit = allowed & ~original & ~(in_order & (sequence_after == expected));
 
-  // ack or nak, seen against the window after the flit
+  // Ack or nak, seen against the window after the flit. Both outcomes of the
+  // flit are worked out beside each other and chosen late, to keep the
+  // tracker cycle short.
   logic [7:0] named;
   logic [7:0] named_after;
+  logic [7:0] named_distance;
+  logic       outside_after_original;
+  logic       outside_otherwise;
   logic       outside_event;
   logic       progress;
+  logic       nak_taken;
+  logic       replay_wanted;
   logic [7:0] acknowledged_after;
-  logic [7:0] replay_after_ack;
-  logic       allowed_after_ack;
 
   assign named = us_named[DELAY-1];
   assign named_after = named + 8'd1;
-  assign outside_event = us_take[DELAY-1] & ((named - acknowledged) > (expected_after_flit - acknowledged - 8'd1));
+  assign named_distance = named - acknowledged;
+  assign outside_after_original = named_distance > (sequence_number - acknowledged);
+  assign outside_otherwise = named_distance > outstanding;
+  assign outside_event = us_take[DELAY-1] & (original ? outside_after_original : outside_otherwise);
   assign progress = us_take[DELAY-1] & ~outside_event;
+  assign nak_taken = progress & us_nak[DELAY-1];
+  assign replay_wanted = original ? (named != sequence_number) : (named_after != expected);
   assign acknowledged_after = progress ? named : acknowledged;
-  assign replay_after_ack = (progress & us_nak[DELAY-1]) ? named_after : replay_after_flit;
-  assign allowed_after_ack = (progress & us_nak[DELAY-1]) ? (named_after != expected_after_flit) : allowed_after_flit;
 
-  // retry timer
-  logic        timer_clear;
-  logic [23:0] timer_next;
-  logic        timeout_event;
-  logic [7:0]  rollback;
+  // Retry timer. A taken ack or nak clears it anyway, so the outstanding
+  // count that matters is the one with A unchanged.
+  logic       none_outstanding;
+  logic       timer_hits;
+  logic       timer_clear;
+  logic       timeout_event;
+  logic [7:0] rollback;
 
-  assign timer_clear = (timeout == 24'd0) | progress | allowed_after_ack | (expected_after_flit == acknowledged_after + 8'd1);
-  assign timer_next = timer + 24'd1;
-  assign timeout_event = ~timer_clear & (timer_next == timeout);
-  assign rollback = acknowledged_after + 8'd1;
+  assign none_outstanding = original ? (sequence_number == acknowledged) : (outstanding == 8'd0);
+  assign timer_hits = (timer + 24'd1) == timeout;
+  assign timer_clear = (timeout == 24'd0) | progress | allowed_after_flit | none_outstanding;
+  assign timeout_event = ~timer_clear & timer_hits;
+  assign rollback = acknowledged + 8'd1;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -132,9 +143,23 @@ module fei_track (
     end else begin
       expected <= expected_after_flit;
       acknowledged <= acknowledged_after;
-      replay_next <= timeout_event ? rollback : replay_after_ack;
-      allowed <= timeout_event | allowed_after_ack;
-      timer <= (timer_clear | timeout_event) ? 24'd0 : timer_next;
+      if (timeout_event) begin
+        replay_next <= rollback;
+      end else if (nak_taken) begin
+        replay_next <= named_after;
+      end else begin
+        replay_next <= replay_after_flit;
+      end
+      if (nak_taken) begin
+        allowed <= replay_wanted;
+      end else begin
+        allowed <= timeout_event | allowed_after_flit;
+      end
+      if (timer_clear || timeout_event) begin
+        timer <= 24'd0;
+      end else begin
+        timer <= timer + 24'd1;
+      end
       if (original) begin
         damaged <= 1'b0;
       end else if (ds_valid && !ds_clean) begin
