@@ -1,0 +1,33 @@
+# Port registers are held within a band along their own edge and lane, so that the flit
+# ports see short, even wires. The regions are inclusive: other cells may share them.
+set block [ord::get_db_block]
+foreach group_setting $port_register_groups {
+  lassign $group_setting pattern edge lane
+  set members {}
+  foreach inst [$block getInsts] {
+    if {[string match $pattern [$inst getName]] && ![[$inst getMaster] isBlock]} { lappend members $inst }
+  }
+  if {![llength $members]} { error "guides: no register matches $pattern" }
+  if {$edge eq "west"} {
+    set x1 $core_llx
+    set x2 [expr {$core_llx + $port_register_depth}]
+  } else {
+    set x1 [expr {$core_urx - $port_register_depth}]
+    set x2 $core_urx
+  }
+  if {$lane eq "down"} {
+    set y1 $lane_bottom
+    set y2 $lane_middle
+  } else {
+    set y1 $lane_middle
+    set y2 $lane_top
+  }
+  set name "ports_[string map {. _ * {}} $pattern]"
+  set region [odb::dbRegion_create $block $name]
+  odb::dbBox_create $region [ord::microns_to_dbu $x1] [ord::microns_to_dbu $y1] \
+    [ord::microns_to_dbu $x2] [ord::microns_to_dbu $y2]
+  set group [odb::dbGroup_create $region $name]
+  foreach inst $members { $group addInst $inst }
+  puts [format "guides: %d registers of %s within %.1f to %.1f um, %.1f to %.1f um" \
+    [llength $members] $pattern $x1 $x2 $y1 $y2]
+}
