@@ -53,6 +53,12 @@ set_output_delay {*}$link -min 0 [get_ports {e_ds_valid e_ds_flit[*]}]
 set_output_delay {*}$link -max 296 [get_ports {mon_valid mon_code[*] mon_seq[*]}]
 set_output_delay {*}$link -min 0 [get_ports {mon_valid mon_code[*] mon_seq[*]}]
 
+# scan chains, idle in this mode but timed as the tester's other south-edge ports
+set_input_delay {*}$link -max 296 [get_ports {scan_in[*]}]
+set_input_delay {*}$link -min 0 [get_ports {scan_in[*]}]
+set_output_delay {*}$link -max 296 [get_ports {scan_out[*]}]
+set_output_delay {*}$link -min 0 [get_ports {scan_out[*]}]
+
 # AHB-Lite slave and interrupt
 set fabric [at_mean_arrival clk_fab]
 set ahb_inputs [get_ports {ahb_hsel ahb_haddr[*] ahb_htrans[*] ahb_hwrite ahb_hsize[*] ahb_hwdata[*] ahb_hready}]
