@@ -15,6 +15,13 @@ def fail(message):
     sys.exit(1)
 
 
+# names may come as Tcl list words, braced or with escaped brackets
+def plain(word):
+    if word.startswith("{") and word.endswith("}"):
+        word = word[1:-1]
+    return re.sub(r"\\(.)", r"\1", word)
+
+
 def read_chains(path):
     chains = []
     try:
@@ -27,7 +34,8 @@ def read_chains(path):
             continue
         if len(words) < 4 or not words[0].isdigit():
             fail(f"{path}:{number}: expected index, scan input, scan output and flops")
-        chains.append({"index": int(words[0]), "input": words[1], "output": words[2], "flops": words[3:]})
+        names = [plain(word) for word in words]
+        chains.append({"index": int(names[0]), "input": names[1], "output": names[2], "flops": names[3:]})
     if not chains:
         fail(f"{path} lists no chain")
     return chains
