@@ -23,6 +23,9 @@ read_sdc -read_dir /opt/signoff $env(SYNTH_SDC)
 # not charged to the port paths: the clocks are taken as balanced at the registers.
 set_clock_latency 0 [all_clocks]
 
+# aim 5% beyond the layout's late derate, since placement and routing lose time to wires
+set_timing_derate -late -cell_delay 1.10
+
 synthesize -stages $out/stages
 write_netlist $out/1_synth.v
 write_reference $out/reference.v
