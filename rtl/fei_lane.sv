@@ -137,9 +137,13 @@ module fei_lane #(
     if (rst) begin
       s2_hits <= '0;
       s2_hit_fixup <= '0;
+      s2_clean <= 1'b1;
     end else begin
       s2_hits <= hit;
       s2_hit_fixup <= hit_fixup;
+      if (s1_valid) begin
+        s2_clean <= arrival_syndrome == 16'h0000;
+      end
     end
   end
 
@@ -154,7 +158,6 @@ module fei_lane #(
   always_ff @(posedge s2_clock) begin
     s2_flit <= s1_flit;
     s2_syndrome <= arrival_syndrome;
-    s2_clean <= arrival_syndrome == 16'h0000;
     for (int r = 0; r < RULES; r++) begin
       s2_pointers[r] <= hit[r] ? pointers[r] : '0;
     end
@@ -292,7 +295,14 @@ module fei_lane #(
     s5_crc_field <= s4_flit[319:304] ^ s4_mask[319:304];
     s5_lm <= mask_crc;
     s5_fixup <= s4_fixup;
-    s5_out_clean <= out_syndrome == 16'h0000;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      s5_out_clean <= 1'b1;
+    end else if (s4_valid) begin
+      s5_out_clean <= out_syndrome == 16'h0000;
+    end
   end
 
   assign s5_header = s5_body[15:0];
