@@ -1,4 +1,6 @@
-module fei_predict (
+module fei_predict #(
+  parameter int RULES = 16
+) (
   input  logic clk,
   input  logic rst,
   input  logic scan_en,
@@ -6,7 +8,10 @@ module fei_predict (
   input  logic [319:0] s4_mask,
   input  logic [15:0] s4_header,
   input  logic s4_fixup,
+  // hit bits at and above RULES are zero and are not carried
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [15:0] s4_hits,
+  /* verilator lint_on UNUSEDSIGNAL */
   input  logic [3:0] s4_lowest,
   input  logic [29:0] s4_pointers,
   input  logic [15:0] s4_arrival_syndrome,
@@ -132,7 +137,7 @@ module fei_predict (
   logic p1_fixup;
   logic p1_several_rules;
   logic p1_arrival_error;
-  logic [15:0] p1_hits;
+  logic [RULES-1:0] p1_hits;
   logic [3:0] p1_lowest;
   logic [29:0] p1_pointers;
   logic [15:0] p1_header;
@@ -159,9 +164,9 @@ module fei_predict (
     p1_data_flit <= s4_header[15:12] == 4'd1;
     p1_partial_syndrome <= s4_arrival_syndrome ^ s4_mask[319:304];
     p1_fixup <= s4_fixup;
-    p1_several_rules <= several_set(64'(s4_hits));
+    p1_several_rules <= several_set(64'(s4_hits[RULES-1:0]));
     p1_arrival_error <= s4_arrival_syndrome != 16'h0000;
-    p1_hits <= s4_hits;
+    p1_hits <= s4_hits[RULES-1:0];
     p1_lowest <= s4_lowest;
     p1_pointers <= s4_pointers;
     p1_header <= s4_header;
@@ -198,7 +203,7 @@ module fei_predict (
   logic p2_fixup;
   logic p2_several_rules;
   logic p2_arrival_error;
-  logic [15:0] p2_hits;
+  logic [RULES-1:0] p2_hits;
   logic [3:0] p2_lowest;
   logic [29:0] p2_pointers;
   logic [15:0] p2_header;
@@ -295,7 +300,7 @@ module fei_predict (
   );
 
   always_ff @(posedge record_clock) begin
-    record[31:0] <= {p2_hits, 4'h0, p2_lowest, 1'b0, p2_arrival_error, p2_fixup, p2_several_rules, symbol_verdict, secded_verdict};
+    record[31:0] <= {16'(p2_hits), 4'h0, p2_lowest, 1'b0, p2_arrival_error, p2_fixup, p2_several_rules, symbol_verdict, secded_verdict};
     record[63:32] <= {2'b00, p2_pointers};
     record[95:64] <= {p2_out_syndrome, p2_header};
     record[127:96] <= p2_time;
