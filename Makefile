@@ -184,7 +184,7 @@ signoff:
 	signoff run signoff/fei.toml
 	$(MAKE) sim_reset SIM_NETLIST=$(STAGE_DIR)/6_final.v
 	$(MAKE) sim_scan
-	$(MAKE) check-floorplan
+	$(MAKE) check_floorplan
 
 clean:
 	rm -rf $(STAGE_DIR) $(RELEASE_DIR) $(HASH_DIR) $(SIM_DIR) $(VIEWS_DIR) $(EQUIV_DIR)

@@ -77,8 +77,8 @@ if [ -f build/fei/3_place.def ]; then
 else
   step early signoff run signoff/fei.toml --early build/fei/1_synth.v
 fi
-step check_floorplan "$make" check-floorplan
-step check_floorplan_case "$make" check-floorplan-bad
+step check_floorplan "$make" check_floorplan
+refused check_floorplan_case '^FAIL' "$make" check_floorplan CHECK_TAMPER=tests/cases/floorplan_bad.tcl
 stage cts
 stage route
 stage final
