@@ -173,7 +173,9 @@ module fei_predict #(
     p1_time <= s4_time;
   end
 
-  // beat outcomes
+  // A beat keeps its data only when the error is one data bit alone or at
+  // most one check bit alone. Any other error gives wrong data where the
+  // syndrome is zero or a column, and is uncorrectable elsewhere.
   logic [BEATS-1:0] beat_good;
   logic [BEATS-1:0] beat_wrong;
   logic [BEATS-1:0] beat_uncorrectable;
