@@ -6,47 +6,15 @@ read_constraints
 set_dont_use $dont_use
 set block [ord::get_db_block]
 
-# The tree builder would give the macros a tree of their own, clocked well before the
-# registers that they talk to. Their clock pins are taken off before the tree is built
-# and hung on the leaf net of the nearest register that shared their clock net.
-set macro_pins {}
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} continue
-  foreach pin $macro_clock_pins {
-    set iterm [$inst findITerm $pin]
-    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
-    set net [$iterm getNet]
-    set partners {}
-    foreach other [$net getITerms] {
-      if {[string match SDF* [[[$other getInst] getMaster] getName]]} { lappend partners [$other getInst] }
-    }
-    lappend macro_pins [list $iterm $partners]
-    $iterm disconnect
-  }
-}
-
+# The macros stay on the clock net as sinks. This tree builder balances them with the
+# registers of their leaves (within about 25 ps), so they need not be taken off the net
+# and hung back on the register tree, which left them at the end of long leaf wires.
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -max_skew $clock_max_skew
-
-proc distance {a b} {
-  lassign [$a getLocation] ax ay
-  lassign [$b getLocation] bx by
-  expr {abs($ax - $bx) + abs($ay - $by)}
-}
-foreach item $macro_pins {
-  lassign $item iterm partners
-  set macro [$iterm getInst]
-  set nearest ""
-  foreach flop $partners {
-    if {$nearest eq "" || [distance $macro $flop] < [distance $macro $nearest]} { set nearest $flop }
-  }
-  if {$nearest eq ""} { error "cts: [$macro getName] shares its clock net with no register" }
-  $iterm connect [[$nearest findITerm CLK] getNet]
-}
-puts "cts: [llength $macro_pins] macro clock pins on the register tree"
 
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_clock_skew -digits 1 > [file join $reports_dir 4_cts.skew.rpt]
+source [file join $flow_dir clock_report.tcl]
 
 # port budgets count from the tree's mean arrival, so the constraints are read again
 read_constraints 1
@@ -59,4 +27,5 @@ check_placement -verbose
 estimate_parasitics -placement
 report_stage 4_cts
 report_clock_skew -digits 1 >> [file join $reports_dir 4_cts.skew.rpt]
+source [file join $flow_dir clock_report.tcl]
 write_db [file join $results_dir 4_cts.odb]

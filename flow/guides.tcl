@@ -1,5 +1,6 @@
 # Port registers are held within a band along their own edge and lane, so that the flit
-# ports see short, even wires. The regions are inclusive: other cells may share them.
+# ports see short, even wires. The placer keeps other cells out of a region, so each band
+# is only as deep as its registers need at the band's density.
 set block [ord::get_db_block]
 foreach group_setting $port_register_groups {
   lassign $group_setting pattern edge lane
@@ -8,19 +9,25 @@ foreach group_setting $port_register_groups {
     if {[string match $pattern [$inst getName]] && ![[$inst getMaster] isBlock]} { lappend members $inst }
   }
   if {![llength $members]} { error "guides: no register matches $pattern" }
-  if {$edge eq "west"} {
-    set x1 $core_llx
-    set x2 [expr {$core_llx + $port_register_depth}]
-  } else {
-    set x1 [expr {$core_urx - $port_register_depth}]
-    set x2 $core_urx
-  }
   if {$lane eq "down"} {
     set y1 $lane_bottom
     set y2 $lane_middle
   } else {
     set y1 $lane_middle
     set y2 $lane_top
+  }
+  set area 0.0
+  foreach inst $members {
+    set master [$inst getMaster]
+    set area [expr {$area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+  }
+  set depth [expr {ceil($area / $port_register_density / ($y2 - $y1) / $site_width) * $site_width}]
+  if {$edge eq "west"} {
+    set x1 $core_llx
+    set x2 [expr {$core_llx + $depth}]
+  } else {
+    set x1 [expr {$core_urx - $depth}]
+    set x2 $core_urx
   }
   set name "ports_[string map {. _ * {}} $pattern]"
   set region [odb::dbRegion_create $block $name]

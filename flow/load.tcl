@@ -44,12 +44,12 @@ proc set_wire_values {} {
   set_wire_rc -clock -layer $::clock_wire_layer
 }
 
-proc read_constraints {{tree_built 0}} {
+proc read_constraints {{tree_built 0} {scan_free 1}} {
   set ::clock_tree_built $tree_built
   read_sdc $::sdc_file
   if {$tree_built} { set_propagated_clock [all_clocks] }
-  # scan_en is left free so that shift paths also get hold repair
-  unset_case_analysis [get_ports $::scan_enable_port]
+  # in the flow scan_en is left free, so that shift paths also get hold repair
+  if {$scan_free} { unset_case_analysis [get_ports $::scan_enable_port] }
 }
 
 proc clock_slack {clock corner side} {
@@ -80,5 +80,15 @@ proc report_stage {stage} {
       }
     }
   }
+  set counts {L 0 R 0 SL 0}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[regexp {_ASAP7_75t_(L|R|SL)$} [[$inst getMaster] getName] -> vt]} { dict incr counts $vt }
+  }
+  set cells [tcl::mathop::+ {*}[dict values $counts]]
+  set line [format "cells %d: LVT %.1f%%, RVT %.1f%%, SLVT %.1f%%" $cells \
+    [expr {100.0 * [dict get $counts L] / $cells}] [expr {100.0 * [dict get $counts R] / $cells}] \
+    [expr {100.0 * [dict get $counts SL] / $cells}]]
+  puts $channel $line
+  puts $line
   close $channel
 }

@@ -23,7 +23,7 @@ set macro_names {fakeregfile_64x64 fakeram7_128x64}
 set corner_names {slow fast}
 set corner_libs(slow) SS
 set corner_libs(fast) FF
-set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* SDFL* ICG* *_ASAP7_75t_SL}
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* SDFL* ICG*}
 set site asap7sc7p5t
 set row_height 0.27
 set site_width 0.054
@@ -78,7 +78,7 @@ set link_clock clk_link
 
 # placement
 set place_density 0.66
-set port_register_depth 20
+set port_register_density 0.5
 set port_register_groups {
   {u_ds.s1_*    west down}
   {u_ds.out_*   east down}
