@@ -177,14 +177,16 @@ endif
 test:
 	scripts/run_tests.sh
 
-# sign-off rebuilds every stage from an empty build folder
+# sign-off rebuilds every stage from an empty build folder, then writes the hand-off views
 signoff:
+	git diff --quiet HEAD || echo "note: the checkout has uncommitted changes"
 	rm -rf $(STAGE_DIR) $(RELEASE_DIR) $(HASH_DIR) $(SIM_DIR) $(VIEWS_DIR) $(EQUIV_DIR)
-	$(MAKE) views
+	$(MAKE) final
 	signoff run signoff/fei.toml
 	$(MAKE) sim_reset SIM_NETLIST=$(STAGE_DIR)/6_final.v
 	$(MAKE) sim_scan
 	$(MAKE) check_floorplan
+	$(MAKE) views
 
 clean:
 	rm -rf $(STAGE_DIR) $(RELEASE_DIR) $(HASH_DIR) $(SIM_DIR) $(VIEWS_DIR) $(EQUIV_DIR)
