@@ -19,3 +19,11 @@ write_spef [file join $results_dir 6_final.spef]
 report_stage 6_final
 report_clock_skew -digits 1 > [file join $reports_dir 6_final.skew.rpt]
 report_design_area
+
+# static drop, fed from the M9 straps, as an estimate ahead of sign-off
+set_pdnsim_net_voltage -net VDD -voltage 0.63 -corner slow
+set_pdnsim_net_voltage -net VSS -voltage 0.0 -corner slow
+foreach net {VDD VSS} {
+  analyze_power_grid -net $net -corner slow -source_type STRAPS \
+    -voltage_file [file join $reports_dir 6_final.$net.voltage.csv]
+}

@@ -55,13 +55,13 @@ set tap_distance 20
 # power grid
 set rail_width 0.018
 set m5_width 0.12
-set m5_pitch 5.4
+set m5_pitch 2.7
 set m6_width 0.288
 set m6_pitch 5.4
 set m7_width 0.544
-set m7_pitch 10.8
+set m7_pitch 5.4
 set mesh_width 1.6
-set mesh_pitch 21.6
+set mesh_pitch 10.8
 set m8_resistance 8.4e-3
 set m9_resistance 8.9e-3
 
