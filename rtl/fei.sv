@@ -1,5 +1,5 @@
 module fei #(
-  parameter int RULES = 12
+  parameter int RULES = 10
 ) (
   input  logic         clk_link,
   input  logic         rst_link_n,
