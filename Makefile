@@ -23,7 +23,7 @@ MODELS := $(sort $(wildcard tb/models/*.sv))
 include tools/tools.mk
 
 .PHONY: FORCE release synth floorplan place cts route final views signoff model test \
-        sim_reset sim_scan equiv check_withdrawn clean
+        sim_reset sim_scan equiv check_route check_withdrawn clean
 
 # Each stage depends on a stamp that holds the digest of its inputs' content and settings.
 # The stamp is recomputed on every run but rewritten only when the digest changes, so a
@@ -77,6 +77,13 @@ final: $(STAGE_DIR)/6_final.checked
 $(STAGE_DIR)/6_final.checked: $(STAGE_DIR)/6_final.v
 	$(PYTHON) scripts/check_withdrawn.py $< $(STAGE_DIR)/6_final.def
 	touch $@
+
+# the routed layout may carry no negative slack or router DRC violation that signoff/pending omits
+ROUTE_SUMMARY ?= $(STAGE_DIR)/reports/6_final.summary.rpt
+ROUTE_DRC ?= $(STAGE_DIR)/reports/5_route_drc.rpt
+
+check_route:
+	$(PYTHON) scripts/check_route.py --summary $(ROUTE_SUMMARY) --drc $(ROUTE_DRC) --pending signoff/pending
 
 check_withdrawn:
 	$(PYTHON) scripts/check_withdrawn.py $(wildcard $(STAGE_DIR)/1_synth.v $(STAGE_DIR)/6_final.v)
