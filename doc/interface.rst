@@ -482,9 +482,11 @@ Rule words
    * - 0x1C
      - ``GEN``
      - RO
-     - the generator value
+     - the generator value; 0 after link reset
 
-A write of ``CTRL`` while the rule is armed changes only the arm bit. A write
+Disarming takes effect from the next flit. ``COUNTS`` and ``GEN`` keep their
+values after a disarm until the rule is armed again. A write of ``CTRL`` while
+the rule is armed changes only the arm bit. A write
 of any other word while it is armed is answered with ERROR and changes nothing.
 
 Log record
