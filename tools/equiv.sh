@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# usage: equiv.sh NETLIST HINTS WORK TOP RULES RTL...
+# usage: equiv.sh NETLIST HINTS WORK TOP RULES RTL..., RULES empty for the RTL default
 set -euo pipefail
 
 netlist=$(realpath "$1")
@@ -23,7 +23,9 @@ library_words=()
 for library in "${libraries[@]}"; do library_words+=(--lib "$library"); done
 
 # the scan outputs carry the chains in a stitched netlist, and a tied 0 in the RTL
-gatesyn ref --top "$top" -G "RULES=$rules" --remove-port scan_out "${library_words[@]}" \
+parameters=()
+if [ -n "$rules" ]; then parameters=(-G "RULES=$rules"); fi
+gatesyn ref --top "$top" "${parameters[@]}" --remove-port scan_out "${library_words[@]}" \
   -o in/reference.v "${sources[@]}" 2> reference.log
 
 python3 - "$netlist" in/netlist.v <<'EOF'

@@ -15,7 +15,9 @@ set_keep_registers
 set_design_rules -same_polarity
 set_reset_inputs {rst_link_n rst_fab_n}
 
-read_rtl -top $env(SYNTH_TOP) -parameter RULES=$env(SYNTH_RULES) {*}$env(SYNTH_FILES)
+set parameters {}
+if {$env(SYNTH_RULES) ne ""} { lappend parameters -parameter RULES=$env(SYNTH_RULES) }
+read_rtl -top $env(SYNTH_TOP) {*}$parameters {*}$env(SYNTH_FILES)
 
 read_sdc -read_dir /opt/signoff $env(SYNTH_SDC)
 
