@@ -7,7 +7,8 @@ SHELL := /bin/bash
 export FLOW_HOME ?= /opt/orfs/flow
 PYTHON ?= python3
 TOP := fei
-RULES ?= 12
+# empty: the RTL's own default; set only to try another size
+RULES ?=
 
 BUILD := build
 STAGE_DIR := $(BUILD)/fei
@@ -171,7 +172,7 @@ EQUIV_NETLIST ?= $(lastword $(wildcard $(STAGE_DIR)/1_synth.v $(STAGE_DIR)/6_fin
 
 equiv: $(EQUIV_NETLIST)
 	$(EQUIV) $(EQUIV_NETLIST) $(STAGE_DIR)/stages $(EQUIV_DIR)/$(basename $(notdir $(EQUIV_NETLIST))) \
-	  $(TOP) $(RULES) $(RTL)
+	  $(TOP) "$(RULES)" $(RTL)
 
 # protocol models
 ifneq ($(wildcard model/model.mk),)
