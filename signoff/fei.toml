@@ -32,3 +32,25 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+
+[[timing.port]]
+name = "mon_*"
+modes = ["func"]
+output_ns = [0.0, 0.296]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.296]
+output_ns = [0.0, 0.296]
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+
+[[timing.port]]
+name = "*"
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 4
