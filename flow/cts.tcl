@@ -22,10 +22,9 @@ estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $max_buffer_percent
 detailed_placement
-check_placement -verbose
-
 estimate_parasitics -placement
 report_stage 4_cts
 report_clock_skew -digits 1 >> [file join $reports_dir 4_cts.skew.rpt]
 source [file join $flow_dir clock_report.tcl]
+check_placement -verbose
 write_db [file join $results_dir 4_cts.odb]

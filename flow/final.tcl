@@ -21,9 +21,9 @@ report_clock_skew -digits 1 > [file join $reports_dir 6_final.skew.rpt]
 report_design_area
 
 # static drop, fed from the M9 straps, as an estimate ahead of sign-off
-set_pdnsim_net_voltage -net VDD -voltage 0.63 -corner slow
-set_pdnsim_net_voltage -net VSS -voltage 0.0 -corner slow
+set_pdnsim_net_voltage -net VDD -voltage 0.63 -corner func_slow
+set_pdnsim_net_voltage -net VSS -voltage 0.0 -corner func_slow
 foreach net {VDD VSS} {
-  analyze_power_grid -net $net -corner slow -source_type STRAPS \
+  analyze_power_grid -net $net -corner func_slow -source_type STRAPS \
     -voltage_file [file join $reports_dir 6_final.$net.voltage.csv]
 }

@@ -23,13 +23,16 @@ proc read_views {} {
   foreach name $::macro_names { read_lef [macro_lef $name] }
 }
 
-# the macros have one typical view, so both corners read it
+# Each mode is timed at both corners. The macros have one typical view, which serves both.
+proc scene_libs {corner} {
+  concat [cell_libs $corner] [lmap name $::macro_names { macro_lib $name }]
+}
+
 proc read_timing {} {
-  define_corners {*}$::corner_names
   foreach corner $::corner_names {
-    foreach lib [cell_libs $corner] { read_liberty -corner $corner $lib }
-    foreach name $::macro_names { read_liberty -corner $corner [macro_lib $name] }
+    foreach lib [cell_libs $corner] { read_liberty $lib }
   }
+  foreach name $::macro_names { read_liberty [macro_lib $name] }
 }
 
 proc load_database {stage} {
@@ -44,20 +47,31 @@ proc set_wire_values {} {
   set_wire_rc -clock -layer $::clock_wire_layer
 }
 
-proc read_constraints {{tree_built 0} {scan_free 1}} {
+# Shift mode times the paths between the two clocks, which functional mode bounds by
+# set_max_delay alone, so both modes are repaired together. In functional mode scan_en is
+# left free, so that shift paths also get hold repair at the functional period.
+proc read_constraints {{tree_built 0}} {
   set ::clock_tree_built $tree_built
-  read_sdc $::sdc_file
+  read_sdc -mode func $::sdc_file
+  unset_case_analysis [get_ports $::scan_enable_port]
+  read_sdc -mode shift $::shift_sdc_file
+  if {![info exists ::scenes_defined]} {
+    foreach mode {func shift} {
+      foreach corner $::corner_names {
+        define_scene ${mode}_$corner -mode $mode -liberty [scene_libs $corner]
+      }
+    }
+    set ::scenes_defined 1
+  }
   if {$tree_built} { set_propagated_clock [all_clocks] }
-  # in the flow scan_en is left free, so that shift paths also get hold repair
-  if {$scan_free} { unset_case_analysis [get_ports $::scan_enable_port] }
 }
 
-proc clock_slack {clock corner side} {
+proc clock_slack {clock scene side} {
   set worst ""
-  foreach path [find_timing_paths -path_group $clock -path_delay $side -corner $corner -group_path_count 1] {
+  foreach path [find_timing_paths -path_group $clock -path_delay $side -scene $scene -group_path_count 1] {
     set worst [get_property $path slack]
   }
-  set paths [find_timing_paths -path_group $clock -path_delay $side -corner $corner \
+  set paths [find_timing_paths -path_group $clock -path_delay $side -scene $scene \
     -group_path_count 100000 -endpoint_path_count 1 -slack_max 0]
   set total 0.0
   foreach path $paths { set total [expr {$total + [get_property $path slack]}] }
@@ -69,12 +83,12 @@ proc report_stage {stage} {
   report_checks -path_delay max -group_path_count 3 -format full_clock_expanded -digits 1 > $file
   report_checks -path_delay min -group_path_count 3 -digits 1 >> $file
   set channel [open [file join $::reports_dir $stage.summary.rpt] w]
-  foreach corner $::corner_names {
+  foreach scene [lmap item [sta::scenes] { $item name }] {
     foreach clock [list $::link_clock $::fabric_clock] {
       foreach side {max min} {
-        lassign [clock_slack $clock $corner $side] worst total count
+        lassign [clock_slack $clock $scene $side] worst total count
         if {$worst eq ""} { set worst nan }
-        set line [format "%-6s %-9s %-4s WNS %8.1f TNS %10.1f failing %d" $corner $clock $side $worst $total $count]
+        set line [format "%-10s %-9s %-4s WNS %8.1f TNS %10.1f failing %d" $scene $clock $side $worst $total $count]
         puts $channel $line
         puts $line
       }

@@ -12,6 +12,7 @@ set results_dir [file normalize [setting FLOW_RESULTS [file join $project_dir bu
 set reports_dir [file normalize [setting FLOW_REPORTS [file join $results_dir reports]]]
 set netlist [setting FLOW_NETLIST [file join $results_dir 1_synth.v]]
 set sdc_file [file normalize [setting FLOW_SDC [file join $project_dir constraints func.sdc]]]
+set shift_sdc_file [file normalize [setting FLOW_SHIFT_SDC [file join $project_dir constraints shift.sdc]]]
 set memory_views [file normalize [setting MEMORY_VIEWS [file join $project_dir build release]]]
 set threads [setting THREADS 6]
 set top fei

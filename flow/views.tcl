@@ -4,12 +4,14 @@ source [file join [file dirname [info script]] load.tcl]
 set corner $::env(VIEW_CORNER)
 set view_dir [file normalize $::env(VIEW_DIR)]
 file mkdir $view_dir
-set corner_names [list $corner]
-set corner_libs($corner) $corner
-read_timing
+set corner_libs(view) $corner
+foreach lib [scene_libs view] { read_liberty $lib }
 read_db [file join $results_dir 6_final.odb]
-set sdc_file [file normalize $::env(VIEW_SDC)]
-read_constraints 1 0
+set_wire_values
+
+set ::clock_tree_built 1
+read_sdc [file normalize $::env(VIEW_SDC)]
+set_propagated_clock [all_clocks]
 read_spef [file join $results_dir 6_final.spef]
 
-write_timing_model -corner $corner -library_name ${top}_$corner [file join $view_dir ${top}_$corner.lib]
+write_timing_model -library_name ${top}_$corner [file join $view_dir ${top}_$corner.lib]
