@@ -27,16 +27,16 @@ model: $(addprefix $(MODEL_DIR)/,$(MODEL_RUNS))
 	@status=0; \
 	for name in $(MODEL_RUNS); do \
 	  log=$(MODEL_DIR)/$$name.log; \
-	  timeout $(MODEL_LIMIT) $(MODEL_DIR)/$$name > $$log 2>&1; \
-	  code=$$?; \
-	  states=$$(grep -A2 'State Space Explored' $$log | tail -1 | sed 's/^[[:space:]]*//'); \
+	  code=0; \
+	  timeout $(MODEL_LIMIT) $(MODEL_DIR)/$$name > $$log 2>&1 || code=$$?; \
+	  states=$$(grep -A2 'State Space Explored' $$log | tail -1 | sed 's/^[[:space:]]*//' || true); \
 	  if [ $$code -eq 0 ] && grep -q 'No error found' $$log; then \
 	    echo "model $$name: pass, $$states"; \
 	  elif [ $$code -eq 124 ]; then \
 	    echo "model $$name: FAIL, over $(MODEL_LIMIT) s"; status=1; \
 	  else \
 	    echo "model $$name: FAIL (exit $$code), see $$log"; \
-	    grep -m1 -A2 'error trace for' $$log; status=1; \
+	    grep -m1 -A2 'error trace for' $$log || true; status=1; \
 	  fi; \
 	done; \
 	exit $$status

@@ -202,7 +202,7 @@ begin
   undefine clear_last;
   clear_on := false;
 
-  -- s1: copy flag read with the gap clear of this tracker cycle bypassed
+  -- s1 flag read, bypassing this cycle's clear
   next := s1;
   if s1.valid & !s1.bad then
     next.flag := copy_valid[s1.seq];
@@ -216,7 +216,7 @@ begin
     endif;
   endif;
 
-  -- copy flags: the gap clear, then the write of s1, which wins
+  -- flag clear, then the s1 write, which wins
   if clearing then
     for s: seqnum do
       if in_range(s, first, last) then
@@ -253,7 +253,7 @@ begin
   acks[1] := reply;
 end;
 
--- inputs: one downstream flit and one ack or nak a cycle
+-- one flit and one ack or nak a cycle
 
 ruleset kind: 0..3; s: seqnum; d: boolean; r: 0..2; n: seqnum do
   rule "cycle"

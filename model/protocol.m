@@ -259,7 +259,7 @@ begin
     copy_poison[f.seq] := f.poison;
   endif;
 
-  -- the flag read in s1 may be left from an earlier lap
+  -- the copy may be left from an earlier lap
   if head then
     expected := plus(f.seq, 1);
     copy_valid[f.seq] := false;
