@@ -253,6 +253,8 @@ run makes at most two such faults. It checks that a correct host causes no
 event other than code 6, that every live copy holds the data that the host
 first sent, that each host error of the table above causes its event, and
 that the link always drains once the faults end (liveness, and no deadlock).
+Covers fail the run if a host error is never reached and checked, or if no
+timer expiry, or with changed numbers no code 5, occurs.
 It leaves out:
 
 * link depth beyond two flits from the host and one message on each other
@@ -266,20 +268,46 @@ It leaves out:
 * host errors made while a message is in flight or while the block and the
   host differ on ``A``, for which the table above already allows no event.
 
-The pipeline model runs the tracker cycle by cycle with the copy flags, the
-replay memory, S1, the tracker cycle, the ack registers and the timer, with
-any flit and any ack or nak in each cycle. Beside it, a reference copy of the
-flags and data is updated all at once in the tracker cycle. It checks that the
-flag read in S1 equals the reference in the flit's tracker cycle, that every
-compare reads the copy of the flit that the reference holds, that an original
-overwrites a live copy only with code 4 or 7, and that the pipeline never
-stalls. It leaves out:
+The pipeline model runs the copy flags and the replay memory cycle by cycle,
+through S1, the tracker cycle with ``E``, ``A`` and ``damaged``, and the three
+ack registers, with any flit and any ack or nak in each cycle. Beside it, a
+reference copy of the flags and data is updated all at once in the tracker
+cycle. It checks that the flag read in S1 equals the reference in the flit's
+tracker cycle, that every compare reads the copy that the reference holds,
+that an original overwrites a live copy only with code 4 or 7, and that the
+pipeline never stalls. It leaves out:
 
+* ``R``, ``allowed``, ``running`` and the timer, which neither read nor write
+  the flags or the memory, and whose rules the message model checks (with
+  them the run took over five minutes);
 * data for any number but one, since no step depends on the data of another;
 * a second ack or nak while one is in the three ack registers;
-* ``TRK_TIMEOUT`` other than 2;
 * the poison compare, which follows the data compare's path;
 * cycles ``n + 3`` to ``n + 5`` and the monitor port.
+
+``make model`` runs the message model once for each kind of host (correct,
+with changed ack and nak numbers, and with one host error) and the pipeline
+model once, each with 8 threads and a limit of five minutes. A time-out counts
+as a failure.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - states
+     - time with 8 threads
+   * - message model, correct host
+     - 3,580,255
+     - 40 s
+   * - message model, changed numbers
+     - 39,529,959
+     - 66 s
+   * - message model, one host error
+     - 36,527,279
+     - 82 s
+   * - pipeline model
+     - 6,778,800
+     - 127 s
 
 Cases from the protocol models
 ------------------------------
@@ -360,11 +388,16 @@ the round trip.
      - code 7, and ``E`` and the window are unchanged (the first rules set
        ``E = A + 1`` and emptied the window)
    * - gap clear and a replay in the next cycle
-     - ``o0`` to ``o3`` and ack 3, with every number stored once on an earlier
-       lap. Nak 3 leaves. ``o6`` arrives in cycle ``t`` (a gap over 4 and 5)
-       and ``r5`` with data other than the earlier lap's in cycle ``t + 1``.
-     - code 4 on ``o6``; ``r5`` is stored without a compare and reports no
-       code 0 (without the bypass it compares with the earlier lap's flit 5
-       and reports code 0)
+     - Nak 255 leaves before cycle 0. ``r0`` with data X arrives in cycle 0,
+       while 0 is outside the window, and is stored. ``o1`` arrives in cycle 1
+       (a gap over 0), and ``r0`` with data Y in cycle 2.
+     - code 4 on ``o1`` only; the second ``r0`` is stored and not compared
+       (without the bypass it is compared with X and reports code 0)
+   * - flag clear of a damaged original and a replay in the next cycle
+     - Nak 255 leaves before cycle 0. ``o0`` arrives with a CRC error in cycle
+       0, ``r0`` in cycle 1 and ``r0`` again in cycle 2.
+     - arrival CRC error status only; neither ``r0`` is compared, so
+       ``REPLAYS`` does not count them (without the bypass the second ``r0``
+       is compared with the first)
 
-The pipeline model finds the last case when the bypass is removed.
+The pipeline model finds the last two cases when the bypass is removed.
