@@ -408,7 +408,8 @@ reset to 0 on link reset. W1C bits are cleared by writing 1.
      - ``TRK_STATE``
      - RO
      - [7:0] next expected, [15:8] last acknowledged, [23:16] next replay,
-       [24] replay allowed
+       [24] replay allowed, [25] replay run in progress, [26] damaged flit
+       since the last clean original
    * - 0x10C
      - ``REPLAYS``
      - RO
