@@ -96,6 +96,8 @@ module fei #(
   logic [24:0]         track_state;
   logic [7:0]          expected;
   logic                gap;
+  logic                head;
+  logic                replay_compared;
   logic                compare_valid;
   logic                data_mismatch;
   logic                poison_mismatch;
@@ -290,6 +292,7 @@ module fei #(
     .s2_clean        (s2_clean[DS]),
     .expected        (expected),
     .gap             (gap),
+    .head            (head),
     .compare_valid   (compare_valid),
     .data_mismatch   (data_mismatch),
     .poison_mismatch (poison_mismatch)
@@ -314,6 +317,8 @@ module fei #(
     .poison_mismatch (poison_mismatch),
     .expected        (expected),
     .gap             (gap),
+    .head            (head),
+    .replay_compared (replay_compared),
     .mon_valid       (mon_valid),
     .mon_code        (mon_code),
     .mon_seq         (mon_seq),
@@ -351,7 +356,7 @@ module fei #(
     .track_state     (track_state),
     .event_valid     (event_valid),
     .event_drops     (event_drops),
-    .replay_compared (compare_valid),
+    .replay_compared (replay_compared),
     .arrival_error   (s2_arrival_error),
     .log_enable      (log_enable),
     .log_wrap        (log_wrap),

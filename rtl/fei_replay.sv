@@ -9,6 +9,7 @@ module fei_replay (
   input  logic         s2_clean,
   input  logic [7:0]   expected,
   input  logic         gap,
+  input  logic         head,
 
   output logic         compare_valid,
   output logic         data_mismatch,
@@ -30,6 +31,7 @@ module fei_replay (
   logic         have_copy;
   logic         read_copy;
   logic         write_copy;
+  logic         set_copy;
   logic         wrapped;
   logic [7:0]   s1_number;
   logic         s1_in_gap;
@@ -50,6 +52,10 @@ module fei_replay (
   assign have_copy = copy_found;
   assign read_copy = data_flit & s2_flit[11] & have_copy;
   assign write_copy = data_flit & ~read_copy;
+
+  // A replay in place of a damaged original leaves its flag clear, since the
+  // flag it read may be left from an earlier lap.
+  assign set_copy = write_copy & ~head;
 
   // numbers from E up to S - 1 lose their copy on a sequence gap
   assign wrapped = sequence_number < expected;
@@ -75,7 +81,7 @@ module fei_replay (
     if (rst) begin
       copy_found <= 1'b0;
     end else begin
-      copy_found <= (copy[s1_number] & ~(gap & s1_in_gap)) | (write_copy & (s1_number == sequence_number));
+      copy_found <= (copy[s1_number] & ~(gap & s1_in_gap) & ~(head & (s1_number == sequence_number))) | (set_copy & (s1_number == sequence_number));
     end
   end
 
@@ -90,7 +96,7 @@ module fei_replay (
     if (rst) begin
       copy <= '0;
     end else begin
-      copy <= (copy & ~no_copy) | ({255'd0, write_copy} << sequence_number);
+      copy <= (copy & ~no_copy & ~({255'd0, head} << sequence_number)) | ({255'd0, set_copy} << sequence_number);
     end
   end
 

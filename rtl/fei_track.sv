@@ -21,6 +21,8 @@ module fei_track (
 
   output logic [7:0]  expected,
   output logic        gap,
+  output logic        head,
+  output logic        replay_compared,
 
   output logic        mon_valid,
   output logic [2:0]  mon_code,
@@ -38,8 +40,9 @@ module fei_track (
   logic [7:0]  acknowledged;
   logic [7:0]  replay_next;
   logic        allowed;
-  logic [23:0] timer;
+  logic        running;
   logic        damaged;
+  logic [23:0] timer;
 
   // acks and naks from S5 of the upstream lane, held until their tracker cycle
   logic [DELAY-1:0]      us_take;
@@ -62,74 +65,130 @@ module fei_track (
   // downstream flit
   logic [7:0] sequence_number;
   logic [7:0] sequence_after;
+  logic [7:0] distance;
+  logic [7:0] outstanding;
   logic       data_flit;
   logic       original;
   logic       replayed;
+  logic       overflow;
+  logic       behind;
+  logic       in_window;
+  logic       advance;
+  logic       considered;
+  logic       compare_wanted;
   logic       in_order;
-  logic [7:0] outstanding;
   logic       overflow_event;
   logic       gap_event;
   logic       order_event;
   logic       unasked_event;
   logic [7:0] expected_after_flit;
   logic [7:0] replay_after_flit;
-  logic       allowed_after_flit;
+  logic       running_after_flit;
+  logic       damaged_after_flit;
 
   assign sequence_number = ds_number;
   assign sequence_after = sequence_number + 8'd1;
+  assign distance = sequence_number - acknowledged;
+  assign outstanding = expected - acknowledged - 8'd1;
   assign data_flit = ds_valid & ds_clean & (ds_type == TYPE_DATA);
   assign original = data_flit & ~ds_replay;
   assign replayed = data_flit & ds_replay;
-  assign outstanding = expected - acknowledged - 8'd1;
 
-  assign overflow_event = original & (outstanding == 8'd255);
-  assign gap = original & (outstanding != 8'd255) & (sequence_number != expected);
-  assign gap_event = gap & ~damaged;
-  assign in_order = replayed & allowed & (sequence_number == replay_next);
-  assign order_event = (original & allowed) | (replayed & allowed & ~in_order);
-  assign unasked_event = replayed & ~allowed;
+  // an original behind E or past overflow leaves E alone
+  assign overflow = (outstanding == 8'd255);
+  assign behind = (distance <= outstanding);
+  assign in_window = (distance != 8'd0) & behind;
+  assign advance = original & ~overflow & ~behind;
+  assign gap = advance & (sequence_number != expected);
 
-  assign expected_after_flit = original ? sequence_after : expected;
+  // a replay behind its ack is ignored, except one in place of a damaged original
+  assign head = replayed & damaged & (sequence_number == expected);
+  assign considered = replayed & (in_window | head);
+  assign in_order = considered & allowed & ((running & (sequence_number == replay_next)) | (distance == 8'd1) | damaged);
+
+  assign overflow_event = original & overflow;
+  assign gap_event = original & ~overflow & (behind | (gap & ~damaged));
+  assign order_event = (original & running & (replay_next != expected) & ~damaged) | (considered & allowed & ~in_order);
+  assign unasked_event = considered & ~allowed;
+  assign compare_wanted = replayed & in_window;
+
+  assign expected_after_flit = (advance | head) ? sequence_after : expected;
   assign replay_after_flit = in_order ? sequence_after : replay_next;
-  assign allowed_after_flit = allowed & ~original & ~(in_order & (sequence_after == expected));
+  assign damaged_after_flit = (damaged & ~original) | (ds_valid & ~ds_clean);
 
-  // Ack or nak, seen against the window after the flit. Both outcomes of the
-  // flit are worked out beside each other and chosen late, to keep the
-  // tracker cycle short.
+  always_comb begin
+    if (original) begin
+      running_after_flit = 1'b0;
+    end else if (in_order) begin
+      running_after_flit = (sequence_after != expected_after_flit) | damaged;
+    end else begin
+      running_after_flit = running;
+    end
+  end
+
+  // Ack or nak, seen against the window after the flit. E after the flit is
+  // either E or S + 1, and R either R or S + 1, so every outcome is worked out
+  // beside the others and chosen late, to keep the tracker cycle short.
+  function automatic logic outside_run(input logic [7:0] distance_to_r, input logic [7:0] distance_to_e);
+    return (distance_to_r == 8'd0) | ((distance_to_e != 8'd0) & (distance_to_r > distance_to_e));
+  endfunction
+
+  logic       expected_moves;
   logic [7:0] named;
   logic [7:0] named_after;
   logic [7:0] named_distance;
-  logic       outside_after_original;
-  logic       outside_otherwise;
+  logic [7:0] to_replay;
+  logic [7:0] to_flit;
+  logic [7:0] to_expected;
   logic       outside_event;
-  logic       progress;
+  logic       taken;
   logic       nak_taken;
-  logic       replay_wanted;
   logic [7:0] acknowledged_after;
+  logic       replay_moved;
+  logic       run_ends;
+  logic [7:0] replay_after_ack;
+  logic       running_after_ack;
 
+  assign expected_moves = advance | head;
   assign named = us_named[DELAY-1];
   assign named_after = named + 8'd1;
   assign named_distance = named - acknowledged;
-  assign outside_after_original = named_distance > (sequence_number - acknowledged);
-  assign outside_otherwise = named_distance > outstanding;
-  assign outside_event = us_take[DELAY-1] & (original ? outside_after_original : outside_otherwise);
-  assign progress = us_take[DELAY-1] & ~outside_event;
-  assign nak_taken = progress & us_nak[DELAY-1];
-  assign replay_wanted = original ? (named != sequence_number) : (named_after != expected);
-  assign acknowledged_after = progress ? named : acknowledged;
+  assign to_replay = replay_next - named;
+  assign to_flit = sequence_after - named;
+  assign to_expected = expected - named;
 
-  // Retry timer. A taken ack or nak clears it anyway, so the outstanding
-  // count that matters is the one with A unchanged.
-  logic       none_outstanding;
+  assign outside_event = us_take[DELAY-1] & (named_distance != 8'd0) & (expected_moves ? (named_distance > distance) : (named_distance > outstanding));
+  assign taken = us_take[DELAY-1] & ~outside_event;
+  assign nak_taken = taken & us_nak[DELAY-1];
+  assign acknowledged_after = taken ? named : acknowledged;
+
+  // R must lie from A + 1 up to E after the ack, else it moves to A + 1
+  always_comb begin
+    case ({in_order, expected_moves})
+      2'b00: replay_moved = outside_run(to_replay, to_expected);
+      2'b01: replay_moved = outside_run(to_replay, to_flit);
+      2'b10: replay_moved = outside_run(to_flit, to_expected);
+      default: replay_moved = outside_run(to_flit, to_flit);
+    endcase
+  end
+
+  assign run_ends = (expected_moves ? (named == sequence_number) : (named_after == expected)) & ~damaged_after_flit;
+  assign replay_after_ack = (taken & replay_moved) ? named_after : replay_after_flit;
+  assign running_after_ack = running_after_flit & ~(taken & replay_moved & run_ends);
+
+  // retry timer; an expiry never meets a taken ack, so A is unchanged there
+  logic       restart;
   logic       timer_hits;
-  logic       timer_clear;
+  logic       expiry;
   logic       timeout_event;
+  logic       idle_expiry;
   logic [7:0] rollback;
 
-  assign none_outstanding = original ? (sequence_number == acknowledged) : (outstanding == 8'd0);
-  assign timer_hits = (timer + 24'd1) == timeout;
-  assign timer_clear = (timeout == 24'd0) | progress | allowed_after_flit | none_outstanding;
-  assign timeout_event = ~timer_clear & timer_hits;
+  assign restart = taken | (original & (outstanding == 8'd0));
+  assign timer_hits = ((timer + 24'd1) == timeout) & (timeout != 24'd0);
+  assign expiry = ~restart & timer_hits;
+  assign timeout_event = expiry & ((expected_moves ? (distance != 8'd0) : (outstanding != 8'd0)) | damaged_after_flit);
+  assign idle_expiry = expiry & ~timeout_event;
   assign rollback = acknowledged + 8'd1;
 
   always_ff @(posedge clk) begin
@@ -138,32 +197,20 @@ module fei_track (
       acknowledged <= 8'd255;
       replay_next <= 8'd0;
       allowed <= 1'b0;
-      timer <= 24'd0;
+      running <= 1'b0;
       damaged <= 1'b0;
+      timer <= 24'd0;
     end else begin
       expected <= expected_after_flit;
       acknowledged <= acknowledged_after;
-      if (timeout_event) begin
-        replay_next <= rollback;
-      end else if (nak_taken) begin
-        replay_next <= named_after;
-      end else begin
-        replay_next <= replay_after_flit;
-      end
-      if (nak_taken) begin
-        allowed <= replay_wanted;
-      end else begin
-        allowed <= timeout_event | allowed_after_flit;
-      end
-      if (timer_clear || timeout_event) begin
+      replay_next <= replay_after_ack;
+      allowed <= (allowed | nak_taken | timeout_event) & ~idle_expiry;
+      running <= running_after_ack & ~idle_expiry;
+      damaged <= damaged_after_flit;
+      if (restart || expiry || timeout == 24'd0) begin
         timer <= 24'd0;
       end else begin
         timer <= timer + 24'd1;
-      end
-      if (original) begin
-        damaged <= 1'b0;
-      end else if (ds_valid && !ds_clean) begin
-        damaged <= 1'b1;
       end
     end
   end
@@ -173,6 +220,7 @@ module fei_track (
   // Events wait three cycles for the replay compare of the same flit, are
   // merged with it, and reach the port two cycles later.
   logic [DELAY-1:0]       delay_enable;
+  logic [DELAY-1:0]       delay_in_window;
   logic [DELAY-1:0][7:0]  delay_events;
   logic [DELAY-1:0][7:0]  delay_flit_number;
   logic [DELAY-1:0][7:0]  delay_named;
@@ -184,9 +232,11 @@ module fei_track (
   always_ff @(posedge clk) begin
     if (rst) begin
       delay_enable <= '0;
+      delay_in_window <= '0;
       delay_events <= '0;
     end else begin
       delay_enable <= {delay_enable[DELAY-2:0], enable};
+      delay_in_window <= {delay_in_window[DELAY-2:0], compare_wanted};
       delay_events <= {delay_events[DELAY-2:0], found & {8{enable}}};
     end
   end
@@ -204,7 +254,9 @@ module fei_track (
   logic [7:0] merged_rollback;
   logic       compare_enabled;
 
-  assign compare_enabled = compare_valid & delay_enable[DELAY-1];
+  // a compare of a replay outside the window is dropped
+  assign replay_compared = compare_valid & delay_in_window[DELAY-1];
+  assign compare_enabled = replay_compared & delay_enable[DELAY-1];
 
   always_ff @(posedge clk) begin
     if (rst) begin
