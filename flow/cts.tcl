@@ -4,7 +4,6 @@ load_database 3_place
 set_wire_values
 read_constraints
 set_dont_use $dont_use
-set block [ord::get_db_block]
 
 # The macros stay on the clock net as sinks. This tree builder balances them with the
 # registers of their leaves (within about 25 ps), so they need not be taken off the net

@@ -75,10 +75,8 @@ foreach inst [$block getInsts] {
   }
 }
 set total [expr {[llength $fabric] + [llength $link]}]
-set band [expr {2 * [ord::dbu_to_microns [[$block getCoreArea] dy]] / $total * $scan_chains}]
-set band [expr {max(5.0, min(20.0, $band))}]
-set fabric [serpentine $fabric $band]
-set link [serpentine $link $band]
+set fabric [serpentine $fabric $scan_band_height]
+set link [serpentine $link $scan_band_height]
 
 # The fabric flops head the last chain, which lies to the north where they are placed.
 set chains {}

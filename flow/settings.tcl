@@ -72,6 +72,7 @@ set scan_enable_port scan_en
 set scan_in_port scan_in
 set scan_out_port scan_out
 set lockup_cell DLLx1_ASAP7_75t_L
+set scan_band_height 5.4
 set scan_out_buffer BUFx2_ASAP7_75t_L
 set synchronizer_first_stage {*_sync.stage1*}
 set fabric_clock clk_fab
