@@ -330,10 +330,13 @@ flit is on ``w_ds_flit`` and code 5 comes 13 cycles after the ack or nak is on
 number named by the ack or nak, or for code 6 the roll-back point ``A + 1``.
 
 A downstream flit with several events reports the lowest code, and its other
-events are not counted in ``MON_DROPS``. Code 5 or 6 meeting a downstream
+events are not counted in ``MON_DROPS`` (a flit with both a data and a poison
+mismatch counts both events and shows code 0). Code 5 or 6 meeting a downstream
 event in one tracker cycle, or code 6 meeting code 5, is dropped from the port
-and counted in ``MON_DROPS``. Every event sets
-its status bit and counts in its counter, whether or not it reaches the port.
+and counted in ``MON_DROPS``, which can therefore rise by 2 in one cycle.
+Every event sets its status bit and counts in its counter, whether or not it
+reaches the port. While ``mon_valid`` is low, ``mon_code`` and ``mon_seq``
+hold their last values (0 after link reset).
 The retry protocol and these events are defined in the document Retry
 protocol and tracker.
 
@@ -352,7 +355,11 @@ transfer is answered with the two-cycle ERROR response when:
 
 Otherwise the slave holds ``ahb_hreadyout`` low until the link half has made
 the access, then ends the transfer with OKAY and, for a read, the data. Reads
-of reserved bits give 0 and writes to them are ignored.
+of reserved bits give 0 and writes to them are ignored. Writes to read-only
+registers and log words, and any access to a rule slot at or above RULES,
+end with OKAY and change nothing. A register access takes about 3 link cycles
+(5 for log word 0) plus two crossings of the bridge, 5 to 6 fabric cycles in
+all.
 
 Register map
 ------------
@@ -413,7 +420,8 @@ reset to 0 on link reset. W1C bits are cleared by writing 1.
    * - 0x10C
      - ``REPLAYS``
      - RO
-     - replayed flits compared, saturating at 2^32-1
+     - compares made (replays in the window with a copy), whatever
+       ``TRK_CTRL``, saturating at 2^32-1
    * - 0x180 + 0x20d
      - ``LOG_CTRL``
      - RW
@@ -438,7 +446,8 @@ rule number at or above RULES read 0 and ignore writes.
 ``STATUS`` bits: [7:0] monitor event of each code, [8] downstream log full,
 [9] upstream log full, [10] downstream log drop, [11] upstream log drop,
 [12] monitor drop, [13] downstream arrival CRC error, [14] upstream arrival
-CRC error. ``irq`` is high while ``STATUS & IRQ_ENABLE`` is nonzero, seen
+CRC error; bits 13 and 14 are set by any valid flit with a nonzero arrival
+syndrome, whatever ``TRK_CTRL``. ``irq`` is high while ``STATUS & IRQ_ENABLE`` is nonzero, seen
 through a synchronizer in the fabric domain.
 
 Rule words
@@ -487,7 +496,8 @@ Rule words
 
 Disarming takes effect from the next flit. ``COUNTS`` and ``GEN`` keep their
 values after a disarm until the rule is armed again. A write of ``CTRL`` while
-the rule is armed changes only the arm bit. A write
+the rule is armed changes only the arm bit, so a write with the arm bit set
+changes nothing, and ``CTRL`` bit 0 reads whether the rule is armed. A write
 of any other word while it is armed is answered with ERROR and changes nothing.
 
 Log record
@@ -519,7 +529,10 @@ every flit that at least one rule hits, in the order of the flits.
 Records fill entries 0, 1, 2 and so on. When the log holds 128 records it
 either stops, dropping and counting new records, or wraps, overwriting the
 oldest; ``LOG_STATE`` gives the next entry, which is the oldest once the log
-has wrapped. Clearing empties the log and the drop count.
+has wrapped. The full status bit is set when the 128th record is written.
+Clearing empties the log, its one-entry buffer and the drop count, and a
+record that arrives in the cycle of the clear is lost without being counted.
+With ``LOG_CTRL`` bit 0 clear, records are discarded and not counted.
 
 A read of word 0 of an entry reads that whole record from the log memory into
 a holding register and returns word 0. A read of word 1, 2 or 3 of any entry
@@ -569,8 +582,11 @@ Concurrent requests
      - the replay-path event is reported, the other is counted in
        ``MON_DROPS``, both set their status bits and counters
    * - an AHB transfer during link reset, or in the first cycle after it ends
-     - ERROR, until the fabric half sees the link domain out of reset
+     - ERROR, until the fabric half sees the link domain out of reset, about
+       3 fabric and 3 link cycles after ``rst_link_n`` rises
    * - an AHB transfer during fabric reset
      - not taken
+   * - an AHB transfer under way when fabric reset starts
+     - free: it may or may not have been made in the link domain
    * - an AHB transfer in the first cycle after fabric reset ends
      - taken and answered normally

@@ -133,7 +133,8 @@ Retry timer
 -----------
 
 The timer stands for the host's retry timer. With ``TRK_TIMEOUT`` nonzero it
-counts every tracker cycle. It restarts on an ack or nak in the window, and on
+counts every tracker cycle. It restarts on every ack or nak that is taken
+(any but code 5), and on
 an original data flit that arrives with ``O == 0``. In each tracker cycle,
 after the flit and the ack or nak of that cycle, it counts up by one unless it
 restarted, and when it then equals ``TRK_TIMEOUT`` it returns to 0 and:
@@ -162,26 +163,32 @@ A downstream flit on ``w_ds_flit`` in cycle ``n`` is handled as follows.
    * - cycle
      - work
    * - ``n + 1`` (S1)
-     - copy flag of ``S`` read; an original writes the memory and sets the
-       flag; a replay reads the memory when the flag is set, and otherwise
-       writes it and sets the flag
-   * - ``n + 2`` (tracker cycle)
-     - ``E``, ``A``, ``R``, ``allowed``, ``running``, ``damaged`` and the timer
+     - copy flag of ``S`` read, with the bypass below
+   * - ``n + 2`` (S2, tracker cycle)
+     - arrival check registered; a clean original writes the memory and sets
+       the flag; a clean replay reads the memory when its flag was set, and
+       otherwise writes it and sets the flag; a damaged flit does neither.
+       ``E``, ``A``, ``R``, ``allowed``, ``running``, ``damaged`` and the timer
        updated and the events decided; the clear of the copy flags from ``E``
        up to ``S - 1`` on a gap, or of ``S`` for a replay taken in place of a
        damaged original, applied at the end of the cycle
-   * - ``n + 3``, ``n + 4``
-     - compare, and the events combined
+   * - ``n + 3``
+     - read data through the 4:1 bank mux into the read register
+   * - ``n + 4``
+     - slice compares registered
    * - ``n + 5``
-     - ``mon_*`` output register
+     - compare results and tracker events combined
+   * - ``n + 6``
+     - ``mon_*`` output register loaded, so the event is on the port in
+       cycle ``n + 7``
 
-The copy flag of a replay is read in S1, in the tracker cycle of the flit
+The copy flag of a flit is read in S1, in the tracker cycle of the flit
 before it. When that cycle clears a range of flags, a replay in S1 whose
 number lies in the range reads its flag as clear (bypass), so that it is stored
 and not compared with the copy of an earlier lap. The range is given by its
 first number and the number after its last, so the bypass is two 8-bit
 compares mod 256 and not a decode of 256 flags. When the flag set of an
-original in S1 and a gap clear meet on one number in one cycle, the set wins,
+original and a gap clear meet on one number in one cycle, the set wins,
 because the memory holds the new flit. The window test of a replay's compare
 is made in the tracker cycle, and a compare outside the window is dropped
 there. There is no other stall or bypass.
