@@ -1,0 +1,84 @@
+Layout runs
+===========
+
+Each row is one run of the layout stages on the netlist named. Setup and hold are the
+worst slack on ``clk_link`` over both modes after the last stage reached, at SS for setup
+and over SS and FF for hold, on extracted wires where the run reached the final stage.
+Overflow is the number of gcell edges over their adjusted capacity after the repair at
+global route. Area is the standard-cell area at the last stage, without fill.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - netlist (cells)
+     - stage reached
+     - setup WNS (ps)
+     - TNS (ps)
+     - hold (ps)
+     - overflow
+     - router DRC
+     - area (um2)
+   * - macro clocks hung on a register leaf
+     - 76,037
+     - clock tree
+     - -136.7
+     - -13,954
+     - -265.1
+     - not run
+     - not run
+     - not measured
+   * - macros as tree sinks, wide port bands, no SLVT in repair
+     - 76,037
+     - clock tree
+     - -29.7
+     - -906
+     - 10.0
+     - not run
+     - not run
+     - not measured
+   * - port bands sized to their registers, SLVT free for repair
+     - 76,037
+     - final
+     - 19.0
+     - 0
+     - 6.6
+     - 50
+     - 0
+     - 19,763
+   * - functional mode only, sparse grid
+     - 75,861
+     - final
+     - 13.2
+     - 0
+     - -145.1 (shift, sign-off)
+     - 148
+     - 0
+     - 18,734
+   * - both modes at both corners, dense grid
+     - 75,861
+     - final
+     - 18.3 (sign-off 29.9)
+     - 0
+     - 9.7 (sign-off 9.7)
+     - 108
+     - 0
+     - 18,906
+   * - both modes, revised tracker
+     - 69,693
+     - final
+     - 21.1
+     - 0
+     - 8.6
+     - 115
+     - 0
+     - 18,890
+
+The records below give the cause and fix behind each change between rows.
+
+.. toctree::
+
+   layout_macro_clocks
+   layout_port_bands
+   layout_power_grid
+   layout_shift_hold
