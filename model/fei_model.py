@@ -508,7 +508,22 @@ EVENT_OUTSIDE_WINDOW = 5
 EVENT_TIMEOUT = 6
 EVENT_WINDOW_OVERFLOW = 7
 
+STATUS_MONITOR_DROP = 1 << 12
+STATUS_ARRIVAL_ERROR = (1 << 13, 1 << 14)
+
+DOWNSTREAM = 0
+UPSTREAM = 1
+
 REPLAY_COMPARED_BITS = (CRC_COVERED_ALL & ~0xFFFF) | 0xF3FF
+
+
+def saturating_add(count, increment):
+    return min(count + increment, MASK32)
+
+
+def arrival_status(flit, direction):
+    """STATUS bit of a valid flit as it arrives, whatever its type."""
+    return STATUS_ARRIVAL_ERROR[direction] if syndrome_of(flit) != 0 else 0
 
 
 @dataclass
@@ -516,6 +531,7 @@ class TrackerCycle:
     events: list = field(default_factory=list)
     port: tuple = None
     drops: int = 0
+    compared: bool = False
 
 
 class Tracker:
@@ -524,6 +540,7 @@ class Tracker:
     def __init__(self, timeout=0, enabled=True):
         self.timeout = timeout & 0xFFFFFF
         self.enabled = enabled
+        self.memory = [0] * 256
         self.reset()
 
     def reset(self):
@@ -531,50 +548,101 @@ class Tracker:
         self.acknowledged = 255
         self.replay_next = 0
         self.allowed = False
-        self.copies = [None] * 256
+        self.running = False
+        self.damaged = False
+        self.copy = [False] * 256
         self.timer = 0
-        self.damaged_since_clean = False
+        self.restarted = False
+        self.compared = False
+        self.counts = [0] * 8
+        self.mon_drops = 0
         self.replays = 0
+        self.status = 0
 
     def outstanding(self):
         return (self.expected - self.acknowledged - 1) % 256
 
+    def distance(self, number):
+        return (number - self.acknowledged) % 256
+
     def in_window(self, number):
-        return (number - self.acknowledged) % 256 <= self.outstanding()
+        return 1 <= self.distance(number) <= self.outstanding()
 
     def state_word(self):
         return self.expected | (self.acknowledged << 8) | (self.replay_next << 16) \
-            | (int(self.allowed) << 24)
+            | (int(self.allowed) << 24) | (int(self.running) << 25) | (int(self.damaged) << 26)
 
     def cycle(self, downstream=None, upstream=None):
         """downstream: flit as it arrived on w_ds_flit, upstream: flit as it left on w_us_flit."""
-        flit_events = self.take_downstream(downstream) if downstream is not None else []
-        ack_events, progress = self.take_ack(upstream) if upstream is not None else ([], False)
-        timer_events = self.run_timer(progress)
+        self.restarted = False
+        self.compared = False
 
+        flit_events = []
+        if downstream is not None:
+            self.status |= arrival_status(downstream, DOWNSTREAM)
+            flit_events = self.take_downstream(downstream)
+        ack_events = self.take_ack(upstream) if upstream is not None else []
+        timer_events = self.run_timer()
+
+        if self.compared:
+            self.replays = saturating_add(self.replays, 1)
         if not self.enabled:
-            return TrackerCycle()
-        return self.report(flit_events, ack_events, timer_events)
-
-    def report(self, flit_events, ack_events, timer_events):
-        result = TrackerCycle(events=flit_events + ack_events + timer_events)
-        contenders = []
-        if flit_events:
-            contenders.append(min(flit_events))
-        contenders += ack_events + timer_events
-        if contenders:
-            result.port = contenders[0]
-            result.drops = len(contenders) - 1
+            return TrackerCycle(compared=self.compared)
+        result = self.report(flit_events, ack_events + timer_events)
+        self.count(result)
         return result
+
+    # monitor port
+
+    def report(self, flit_events, other_events):
+        # codes 5 and 6 come in that order, so the first one left is the winner
+        result = TrackerCycle(events=flit_events + other_events, compared=self.compared)
+        if flit_events:
+            result.port = min(flit_events)
+            result.drops = len(other_events)
+        elif other_events:
+            result.port = other_events[0]
+            result.drops = len(other_events) - 1
+        return result
+
+    def count(self, result):
+        for code, _ in result.events:
+            self.counts[code] = saturating_add(self.counts[code], 1)
+            self.status |= 1 << code
+        if result.drops:
+            self.mon_drops = saturating_add(self.mon_drops, result.drops)
+            self.status |= STATUS_MONITOR_DROP
+
+    # replay memory and copy flags
+
+    def store(self, number, flit):
+        self.memory[number] = flit
+        self.copy[number] = True
+
+    def clear_gap(self, number):
+        missing = self.expected
+        while missing != number:
+            self.copy[missing] = False
+            missing = (missing + 1) % 256
+
+    def compare(self, number, flit):
+        self.compared = True
+        stored = self.memory[number]
+        events = []
+        if (flit ^ stored) & REPLAY_COMPARED_BITS:
+            events.append((EVENT_DATA_MISMATCH, number))
+        if (flit ^ stored) & HEADER_POISON:
+            events.append((EVENT_POISON_MISMATCH, number))
+        return events
 
     # downstream data flits
 
     def take_downstream(self, flit):
         header = header_of(flit)
-        if syndrome_of(flit) != 0:
-            self.damaged_since_clean = True
-            return []
         if not is_data(header):
+            return []
+        if syndrome_of(flit) != 0:
+            self.damaged = True
             return []
         if header & HEADER_REPLAY:
             return self.take_replay(flit)
@@ -582,72 +650,110 @@ class Tracker:
 
     def take_original(self, flit):
         number = sequence_of(header_of(flit))
+        self.store(number, flit)
+        if self.outstanding() == 0:
+            self.restarted = True
+        left_run = self.running and self.replay_next != self.expected and not self.damaged
+
         events = []
         if self.outstanding() == 255:
             events.append((EVENT_WINDOW_OVERFLOW, number))
-        elif number != self.expected:
-            if not self.damaged_since_clean:
+        elif self.distance(number) <= self.outstanding():
+            events.append((EVENT_SEQUENCE_GAP, number))
+        else:
+            if number != self.expected and not self.damaged:
                 events.append((EVENT_SEQUENCE_GAP, number))
-            missing = self.expected
-            while missing != number:
-                self.copies[missing] = None
-                missing = (missing + 1) % 256
-        if self.allowed:
+            self.clear_gap(number)
+            self.expected = (number + 1) % 256
+
+        if left_run:
             events.append((EVENT_REPLAY_ORDER, number))
-            self.allowed = False
-        self.copies[number] = flit
-        self.expected = (number + 1) % 256
-        self.damaged_since_clean = False
+        self.running = False
+        self.damaged = False
         return events
 
     def take_replay(self, flit):
         number = sequence_of(header_of(flit))
+        has_copy = self.copy[number]
+        if not has_copy:
+            self.store(number, flit)
+        inside = self.in_window(number)
+        in_place = self.damaged and number == self.expected
+        if not inside and not in_place:
+            return []
+
         events = []
+        in_order = False
         if not self.allowed:
             events.append((EVENT_UNASKED_REPLAY, number))
-        elif number != self.replay_next:
-            events.append((EVENT_REPLAY_ORDER, number))
+        elif self.replay_in_order(number):
+            in_order = True
         else:
-            self.replay_next = (number + 1) % 256
-            if self.replay_next == self.expected:
-                self.allowed = False
+            events.append((EVENT_REPLAY_ORDER, number))
 
-        copy = self.copies[number]
-        if copy is None:
-            self.copies[number] = flit
-            return events
-        self.replays = min(self.replays + 1, MASK32)
-        if (flit ^ copy) & REPLAY_COMPARED_BITS:
-            events.append((EVENT_DATA_MISMATCH, number))
-        if (flit ^ copy) & HEADER_POISON:
-            events.append((EVENT_POISON_MISMATCH, number))
+        if in_place:
+            self.take_in_place(number)
+        if in_order:
+            self.continue_run(number)
+        if inside and has_copy:
+            events += self.compare(number, flit)
         return events
+
+    def replay_in_order(self, number):
+        return (self.running and number == self.replay_next) \
+            or number == (self.acknowledged + 1) % 256 or self.damaged
+
+    def take_in_place(self, number):
+        # the flag read for this number may be left from an earlier lap, so the
+        # next replay of it is stored rather than compared
+        self.expected = (number + 1) % 256
+        self.copy[number] = False
+
+    def continue_run(self, number):
+        self.replay_next = (number + 1) % 256
+        self.running = self.replay_next != self.expected or self.damaged
 
     # upstream acks and naks
 
     def take_ack(self, flit):
         header = header_of(flit)
         if type_of(header) not in (TYPE_ACK, TYPE_NAK) or syndrome_of(flit) != 0:
-            return [], False
+            return []
         number = named_sequence_of(flit)
-        if not self.in_window(number):
-            return [(EVENT_OUTSIDE_WINDOW, number)], False
+        if number != self.acknowledged and not self.in_window(number):
+            return [(EVENT_OUTSIDE_WINDOW, number)]
+
         self.acknowledged = number
+        self.restarted = True
+        self.end_overtaken_run()
         if type_of(header) == TYPE_NAK:
-            self.replay_next = (number + 1) % 256
-            self.allowed = self.replay_next != self.expected
-        return [], True
+            self.allowed = True
+        return []
+
+    def end_overtaken_run(self):
+        rollback = (self.acknowledged + 1) % 256
+        if (self.replay_next - rollback) % 256 <= (self.expected - rollback) % 256:
+            return
+        self.replay_next = rollback
+        if self.replay_next == self.expected and not self.damaged:
+            self.running = False
 
     # retry timer
 
-    def run_timer(self, progress):
-        if self.timeout == 0 or progress or self.outstanding() == 0 or self.allowed:
+    def run_timer(self):
+        if self.timeout == 0 or self.restarted:
             self.timer = 0
             return []
         self.timer = (self.timer + 1) & 0xFFFFFF
         if self.timer != self.timeout:
             return []
         self.timer = 0
-        self.replay_next = (self.acknowledged + 1) % 256
-        self.allowed = True
-        return [(EVENT_TIMEOUT, self.replay_next)]
+        return self.expire()
+
+    def expire(self):
+        if self.outstanding() > 0 or self.damaged:
+            self.allowed = True
+            return [(EVENT_TIMEOUT, (self.acknowledged + 1) % 256)]
+        self.allowed = False
+        self.running = False
+        return []

@@ -292,6 +292,9 @@ def test_lane_ors_masks_and_logs_lowest():
 
 # tracker
 
+TIMEOUT = 64
+
+
 def data_flit(number, replay=False, poison=False, payload=0):
     return fei.with_crc(fei.make_header(fei.TYPE_DATA, number, replay=replay, poison=poison)
                         | (payload << 16))
@@ -301,25 +304,69 @@ def control_flit(flit_type, number):
     return fei.with_crc(fei.make_header(flit_type) | (number << 16))
 
 
+def original(number, payload=None):
+    return data_flit(number, payload=number if payload is None else payload)
+
+
+def replayed(number, payload=None):
+    return data_flit(number, replay=True, payload=number if payload is None else payload)
+
+
+def ack(number):
+    return control_flit(fei.TYPE_ACK, number)
+
+
+def nak(number):
+    return control_flit(fei.TYPE_NAK, number)
+
+
+def arrived_damaged(flit):
+    return flit ^ (1 << 100)
+
+
+def through_rule(flit, byte_index, vector, fixup):
+    lane = fei.Lane()
+    lane.arm(0, fei.RuleConfig(fixed=True, fixup=fixup, pos=byte_index | (vector << 6)))
+    return lane.pass_flit(flit).flit
+
+
+def run_traffic(tracker, downstream=None, upstream=None, last=0):
+    """Tracker cycles numbered as the flit's cycle on w_ds_flit or w_us_flit,
+    since both are 2 cycles ahead of the tracker. Returns (cycle, event)."""
+    downstream = downstream or {}
+    upstream = upstream or {}
+    first = min([0] + list(downstream) + list(upstream))
+    seen = []
+    for cycle in range(first, last + 1):
+        result = tracker.cycle(downstream.get(cycle), upstream.get(cycle))
+        seen += [(cycle, event) for event in result.events]
+    return seen
+
+
 def test_nak_and_replay():
     tracker = fei.Tracker()
     for n in range(4):
         assert tracker.cycle(data_flit(n, payload=n)).events == []
-    assert tracker.cycle(upstream=control_flit(fei.TYPE_NAK, 1)).events == []
+    assert tracker.cycle(upstream=nak(1)).events == []
     assert tracker.allowed and tracker.replay_next == 2
     assert tracker.cycle(data_flit(2, replay=True, payload=2)).events == []
+    assert tracker.running and tracker.replay_next == 3
     result = tracker.cycle(data_flit(3, replay=True, poison=True, payload=5))
     assert result.events == [(fei.EVENT_DATA_MISMATCH, 3), (fei.EVENT_POISON_MISMATCH, 3)]
     assert result.port == (fei.EVENT_DATA_MISMATCH, 3) and result.drops == 0
-    assert not tracker.allowed
-    assert tracker.cycle(data_flit(4, replay=True)).port == (fei.EVENT_UNASKED_REPLAY, 4)
+    assert tracker.counts[:2] == [1, 1] and tracker.replays == 2
+    assert tracker.allowed and not tracker.running
+
+    # past E, so outside the window
+    assert tracker.cycle(data_flit(4, replay=True)).events == []
+    assert tracker.copy[4]
 
 
 def test_gap_overflow_and_window():
     tracker = fei.Tracker()
     assert tracker.cycle(data_flit(2)).events == [(fei.EVENT_SEQUENCE_GAP, 2)]
-    assert tracker.copies[0] is None and tracker.expected == 3
-    result = tracker.cycle(data_flit(3), control_flit(fei.TYPE_ACK, 9))
+    assert not tracker.copy[0] and not tracker.copy[1] and tracker.expected == 3
+    result = tracker.cycle(data_flit(3), ack(9))
     assert result.port == (fei.EVENT_OUTSIDE_WINDOW, 9) and result.drops == 0
 
     tracker = fei.Tracker()
@@ -332,35 +379,220 @@ def test_gap_overflow_and_window():
 def test_damaged_flit_hides_gap():
     tracker = fei.Tracker()
     tracker.cycle(data_flit(0))
-    tracker.cycle(data_flit(1) ^ (1 << 100))
+    tracker.cycle(arrived_damaged(data_flit(1)))
+    assert tracker.damaged and tracker.status == fei.STATUS_ARRIVAL_ERROR[fei.DOWNSTREAM]
     assert tracker.cycle(data_flit(2)).events == []
-    assert tracker.copies[1] is None
+    assert not tracker.copy[1] and not tracker.damaged
     assert tracker.cycle(data_flit(4)).events == [(fei.EVENT_SEQUENCE_GAP, 4)]
+
+
+def test_damaged_control_flit_sets_status_only():
+    tracker = fei.Tracker()
+    tracker.cycle(arrived_damaged(control_flit(fei.TYPE_IDLE, 0)))
+    assert tracker.status == fei.STATUS_ARRIVAL_ERROR[fei.DOWNSTREAM]
+    assert not tracker.damaged
+
+
+def test_nak_leaves_the_run():
+    tracker = fei.Tracker()
+    downstream = {n: original(n) for n in range(5)}
+    downstream.update({20 + n: replayed(n) for n in range(3)})
+    downstream.update({30 + n: replayed(n) for n in range(1, 5)})
+    downstream[24] = replayed(3)
+    seen = run_traffic(tracker, downstream, {10: nak(255), 23: nak(0)}, last=40)
+    assert seen == [] and tracker.replay_next == 5 and not tracker.running
 
 
 def test_timeout_and_drop():
     tracker = fei.Tracker(timeout=3)
     tracker.cycle(data_flit(0))
     tracker.cycle()
-    result = tracker.cycle(upstream=control_flit(fei.TYPE_ACK, 200))
+    tracker.cycle()
+    result = tracker.cycle(upstream=ack(200))
     assert result.port == (fei.EVENT_OUTSIDE_WINDOW, 200)
     assert result.events[-1] == (fei.EVENT_TIMEOUT, 0) and result.drops == 1
     assert tracker.allowed and tracker.replay_next == 0
 
 
-def test_nak_of_last_flit_allows_no_replay():
+def test_two_drops_in_one_cycle():
     tracker = fei.Tracker(timeout=2)
     tracker.cycle(data_flit(0))
-    tracker.cycle(upstream=control_flit(fei.TYPE_NAK, 0))
-    assert not tracker.allowed and tracker.outstanding() == 0
-    assert tracker.cycle(data_flit(0, replay=True)).port == (fei.EVENT_UNASKED_REPLAY, 0)
-    assert [tracker.cycle().port for _ in range(3)] == [None] * 3
+    tracker.cycle()
+    result = tracker.cycle(data_flit(5), ack(200))
+    assert [code for code, _ in result.events] == [4, 5, 6]
+    assert result.port == (fei.EVENT_SEQUENCE_GAP, 5) and result.drops == 2
+    assert tracker.mon_drops == 2 and tracker.status & fei.STATUS_MONITOR_DROP
+
+
+def test_idle_expiry_ends_the_licence():
+    tracker = fei.Tracker(timeout=2)
+    tracker.cycle(data_flit(0))
+    tracker.cycle(upstream=nak(0))
+    assert tracker.allowed and tracker.outstanding() == 0
+    assert tracker.cycle(data_flit(0, replay=True)).events == []
+    assert tracker.cycle().events == []
+    assert not tracker.allowed and not tracker.running
+    tracker.cycle(data_flit(1))
+    assert tracker.cycle(data_flit(1, replay=True)).port == (fei.EVENT_UNASKED_REPLAY, 1)
+
+
+def test_ack_naming_a_restarts_timer():
+    tracker = fei.Tracker(timeout=3)
+    tracker.cycle(data_flit(0))
+    tracker.cycle()
+    assert tracker.cycle(upstream=ack(255)).events == []
+    assert tracker.timer == 0 and tracker.acknowledged == 255
+    assert run_traffic(tracker, last=2) == [(2, (fei.EVENT_TIMEOUT, 0))]
+
+
+def test_timer_off_keeps_licence():
+    tracker = fei.Tracker()
+    tracker.cycle(data_flit(0))
+    tracker.cycle(upstream=nak(0))
+    for _ in range(1000):
+        tracker.cycle()
+    assert tracker.allowed and tracker.timer == 0
 
 
 def test_disabled_tracker_follows_traffic():
     tracker = fei.Tracker(enabled=False)
     assert tracker.cycle(data_flit(7)).port is None
     assert tracker.expected == 8
+
+    tracker.cycle(upstream=nak(6))
+    result = tracker.cycle(data_flit(7, replay=True, payload=1))
+    assert result.events == [] and result.compared
+    assert tracker.replays == 1 and tracker.counts == [0] * 8 and tracker.status == 0
+
+
+def test_state_word():
+    tracker = fei.Tracker()
+    tracker.cycle(data_flit(0))
+    tracker.cycle(data_flit(1))
+    tracker.cycle(upstream=nak(255))
+    tracker.cycle(data_flit(0, replay=True))
+    tracker.cycle(arrived_damaged(data_flit(2)))
+    assert tracker.state_word() == 2 | (255 << 8) | (1 << 16) | (7 << 24)
+
+
+# cases from the protocol models
+
+def test_case_originals_behind_a_nak():
+    tracker = fei.Tracker(timeout=TIMEOUT)
+    downstream = {n: original(n) for n in range(4)}
+    downstream.update({21: original(4), 30: replayed(2), 31: replayed(3), 32: replayed(4),
+                       33: original(5)})
+    assert run_traffic(tracker, downstream, {20: nak(1)}, last=40) == []
+    assert tracker.replays == 3 and tracker.expected == 6
+
+
+def test_case_two_answers_to_one_rollback_point():
+    tracker = fei.Tracker(timeout=TIMEOUT)
+    sent = through_rule(original(0), 2, 0x01, False)
+    assert fei.syndrome_of(sent) != 0
+    downstream = {0: original(0), 74: replayed(0), 94: replayed(0)}
+    seen = run_traffic(tracker, downstream, {69: nak(255)}, last=120)
+    assert seen == [(TIMEOUT, (fei.EVENT_TIMEOUT, 0))]
+    assert tracker.replays == 2
+
+
+def test_case_original_on_its_way_at_expiry():
+    tracker = fei.Tracker(timeout=TIMEOUT)
+    downstream = {0: original(0), 68: original(1), 69: replayed(0), 70: replayed(1)}
+    seen = run_traffic(tracker, downstream, {66: ack(0)}, last=80)
+    assert seen == [(TIMEOUT, (fei.EVENT_TIMEOUT, 0))]
+    assert tracker.replays == 1 and tracker.replay_next == 2
+
+
+def test_case_ack_ends_a_replay_run():
+    tracker = fei.Tracker(timeout=TIMEOUT)
+    lost_ack = through_rule(ack(0), 2, 0x01, False)
+    downstream = {0: original(0), 1: original(1), 70: replayed(0), 80: original(2)}
+    seen = run_traffic(tracker, downstream, {10: lost_ack, 75: ack(1)}, last=90)
+    assert seen == [(TIMEOUT, (fei.EVENT_TIMEOUT, 0))]
+    assert tracker.expected == 3 and not tracker.running
+
+
+def test_case_replay_behind_its_ack():
+    tracker = fei.Tracker(timeout=TIMEOUT)
+    downstream = {0: original(0), 1: original(1), 70: replayed(0), 71: replayed(1)}
+    seen = run_traffic(tracker, downstream, {66: ack(0)}, last=80)
+    assert seen == [(TIMEOUT, (fei.EVENT_TIMEOUT, 0))]
+    assert tracker.replays == 1 and tracker.replay_next == 2
+
+
+def test_case_damaged_original_and_lost_nak():
+    tracker = fei.Tracker(timeout=TIMEOUT)
+    lost_nak = through_rule(nak(255), 2, 0x01, False)
+    downstream = {0: arrived_damaged(original(0)), TIMEOUT + 10: replayed(0)}
+    seen = run_traffic(tracker, downstream, {20: lost_nak}, last=TIMEOUT + 20)
+
+    # the timer has counted since reset, so it runs out in cycle T - 1
+    assert seen == [(TIMEOUT - 1, (fei.EVENT_TIMEOUT, 0))]
+    assert tracker.status == fei.STATUS_ARRIVAL_ERROR[fei.DOWNSTREAM] | (1 << fei.EVENT_TIMEOUT)
+    assert tracker.memory[0] == replayed(0) and tracker.expected == 1
+    assert not tracker.copy[0]
+
+
+def test_case_nak_just_behind_a_damaged_original():
+    tracker = fei.Tracker(timeout=TIMEOUT)
+    downstream = {0: original(0), 1: arrived_damaged(original(1)), 30: replayed(1),
+                  31: original(2)}
+    assert run_traffic(tracker, downstream, {20: nak(0)}, last=40) == []
+    assert tracker.status == fei.STATUS_ARRIVAL_ERROR[fei.DOWNSTREAM]
+    assert tracker.expected == 3
+
+
+def test_case_damaged_replay_then_original():
+    tracker = fei.Tracker(timeout=TIMEOUT)
+    downstream = {0: original(0), 1: original(1), 20: replayed(0),
+                  21: arrived_damaged(replayed(1)), 22: original(2)}
+    assert run_traffic(tracker, downstream, {10: nak(255)}, last=30) == []
+    assert tracker.status == fei.STATUS_ARRIVAL_ERROR[fei.DOWNSTREAM]
+
+
+def test_case_nak_number_moved_ahead():
+    tracker = fei.Tracker(timeout=TIMEOUT)
+    moved_nak = through_rule(nak(255), 2, 0xFF, True)
+    assert fei.syndrome_of(moved_nak) == 0 and fei.named_sequence_of(moved_nak) == 0
+    downstream = {0: arrived_damaged(original(0)), 12: original(1), 20: replayed(1)}
+    seen = run_traffic(tracker, downstream, {10: moved_nak}, last=30)
+    assert seen == [(10, (fei.EVENT_OUTSIDE_WINDOW, 0)), (20, (fei.EVENT_UNASKED_REPLAY, 1))]
+
+
+def test_case_original_with_number_in_window():
+    tracker = fei.Tracker(timeout=TIMEOUT)
+    downstream = {0: original(0), 1: original(1), 2: original(2), 3: original(1, payload=9),
+                  20: replayed(1, payload=9)}
+    seen = run_traffic(tracker, downstream, {10: nak(0)}, last=30)
+    assert seen == [(3, (fei.EVENT_SEQUENCE_GAP, 1))]
+    assert tracker.expected == 3 and tracker.replays == 1
+    assert all(tracker.copy[n] for n in range(3))
+
+
+def test_case_overflow():
+    tracker = fei.Tracker()
+    downstream = {n: original(n) for n in range(256)}
+    seen = run_traffic(tracker, downstream, last=255)
+    assert seen == [(255, (fei.EVENT_WINDOW_OVERFLOW, 255))]
+    assert tracker.expected == 255 and tracker.outstanding() == 255
+
+
+def test_case_gap_clear_and_next_replay():
+    tracker = fei.Tracker(timeout=TIMEOUT)
+    downstream = {0: replayed(0, payload=0x58), 1: original(1), 2: replayed(0, payload=0x59)}
+    seen = run_traffic(tracker, downstream, {-1: nak(255)}, last=10)
+    assert seen == [(1, (fei.EVENT_SEQUENCE_GAP, 1))]
+    assert tracker.replays == 0
+    assert tracker.copy[0] and tracker.memory[0] == replayed(0, payload=0x59)
+
+
+def test_case_flag_clear_of_damaged_original():
+    tracker = fei.Tracker(timeout=TIMEOUT)
+    downstream = {0: arrived_damaged(original(0)), 1: replayed(0), 2: replayed(0)}
+    assert run_traffic(tracker, downstream, {-1: nak(255)}, last=10) == []
+    assert tracker.status == fei.STATUS_ARRIVAL_ERROR[fei.DOWNSTREAM]
+    assert tracker.replays == 0 and tracker.copy[0]
 
 
 # vector files
