@@ -54,3 +54,8 @@ output_ns = [0.0, 2.0]
 name = "*"
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 4
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_15"]
+reason = "lockup latch between the fabric-domain and link-domain parts of scan chain 15"
