@@ -9,4 +9,12 @@ set options {}
 foreach hidden {Nets/Power Nets/Ground Layers/M8 Layers/M9 Layers/V7 Layers/V8} {
   lappend options -display_option [list $hidden false]
 }
-save_image -width 1200 {*}$options $::env(PICTURE_FILE)
+if {[info exists ::env(PICTURE_CELLS_ONLY)]} {
+  foreach hidden {Nets/Signal Nets/Clock} {
+    lappend options -display_option [list $hidden false]
+  }
+}
+
+set width 1200
+if {[info exists ::env(PICTURE_WIDTH)]} { set width $::env(PICTURE_WIDTH) }
+save_image -width $width {*}$options $::env(PICTURE_FILE)
