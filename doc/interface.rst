@@ -579,8 +579,9 @@ Concurrent requests
    * - a rule written while armed
      - ``CTRL``: only the arm bit changes; other words: ERROR, no change
    * - two monitor events in one cycle
-     - the replay-path event is reported, the other is counted in
-       ``MON_DROPS``, both set their status bits and counters
+     - the downstream event is reported; a code 5 or 6 that meets it is
+       counted in ``MON_DROPS``, while a second event of the same flit is not;
+       all set their status bits and counters
    * - an AHB transfer during link reset, or in the first cycle after it ends
      - ERROR, until the fabric half sees the link domain out of reset, about
        3 fabric and 3 link cycles after ``rst_link_n`` rises

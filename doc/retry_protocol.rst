@@ -63,9 +63,10 @@ such differences mod 256.
 Downstream data flits
 ---------------------
 
-A downstream data flit that arrives with a CRC error is forwarded, but neither
-stored, compared nor tracked. It sets ``damaged`` and the arrival CRC error
-status bit. Its sequence number can't be trusted.
+A downstream flit of any type that arrives with a CRC error is forwarded, but
+neither stored, compared nor tracked. It sets ``damaged`` and the arrival CRC
+error status bit. Its type and sequence number can't be trusted, so a damaged
+idle, ack or nak may have been a data flit.
 
 An original data flit (replay bit 0) with sequence number ``S`` is always
 written to the replay memory as the copy of ``S``. With

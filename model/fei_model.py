@@ -639,10 +639,10 @@ class Tracker:
 
     def take_downstream(self, flit):
         header = header_of(flit)
-        if not is_data(header):
-            return []
         if syndrome_of(flit) != 0:
             self.damaged = True
+            return []
+        if not is_data(header):
             return []
         if header & HEADER_REPLAY:
             return self.take_replay(flit)

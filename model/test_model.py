@@ -386,11 +386,11 @@ def test_damaged_flit_hides_gap():
     assert tracker.cycle(data_flit(4)).events == [(fei.EVENT_SEQUENCE_GAP, 4)]
 
 
-def test_damaged_control_flit_sets_status_only():
+def test_damaged_control_flit_counts_as_damaged():
     tracker = fei.Tracker()
     tracker.cycle(arrived_damaged(control_flit(fei.TYPE_IDLE, 0)))
     assert tracker.status == fei.STATUS_ARRIVAL_ERROR[fei.DOWNSTREAM]
-    assert not tracker.damaged
+    assert tracker.damaged
 
 
 def test_nak_leaves_the_run():

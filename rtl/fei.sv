@@ -93,7 +93,7 @@ module fei #(
   // tracker and replay
   logic                track_enable;
   logic [23:0]         track_timeout;
-  logic [24:0]         track_state;
+  logic [26:0]         track_state;
   logic [7:0]          expected;
   logic                gap;
   logic                head;

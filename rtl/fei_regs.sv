@@ -27,7 +27,7 @@ module fei_regs #(
 
   output logic                         track_enable,
   output logic [23:0]                  track_timeout,
-  input  logic [24:0]                  track_state,
+  input  logic [26:0]                  track_state,
   input  logic [7:0]                   event_valid,
   input  logic [1:0]                   event_drops,
   input  logic                         replay_compared,
@@ -160,7 +160,7 @@ module fei_regs #(
       case (byte_address[3:2])
         2'd0: misc_word = {31'd0, track_enable};
         2'd1: misc_word = {8'd0, track_timeout};
-        2'd2: misc_word = {7'd0, track_state};
+        2'd2: misc_word = {5'd0, track_state};
         default: misc_word = replays;
       endcase
     end else if (in_log_control) begin

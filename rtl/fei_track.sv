@@ -29,7 +29,7 @@ module fei_track (
   output logic [7:0]  mon_seq,
   output logic [7:0]  event_valid,
   output logic [1:0]  event_drops,
-  output logic [24:0] state
+  output logic [26:0] state
 );
 
   localparam logic [3:0] TYPE_DATA = 4'd1;
@@ -215,7 +215,7 @@ module fei_track (
     end
   end
 
-  assign state = {allowed, replay_next, acknowledged, expected};
+  assign state = {damaged, running, allowed, replay_next, acknowledged, expected};
 
   // Events wait three cycles for the replay compare of the same flit, are
   // merged with it, and reach the port two cycles later.
