@@ -59,3 +59,44 @@ load_ff = 4
 what = "latch"
 names = ["scan_lockup_15"]
 reason = "lockup latch between the fabric-domain and link-domain parts of scan chain 15"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_htrans[0]"]
+reason = "AHB-Lite tells a transfer from IDLE and BUSY by HTRANS[1] alone; a slave with no burst handling has no use for bit 0"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ahb.request_toggle", "u_ahb.u_link.response_toggle", "u_regs.irq_level"]
+reason = "bridge request and response toggles, and the interrupt level, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["rst_link_n"]
+to = ["u_link_reset_sync.stage1"]
+reason = "asynchronous link reset into its level synchronizer"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["rst_fab_n"]
+to = ["u_fab_reset_sync.stage1"]
+reason = "asynchronous fabric reset into its level synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_ahb.fab_down", "u_ahb.u_link.link_down"]
+reason = "each domain's reset state, seen by the other half of the bridge through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb.request_write", "u_ahb.request_wdata", "u_ahb.request_address"]
+to = ["u_ahb.u_link.bus_write", "u_ahb.u_link.bus_wdata", "u_ahb.u_link.bus_address"]
+reason = "request held from before the request toggle changes until the response returns, and sampled in the link half only when the synchronized toggle changes"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb.u_link.response_error", "u_ahb.u_link.response_data"]
+to = ["u_ahb.ahb_hreadyout", "u_ahb.ahb_hresp", "u_ahb.ahb_hrdata"]
+reason = "response held from before the response toggle changes until the next request, and sampled in the fabric half only when the synchronized toggle changes"
