@@ -544,8 +544,12 @@ that finds the buffer full is dropped and counted.
 Resets
 ------
 
-Each reset input is asynchronous and is synchronized in its own domain. A reset
-must be held low for at least the minimum length given in the plan.
+Each reset input is asynchronous and is synchronized in its own domain by two
+flops, both on entry and on release. A domain is in reset from the second
+rising edge of its clock at which its reset input is sampled low, up to the
+second rising edge at which it is sampled high. The first cycle after that edge
+is the first cycle after the reset ends. A reset must be held low for at least
+the minimum length given in the plan.
 
 While the link domain is in reset, both flit outputs have valid low, the input
 flits are neither forwarded, stored nor checked, the monitor port is idle, and
@@ -554,7 +558,10 @@ to its reset value. The contents of the memories are kept but no copy is
 considered present. AHB transfers are answered with ERROR.
 
 While the fabric domain is in reset, ``ahb_hreadyout`` is high,
-``ahb_hresp`` is OKAY, no transfer is taken, and ``irq`` is low. The link
+``ahb_hresp`` is OKAY, no transfer is taken, and ``irq`` is low. This includes
+the two cycles after ``rst_fab_n`` rises, so a master that shares the fabric
+reset must hold ``ahb_htrans`` at IDLE until the fabric domain is out of reset
+(a transfer started earlier completes with OKAY, is not made, and reads 0). The link
 domain goes on forwarding, injecting, checking and logging with its
 configuration.
 
@@ -590,4 +597,5 @@ Concurrent requests
    * - an AHB transfer under way when fabric reset starts
      - free: it may or may not have been made in the link domain
    * - an AHB transfer in the first cycle after fabric reset ends
-     - taken and answered normally
+     - taken and answered normally, or with ERROR while the fabric half still
+       sees the link domain in reset (after both resets end together)
