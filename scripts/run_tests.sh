@@ -57,7 +57,7 @@ stage() {
 
 # sign-off configuration and bench
 step lock signoff lock
-step signoff_bench signoff run signoff/fei.toml --only lock,design,bench
+step signoff_bench signoff run signoff/fei.toml --only lock,design,bench --out build/signoff/ci_bench
 
 # own checks on their bad inputs
 refused withdrawn_case 'withdrawn macro' python3 scripts/check_withdrawn.py tests/cases/withdrawn_macro.v
@@ -75,9 +75,9 @@ step reset_sim "$make" sim_reset SIM_NETLIST=build/fei/1_synth.v
 stage floorplan
 stage place
 if [ -f build/fei/3_place.def ]; then
-  step early signoff run signoff/fei.toml --early build/fei/3_place.def
+  step early signoff run signoff/fei.toml --early build/fei/3_place.def --out build/signoff/ci_early
 else
-  step early signoff run signoff/fei.toml --early build/fei/1_synth.v
+  step early signoff run signoff/fei.toml --early build/fei/1_synth.v --out build/signoff/ci_early
 fi
 step check_floorplan "$make" check_floorplan
 refused check_floorplan_case '^FAIL' "$make" check_floorplan CHECK_TAMPER=tests/cases/floorplan_bad.tcl
