@@ -24,7 +24,7 @@ MODELS := $(sort $(wildcard tb/models/*.sv))
 include tools/tools.mk
 
 .PHONY: FORCE release synth floorplan place cts route final views signoff model test \
-        sim_reset sim_scan equiv check_route check_withdrawn clean
+        sim_reset sim_scan equiv check_route check_withdrawn check_vt clean
 
 # Each stage depends on a stamp that holds the digest of its inputs' content and settings.
 # The stamp is recomputed on every run but rewritten only when the digest changes, so a
@@ -185,6 +185,11 @@ endif
 test:
 	scripts/run_tests.sh
 
+# threshold mix of the final layout against the specification's SLVT share
+VT_DEF ?= $(STAGE_DIR)/6_final.def
+check_vt: $(VT_DEF)
+	python3 scripts/check_vt_mix.py $(VT_DEF) --max-slvt-percent 28
+
 # sign-off rebuilds every stage from an empty build folder, then writes the hand-off views
 signoff:
 	git diff --quiet HEAD || echo "note: the checkout has uncommitted changes"
@@ -194,6 +199,7 @@ signoff:
 	$(MAKE) sim_reset SIM_NETLIST=$(STAGE_DIR)/6_final.v
 	$(MAKE) sim_scan
 	$(MAKE) check_floorplan
+	$(MAKE) check_vt
 	$(MAKE) views
 
 clean:

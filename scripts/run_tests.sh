@@ -63,6 +63,7 @@ step signoff_bench signoff run signoff/fei.toml --only lock,design,bench --out b
 refused withdrawn_case 'withdrawn macro' python3 scripts/check_withdrawn.py tests/cases/withdrawn_macro.v
 refused route_case '^FAIL setup' "$make" check_route ROUTE_SUMMARY=tests/cases/route_negative_slack.rpt \
   ROUTE_DRC=/dev/null
+refused vt_mix_case 'FAIL SLVT share' "$make" check_vt VT_DEF=tests/cases/vt_mix_bad.def
 refused reset_sim_case 'XCHECK FAIL' "$make" sim_reset SIM_NETLIST=tests/cases/unreset_control.v
 step scan_sim_tiny "$make" sim_scan SCAN_NETLIST=tests/cases/scan_tiny.v SCAN_CHAINS=tests/cases/scan_tiny_chains.txt
 refused scan_sim_case 'SCAN FAIL' "$make" sim_scan SCAN_NETLIST=tests/cases/scan_tiny_broken.v \
@@ -86,6 +87,7 @@ stage route
 stage final
 if [ -f build/fei/6_final.v ] && [ -z "$stopped" ]; then
   step route_check "$make" check_route
+  step vt_mix "$make" check_vt
   step scan_sim "$make" sim_scan
 fi
 step equiv "$make" equiv
