@@ -3,9 +3,10 @@ Design review
 
 The plan was reviewed against the requirements before any design work, by
 working concrete cases through it. Each row below is a case that broke the
-plan as first written, with the fix that the Aricant-FEI plan and the
-Aricant-FEI interface document now carry, and the testbench run or sign-off
-check that covers it. Testbench runs are named by their plusargs.
+plan as first written, or a later change of the architecture, with the fix
+that the Aricant-FEI plan and the Aricant-FEI interface document now carry,
+and the testbench run, model or sign-off check that covers it. Testbench runs
+are named by their plusargs.
 
 Review of the plan
 ------------------
@@ -27,8 +28,8 @@ Review of the plan
      - high
      - The CRC is treated as affine. Fix-up and the predictor use ``L(m)``,
        the CRC of mask bits 303:0 started at zero.
-     - ``+test=verdicts``, with the testbench's own CRC check of every output
-       flit and single, double and symbol masks with fix-up
+     - ``+test=rules``, single, double and symbol masks with fix-up, each
+       output flit checked by the testbench's own CRC, and ``+test=vectors``
    * - 2
      - A rule armed with three injections done, then a link reset. No write
        or match happens during reset, so the rule's clock gate never opened
@@ -48,9 +49,8 @@ Review of the plan
        fabric reset only, and a pending transfer ends with ERROR once the
        link reset is seen. Toggles never change on the other domain's reset,
        and a half in reset follows the other half's synchronized toggle.
-     - ``+test=bridge``, each reset in each cycle of a read and a write
-       across the bridge, and ``+test=resets`` for the first access after
-       each reset
+     - ``+test=resets``, each reset in each cycle of a read and a write
+       across the bridge, and the first access after each reset
    * - 4
      - A nak naming 5 whose number is flipped with fix-up. The host was
        assumed to correct it by ECC and replay from 6, while the tracker took
@@ -59,7 +59,7 @@ Review of the plan
      - Acks, naks and idle flits carry no ECC, so the host acts on the number
        as it arrives when the CRC passes, and the tracker takes it after
        corruption.
-     - ``+test=tracker``, corrupted ack and nak numbers with fix-up and a host
+     - ``+test=retry``, corrupted ack and nak numbers with fix-up and a host
        model that acts on them
    * - 5
      - A replay mismatch of sequence 10 and an ack of 200 outside the window
@@ -68,7 +68,7 @@ Review of the plan
      - The replay-path event is reported, and the tracker event is dropped
        from the port and counted in ``MON_DROPS``. Both set their status bits
        and counters.
-     - ``+test=tracker``, checking the port, ``MON_DROPS`` and both status
+     - ``+test=retry``, checking the port, ``MON_DROPS`` and both status
        bits
    * - 6
      - A double error in two symbols of one pair, or a three-bit error in one
@@ -77,7 +77,8 @@ Review of the plan
      - medium
      - Miscorrect is wrong decoded data without an uncorrectable indication,
        whether the decoder reports no error or a corrected one.
-     - ``+test=verdicts``, with the reference model's vectors for these masks
+     - ``+test=vectors``, with the reference model's vectors for these
+       masks, and ``+test=rules``, three-bit and two-symbol masks
    * - 7
      - Two rules each inject one bit into beat 0 of one flit. The ORed mask
        is a double error, so SEC-DED gives poison, but the record held one
@@ -85,8 +86,8 @@ Review of the plan
      - medium
      - The record holds the verdicts of the ORed mask, the hit vector, the
        lowest hit rule's descriptor and a flag for several rules.
-     - ``+test=log``, two rules and all rules hitting one flit, checked field
-       by field
+     - ``+test=rules``, two rules and all rules hitting one flit, the records
+       checked field by field
    * - 8
      - In wrap mode at one record per cycle, the four AHB reads of one record
        take over 50 link cycles, and the entry is overwritten between them.
@@ -102,17 +103,18 @@ Review of the plan
        output and a tenth of the port registers' latency were left out.
      - medium (high as reported)
      - The output budget takes off the clock to output and a tenth of the
-       latency, and the port registers sit on short balanced branches of
-       about 150 ps at SS.
+       latency, and the port registers are held in bands along their edges
+       and balanced with the tree.
      - sign-off timing of every port path at SS in ``func`` mode, and the
-       port-register skew check
+       port-register skew check (15.6 ps in sign-off run full1)
    * - 10
      - The macro views are typical only, so their 50 ps hold checks carry the
        10% derate. Padding sized to 58 ps left slice 0's inputs about 5 ps
        short at FF.
      - medium
      - Padding is sized to 55 ps plus 8 ps uncertainty and the measured skew.
-     - sign-off hold at FF on every macro input of the routed layout
+     - sign-off hold at FF on every macro input of the routed layout (+8.5 ps
+       over the block in sign-off run full1)
 
 The review found no fault in sequence wrap of the bank address, a replay in
 the cycle after its original, arming latency, a fabric reset's entry and exit
@@ -144,7 +146,7 @@ Second reading
        number is left without a copy. The next clean original reports no
        gap and clears the copy flags of the skipped numbers, and their
        replays are stored without a compare.
-     - ``+test=replay``, damaged originals and a damaged sequence number
+     - ``+test=retry``, damaged originals, and ``+test=protocol``
    * - 12
      - The held address and data of a bridge request pass through
        synchronizers beside their toggle. Some bits resolve a cycle later
@@ -154,7 +156,7 @@ Second reading
      - Only toggles and single-bit levels pass through synchronizers. The
        held buses are sampled directly when the synchronized toggle changes,
        with a maximum delay below one period of the receiving clock.
-     - ``+test=bridge``, and the sign-off crossing check
+     - ``+test=resets`` and ``+test=ahb``, and the sign-off crossing check
    * - 13
      - An upstream ack arrives with a CRC already broken and no rule hits it.
        The host discards it, but the tracker moved its window. A downstream
@@ -165,8 +167,8 @@ Second reading
        verdict uses the outgoing syndrome, and to the tracker, which ignores
        a damaged data flit and an ack or nak whose outgoing syndrome is
        nonzero.
-     - ``+test=verdicts`` for a damaged flit with fix-up logged as detect,
-       ``+test=tracker`` for a damaged ack
+     - ``+test=retry``, a damaged ack, and a damaged flit with fix-up logged
+       as detect
    * - 14
      - A link reset in mid-traffic, then a replay of a number stored before
        the reset. The memory keeps its contents through reset, so the replay
@@ -174,4 +176,83 @@ Second reading
      - medium
      - Link reset clears every copy flag. A replay with no copy is stored
        without a compare.
-     - ``+test=resets``, a replay after a link reset in mid-traffic
+     - ``+test=retry``, a replay after a link reset in mid-traffic
+
+Later changes
+-------------
+
+Each change of the architecture after the plan was fixed had the same review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 9 31 26
+
+   * - item
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 15
+     - The first synthesis at 12 rules held 75,861 cells, and its final
+       layout 90,815 standard cells, well above the 80,000 of the plan.
+     - medium
+     - RULES is 10, at about 4,260 cells a rule in the final layout. The
+       register map keeps room for 16.
+     - run record Sizing parameter from the first count, and sign-off's size
+       check (84,198 placed cells in sign-off run full1)
+   * - 16
+     - Flits 0 to 3 are sent, flit 2 is broken for the device, and nak 1
+       leaves in cycle 20. Original 4 arrives in cycle 21, then the replays
+       of 2 to 4. The first retry rules reported code 3 on original 4 and
+       code 2 on each replay, though the host was correct.
+     - high
+     - The retry protocol accepts everything that a correct host can send
+       within a round trip, with replay runs, the damaged state, acks naming
+       ``A`` and a timer that also runs while damaged or idle (Retry protocol
+       and tracker).
+     - ``make model`` (message model), and ``+test=protocol`` for every case
+       that the models found
+   * - 17
+     - ``r0`` with data X is stored, ``o1`` makes a gap over 0 in the next
+       cycle, and ``r0`` with data Y follows. The flag of 0 was read in S1
+       before the gap cleared it, so the second ``r0`` was compared with X
+       and reported code 0.
+     - medium
+     - A replay in S1 whose number lies in the range being cleared reads its
+       flag as clear, by two 8-bit compares.
+     - ``make model`` (pipeline model, which finds the case without the
+       bypass), and ``+test=protocol``
+   * - 18
+     - A data flit arrives with a CRC error, and the error also changes its
+       type. Only a damaged data flit set the damaged state, so the next
+       clean original reported a sequence gap for a correct host.
+     - medium
+     - A damaged downstream flit of any type sets the damaged state, because
+       its type can't be trusted.
+     - ``+test=random``, with damaged flits of every type against the
+       testbench's own tracker model
+   * - 19
+     - The first clock tree hung each macro clock pin on the leaf of the
+       nearest ungated register. The registers of the replay field sit behind
+       clock gates, so those registers lay far from the macros, which were
+       clocked up to 530 ps late and missed hold by 265 ps at FF after 3,103
+       hold buffers.
+     - high
+     - The macro clock pins stay on the link clock net as ordinary sinks, and
+       the tree builder balances them with the registers around them, within
+       7.8 ps of the mean arrival.
+     - run record Macro clock pins on the register tree, and sign-off hold at
+       FF (+8.5 ps in sign-off run full1)
+   * - 20
+     - A master that shares the fabric reset starts a transfer in the first
+       fabric cycle after ``rst_fab_n`` rises. The reset synchronizer holds
+       the fabric domain in reset for two more edges, so the transfer ended
+       with OKAY, was not made and read 0, and the interface did not say when
+       a reset ends.
+     - medium
+     - A domain's reset ends at the second rising edge that samples its input
+       high, and a master must hold ``ahb_htrans`` at IDLE until then
+       (Aricant-FEI interface, Resets). The minimum reset length is derived
+       on the same definition.
+     - ``+test=resets``, resets aligned to end just after a fabric clock edge
+       and an access in the first cycle after each reset ends

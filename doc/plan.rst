@@ -96,10 +96,12 @@ Macros, clock gates and synchronizers are instantiated only through these
 wrappers.
 
 RULES, the number of rules in each direction, is the sizing parameter of the
-block. Its range is 3 to 16. It is 12 until trial synthesis, and is then set
-once to the value whose first synthesis count comes nearest 80,000 placed
-cells. Throughput is one flit per cycle per direction at every value, and the
-register map always has room for 16 rules.
+block. Its range is 3 to 16, and it is 10. The first synthesis at 12 rules
+held 75,861 cells and gave 90,815 standard cells in the final layout. Each
+rule costs about 4,260 cells in the final layout, and 10 rules come nearest
+80,000 while they also shorten the mask OR (run record Sizing parameter from
+the first count). Throughput is one flit per cycle per direction at every
+value, and the register map always has room for 16 rules.
 
 Codes and CRC
 -------------
@@ -201,7 +203,7 @@ poison mismatch.
 
 The arrival CRC check takes the cycle that the replay path had to spare, so
 the replay flag still leaves the block at the specification's maximum
-of 7 cycles.
+of 7 cycles. The stages follow Retry protocol and tracker, Pipeline.
 
 .. list-table::
    :header-rows: 1
@@ -212,9 +214,10 @@ of 7 cycles.
    * - n
      - flit on ``w_ds_flit``
    * - n+1
-     - S1
+     - S1, copy flag of the flit's number read
    * - n+2
-     - S2: flit and arrival check registered, macro accesses issued (below)
+     - S2 and the tracker cycle: arrival check registered, macro access
+       issued (below), tracker state updated and events decided
    * - n+3
      - macros read, 4:1 bank mux in each slice, result in the read register
        at the end of the cycle
@@ -238,7 +241,8 @@ The accesses issued from S2 depend on the flit:
    * - clean original data flit
      - writes its copy and sets its copy flag
    * - clean replayed data flit, copy flag set
-     - reads the copy for the compare
+     - reads the copy for the compare, which the tracker cycle drops when
+       the number is outside the window
    * - clean replayed data flit, copy flag clear
      - writes its copy and sets its copy flag, no compare
    * - flit with a nonzero arrival syndrome
@@ -248,7 +252,9 @@ The accesses issued from S2 depend on the flit:
 
 Reads and writes are issued from the same stage and one flit arrives per
 cycle, so a read and a write cannot meet in one cycle. A replay in the cycle
-after its original reads the new copy.
+after its original reads the new copy. Which replays are compared, and which
+are stored instead, is given in Retry protocol and tracker, Downstream data
+flits.
 
 Copy flags
 ~~~~~~~~~~
@@ -257,10 +263,17 @@ A copy flag for each of the 256 sequence numbers says that the memory holds
 that number's copy. The flags are cleared by link reset, since the memory
 contents survive a reset but belong to traffic before it. A flag is set when
 its copy is stored. On a sequence gap, an original data flit ``S`` other than
-the expected ``E``, the flags from ``E`` up to ``S - 1`` are cleared in the
-same cycle, because those numbers were never stored (a damaged original leaves
-such a gap). A replay of one of those numbers that arrives in the next cycle
-sees the cleared flag. The tracker supplies ``E``.
+the expected ``E``, the flags from ``E`` up to ``S - 1`` are cleared at the
+end of the tracker cycle, because those numbers were never stored. A replay
+taken in place of a damaged original clears the flag of its own number in the
+same way. The tracker supplies ``E``.
+
+The flag of a flit is read in S1, during the tracker cycle of the flit before
+it. A replay in S1 whose number lies in the range being cleared reads its flag
+as clear, so that it is stored and not compared with the copy of an earlier
+lap. The range is held as its first number and the number after its last, so
+this bypass is two 8-bit compares mod 256. When the set of an original and a
+gap clear meet on one number, the set wins.
 
 Memory organisation
 ~~~~~~~~~~~~~~~~~~~
@@ -294,8 +307,9 @@ specified in Retry protocol and tracker. It takes downstream flits from S2 of
 ``u_ds`` with their arrival check, in their tracker cycle ``n + 2``. It takes
 upstream acks and naks from S5 of ``u_us`` with their outgoing number and the
 zero test of their outgoing syndrome, and applies them three cycles later, in
-their tracker cycle 8 cycles after they arrived on ``e_us_flit``. A flit with
-a damaged CRC takes no part, as that document states.
+their tracker cycle 8 cycles after they arrived on ``e_us_flit``. A downstream
+flit of any type that arrives with a CRC error is neither stored, compared nor
+tracked, and sets the damaged state, because its type can't be trusted.
 
 Every event reaches the monitor port 5 cycles after its tracker cycle. Events
 of a downstream flit are combined with the replay compare in cycle ``n + 5``.
@@ -393,10 +407,17 @@ a response:
 Each reset input must be held low for at least 20 ns with both clocks
 running. The length covers the longest chain that the start of a reset sets
 going, so that the block has settled before the release passes the same
-synchronizers. A synchronizer is counted at 3 cycles of its clock at most,
-for sampling and two stages (2.2 ns in the link domain, 7.5 ns in the fabric
-domain), and at one cycle at least, so a domain leaves reset no sooner than
-one of its cycles after the release.
+synchronizers.
+
+A domain is in reset from the second rising edge of its clock at which
+``fei_reset_sync`` samples its reset input low, up to the second rising edge at
+which it samples it high (Aricant-FEI interface, Resets). That edge comes at
+most 2 cycles after the input changes, and the flops take their reset values
+at the next edge. A step through ``fei_reset_sync`` or ``fei_sync`` is
+therefore counted at 3 cycles of the receiving clock at most (2.2 ns in the
+link domain, 7.5 ns in the fabric domain). The second edge that samples the
+release comes more than one cycle after it, so a reset ends no sooner than
+one cycle of its domain after the input rises.
 
 .. list-table::
    :header-rows: 1
@@ -404,7 +425,7 @@ one of its cycles after the release.
 
    * - link reset, from assertion
      - time
-   * - link domain in reset through ``fei_reset_sync``
+   * - every link-domain flop at its reset value through ``fei_reset_sync``
      - 2.2 ns
    * - fabric half sees the link domain in reset, 3 fabric cycles later
      - 9.7 ns
@@ -421,7 +442,8 @@ one of its cycles after the release.
 
    * - fabric reset, from assertion
      - time
-   * - fabric domain in reset through ``fei_reset_sync``
+   * - every fabric-domain flop at its reset value through
+       ``fei_reset_sync``
      - 7.5 ns
    * - a request toggle flipped as the fabric domain entered reset lands in
        the link half
@@ -432,9 +454,9 @@ one of its cycles after the release.
    * - the response toggle lands in the fabric half, which follows it
      - 21.6 ns
 
-With a 20 ns reset the link domain leaves reset no sooner than 20.7 ns after
-assertion and the fabric domain no sooner than 22.5 ns, after the last step of
-each chain. The link half of the bridge must therefore answer every access
+With a 20 ns reset the link domain's reset ends no sooner than 20.7 ns after
+assertion and the fabric domain's no sooner than 22.5 ns, after the last step
+of each chain. The link half of the bridge must therefore answer every access
 within 6 link cycles of seeing its request toggle, or a response from before a
 fabric reset could end the first transfer after it. 20 ns is 27 link cycles
 and 8 fabric cycles, and covers both resets alone or together.
@@ -447,13 +469,18 @@ without a reset of its own.
 Test structures
 ---------------
 
-The block has full scan in 16 chains balanced to within 1% of their length,
-shifted at 10 ns on both clocks with ``scan_en`` high. The flops are swapped
-for scan flops after the floorplan and stitched by location after the first
-global placement. One chain carries all fabric-domain flops and continues
-through a lockup latch into link-domain flops. No chain ends on a
-synchronizer's first stage. The scan ports stand in the RTL, with
-``scan_out`` tied low until the chains are stitched.
+The block has full scan in 16 chains, shifted at 10 ns on both clocks with
+``scan_en`` high. The flops are swapped for scan flops after the floorplan and
+stitched by location after the first global placement, in bands of 5.4 um. The
+layout on commit cecf76f has chains of 981 to 982 flops. Chain 15 holds the 95
+fabric-domain flops first, then the lockup latch ``scan_lockup_15`` (a
+``DLLx1``), then link-domain flops. No chain ends on a synchronizer's first
+stage. The scan ports stand in the RTL, with ``scan_out`` tied low until the
+chains are stitched.
+
+The scan flops (``SDFH``) have only an inverted output, so the data inverts
+at every flop along a chain. Shift patterns and the scan shift simulation must
+allow for it.
 
 Every clock gate is an ASAP7 integrated clock gate behind ``fei_clock_gate``,
 with its test enable on ``scan_en``. The lanes gate their stage registers on
@@ -465,30 +492,64 @@ Floorplan
 ---------
 
 The outline is a rectangle 1.25 times as tall as it is wide, at 60% starting
-utilization, and is fixed at RTL freeze from the measured area. The first
-outline comes from the plan's figures:
+utilization. The floorplan stage derives it from the synthesized netlist. The
+core area is the cell and macro area divided by 0.6. The core width is the
+square root of a 1.25th of that area, rounded up to four sites (0.216 um), and
+the height is 1.25 times the width, rounded up to the 2.16 um macro grid. A
+2.16 um margin on each side gives the die. The figures below are those of
+sign-off run full1 on commit ba04a87.
 
 .. list-table::
    :header-rows: 1
    :widths: 60 40
 
    * - item
-     - area
-   * - cells, 80,000 at about 0.14 um\ :sup:`2` each
-     - about 11,000 um\ :sup:`2`
+     - figure
    * - 20 ``fakeregfile_64x64``, 8.36 x 28 um each
      - 4,682 um\ :sup:`2`
    * - 4 ``fakeram7_128x64``, 16.72 x 21.6 um each
      - 1,445 um\ :sup:`2`
-   * - core at 60%, (11,000 + 6,127) / 0.6
-     - about 28,550 um\ :sup:`2`
-   * - core width, the square root of 28,550 / 1.25
-     - about 151 um
-   * - core height, 1.25 times the width
-     - about 189 um
+   * - macros
+     - 6,126 um\ :sup:`2`
+   * - cells of the synthesized netlist (69,693)
+     - about 10,180 um\ :sup:`2`
+   * - core at 60%, (10,180 + 6,126) / 0.6
+     - about 27,180 um\ :sup:`2`
+   * - core width, the square root of 27,180 / 1.25 (147.45 um), rounded up
+     - 147.528 um
+   * - core height, 1.25 x 147.528 (184.41 um), rounded up
+     - 185.76 um
+   * - core area and starting utilization
+     - 27,405 um\ :sup:`2`, 59.5%
+   * - die, with the 2.16 um margins
+     - 151.848 x 190.08 um, ratio 1.252
 
-This is the plan's estimate. It will be replaced by the figures measured from
-the synthesized netlist.
+After placement, tree, repair and routing the core holds 84,198 placed cells
+(no taps or fill) with 12,620 um\ :sup:`2` of standard-cell area, and
+sign-off reports a utilization of 68.9%.
+
+Outline for RTL freeze
+~~~~~~~~~~~~~~~~~~~~~~
+
+The outline of sign-off run full1 is proposed as the one to freeze:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - item
+     - size
+   * - die
+     - 151.848 x 190.08 um
+   * - core
+     - 147.528 x 185.76 um, at (2.16, 2.16)
+
+Each netlist can move the computed width by a step of four sites. The
+floorplan of the layout on commit cecf76f read 10,197 um\ :sup:`2` of cells
+and gave a core 147.744 um wide. At the frozen outline that netlist starts at
+59.6%. From RTL freeze the
+floorplan stage takes these sizes instead of computing them, and the outline
+joins the sign-off limits.
 
 Regions
 ~~~~~~~
@@ -506,11 +567,11 @@ Regions
        four banks in two rows, each row a pair facing across the slice's
        channel (the west macro MY, the east macro R0)
    * - lower middle
-     - about 51 um
+     - about 49 um
      - downstream lane with S1 at the west edge and S6 at the east edge,
        ``u_pred_ds`` beside S4 and S5
    * - upper middle
-     - about 51 um
+     - about 49 um
      - upstream lane with S1 at the east edge and S6 at the west edge,
        ``u_pred_us`` beside S4 and S5
    * - west, between the lanes
@@ -526,14 +587,18 @@ The macro pins of both kinds lie on one edge on M4, so a facing pair shares
 one channel for its pins and the logic that they serve. The south band is two
 rows of 28 um macros with their halos, and the north band one row of 21.6 um
 macros. Five slice groups take 5 x 16.72 = 84 um of the width, which leaves
-about 13 um for each channel and the space between groups. Each slice's
+about 12 um for each channel and the space between groups. Each slice's
 channel holds about 130 flops and 64 bank muxes, well under its area.
 
 The S2 flit feeds the replay field below the downstream lane. The rule
-configuration registers (146 bits per rule, about 1,750 flops per direction at
-12 rules) are placed with their lane rather than in the north band, because
+configuration registers (146 bits per rule, about 1,460 flops per direction at
+10 rules) are placed with their lane rather than in the north band, because
 they fan out to the rules and the space between the log macros holds only
 about 1,100 um\ :sup:`2` of cells.
+
+The S1 and S6 registers of both lanes are held in a band 4.4 um deep along
+their own edge and lane, as deep as the registers need at a density of 0.5
+(run record Port register bands). They lie within 5 um of their pins.
 
 Pins
 ~~~~
@@ -555,40 +620,89 @@ Pins
      - M4 and M6
    * - north
      - ``ahb_*``, ``irq``, ``clk_fab``, ``rst_fab_n``
-     - M5
+     - M5 and M7
    * - south
      - ``mon_*``, ``scan_en``, ``scan_in``, ``scan_out``, ``clk_link``,
        ``rst_link_n``
-     - M5
+     - M5 and M7
+   * - core
+     - ``VDD``, ``VSS``
+     - M9
 
-Each flit bus and its valid, 321 pins, lies over the 51 um of its lane.
-Split over two layers that is one pin every 0.32 um, or every seventh M4
-track (48 nm pitch) and every fifth M6 track (64 nm pitch).
+Each flit bus and its valid, 321 pins, lies over the 49 um of its lane.
+Split over two layers that is one pin every 0.31 um on each, about one in six
+M4 tracks (48 nm pitch) and one in five M6 tracks (64 nm pitch). Both clock
+pins are on M5.
 
 Power grid
 ~~~~~~~~~~
 
-The grid has M1 and M2 rails along the rows, M5 and M6 straps, and an M8 and
-M9 mesh with the block's VDD and VSS pins on M9. The macros' power pins are on
-M4 and connect to the M5 straps above them. Signals route on M1 to M7 only.
+.. list-table::
+   :header-rows: 1
+   :widths: 30 30 40
+
+   * - layer
+     - pitch
+     - use
+   * - M1, M2
+     - every row
+     - rails
+   * - M5
+     - 2.7 um
+     - straps, and the macros' M4 power pins below them
+   * - M6
+     - 5.4 um
+     - straps
+   * - M7
+     - 5.4 um
+     - straps
+   * - M8, M9
+     - 10.8 um
+     - mesh, with the block's ``VDD`` and ``VSS`` pins on M9
+
+Signals route on M2 to M7 only. The first grid had half these densities on
+M5, M7 and the mesh, and the layout tool's own static estimate read 7.95% of
+drop on VDD. With the grid above it reads 2.41% on VDD and 2.40% on VSS (run
+record Power grid density). That estimate takes the macros at the default
+activity of their Liberty views, 163 mW for all 24 against the 46 mW of the
+specification, so it overstates the drop at the macros. Sign-off's IR check
+needs the workload's activity and is reported by its own run.
 
 Clocking
 --------
 
 The link clock is one tree from ``clk_link`` on the south edge. The clock pins
 of all 24 macros (``rclk`` and ``wclk`` of each ``fakeregfile_64x64``,
-``clk`` of each ``fakeram7_128x64``) are on the register tree, balanced with
-the flops that launch and capture their data, so that macro hold is met by
-small padding rather than by skew. The clock gates sit at the roots of their
-register groups.
+``clk`` of each ``fakeram7_128x64``) stay on the link clock net as ordinary
+sinks, and the tree builder balances them with the registers around them.
+That puts every macro within 7.8 ps of the mean arrival of all registers, so
+macro hold is met by small padding rather than by skew. Hanging the macro pins
+on the leaf of a nearby register instead left them up to 530 ps late and hold
+265 ps short at FF (run record Macro clock pins on the register tree). The
+clock gates sit at the roots of their register groups.
 
 The port registers of the four flit buses (S1 and S6 of both lanes, 1,284
-flops) are on short balanced branches of about 150 ps insertion delay at SS,
-and each arrives within 30 ps of the mean arrival of all of them. Port budgets
-count from that mean, so any spread comes off the budget of the ports.
+flops) are balanced with the rest of the tree. Port budgets count from the
+mean clock arrival at the port registers, so a register's offset from that
+mean comes off the budget of its port.
 
 The fabric clock is a small tree from ``clk_fab`` on the north edge, within
 the north band.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - figure (sign-off run full1 on commit ba04a87)
+     - measured
+   * - mean link clock arrival at SS, TT, FF
+     - 290, 215, 171 ps
+   * - mean fabric clock arrival at SS
+     - 119 ps
+   * - port-register skew, farthest from the mean
+     - 15.6 ps
+   * - clock slew at the typical corner
+     - 29.8 ps
 
 Budgets
 -------
@@ -597,7 +711,7 @@ The link clock is checked at SS, 0.63 V, 100 C with a 5% OCV derate on cells
 and nets, and hold also at FF. Setup uncertainty is 22 ps on the link clock
 and 75 ps on the fabric clock, and hold uncertainty is 8 ps. The macros have
 typical views only, so their arcs carry a 10% derate. Figures given as
-"about" are the plan's estimates, to be replaced by measured ones.
+"about" are estimates.
 
 .. list-table::
    :header-rows: 1
@@ -607,17 +721,17 @@ typical views only, so their arcs carry a 10% derate. Figures given as
      - derivation
      - figure
    * - input to S1, west
-     - 740.7 - 296 - 22
-     - 422 ps
+     - 740.7 - 296 - 22 - 29 (a tenth of 290 ps)
+     - 393 ps
    * - input to S1, east
-     - 740.7 - 370 - 22
-     - 348 ps
+     - 740.7 - 370 - 22 - 29
+     - 319 ps
    * - S6 to output, west, and ``mon_*``
-     - 422 - 75 (S6 clock to output, derated) - 15 (a tenth of 150 ps)
-     - 332 ps
+     - 740.7 - 296 - 22 - 29 - 75 (S6 clock to output, derated)
+     - 318 ps
    * - S6 to output, east
-     - 348 - 75 - 15
-     - 258 ps
+     - 740.7 - 370 - 22 - 29 - 75
+     - 244 ps
    * - AHB input to register
      - 2500 - 1375 - 75
      - 1,050 ps
@@ -633,8 +747,8 @@ typical views only, so their arcs carry a 10% derate. Figures given as
        of the read register
      - about 450 ps for bank mux and wire
    * - macro hold
-     - 50 ps hold, 55 ps derated, + 8 ps uncertainty + measured skew
-     - 63 ps plus skew
+     - 50 ps hold, 55 ps derated, + 8 ps uncertainty + 7.8 ps macro skew
+     - 71 ps
    * - static IR drop
      - 3% of 0.7 V at the typical corner, each rail
      - 21 mV
@@ -645,18 +759,18 @@ typical views only, so their arcs carry a 10% derate. Figures given as
      - SLVT at most 28% of cells, LVT unrestricted
      - 28%
 
-A port budget counts from the mean clock arrival at the port registers. The 5%
-derate makes the launching clock late by 5% of its latency and the reference
-early by the same, so a tenth of the port registers' latency comes off each
-output budget. The S1 and S6 registers are placed within about 20 um of their
-edge, which leaves most of each port budget unused.
+A port budget counts from the mean clock arrival at the port registers. The
+5% derate makes one of the two clocks late and the other early by 5% of that
+arrival, so a tenth of it comes off every port budget. The port registers'
+own offsets from the mean, at most 15.6 ps, come out of the remainder. The
+port registers lie within 5 um of their pins, which leaves most of each port
+budget unused.
 
-The macro read path is the risk of the replay field. The spare cycle now holds
-the arrival check, so no register can go inside the bank mux. The 4:1 mux and
-the wire within one slice's channel take well under the 450 ps left. The path
+The macro read path is the risk of the replay field. The spare cycle holds the
+arrival check, so no register can go inside the bank mux. The 4:1 mux and the
+wire within one slice's channel take well under the 450 ps left. The path
 from S2 to the macro inputs holds the access decision, the copy flag of the
-flit's number (a 256-way selection) and the wire to the farthest slice, about
-150 um.
+flit's number and the wire to the farthest slice, about 150 um.
 
 Hold padding for the macros goes on the shared net of each slice, ahead of the
 fan-out to its four banks, so that one pad serves four macro pins.
@@ -665,8 +779,68 @@ The static drop is measured from the M9 block pins with the workload's
 activity. The replay field draws 40 mW in the south band, and the logs 6 mW in
 the north band.
 
+The layout is mostly RVT, with LVT and SLVT cells where timing needs them.
+``make check_vt`` on the layout of commit cecf76f counts 83,683 cells, of
+which 66,346 RVT (79.3%), 12,355 LVT (14.8%) and 4,982 SLVT (6.0%).
+
 The block is flat, so there is no hierarchy to time across and no boundary
 budget between levels.
+
+Measured results
+----------------
+
+The figures below come from sign-off run full1 on commit ba04a87, with
+extracted parasitics and 5% OCV.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - figure
+     - measured
+     - required
+   * - setup slack on ``clk_link`` at SS, ``func``
+     - +32.8 ps
+     - at least 0
+   * - hold slack at FF
+     - +8.5 ps
+     - at least 0
+   * - synthesized cells, registers
+     - 69,693, 15,708
+     - about 80,000 placed
+   * - placed cells, no taps or fill
+     - 84,198
+     - about 80,000
+   * - standard-cell area, macro area
+     - 12,620 um\ :sup:`2`, 6,126 um\ :sup:`2`
+     -
+   * - utilization after the flow
+     - 68.9%
+     -
+   * - router violations
+     - 0
+     - 0
+   * - DRC beyond the stock markers
+     - 0
+     - 0
+   * - LVS, metal and vias traced to the cell pins
+     - pass
+     - pass
+
+In that run the placement, grid, routing, parasitics, electrical, slack,
+corners, macro, equivalence, LVS, DRC, clock and constraint checks passed.
+The crossing and structure checks failed there for want of entries in the
+sign-off configuration (86 crossings not listed, and the unread
+``ahb_htrans[0]``). With the entries of commit a85ff5b both passed in a later
+run of those two checks alone on the same routed layout. The testbench of
+commit ba04a87 did not build, so the bench, coverage, mutant, gate-level
+simulation, power, IR drop and goal checks did not run, and no bench figure
+below was measured in sign-off.
+
+The layout rebuilt on commit cecf76f, which adds the change of the
+damaged state to the tracker, has not been through sign-off. The router's own
+final report gives it +21.8 ps of setup slack at SS and +9.8 ps of hold slack
+at FF.
 
 Verification figures
 --------------------
