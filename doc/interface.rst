@@ -145,7 +145,7 @@ being byte ``2 + 18k + i``.
 Injection
 ---------
 
-Each direction has RULES rules (12 in this release, register space for 16).
+Each direction has RULES rules (10 in this release, register space for 16).
 A rule is written only while it is disarmed, and is armed by a write of its
 control word. From the first flit that starts its entry into the block at least
 two link cycles after the arming write takes effect, the rule examines every
