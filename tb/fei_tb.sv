@@ -759,6 +759,14 @@ module fei_tb;
   function automatic void next_input(int d, output bit valid, output flit_t f);
     valid = 1'b0;
     f = '0;
+    if (timed_flit[d].num() != 0) begin
+      longint first;
+      void'(timed_flit[d].first(first));
+      if (first < cyc) begin
+        fail_now($sformatf("bench scheduled a flit for cycle %0d, already past", first));
+        timed_flit[d].delete(first);
+      end
+    end
     if (timed_flit[d].exists(cyc)) begin
       valid = 1'b1;
       f = timed_flit[d][cyc];
@@ -997,6 +1005,8 @@ module fei_tb;
   bit [7:0] trk_replay_next;
   bit trk_allowed;
   bit trk_running;
+  bit [2:0] mon_last_code = 0;
+  bit [7:0] mon_last_seq = 0;
   bit trk_copy [256];
   flit_t trk_store [256];
   bit [23:0] trk_timer;
@@ -1224,6 +1234,8 @@ module fei_tb;
     tracker_reset();
     log_holding_known[DS] = 0;
     log_holding_known[US] = 0;
+    mon_last_code = 0;
+    mon_last_seq = 0;
   endfunction
 
   // per link cycle: outputs, models, inputs
@@ -1366,6 +1378,16 @@ module fei_tb;
     end else if (expect_valid && (mon_code !== expect_mon_code[slot] || mon_seq !== expect_mon_seq[slot])) begin
       fail_now($sformatf("monitor event: expected code %0d seq %0d, seen code %0d seq %0d",
                          expect_mon_code[slot], expect_mon_seq[slot], mon_code, mon_seq));
+    end else if (!expect_valid && (mon_code !== mon_last_code || mon_seq !== mon_last_seq)) begin
+      fail_now($sformatf("idle monitor port shows code %0d seq %0d, expected the last event's %0d %0d",
+                         mon_code, mon_seq, mon_last_code, mon_last_seq));
+    end
+    if (expect_valid && strictness == STRICT) begin
+      mon_last_code = expect_mon_code[slot];
+      mon_last_seq = expect_mon_seq[slot];
+    end else if (strictness != STRICT && mon_valid === 1'b1) begin
+      mon_last_code = mon_code;
+      mon_last_seq = mon_seq;
     end
     if (mon_valid === 1'b1 && mon_code !== 3'bxxx && mon_code <= 3) begin
       // latency figure from the replayed flit that carried this sequence number
@@ -1639,7 +1661,7 @@ module fei_tb;
       14'h014: return mon_drops;
       14'h100: return {31'd0, trk_enable};
       14'h104: return {8'd0, trk_timeout};
-      14'h108: return {7'd0, trk_allowed, trk_replay_next, trk_acked, trk_expected};
+      14'h108: return {5'd0, trk_damaged, trk_running, trk_allowed, trk_replay_next, trk_acked, trk_expected};
       14'h10C: return replay_count;
       14'h180: return {30'd0, log_wrap[DS], log_enable[DS]};
       14'h1A0: return {30'd0, log_wrap[US], log_enable[US]};
@@ -2741,10 +2763,28 @@ module fei_tb;
     #(0.2);
   endtask
 
-  task automatic first_access_after_link_reset(bit expect_error_now);
+  // the fabric half sees the link domain out of reset only some cycles after rst_link_n rises
+  task automatic first_access_after_link_reset();
     ahb_result_t result;
     ahb_transfer(14'h00C, 1'b0, 0, 3'd2, 2'b10, result);
-    if (expect_error_now && !result.error) fail_now("AHB transfer in the first cycle after link reset was not answered with ERROR");
+    if (!result.error) fail_now("AHB transfer in the first cycle after link reset was not answered with ERROR");
+  endtask
+
+  // a fabric reset ends at the second edge that samples rst_fab_n high; a transfer sampled
+  // at the first of them ends OKAY, is not made and reads 0
+  task automatic accesses_after_fabric_reset(bit [13:0] target, bit link_too);
+    ahb_result_t result;
+    bit known;
+    bit [31:0] expected = expect_read(target, known);
+    ahb_transfer(target, 1'b1, ~expected, 3'd2, 2'b10, result);
+    if (!result.okay) fail_now("write sampled in fabric reset not answered with OKAY");
+    ahb_transfer(target, 1'b0, 0, 3'd2, 2'b10, result);
+    if (link_too) begin
+      if (result.okay && result.data !== expected)
+        fail_now($sformatf("first read after both resets: %h, expected %h or ERROR", result.data, expected));
+    end else if (!result.okay || result.data !== expected) begin
+      fail_now($sformatf("first read after fabric reset: %s %h, expected OKAY %h", result.okay ? "OKAY" : "ERROR", result.data, expected));
+    end
   endtask
 
   task automatic test_resets();
@@ -2764,7 +2804,7 @@ module fei_tb;
     if (log_count[DS] != 128) fail_now("log not full before the link reset");
     align_to_fabric(RESET_MIN_NS);
     link_reset_pulse(RESET_MIN_NS);
-    first_access_after_link_reset(1'b1);
+    first_access_after_link_reset();
     wait_until_ahb_ready();
     wait_link(100);
     for (int r = 0; r < rules; r++) reg_check(rule_base(DS, r));
@@ -2804,7 +2844,7 @@ module fei_tb;
         ahb_hwdata = 32'hDEAD_BEEF;
       end
     join
-    reg_check(rule_base(DS, 5) + 14'h10);
+    accesses_after_fabric_reset(rule_base(DS, 5) + 14'h10, 1'b0);
     wait_link(200);
     reg_check(14'h184);
     check_counters();
@@ -2812,7 +2852,7 @@ module fei_tb;
     // both resets together at their minimum length
     align_to_fabric(RESET_MIN_NS);
     both_reset_pulse(RESET_MIN_NS);
-    first_access_after_link_reset(1'b1);
+    accesses_after_fabric_reset(14'h000, 1'b1);
     wait_until_ahb_ready();
     wait_link(60);
     check_counters();
@@ -3221,6 +3261,199 @@ module fei_tb;
     end
   endtask
 
+  // cases from the protocol models, each from a link reset so that o0 is sequence 0
+  longint case_base = 0;
+  longint case_events [8];
+  longint case_last = 0;
+  int cases_run = 0;
+
+  task automatic case_start(bit [23:0] timeout);
+    quiet(20);
+    link_reset_pulse(RESET_MIN_NS);
+    wait_link(10);
+    wait_until_ahb_ready();
+    enable_tracking(timeout);
+    for (int c = 0; c < 8; c++) case_events[c] = model_events[c];
+    case_go();
+  endtask
+
+  // cycle 0 of a case, taken again after any rule set-up
+  function automatic void case_go();
+    case_base = cyc + 20;
+    case_last = case_base;
+  endfunction
+
+  function automatic void ds_at(int offset, flit_t f);
+    send_at(DS, case_base + offset, f);
+    if (case_base + offset > case_last) case_last = case_base + offset;
+  endfunction
+
+  // a flit that leaves on w_us_flit in cycle offset entered on e_us_flit 6 cycles before
+  function automatic void us_at(int offset, flit_t f);
+    send_at(US, case_base + offset - 6, f);
+    if (case_base + offset > case_last) case_last = case_base + offset;
+  endfunction
+
+  function automatic flit_t o(int number);
+    return host_data(8'(number));
+  endfunction
+
+  function automatic flit_t r(int number);
+    return host_replay_of(8'(number));
+  endfunction
+
+  task automatic case_finish(string name, int e0, int e1, int e2, int e3, int e4, int e5, int e6, int e7);
+    int expected [8] = '{e0, e1, e2, e3, e4, e5, e6, e7};
+    while (cyc < case_last + 30) @(negedge clk_link);
+    for (int c = 0; c < 8; c++)
+      if (model_events[c] - case_events[c] != expected[c])
+        fail_now($sformatf("case %s: %0d events of code %0d, the protocol gives %0d", name, model_events[c] - case_events[c], c, expected[c]));
+    reg_check(14'h108);
+    reg_check(14'h10C);
+    check_counters();
+    cases_run++;
+  endtask
+
+  task automatic test_protocol();
+    flit_t f;
+    start_after_reset();
+
+    // originals behind a nak
+    case_start(0);
+    configure_rule(DS, 0, 6'b000001, {16'hF8FF, 16'h1002}, 0, 32'h0001_0001, 32'h9, 0);
+    case_go();
+    for (int i = 0; i < 4; i++) ds_at(i, o(i));
+    us_at(20, make_control(TYPE_NAK, 8'd1));
+    ds_at(21, o(4));
+    for (int i = 2; i < 5; i++) ds_at(28 + i, r(i));
+    ds_at(33, o(5));
+    case_finish("originals behind a nak", 0, 0, 0, 0, 0, 0, 0, 0);
+
+    // two answers to one roll-back point
+    case_start(60);
+    configure_rule(DS, 0, 6'b000001, {16'hF8FF, 16'h1000}, 0, 32'h0001_0001, 32'h9, 0);
+    case_go();
+    us_at(-5, make_control(TYPE_ACK, 8'd255));
+    ds_at(0, o(0));
+    ds_at(64, r(0));
+    us_at(64, make_control(TYPE_NAK, 8'd255));
+    ds_at(80, r(0));
+    us_at(90, make_control(TYPE_ACK, 8'd0));
+    case_finish("two answers to one roll-back point", 0, 0, 0, 0, 0, 0, 1, 0);
+
+    // original still on its way at an expiry
+    case_start(60);
+    us_at(-5, make_control(TYPE_ACK, 8'd255));
+    ds_at(0, o(0));
+    us_at(65, make_control(TYPE_ACK, 8'd0));
+    ds_at(70, o(1));
+    ds_at(71, r(0));
+    ds_at(72, r(1));
+    us_at(80, make_control(TYPE_ACK, 8'd1));
+    case_finish("original still on its way at an expiry", 0, 0, 0, 0, 0, 0, 1, 0);
+
+    // ack ends a replay run
+    case_start(60);
+    configure_rule(US, 0, 6'b000001, {16'hF000, 16'h2000}, 0, 32'h0001_0002, 32'h3, 0);
+    case_go();
+    us_at(-5, make_control(TYPE_ACK, 8'd255));
+    ds_at(0, o(0));
+    ds_at(1, o(1));
+    us_at(10, make_control(TYPE_ACK, 8'd0));
+    ds_at(65, r(0));
+    us_at(70, make_control(TYPE_ACK, 8'd1));
+    ds_at(75, o(2));
+    us_at(85, make_control(TYPE_ACK, 8'd2));
+    case_finish("ack ends a replay run", 0, 0, 0, 0, 0, 0, 1, 0);
+
+    // replay behind its ack
+    case_start(60);
+    us_at(-5, make_control(TYPE_ACK, 8'd255));
+    ds_at(0, o(0));
+    ds_at(1, o(1));
+    us_at(65, make_control(TYPE_ACK, 8'd0));
+    ds_at(66, r(0));
+    ds_at(67, r(1));
+    us_at(80, make_control(TYPE_ACK, 8'd1));
+    case_finish("replay behind its ack", 0, 0, 0, 0, 0, 0, 1, 0);
+
+    // damaged original and a lost nak
+    case_start(60);
+    configure_rule(US, 0, 6'b000001, {16'hF000, 16'h3000}, 0, 32'h0001_0001, 32'h3, 0);
+    case_go();
+    us_at(-5, make_control(TYPE_ACK, 8'd255));
+    ds_at(0, damage(o(0)));
+    us_at(10, make_control(TYPE_NAK, 8'd255));
+    ds_at(65, r(0));
+    case_finish("damaged original and a lost nak", 0, 0, 0, 0, 0, 0, 1, 0);
+    if (trk_expected != 1) fail_now("damaged original and a lost nak: E is not 1");
+
+    // nak just behind a damaged original
+    case_start(0);
+    ds_at(0, o(0));
+    ds_at(1, damage(o(1)));
+    us_at(20, make_control(TYPE_NAK, 8'd0));
+    ds_at(30, r(1));
+    ds_at(31, o(2));
+    case_finish("nak just behind a damaged original", 0, 0, 0, 0, 0, 0, 0, 0);
+
+    // damaged replay, then an original
+    case_start(0);
+    ds_at(0, o(0));
+    ds_at(1, o(1));
+    us_at(20, make_control(TYPE_NAK, 8'd255));
+    ds_at(30, r(0));
+    ds_at(31, damage(r(1)));
+    ds_at(32, o(2));
+    case_finish("damaged replay, then an original", 0, 0, 0, 0, 0, 0, 0, 0);
+
+    // nak number moved ahead of the block
+    case_start(0);
+    configure_rule(US, 0, 6'b010011, {16'hF000, 16'h3000}, 0, 32'h0001_0001, 0, {8'd0, 6'd63, 8'hFF, 6'd2});
+    case_go();
+    ds_at(0, damage(o(0)));
+    us_at(10, make_control(TYPE_NAK, 8'd255));
+    ds_at(15, o(1));
+    ds_at(20, r(1));
+    case_finish("nak number moved ahead of the block", 0, 0, 1, 0, 0, 1, 0, 0);
+
+    // original with a number in the window
+    case_start(0);
+    ds_at(0, o(0));
+    ds_at(1, o(1));
+    ds_at(2, o(2));
+    ds_at(3, o(1));
+    us_at(20, make_control(TYPE_NAK, 8'd0));
+    ds_at(30, r(1));
+    case_finish("original with a number in the window", 0, 0, 0, 0, 1, 0, 0, 0);
+    if (trk_expected != 3) fail_now("original with a number in the window: E is not 3");
+
+    // overflow
+    case_start(0);
+    for (int i = 0; i < 256; i++) ds_at(i, o(i));
+    case_finish("overflow", 0, 0, 0, 0, 0, 0, 0, 1);
+
+    // gap clear and a replay in the next cycle
+    case_start(0);
+    us_at(-5, make_control(TYPE_NAK, 8'd255));
+    ds_at(0, r(0));
+    ds_at(1, o(1));
+    void'(o(0));
+    ds_at(2, r(0));
+    case_finish("gap clear and a replay in the next cycle", 0, 0, 0, 0, 1, 0, 0, 0);
+
+    // flag clear of a damaged original and a replay in the next cycle
+    case_start(0);
+    us_at(-5, make_control(TYPE_NAK, 8'd255));
+    ds_at(0, damage(o(0)));
+    ds_at(1, r(0));
+    ds_at(2, r(0));
+    case_finish("flag clear of a damaged original and a replay in the next cycle", 0, 0, 0, 0, 0, 0, 0, 0);
+    if (replay_count != 0) fail_now("flag clear case: a replay was compared");
+
+    $display("protocol: %0d cases from the protocol models", cases_run);
+  endtask
+
   task automatic run_test();
     case (test_name)
       "workload": test_workload();
@@ -3231,6 +3464,7 @@ module fei_tb;
       "log": test_log();
       "ahb": test_ahb();
       "random": test_random();
+      "protocol": test_protocol();
       default: fail_now($sformatf("unknown test %s", test_name));
     endcase
   endtask
