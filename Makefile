@@ -81,7 +81,7 @@ $(STAGE_DIR)/6_final.checked: $(STAGE_DIR)/6_final.v
 
 # the routed layout may carry no negative slack or router DRC violation that signoff/pending omits
 ROUTE_SUMMARY ?= $(STAGE_DIR)/reports/6_final.summary.rpt
-ROUTE_DRC ?= $(STAGE_DIR)/reports/5_route_drc.rpt
+ROUTE_DRC ?= $(STAGE_DIR)/reports/$(ROUTED)_drc.rpt
 
 check_route:
 	$(PYTHON) scripts/check_route.py --summary $(ROUTE_SUMMARY) --drc $(ROUTE_DRC) --pending signoff/pending

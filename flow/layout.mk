@@ -1,4 +1,4 @@
-ROUTED ?= 5_route
+ROUTED ?= 5_eco
 
 layout_logs := $(STAGE_DIR)/logs
 layout_env = FLOW_RESULTS=$(abspath $(STAGE_DIR)) FLOW_NETLIST=$(abspath $(STAGE_DIR))/1_synth.v \

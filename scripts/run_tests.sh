@@ -84,6 +84,7 @@ step check_floorplan "$make" check_floorplan
 refused check_floorplan_case '^FAIL' "$make" check_floorplan CHECK_TAMPER=tests/cases/floorplan_bad.tcl
 stage cts
 stage route
+stage eco
 stage final
 if [ -f build/fei/6_final.v ] && [ -z "$stopped" ]; then
   step route_check "$make" check_route
