@@ -459,6 +459,12 @@ module fei_tb;
   longint timeout_cycles = 400000;
   int rules = 12;
   bit finished = 1'b0;
+  longint far_side_checked = 0;
+  bit trace = 1'b0;
+  longint model_drops = 0;
+  bit [13:0] read_only_addresses [] = '{14'h000, 14'h004, 14'h010, 14'h014, 14'h040, 14'h05C, 14'h108, 14'h10C, 14'h184, 14'h1A4};
+  bit [13:0] unmapped_addresses [] = '{14'h018, 14'h03C, 14'h060, 14'h0FC, 14'h110, 14'h17C, 14'h188, 14'h19C, 14'h1A8,
+                                       14'h3FC, 14'h800, 14'h1FFC, 14'h3000, 14'h3FFC};
 
   // figures
   int latency_min = 1000;
@@ -1215,7 +1221,6 @@ module fei_tb;
     end
   endfunction
 
-  longint model_drops = 0;
 
   function automatic void mon_drop();
     model_drops++;
@@ -1350,7 +1355,6 @@ module fei_tb;
     pending_rule[d] = -1;
   endfunction
 
-  longint far_side_checked = 0;
   longint replay_seen [$];
   longint replay_cycle_of [$];
 
@@ -1529,7 +1533,6 @@ module fei_tb;
     int wait_cycles;
   } ahb_result_t;
 
-  bit trace = 1'b0;
 
   task automatic ahb_transfer_body(input bit [13:0] address, input bit write, input bit [31:0] wdata,
                               input bit [2:0] size, input bit [1:0] trans, output ahb_result_t result);
@@ -3038,7 +3041,7 @@ module fei_tb;
       int h = 0;
       bit started = 0;
       longint first_held = held[oldest];
-      foreach (log_history[d][i]) begin
+      for (int i = 0; i < log_history[d].size(); i++) begin
         longint n = log_history[d][i];
         if (n < first_held) continue;
         if (h < count && held[(oldest + h) % 128] == n) begin
@@ -3182,10 +3185,6 @@ module fei_tb;
     wait_until_ahb_ready();
     check_counters();
   endtask
-
-  bit [13:0] read_only_addresses [] = '{14'h000, 14'h004, 14'h010, 14'h014, 14'h040, 14'h05C, 14'h108, 14'h10C, 14'h184, 14'h1A4};
-  bit [13:0] unmapped_addresses [] = '{14'h018, 14'h03C, 14'h060, 14'h0FC, 14'h110, 14'h17C, 14'h188, 14'h19C, 14'h1A8,
-                                       14'h3FC, 14'h800, 14'h1FFC, 14'h3000, 14'h3FFC};
 
   task automatic idle_transfers();
     bit [31:0] keep;
@@ -3472,8 +3471,9 @@ module fei_tb;
   // run
 
   initial begin
-    bit [63:0] seed = 1;
+    bit [63:0] seed;
     string text;
+    seed = 1;
     build_tables();
     trace = $test$plusargs("trace");
     if ($value$plusargs("test=%s", text)) test_name = text;
