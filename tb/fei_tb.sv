@@ -451,7 +451,7 @@ module fei_tb;
   // run control
   string test_name = "workload";
   int errors = 0;
-  int error_limit = 10;
+  int error_limit = 3;
   real link_period = 0.7407;
   real fab_period = 2.5;
   longint cyc = 0;
