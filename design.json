@@ -59,7 +59,15 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=vectors",
+      "+test=rules",
+      "+test=retry",
+      "+test=protocol",
+      "+test=resets",
+      "+test=log",
+      "+test=ahb",
+      "+test=random"
     ]
   },
   "spec": "doc/plan.rst",
