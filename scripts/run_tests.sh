@@ -57,7 +57,7 @@ stage() {
 
 # sign-off configuration and bench
 step lock signoff lock
-step signoff_bench signoff run signoff/fei.toml --only lock,design,bench --out build/signoff/ci_bench
+step signoff_bench signoff run signoff/fei.toml --only lock,design,bench,mutants --out build/signoff/ci_bench
 
 # own checks on their bad inputs
 refused withdrawn_case 'withdrawn macro' python3 scripts/check_withdrawn.py tests/cases/withdrawn_macro.v
