@@ -2429,6 +2429,10 @@ module fei_tb;
     read_all_records(US);
     disarm_all();
 
+    rule_sweep_random();
+    rule_sweep_fixed();
+    predictor_sweep();
+
     // rules armed and disarmed while traffic flows
     auto_mode[DS] = 1;
     auto_mode[US] = 1;
@@ -2496,6 +2500,149 @@ module fei_tb;
   // retry protocol and tracker
 
   // acknowledge everything outstanding, so that the timer can be set without a race
+  // every rule of both lanes in random mode: each kind, windows, skips and limits
+
+  function automatic void send_with_junk(int d, flit_t f);
+    if (random_chance(12)) begin
+      direct_flit[d].push_back(make_flit(16'(random32())));
+      direct_valid[d].push_back(1'b0);
+    end
+    send(d, f);
+  endfunction
+
+  function automatic bit [15:0] sweep_window(int style, int r);
+    bit [7:0] low;
+    bit [7:0] high;
+    case (style)
+      1: begin
+        low = 8'(8'hA0 + 16 * random_below(5) + r);
+        high = 8'(16 * random_below(5) + r);
+      end
+      2: begin
+        low = 8'(16 * random_below(4) + r);
+        high = 8'(low + 8'(16 * (3 + random_below(6))));
+      end
+      default: begin
+        low = 8'(8'hE0 + r + random_below(3));
+        high = 8'(8'h40 + r - random_below(3));
+      end
+    endcase
+    return {high, low};
+  endfunction
+
+  task automatic rule_sweep_random();
+    bit [15:0] every_choices [8] = '{16'd0, 16'd2, 16'd3, 16'd5, 16'd7, 16'd9, 16'd12, 16'd17};
+    reg_write(14'h180, 32'h7);
+    reg_write(14'h1A0, 32'h7);
+    for (int round = 0; round < 8; round++) begin
+      quiet(20);
+      for (int d = 0; d < 2; d++)
+        for (int r = 0; r < rules; r++) begin
+          int style = (round + r + d) % 4;
+          bit [15:0] every = every_choices[(round + 3 * r + d) % 8];
+          bit [15:0] limit = (round + r) % 3 == 0 ? 16'(1 + random_below(4)) : 16'd0;
+          bit [15:0] type_mask = round % 2 ? 16'hF000 : 16'h0000;
+          bit [5:0] ctrl = {style != 0, 1'b0, 2'(round + r), random_chance(50), 1'b1};
+          configure_rule(d, r, ctrl, {type_mask | 16'h000F, 16'h1000 | 16'(r)}, style == 0 ? 16'(random32()) : sweep_window(style, r),
+                         {limit, every}, random32(), 28'(random32()));
+        end
+      for (int i = 0; i < 2048; i++) begin
+        bit [3:0] ds_type = random_chance(85) ? TYPE_DATA : 4'(random_below(4));
+        send_with_junk(DS, make_flit(make_header(ds_type, 8'(i), random_chance(10), 1'b0, 2'(random32()))));
+        send_with_junk(US, make_flit(make_header(4'(random_below(3)), 8'(i + 7), random_chance(10), 1'b0, 2'(random32()))));
+      end
+      quiet(40);
+      check_rule_registers(DS);
+      check_rule_registers(US);
+    end
+    disarm_all();
+    $display("rules: random sweep %0d and %0d hits", model_hits[DS], model_hits[US]);
+  endtask
+
+  // every rule in fixed mode with each pointer on every byte
+
+  task automatic rule_position(int d, int r, bit [5:0] ctrl, bit [27:0] pos);
+    if (rule_armed[d][r]) reg_write(rule_base(d, r), 0);
+    reg_write(rule_base(d, r) + 14'h14, {4'd0, pos});
+    reg_write(rule_base(d, r), {26'd0, ctrl});
+  endtask
+
+  task automatic rule_sweep_fixed();
+    reg_write(14'h180, 32'h7);
+    reg_write(14'h1A0, 32'h7);
+    for (int d = 0; d < 2; d++)
+      for (int r = 0; r < rules; r++)
+        configure_rule(d, r, 6'b000000, {16'h000F, 16'(r)}, 0, {16'd0, 16'd1}, random32(), 0);
+    for (int step = 0; step < 42; step++) begin
+      quiet(12);
+      for (int d = 0; d < 2; d++)
+        for (int r = 0; r < rules; r++) begin
+          bit [5:0] first = 6'((step + 4 * r) % 40);
+          bit [5:0] second = 6'((step + 4 * r + 2) % 40);
+          bit [7:0] first_vector = 8'hFF;
+          bit [7:0] second_vector = 8'hFF;
+          if (step >= 40) begin
+            first = 6'(40 + random_below(24));
+            second = 6'(random32());
+            first_vector = 8'(random32());
+            second_vector = random_chance(30) ? 8'h00 : 8'(random32());
+          end
+          rule_position(d, r, {1'b0, 1'b1, 2'(step + r), 1'(step + r + d), 1'b1}, {second_vector, second, first_vector, first});
+        end
+      for (int i = 0; i < 16; i++) begin
+        send_with_junk(DS, make_flit(make_header(random_chance(80) ? TYPE_DATA : 4'(random_below(4)), 8'(16 * step + i), 1'b0, 1'b0, 2'(i))));
+        send_with_junk(US, make_flit(make_header(4'(random_below(3)), 8'(16 * step + i), 1'b0, 1'b0, 2'(i))));
+      end
+    end
+    quiet(40);
+    check_rule_registers(DS);
+    check_rule_registers(US);
+    disarm_all();
+  endtask
+
+  // fixed masks in beat 3 and pair 1, with the verdicts read from the log
+
+  function automatic bit [27:0] pair_one_pointers(int style);
+    bit [5:0] first = 6'(20 + random_below(18));
+    bit [5:0] second = 6'(20 + random_below(18));
+    bit [7:0] vector = 8'(1 + random_below(255));
+    while (second == first) second = 6'(20 + random_below(18));
+    case (style)
+      0: begin
+        bit [2:0] low_bit = 3'(random32());
+        bit [2:0] other_bit = 3'(low_bit + 3'(1 + random_below(7)));
+        return {8'h00, 6'd0, 8'(1 << low_bit) | 8'(1 << other_bit), 6'(29 + random_below(9))};
+      end
+      1: return {8'(1 << random_below(8)), 6'(29 + random_below(9)), 8'(1 << random_below(8)), 6'(29 + random_below(9))};
+      2: return {vector, second, vector, first};
+      3: return {8'(1 + random_below(255)), second, vector, first};
+      4: return {8'h00, 6'd0, 8'(1 << random_below(8)), 6'(29 + random_below(9))};
+      default: return {8'h00, 6'd0, vector, first};
+    endcase
+  endfunction
+
+  task automatic predictor_sweep();
+    for (int d = 0; d < 2; d++)
+      for (int r = 0; r < rules; r++)
+        configure_rule(d, r, 6'b000000, {16'hF00F, 16'h1000 | 16'(r)}, 0, {16'd0, 16'd1}, 32'h1, 0);
+    for (int round = 0; round < 6; round++) begin
+      quiet(12);
+      reg_write(14'h180, 32'h5);
+      reg_write(14'h1A0, 32'h5);
+      for (int d = 0; d < 2; d++)
+        for (int r = 0; r < rules; r++)
+          rule_position(d, r, {1'b0, 1'b1, 2'(r), random_chance(85), 1'b1}, pair_one_pointers((round + r) % 6));
+      for (int r = 0; r < rules; r++) begin
+        send(DS, make_flit(make_header(TYPE_DATA, 8'(16 * round + r), 1'b0, 1'b0, 2'(r))));
+        send(US, make_flit(make_header(TYPE_DATA, 8'(16 * round + r), 1'b0, 1'b0, 2'(r))));
+      end
+      quiet(40);
+      read_all_records(DS);
+      read_all_records(US);
+    end
+    disarm_all();
+  endtask
+
   task automatic acknowledge_all();
     if (trk_outstanding() == 0) return;
     send_at(US, cyc + 2, make_control(TYPE_ACK, trk_expected - 8'd1));
@@ -3098,12 +3245,15 @@ module fei_tb;
     reg_write(14'h104, 0);
     for (int d = 0; d < 2; d++) begin
       for (int r = 0; r < 16; r++) begin
-        for (int w = 0; w < 8; w++) begin
-          bit [31:0] value = random32();
-          if (w == 0) value[0] = 1'b0;
-          reg_write(rule_base(d, r) + 14'(4 * w), value);
+        bit [31:0] pattern [8];
+        for (int pass = 0; pass < 2; pass++) begin
+          for (int w = 0; w < 8; w++) begin
+            pattern[w] = pass == 0 ? random32() : ~pattern[w];
+            if (w == 0) pattern[w][0] = 1'b0;
+            reg_write(rule_base(d, r) + 14'(4 * w), pattern[w]);
+          end
+          for (int w = 0; w < 8; w++) reg_check(rule_base(d, r) + 14'(4 * w));
         end
-        for (int w = 0; w < 8; w++) reg_check(rule_base(d, r) + 14'(4 * w));
       end
     end
 
