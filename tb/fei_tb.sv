@@ -2432,6 +2432,7 @@ module fei_tb;
     rule_sweep_random();
     rule_sweep_fixed();
     predictor_sweep();
+    counts_saturate();
 
     // rules armed and disarmed while traffic flows
     auto_mode[DS] = 1;
@@ -2557,6 +2558,26 @@ module fei_tb;
     end
     disarm_all();
     $display("rules: random sweep %0d and %0d hits", model_hits[DS], model_hits[US]);
+  endtask
+
+  // match and injection counts of every rule run into 65535
+
+  task automatic counts_saturate();
+    reg_write(14'h180, 32'h4);
+    reg_write(14'h1A0, 32'h4);
+    for (int d = 0; d < 2; d++)
+      for (int r = 0; r < rules; r++)
+        configure_rule(d, r, {1'b0, 1'b0, 2'(r), 1'b0, 1'b1}, 0, 0, 0, random32(), 0);
+    for (int i = 0; i < 65600; i++) begin
+      send(DS, make_flit(make_header(TYPE_DATA, 8'(i), 1'b0, 1'b0, 2'd0)));
+      send(US, make_flit(make_header(TYPE_DATA, 8'(i), 1'b0, 1'b0, 2'd0)));
+    end
+    quiet(40);
+    check_rule_registers(DS);
+    check_rule_registers(US);
+    for (int d = 0; d < 2; d++)
+      if (rule_matches[d][0] != 16'hFFFF || rule_injections[d][0] != 16'hFFFF) fail_now("counts did not reach 65535");
+    disarm_all();
   endtask
 
   // every rule in fixed mode with each pointer on every byte
@@ -2756,6 +2777,33 @@ module fei_tb;
     expect_events(4, 2, "sequence gap");
     check_counters();
     acknowledge_all();
+
+    // gaps over numbers with a copy from the last lap
+    for (int trial = 0; trial < 8; trial++) begin
+      bit [7:0] start = 8'(126 + random_below(7));
+      bit [7:0] stop = 8'(133 + random_below(11));
+      int count;
+      e = trk_expected;
+      count = int'(8'(start - e));
+      while (count > 0) begin
+        int chunk = count > 120 ? 120 : count;
+        send_originals(e, chunk);
+        e += 8'(chunk);
+        count -= chunk;
+        quiet(20);
+        acknowledge_all();
+      end
+      send(DS, host_data(stop));
+      nak(start - 8'd1);
+      for (bit [7:0] n = start; n != stop; n++) begin
+        void'(host_data(n));
+        send(DS, host_replay_of(n));
+      end
+      quiet(30);
+      acknowledge_all();
+    end
+    expect_events(4, 10, "sequence gap");
+    check_counters();
 
     // a damaged data flit is neither stored, compared nor tracked
     e = trk_expected;
@@ -3590,6 +3638,17 @@ module fei_tb;
     void'(o(0));
     ds_at(2, r(0));
     case_finish("gap clear and a replay in the next cycle", 0, 0, 0, 0, 1, 0, 0, 0);
+
+    // a replay below the gap in the cycle after the gap clear is compared
+    case_start(0);
+    for (int i = 0; i < 5; i++) ds_at(i, o(i));
+    us_at(20, make_control(TYPE_NAK, 8'd1));
+    ds_at(30, o(8));
+    f = r(2);
+    f[40] = ~f[40];
+    ds_at(31, with_crc(f));
+    case_finish("replay below a gap in the next cycle", 1, 0, 0, 0, 1, 0, 0, 0);
+    if (replay_count != 1) fail_now("replay below a gap: not compared");
 
     // flag clear of a damaged original and a replay in the next cycle
     case_start(0);
