@@ -3650,6 +3650,16 @@ module fei_tb;
     case_finish("replay below a gap in the next cycle", 1, 0, 0, 0, 1, 0, 0, 0);
     if (replay_count != 1) fail_now("replay below a gap: not compared");
 
+    case_start(0);
+    for (int i = 0; i < 252; i++) ds_at(i, o(i));
+    us_at(270, make_control(TYPE_NAK, 8'd249));
+    ds_at(280, o(3));
+    f = r(250);
+    f[40] = ~f[40];
+    ds_at(281, with_crc(f));
+    case_finish("replay below a wrapping gap in the next cycle", 1, 0, 0, 0, 1, 0, 0, 0);
+    if (replay_count != 1) fail_now("replay below a wrapping gap: not compared");
+
     // flag clear of a damaged original and a replay in the next cycle
     case_start(0);
     us_at(-5, make_control(TYPE_NAK, 8'd255));
