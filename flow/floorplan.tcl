@@ -6,7 +6,7 @@ read_verilog $netlist
 link_design $top
 set block [ord::get_db_block]
 
-# outline from the netlist's area
+# frozen outline; report the starting utilization of this netlist
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -18,12 +18,9 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + $area}]
   }
 }
-set core_area [expr {($cell_area + $macro_area) / $target_utilization}]
-set core_width [expr {sqrt($core_area / $aspect_ratio)}]
-set core_width [expr {ceil($core_width / (4 * $site_width)) * 4 * $site_width}]
-set core_height [expr {ceil($core_width * $aspect_ratio / $macro_grid_y) * $macro_grid_y}]
-puts [format "floorplan: cells %.1f um2, macros %.1f um2, core %.3f x %.3f um" \
-  $cell_area $macro_area $core_width $core_height]
+puts [format "floorplan: cells %.1f um2, macros %.1f um2, core %.3f x %.3f um, utilization %.1f%%" \
+  $cell_area $macro_area $core_width $core_height \
+  [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
 
 set core_llx $core_margin
 set core_lly $core_margin

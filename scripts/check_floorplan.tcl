@@ -11,8 +11,8 @@ proc source_net {net} {
   for {set depth 0} {$depth < 50} {incr depth} {
     set driver ""
     foreach iterm [$net getITerms] { if {[$iterm isOutputSignal]} { set driver [$iterm getInst] } }
-    if {$driver eq "" || ![regexp {^(BUF|HB|INV)} [[$driver getMaster] getName] kind]} break
-    if {$kind eq "INV"} { set inverted [expr {!$inverted}] }
+    if {$driver eq "" || ![regexp {^(BUF|HB|INV|CKINV)} [[$driver getMaster] getName] -> kind]} break
+    if {[string match *INV $kind]} { set inverted [expr {!$inverted}] }
     set net [[$driver findITerm A] getNet]
   }
   expr {$inverted ? "inverted" : $net}
@@ -26,13 +26,20 @@ if {[catch {
   if {[info exists ::env(CHECK_TAMPER)]} { source $::env(CHECK_TAMPER) }
   set block [ord::get_db_block]
   lassign [box_um [$block getCoreArea]] core_llx core_lly core_urx core_ury
+  set frozen_width $core_width
+  set frozen_height $core_height
   set core_width [expr {$core_urx - $core_llx}]
   set core_height [expr {$core_ury - $core_lly}]
   set core_area [expr {$core_width * $core_height}]
+  lassign [box_um [$block getDieArea]] die_llx die_lly die_urx die_ury
 
-  # outline
-  set ratio [expr {$core_height / $core_width}]
-  verdict outline [expr {abs($ratio - $aspect_ratio) < 0.02}] [format "core %.2f x %.2f um, height / width %.3f" $core_width $core_height $ratio]
+  # outline: the frozen core and die
+  set die_width [expr {$die_urx - $die_llx}]
+  set die_height [expr {$die_ury - $die_lly}]
+  verdict outline [expr {abs($core_width - $frozen_width) < 1e-3 && abs($core_height - $frozen_height) < 1e-3
+    && abs($die_width - $frozen_width - 2 * $core_margin) < 1e-3 && abs($die_height - $frozen_height - 2 * $core_margin) < 1e-3}] \
+    [format "core %.3f x %.3f um (frozen %.3f x %.3f), die %.3f x %.3f um, height / width %.3f" \
+      $core_width $core_height $frozen_width $frozen_height $die_width $die_height [expr {$die_height / $die_width}]]
 
   # starting utilization, from the synthesized netlist
   set netlist_area 0.0
@@ -105,7 +112,6 @@ if {[catch {
   verdict keep_out [expr {![llength $intruders]}] "[llength $intruders] cells within $macro_halo um of a macro: [lrange $intruders 0 2]"
 
   # pins: edge, lane and layer
-  lassign [box_um [$block getDieArea]] die_llx die_lly die_urx die_ury
   set lane_bottom [expr {$replay_top + $macro_halo}]
   set lane_top [expr {$log_bottom - $macro_halo}]
   set lane_middle [expr {($lane_bottom + $lane_top) / 2}]

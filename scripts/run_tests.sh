@@ -74,7 +74,7 @@ stage() {
 
 # sign-off configuration and bench
 step lock signoff lock
-step signoff_bench signoff run signoff/fei.toml --only lock,design,bench,mutants --out build/signoff/ci_bench
+step signoff_bench signoff run signoff/fei.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_bench
 
 # own checks on their bad inputs
 refused withdrawn_case 'withdrawn macro' python3 scripts/check_withdrawn.py tests/cases/withdrawn_macro.v
@@ -97,7 +97,7 @@ if [ -f build/fei/3_place.def ]; then
 else
   step early signoff run signoff/fei.toml --early build/fei/1_synth.v --out build/signoff/ci_early
 fi
-known check_floorplan "$make" check_floorplan
+step check_floorplan "$make" check_floorplan
 refused check_floorplan_case '^FAIL' "$make" check_floorplan CHECK_TAMPER=tests/cases/floorplan_bad.tcl
 stage cts
 stage route
@@ -110,5 +110,5 @@ if [ -f build/fei/6_final.v ] && [ -z "$stopped" ]; then
 fi
 step equiv "$make" equiv
 
-echo "$passed passed, $failed failed, $open skipped"
+echo "$passed passed, $failed failed, $open open"
 [ "$failed" -eq 0 ]

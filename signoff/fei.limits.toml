@@ -92,3 +92,15 @@ max = 7
 [[goal]]
 figure = "link_throughput_gbps"
 value = "bench_flit_rate_permille * 0.32 / period_clk_link_ns"
+
+# outline frozen at RTL freeze: die 151.848 x 190.08 um, 1.25 times as tall as wide, 60% starting utilization
+[[goal]]
+figure = "die_area_um2"
+min = 28800
+max = 28900
+
+[[goal]]
+figure = "die_aspect_ratio"
+value = "die_height_um / die_width_um"
+min = 1.245
+max = 1.255
