@@ -41,8 +41,12 @@ $(STAGE_DIR)/5_eco.odb: $(HASH_DIR)/eco.sha
 $(STAGE_DIR)/6_final.odb $(STAGE_DIR)/6_final.def $(STAGE_DIR)/6_final.v $(STAGE_DIR)/6_final.spef &: $(HASH_DIR)/final.sha
 	$(call run_layout,flow/final.tcl,6_final)
 
-# macros without a drawn layout stay black boxes in the merged GDS
-$(STAGE_DIR)/6_final.gds: $(STAGE_DIR)/6_final.def scripts/merge_gds.py $(RELEASE_DIR)/manifest.txt
+# macros without a drawn layout stay black boxes in the merged GDS; the GDS is streamed again
+# whenever the final database or its DEF changes in content
+$(eval $(call stage_inputs,gds,$(STAGE_DIR)/6_final.odb $(STAGE_DIR)/6_final.def scripts/merge_gds.py \
+  $(RELEASE_DIR)/manifest.txt))
+
+$(STAGE_DIR)/6_final.gds: $(HASH_DIR)/gds.sha
 	@mkdir -p $(layout_logs)
 	cd $(STAGE_DIR) && $(KLAYOUT) -zz -rd def_file=6_final.def -rd out_file=6_final.gds \
 	  -rd tech_file=$(kit)/KLayout/asap7.lyt \
