@@ -668,6 +668,46 @@ activity of their Liberty views, 163 mW for all 24 against the 46 mW of the
 specification, so it overstates the drop at the macros. Sign-off's IR check
 needs the workload's activity and is reported by its own run.
 
+Power and the drop figure
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Sign-off reports the block's power at the typical corner in the functional
+mode, with the activity of the sustained workload run. Run full2 read
+238.6 mW, of which 209.1 mW is in the 24 macros. The memory views of the
+release are not characterized, so the macro figure is made of two parts:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 55 15 30
+
+   * - part (run full2)
+     - power
+     - source
+   * - internal power of the memory Liberty views, 20 ``fakeregfile_64x64``
+     - 145.4 mW
+     - 1.345 pJ on each edge of ``rclk`` and of ``wclk``, charged in every
+       link cycle whether or not the macro is accessed
+   * - internal power of the memory Liberty views, 4 ``fakeram7_128x64``
+     - 14.6 mW
+     - 1.345 pJ on each edge of ``clk``
+   * - leakage of the memory Liberty views
+     - 3.1 mW
+     - the views' cell leakage
+   * - the specification's figures, 20 x 2.0 mW + 4 x 1.5 mW
+     - 46.0 mW
+     - added to each macro instance by the sign-off limits
+   * - macros
+     - 209.1 mW
+     -
+
+The Liberty part stands for no measured memory, but it cannot be taken out of
+the sign-off power, so the specification's 46 mW comes on top of it. The static
+IR drop of run full2 (1.63% on ``VDD``, 1.45% on ``VSS``) was computed from the
+whole 238.6 mW, so it counts the macros at 4.5 times the specification's
+figure. With the macros at 46 mW alone the drop at the replay field would be
+lower, so the reported drop is an upper estimate. Both figures rest on the
+typical-only memory views and are estimates.
+
 Clocking
 --------
 
