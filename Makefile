@@ -190,17 +190,22 @@ VT_DEF ?= $(STAGE_DIR)/6_final.def
 check_vt: $(VT_DEF)
 	python3 scripts/check_vt_mix.py $(VT_DEF) --max-slvt-percent 28
 
-# sign-off rebuilds every stage from an empty build folder, then writes the hand-off views
+# sign-off rebuilds every stage from an empty build folder, records its figures, runs the
+# project's own checks and writes the hand-off views; every part runs, and any failure fails
+SIGNOFF_ARGS ?= --record -j $(THREADS)
+
 signoff:
 	git diff --quiet HEAD || echo "note: the checkout has uncommitted changes"
 	rm -rf $(STAGE_DIR) $(RELEASE_DIR) $(HASH_DIR) $(SIM_DIR) $(VIEWS_DIR) $(EQUIV_DIR)
 	$(MAKE) final
-	signoff run signoff/fei.toml
-	$(MAKE) sim_reset SIM_NETLIST=$(STAGE_DIR)/6_final.v
-	$(MAKE) sim_scan
-	$(MAKE) check_floorplan
-	$(MAKE) check_vt
-	$(MAKE) views
+	status=0; \
+	signoff run signoff/fei.toml $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) sim_reset SIM_NETLIST=$(STAGE_DIR)/6_final.v || status=1; \
+	for check in sim_scan check_floorplan check_vt check_route views; do \
+	  $(MAKE) $$check || status=1; \
+	done; \
+	echo "make signoff: $$([ $$status -eq 0 ] && echo every part passed || echo a part failed)"; \
+	exit $$status
 
 clean:
 	rm -rf $(STAGE_DIR) $(RELEASE_DIR) $(HASH_DIR) $(SIM_DIR) $(VIEWS_DIR) $(EQUIV_DIR)
