@@ -670,6 +670,19 @@ module fei_tb;
   longint host_replays_sent = 0;
   longint host_naks_seen = 0;
 
+  // host across its own link, with a retry timer
+  bit host_remote = 1'b0;
+  longint host_from = 0;
+  int host_flight = 20;
+  int host_timeout = 1000;
+  int host_timer = 0;
+  bit host_restarted = 1'b0;
+  int host_originals_left = -1;
+  longint host_timeouts = 0;
+  longint host_timed_out_at = 0;
+  longint host_arrival [$];
+  flit_t host_arriving [$];
+
   bit [7:0] device_expected = 0;
   bit device_nak_pending = 1'b0;
   int device_good_since_ack = 0;
@@ -694,7 +707,9 @@ module fei_tb;
     end
     f = make_flit(make_header(TYPE_DATA, host_next, random_chance(host_poison_percent), 1'b0, 2'(random32())));
     host_copy[host_next] = f;
+    if (host_next == host_acked + 8'd1) host_timer = 0;
     host_next++;
+    if (host_originals_left > 0) host_originals_left--;
     return f;
   endfunction
 
@@ -707,11 +722,44 @@ module fei_tb;
     if (kind != TYPE_ACK && kind != TYPE_NAK) return;
     if (8'(number - host_acked) > outstanding) return;
     host_acked = number;
+    host_timer = 0;
+    host_restarted = 1'b1;
     if (kind == TYPE_NAK) begin
       host_naks_seen++;
       host_replay.delete();
       for (bit [7:0] s = number + 8'd1; s != host_next; s++) host_replay.push_back(s);
+    end else if (host_remote) begin
+      // an ack that overtakes a replay run moves the run on to A + 1
+      while (host_replay.size() != 0 && 8'(host_replay[0] - host_acked - 8'd1) >= 8'(host_next - host_acked - 8'd1))
+        void'(host_replay.pop_front());
     end
+  endfunction
+
+  // one cycle of the remote host: acks that reach it, then its timer, then one flit
+  function automatic void host_step();
+    bit [7:0] outstanding;
+    while (host_arrival.size() != 0 && host_arrival[0] <= cyc) begin
+      void'(host_arrival.pop_front());
+      host_receive(host_arriving.pop_front());
+    end
+    if (cyc < host_from) return;
+    outstanding = host_next - host_acked - 8'd1;
+    if (host_restarted) begin
+      host_restarted = 1'b0;
+    end else if (host_timeout != 0) begin
+      host_timer++;
+      if (host_timer == host_timeout) begin
+        host_timer = 0;
+        if (outstanding != 0) begin
+          host_timeouts++;
+          host_timed_out_at = cyc;
+          host_replay.delete();
+          for (bit [7:0] s = host_acked + 8'd1; s != host_next; s++) host_replay.push_back(s);
+        end
+      end
+    end
+    if (host_replay.size() == 0 && (host_originals_left == 0 || int'(outstanding) >= host_window)) return;
+    send_at(DS, cyc + host_flight, host_flit());
   endfunction
 
   function automatic flit_t device_flit();
@@ -1474,6 +1522,7 @@ module fei_tb;
     end
 
     // inputs of this cycle
+    if (host_remote) host_step();
     for (int d = 0; d < 2; d++) begin
       next_input(d, valid, f);
       in_valid[d][slot] = valid;
@@ -1494,6 +1543,10 @@ module fei_tb;
 
     // the far ends act on this cycle's outputs from the next cycle on
     if (out_valid[US][slot] && auto_mode[DS] == 2) host_receive(flit_t'(out_flit[US][slot]));
+    if (out_valid[US][slot] && host_remote) begin
+      host_arrival.push_back(cyc + host_flight);
+      host_arriving.push_back(flit_t'(out_flit[US][slot]));
+    end
     if (out_valid[DS][slot] && auto_mode[US] == 2) device_receive(flit_t'(out_flit[DS][slot]));
   endtask
 
@@ -3511,6 +3564,45 @@ module fei_tb;
     cases_run++;
   endtask
 
+  // The host sends o10 to o20 from cycle 0 across 20 cycles of link each way and times out at
+  // cycle 1000. Ack 15 leaves in ack_cycle and reaches the host after its timeout.
+  task automatic ack_across_timeout(string name, bit [23:0] timeout, int ack_cycle, int e2, int e6);
+    case_start(timeout);
+    for (int i = 0; i < 10; i++) ds_at(i, o(i));
+    us_at(20, make_control(TYPE_ACK, 8'd9));
+    while (cyc < case_base + 50) @(negedge clk_link);
+    case_go();
+    host_next = 8'd10;
+    host_acked = 8'd9;
+    host_replay.delete();
+    host_arrival.delete();
+    host_arriving.delete();
+    host_window = 240;
+    host_down_control_percent = 0;
+    host_originals_left = 11;
+    host_flight = 20;
+    host_timeout = 1000;
+    host_timer = 0;
+    host_restarted = 1'b0;
+    host_timeouts = 0;
+    host_replays_sent = 0;
+    host_from = case_base;
+    host_remote = 1'b1;
+    us_at(ack_cycle, make_control(TYPE_ACK, 8'd15));
+    us_at(1060, make_control(TYPE_ACK, 8'd20));
+    while (cyc < case_base + 1090) @(negedge clk_link);
+    host_remote = 1'b0;
+    host_down_control_percent = 3;
+    host_originals_left = -1;
+    case_finish(name, 0, 0, e2, 0, 0, 0, e6, 0);
+    if (host_timeouts != 1 || host_timed_out_at != case_base + 1000)
+      fail_now($sformatf("case %s: the host timed out %0d times, last in cycle %0d", name, host_timeouts, host_timed_out_at - case_base));
+    if (host_acked != 8'd20 || trk_acked != 8'd20 || trk_expected != 8'd21) fail_now($sformatf("case %s: host or tracker did not end at ack 20", name));
+    if (replay_count != 5) fail_now($sformatf("case %s: %0d replays compared, expected 16 to 20", name, replay_count));
+    $display("case %s: host replayed %0d flits, tracker events of code 2 %0d, code 6 %0d", name, host_replays_sent,
+             model_events[2] - case_events[2], model_events[6] - case_events[6]);
+  endtask
+
   task automatic test_protocol();
     flit_t f;
     start_after_reset();
@@ -3668,6 +3760,12 @@ module fei_tb;
     ds_at(2, r(0));
     case_finish("flag clear of a damaged original and a replay in the next cycle", 0, 0, 0, 0, 0, 0, 0, 0);
     if (replay_count != 0) fail_now("flag clear case: a replay was compared");
+
+    // an ack that crosses the host's timeout replay, with the timer at both ends of its range and one above
+    ack_across_timeout("ack across a timeout replay", 24'd960, 990, 0, 1);
+    ack_across_timeout("ack across a timeout replay, last cycle", 24'd960, 981, 0, 1);
+    ack_across_timeout("ack across a timeout replay, shortest timer", 24'd41, 990, 0, 24);
+    ack_across_timeout("ack across a timeout replay, timer above the range", 24'd961, 981, 5, 0);
 
     $display("protocol: %0d cases from the protocol models", cases_run);
   endtask
