@@ -256,3 +256,17 @@ Each change of the architecture after the plan was fixed had the same review.
        on the same definition.
      - ``+test=resets``, resets aligned to end just after a fabric clock edge
        and an access in the first cycle after each reset ends
+   * - 21
+     - A host 20 cycles away each way, with a timeout of 1000 cycles, sends
+       10 to 20 from cycle 0 and times out in cycle 1000. Ack 15 leaves in
+       cycle 981 and reaches the host after its timeout. The setting rule
+       counted the round trip to the last flit that the host sent before
+       taking an ack, 39 cycles, and so allowed ``TRK_TIMEOUT`` 961. The ack
+       restarted the tracker's timer in the cycle of its expiry, and the
+       replays of 16 to 20 reported code 2 for a correct host.
+     - low
+     - The round trip is counted to the first flit that the host sends after
+       taking the ack, 40 cycles here, so the setting lies from 41 to 960
+       (Retry protocol and tracker, Retry timer). The tracker is unchanged.
+     - ``+test=protocol``, an ack across a timeout replay at 41, 960 and 961,
+       and the reference model's tests of the same case

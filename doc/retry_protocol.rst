@@ -147,11 +147,26 @@ The second case ends the licence of a nak or an expiry once every flit is
 acknowledged and a round trip has passed. With ``TRK_TIMEOUT`` zero the timer
 stays at 0, and ``allowed``, once set, stays set until link reset.
 
-``TRK_TIMEOUT`` must be longer than the round trip from an ack or nak leaving
-on ``w_us_flit`` to the last flit that the host sent before taking it arriving
-on ``w_ds_flit``. It must also expire before the host's own timeout replay
-arrives, that is be at most the host's timeout less that round trip. A host
-whose timer is shorter causes code 2 on its timeout replays.
+The round trip is counted from an ack or nak leaving on ``w_us_flit`` to the
+first flit that the host sends after taking it arriving on ``w_ds_flit``.
+``TRK_TIMEOUT`` must be longer than the round trip. It must also be at most the
+host's timeout less the round trip. The tracker's timer restarts on an original
+one downstream flight later than the host's timer does, and an ack that leaves
+later than one upstream flight before the host's timeout reaches the host after
+it. The tracker must expire before it takes such an ack, or the host's timeout
+replay finds ``allowed`` clear. A host whose timer is shorter causes code 2 on
+its timeout replays.
+
+For example, a host that is 20 cycles away each way and takes an ack in the
+cycle in which it arrives has a round trip of 40 cycles, so with a host timeout
+of 1000 cycles ``TRK_TIMEOUT`` lies from 41 to 960. The host sends originals 10
+to 20 from cycle 0, with nothing outstanding before them, and times out in
+cycle 1000. Ack 15 leaves in cycle 990 and reaches the host in cycle 1010, when
+the replays of 10 to 19 are already sent, so the host goes on with 20. At 960
+the timer expires with code 6 (on the monitor port in cycle 987) before the ack
+restarts it, the replays of 10 to 15 are ignored and those of 16 to 20 are in
+order. At 961 an ack that leaves in cycle 981 restarts the timer in the tracker
+cycle of its expiry, and the replays of 16 to 20 report code 2.
 
 Pipeline
 --------

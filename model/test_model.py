@@ -595,6 +595,44 @@ def test_case_flag_clear_of_damaged_original():
     assert tracker.replays == 0 and tracker.copy[0]
 
 
+# a host 20 cycles away each way, with a timeout of 1000, sends 10 to 20 from cycle 0
+
+def ack_across_timeout(timeout, ack_cycle):
+    tracker = fei.Tracker(timeout=timeout)
+    downstream = {n - 60: original(n) for n in range(10)}
+    downstream.update({20 + n - 10: original(n) for n in range(10, 21)})
+
+    # the host replays from cycle 1000 and moves on to 16 when ack 15 reaches it
+    number = 10
+    for cycle in range(1000, 1011):
+        if cycle >= ack_cycle + 20 and number <= 15:
+            number = 16
+        if number <= 20:
+            downstream[cycle + 20] = replayed(number)
+            number += 1
+
+    upstream = {-40: ack(9), ack_cycle: ack(15), 1060: ack(20)}
+    seen = run_traffic(tracker, downstream, upstream, last=1100)
+    return tracker, seen
+
+
+def test_ack_across_timeout_replay():
+    tracker, seen = ack_across_timeout(960, 990)
+    assert seen == [(980, (fei.EVENT_TIMEOUT, 10))]
+    assert tracker.replays == 5 and tracker.acknowledged == 20
+
+
+def test_ack_across_timeout_replay_bounds():
+    tracker, seen = ack_across_timeout(960, 981)
+    assert seen == [(980, (fei.EVENT_TIMEOUT, 10))]
+    tracker, seen = ack_across_timeout(41, 990)
+    assert [event for _, event in seen] == [(fei.EVENT_TIMEOUT, 10)] * 23 + [(fei.EVENT_TIMEOUT, 16)]
+
+    # at 961 the ack restarts the timer in the cycle of its expiry
+    tracker, seen = ack_across_timeout(961, 981)
+    assert seen == [(1021 + n - 16, (fei.EVENT_UNASKED_REPLAY, n)) for n in range(16, 21)]
+
+
 # vector files
 
 def test_vector_files_are_current():
