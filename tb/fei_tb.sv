@@ -3564,8 +3564,7 @@ module fei_tb;
     cases_run++;
   endtask
 
-  // The host sends o10 to o20 from cycle 0 across 20 cycles of link each way and times out at
-  // cycle 1000. Ack 15 leaves in ack_cycle and reaches the host after its timeout.
+  // the host sends o10 to o20 from cycle 0, 20 cycles away each way, and times out in cycle 1000
   task automatic ack_across_timeout(string name, bit [23:0] timeout, int ack_cycle, int e2, int e6);
     case_start(timeout);
     for (int i = 0; i < 10; i++) ds_at(i, o(i));
