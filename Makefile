@@ -24,7 +24,7 @@ MODELS := $(sort $(wildcard tb/models/*.sv))
 include tools/tools.mk
 
 .PHONY: FORCE release synth floorplan place cts route final views signoff model test \
-        sim_reset sim_scan equiv check_route check_withdrawn check_vt clean
+        sim_reset sim_scan equiv check_route check_withdrawn check_vt check_lef clean
 
 # Each stage depends on a stamp that holds the digest of its inputs' content and settings.
 # The stamp is recomputed on every run but rewritten only when the digest changes, so a
@@ -131,7 +131,14 @@ $(VIEWS_DIR)/fei_%.lib: $(HASH_DIR)/views_%.sha
 	  || { tail -30 $(VIEWS_DIR)/views_$*.log; exit 1; }
 
 views: $(VIEWS_DIR)/fei.gds $(VIEWS_DIR)/fei.lef $(VIEWS_DIR)/fei.v $(VIEWS_DIR)/fei.spef \
-       $(VIEWS_DIR)/fei_func.sdc $(VIEWS_DIR)/fei_shift.sdc $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/fei_$(corner).lib)
+       $(VIEWS_DIR)/fei_func.sdc $(VIEWS_DIR)/fei_shift.sdc $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/fei_$(corner).lib) \
+       check_lef
+
+# abstract: pin edges and layers, supply pins on M9, obstructions
+CHECK_LEF ?= $(VIEWS_DIR)/fei.lef
+
+check_lef: $(CHECK_LEF)
+	$(PYTHON) scripts/check_lef.py $(CHECK_LEF)
 
 # simulation models: run-time copies of the kit's cells in each threshold flavour
 KIT_CELLS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell

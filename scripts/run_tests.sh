@@ -81,6 +81,7 @@ refused withdrawn_case 'withdrawn macro' python3 scripts/check_withdrawn.py test
 refused route_case '^FAIL setup' "$make" check_route ROUTE_SUMMARY=tests/cases/route_negative_slack.rpt \
   ROUTE_DRC=/dev/null
 refused vt_mix_case 'FAIL SLVT share' "$make" check_vt VT_DEF=tests/cases/vt_mix_bad.def
+refused lef_case 'FAIL .*not on the east' "$make" check_lef CHECK_LEF=tests/cases/lef_bad.lef
 refused reset_sim_case 'XCHECK FAIL' "$make" sim_reset SIM_NETLIST=tests/cases/unreset_control.v
 step scan_sim_tiny "$make" sim_scan SCAN_NETLIST=tests/cases/scan_tiny.v SCAN_CHAINS=tests/cases/scan_tiny_chains.txt
 refused scan_sim_case 'SCAN FAIL' "$make" sim_scan SCAN_NETLIST=tests/cases/scan_tiny_broken.v \
