@@ -24,7 +24,7 @@ MODELS := $(sort $(wildcard tb/models/*.sv))
 include tools/tools.mk
 
 .PHONY: FORCE release synth floorplan place cts route final views signoff model test \
-        sim_reset sim_scan equiv check_route check_withdrawn check_vt check_lef clean
+        sim_reset sim_scan equiv check_route check_withdrawn check_vt check_lef compare_views clean
 
 # Each stage depends on a stamp that holds the digest of its inputs' content and settings.
 # The stamp is recomputed on every run but rewritten only when the digest changes, so a
@@ -140,6 +140,17 @@ CHECK_LEF ?= $(VIEWS_DIR)/fei.lef
 check_lef: $(CHECK_LEF)
 	$(PYTHON) scripts/check_lef.py $(CHECK_LEF)
 
+# each corner's timing model against the flat layout at that corner, on the same parasitics
+$(VIEWS_DIR)/compare_%.rpt: $(VIEWS_DIR)/fei_%.lib $(VIEWS_DIR)/fei.v $(STAGE_DIR)/6_final.odb \
+  $(STAGE_DIR)/6_final.spef flow/compare_views.tcl constraints/func.sdc
+	for side in flat model; do \
+	  VIEW_CORNER=$* VIEW_SIDE=$$side VIEW_DIR=$(VIEWS_DIR) $(LAYOUT) flow/compare_views.tcl \
+	    > $(VIEWS_DIR)/compare_$*_$$side.log 2>&1 || { tail -30 $(VIEWS_DIR)/compare_$*_$$side.log; exit 1; }; \
+	done
+
+compare_views: $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/compare_$(corner).rpt)
+	for corner in $(VIEW_CORNERS); do echo "$$corner"; cat $(VIEWS_DIR)/compare_$$corner.rpt; done
+
 # simulation models: run-time copies of the kit's cells in each threshold flavour
 KIT_CELLS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 CELL_SOURCES := $(KIT_CELLS)/asap7sc7p5t_INVBUF_RVT_TT_201020.v $(KIT_CELLS)/asap7sc7p5t_SIMPLE_RVT_TT_201020.v \
@@ -208,6 +219,7 @@ signoff:
 	$(MAKE) check_floorplan
 	$(MAKE) check_vt
 	$(MAKE) views
+	$(MAKE) compare_views
 
 clean:
 	rm -rf $(STAGE_DIR) $(RELEASE_DIR) $(HASH_DIR) $(SIM_DIR) $(VIEWS_DIR) $(EQUIV_DIR)
