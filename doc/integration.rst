@@ -5,120 +5,200 @@ The tester ASIC carries four instances of ``fei``, one inline on each channel
 under test. Each instance is the same hardened block, built flat on ASAP7 with
 its own abstract and timing model. The host-side PHY adapter connects to its
 west edge and the device-side adapter, which sits across the die, to its east
-edge. The AHB-Lite slave and the interrupt are on the north edge.
+edge. The AHB-Lite slave and the interrupt are on the north edge, and the
+tester's monitor, scan and link clock ports on the south edge.
 
 The die is 151.848 x 190.08 um, with a core of 147.528 x 185.76 um inside
-2.16 um margins, as measured in sign-off run full1 on commit ba04a87. This is
-the outline proposed for RTL freeze (Aricant-FEI plan, Outline for RTL
-freeze), and until then the abstract gives the size of each build. An
-instance may be placed R0 or MX, which keep the flit ports on the west and
-east edges.
+2.16 um margins. This outline is frozen (Aricant-FEI plan, Outline for RTL
+freeze). Each instance must be placed R0. Every other orientation moves a
+group of pins off its edge (MX puts the AHB-Lite pins on the south edge).
 
-Ports and edges
----------------
+The block is not yet signed off. What is still open stands in
+``signoff/pending``, and the figures below name the run that they come from.
 
-The ports and their functions are listed in Aricant-FEI interface, Ports.
+Pins
+----
+
+The ports and their functions are listed in Aricant-FEI interface, Ports. The
+pin map below is read from the abstract of the frozen-outline layout. Spans
+are the pin centres along the edge, in um from the lower left corner of the
+die.
 
 .. list-table::
    :header-rows: 1
-   :widths: 12 58 12 18
+   :widths: 10 44 14 16 16
 
    * - edge
      - ports
      - layers
+     - span (um)
      - clock
    * - west
-     - ``w_ds_valid``, ``w_ds_flit[319:0]`` in, over the lower half of the
-       lane area, and ``w_us_valid``, ``w_us_flit[319:0]`` out, above them
+     - ``w_ds_valid``, ``w_ds_flit[319:0]``, in
      - M4, M6
+     - y 63.7 to 104.2
+     - ``clk_link``
+   * - west
+     - ``w_us_valid``, ``w_us_flit[319:0]``, out
+     - M4, M6
+     - y 139.8 to 165.2
      - ``clk_link``
    * - east
-     - ``e_ds_valid``, ``e_ds_flit[319:0]`` out, over the lower half of the
-       lane area, and ``e_us_valid``, ``e_us_flit[319:0]`` in, above them
+     - ``e_ds_valid``, ``e_ds_flit[319:0]``, out
      - M4, M6
+     - y 63.7 to 85.7
+     - ``clk_link``
+   * - east
+     - ``e_us_valid``, ``e_us_flit[319:0]``, in
+     - M4, M6
+     - y 114.5 to 163.5
      - ``clk_link``
    * - north
-     - ``ahb_*``, ``irq``, ``clk_fab``, ``rst_fab_n``
+     - ``ahb_hsel``, ``ahb_haddr[13:0]``, ``ahb_htrans[1:0]``,
+       ``ahb_hwrite``, ``ahb_hsize[2:0]``, ``ahb_hwdata[31:0]``,
+       ``ahb_hready``, in
      - M5, M7
+     - x 49.7 to 102.1
      - ``clk_fab``
-   * - south
-     - ``mon_valid``, ``mon_code[2:0]``, ``mon_seq[7:0]``, ``clk_link``,
-       ``rst_link_n``, ``scan_en``, ``scan_in[15:0]``, ``scan_out[15:0]``
+   * - north
+     - ``ahb_hreadyout``, ``ahb_hresp``, ``ahb_hrdata[31:0]``, ``irq``, out
      - M5, M7
-     - ``clk_link``, shift
+     - x 50.9 to 55.4
+     - ``clk_fab``
+   * - north
+     - ``clk_fab`` (M7), ``rst_fab_n`` (M7)
+     - M7
+     - x 52.7, 50.4
+     -
+   * - south
+     - ``mon_valid``, ``mon_code[2:0]``, ``mon_seq[7:0]``, out
+     - M5, M7
+     - x 22.1 to 24.1
+     - ``clk_link``
+   * - south
+     - ``clk_link`` (M5), ``rst_link_n`` (M5), ``scan_en`` (M5)
+     - M5
+     - x 75.9, 72.3, 72.5
+     -
+   * - south
+     - ``scan_in[15:0]``, in
+     - M5, M7
+     - x 4.0 to 147.8
+     - shift
+   * - south
+     - ``scan_out[15:0]``, out
+     - M5, M7
+     - x 72.4 to 74.3
+     - shift
    * - core
      - ``VDD``, ``VSS``
      - M9
+     - whole height
      -
 
-Every output except ``scan_out`` is driven straight from a register. Both
-clock pins are on M5. The pin positions are those of the abstract.
+Every output except ``scan_out`` is driven straight from a register. The
+exact pin positions are those of the abstract, and ``make check_lef`` checks
+its edges and layers.
 
-Clocks and resets
------------------
+Clocks
+------
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 20 64
+   :widths: 16 20 16 48
 
    * - port
-     - period
+     - period, ``func``
+     - period, ``shift``
      - source
    * - ``clk_link``
      - 740.7 ps (1.35 GHz)
+     - 10 ns
      - the link clock of the instance's channel
    * - ``clk_fab``
      - 2.5 ns (400 MHz)
+     - 10 ns
      - the fabric clock, asynchronous to every link clock
-   * - both
-     - 10 ns (100 MHz)
-     - scan shift, with ``scan_en`` high
 
-``rst_link_n`` and ``rst_fab_n`` are active low and asynchronous to both
-clocks. Each must be held low for at least 20 ns, and both clocks must run
-while either reset is low. The resets can be applied alone or together and in
-either order. The derivation of the length is in Aricant-FEI plan, Resets, and
-what each reset does at the ports in Aricant-FEI interface, Resets.
+The block is signed off with a setup uncertainty of 22 ps on ``clk_link`` and
+75 ps on ``clk_fab``, and a hold uncertainty of 8 ps on both. The link clock
+is timed at SS, 0.63 V, 100 C with 5% OCV, and hold also at FF.
 
-The block's own clock trees start at its clock pins. Sign-off run full1 on
-commit ba04a87 measured these insertion delays, as the mean arrival over the
-registers of each clock:
+The block's own clock trees start at its clock pins. Sign-off run full2
+measured these insertion delays, as the mean arrival over the registers of
+each clock. The timing models carry the insertion of the layout that they
+were written from, as their clock tree path figures.
 
 .. list-table::
    :header-rows: 1
    :widths: 28 24 24 24
 
-   * - clock
+   * - clock (run full2)
      - SS
      - TT
      - FF
    * - ``clk_link``
-     - 290 ps
-     - 215 ps
-     - 171 ps
+     - 299 ps
+     - 220 ps
+     - 176 ps
    * - ``clk_fab``
-     - 119 ps
-     - 88 ps
-     - 69 ps
+     - 146 ps
+     - 106 ps
+     - 84 ps
 
-The same run measured 29.8 ps of clock slew at the typical corner.
+The same run measured 32.1 ps of clock slew and 21.7 ps of skew.
+
+Resets
+------
+
+``rst_link_n`` and ``rst_fab_n`` are active low and asynchronous to both
+clocks. Each must be held low for at least 20 ns, and both clocks must run
+while either reset is low. The resets can be applied alone or together and in
+either order. The derivation of the length is in Aricant-FEI plan, Resets.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 12 72
+
+   * - reset
+     - minimum
+     - what it does alone
+   * - ``rst_link_n``
+     - 20 ns
+     - both flit outputs have valid low, input flits are neither forwarded,
+       stored nor checked, the monitor port is idle, and every register,
+       rule, log pointer, tracker state and copy flag is reset. The memory
+       contents are kept, but no copy counts as present. AHB transfers are
+       answered with ERROR until about 3 fabric and 3 link cycles after the
+       reset input rises.
+   * - ``rst_fab_n``
+     - 20 ns
+     - ``ahb_hreadyout`` is high, ``ahb_hresp`` is OKAY, no transfer is taken
+       and ``irq`` is low, also for two cycles after the input rises. The
+       link domain goes on forwarding, injecting, checking and logging with
+       its configuration.
+
+A master that shares the fabric reset must hold ``ahb_htrans`` at IDLE until
+the fabric domain is out of reset. The full behaviour at the ports is given
+in Aricant-FEI interface, Resets.
 
 Port budgets
 ------------
 
-The budgets are the external delays in ``func`` mode. They count from the
-mean clock arrival at the block's port registers, so the top must balance its
-clock to that point at the insertion delays above. In sign-off run full1 the
-port registers lay within 15.6 ps of that mean.
+The budgets are the external delays of ``func`` mode. Each counts from the
+mean clock arrival at the block's port registers (the reference point), so
+the top must balance its own clock to that point, at the insertion delays
+above. In sign-off run full2 the port registers lay within 9.9 ps of that
+mean.
 
 .. list-table::
    :header-rows: 1
-   :widths: 34 18 24 24
+   :widths: 26 12 31 31
 
    * - ports
      - clock
-     - input delay
-     - output delay
+     - input: latest arrival at the pin
+     - output: time left after the pin
    * - ``w_*`` (west flit ports)
      - ``clk_link``
      - 296 ps
@@ -127,6 +207,10 @@ port registers lay within 15.6 ps of that mean.
      - ``clk_link``
      - 370 ps
      - 370 ps
+   * - ``mon_*``
+     - ``clk_link``
+     -
+     - 296 ps
    * - ``ahb_*``
      - ``clk_fab``
      - 1.375 ns
@@ -135,79 +219,302 @@ port registers lay within 15.6 ps of that mean.
      - ``clk_fab``
      -
      - 1.375 ns
-   * - ``mon_*``
-     - ``clk_link``
-     -
-     - 296 ps
 
-The scan ports are constrained in ``shift`` mode only. The resets are
-asynchronous inputs with no budget.
+As requirements on the surrounding logic these read as follows:
+
+* An input must be valid at the pin no later than its budget after the clock
+  edge at the reference point. It may change at that edge itself, because
+  the block meets hold for an external delay of 0.
+* An output is valid at the pin by the period less its budget, and the logic
+  beyond the pin may take the budget with its setup. The output holds its
+  value until the edge at the reference point, so the path beyond the pin
+  must be at least as long as the hold time of the register that captures
+  it.
+* The scan ports are constrained in ``shift`` mode, with 2 ns outside the
+  block at the 10 ns shift period. The resets are asynchronous inputs with no
+  budget.
+
+Timing model
+------------
+
+Each corner's Liberty model is written in a session of its own, from the
+routed layout with its extracted parasitics, in ``func`` mode, from the
+functional constraints without ``set_driving_cell``. ``make compare_views``
+reads each model back at its corner and compares it with the flat layout on
+the same parasitics, with zero port delays, ideal input slew, a 4 fF load and
+the block's 5% OCV on both sides. Figures are in ps, counted from the clock
+edge at the block's clock pin. Setup and hold are the latest of all ports in
+the group, clock to output the latest (max) and earliest (min).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 18 11 11 11 11 11 11
+
+   * - ports
+     - figure
+     - SS flat
+     - SS model
+     - TT flat
+     - TT model
+     - FF flat
+     - FF model
+   * - ``w_ds_*``
+     - setup, hold
+     - -31.0, 232.3
+     - -31.0, 232.3
+     - -47.0, 183.6
+     - -47.0, 183.6
+     - -49.8, 152.0
+     - -49.8, 152.0
+   * - ``e_us_*``
+     - setup, hold
+     - -105.6, 228.8
+     - -105.6, 228.8
+     - -91.6, 177.0
+     - -91.6, 177.0
+     - -80.1, 149.3
+     - -80.2, 149.3
+   * - ``ahb_*`` in
+     - setup, hold
+     - 189.1, 63.7
+     - 189.1, 63.7
+     - 116.3, 50.0
+     - 116.3, 50.0
+     - 77.0, 39.5
+     - 77.0, 39.5
+   * - ``w_us_*``
+     - max, min
+     - 561.2, 409.1
+     - 561.5, 409.0
+     - 397.4, 297.7
+     - 397.6, 297.6
+     - 304.9, 232.7
+     - 305.1, 232.7
+   * - ``e_ds_*``
+     - max, min
+     - 539.6, 403.1
+     - 539.6, 402.9
+     - 383.9, 292.7
+     - 383.9, 292.6
+     - 296.7, 229.0
+     - 296.9, 229.0
+   * - ``mon_*``
+     - max, min
+     - 631.9, 432.0
+     - 631.9, 431.8
+     - 449.1, 311.6
+     - 449.5, 311.4
+     - 342.7, 241.9
+     - 342.9, 241.8
+   * - ``ahb_*`` out, ``irq``
+     - max, min
+     - 273.8, 197.8
+     - 274.0, 197.6
+     - 190.0, 142.5
+     - 190.1, 142.4
+     - 143.0, 109.7
+     - 143.1, 109.6
+
+These figures come from the models of the frozen-outline layout of commit
+64d69bd. At every port and corner the model is within 0.6 ps of the flat
+layout, which is the interpolation in the model's load tables. Each corner
+reads its own figures (the FF model matches the FF layout), so no corner's
+clock to output has reached another corner's model. The large hold figures
+at the flit inputs are the block's clock insertion, which the reference point
+above accounts for.
+
+The differences that remain are these:
+
+* The model's setup and hold checks already hold the block's own 5% OCV,
+  because the model was characterized with it. Its clock to output arcs are
+  nominal. A top must therefore apply at least a 5% late and early cell
+  derate to the model's arcs, as to any cell, and no check derate. This was
+  seen in a run of the comparison at SS without the derates. The model's
+  checks kept the derated figures (setup at ``ahb_hsel`` 138.0 ps against
+  123.1 ps flat), while its clock to output matched the nominal flat layout
+  (452.7 ps at ``e_ds_flit[319]``, against 475.4 ps derated).
+* ``rst_link_n`` and ``rst_fab_n`` have a setup arc but no hold arc, because
+  the block's constraints take hold off the asynchronous resets.
+* The scan ports have ``func`` mode arcs only. ``scan_in[15]`` is timed
+  against ``clk_fab``, because chain 15 starts in the fabric domain. There is
+  no model of ``shift`` mode.
+* The model leaves out the exceptions between the two clocks, which lie
+  inside the block and touch no port.
+
+No path from an input or to an output passes through a memory macro, so no
+figure of the models rests on the typical-only memory views.
 
 Power
 -----
 
-The block's VDD and VSS pins are on M9, on its M8 and M9 mesh. Its signals
-use M1 to M7 only, and its mesh covers M8 and M9, so no signal of the top can
-cross the block. The top's grid connects to the M9 pins over the whole block.
+The block's ``VDD`` and ``VSS`` pins are on M9, each 14 straps of 1.6 um at a
+10.8 um pitch over the whole core height, with each ``VSS`` strap 2.6 um west
+of a ``VDD`` strap. The top's M9 straps must land on these pins. Its grid
+cannot pass the block on any other layer.
 
-The block must meet a static drop of at most 3% of each rail, measured from
-its M9 pins. The layout tool's own static estimate is 2.41% on VDD and 2.40%
-on VSS (run record Power grid density). Sign-off's IR check has not yet run
-with the workload's activity. That drop adds to the drop of the top's grid at those pins, so the
-chip's IR budget must leave 3% of each rail to each instance. The macros of
-one instance are taken at 46 mW (20 x 2.0 mW and 4 x 1.5 mW), because they
-are not characterized. The instance's total power is the sign-off power figure
-at the workload's activity, recorded with the runs.
+Sign-off run full2 read 238.6 mW at TT in ``func`` mode on the sustained
+workload, of which 209.1 mW is in the 24 macros. The macro figure is the
+specification's 46 mW plus 163 mW from the uncharacterized memory views
+(Aricant-FEI plan, Power and the drop figure). The same run measured a static
+drop of 1.63% (11.4 mV) on ``VDD`` and 1.45% (10.1 mV) on ``VSS``, from ideal
+supplies at the M9 pins, both at the replay field. These figures are
+estimates. Since they count the macros at 4.5 times the specification's
+figure, the drop is an upper estimate.
 
-Hand-off views
---------------
+The specification's limit is 3% of each rail, and the drops of the block and
+of the chip's grid add. The block therefore takes 1.63% of the ``VDD`` budget
+and 1.45% of the ``VSS`` budget. The chip's grid may drop at most 1.37%
+(9.6 mV at 0.7 V) on ``VDD`` and 1.55% (10.9 mV) on ``VSS`` from the bumps to
+the M9 pins of each instance. Run full2 was made on the layout before the
+outline was frozen, and the frozen-outline layout has not yet been through
+sign-off's IR check.
 
-``make views`` writes the views of the final layout into ``build/views/``.
-The block is not yet signed off (Aricant-FEI plan, Measured results).
+Keep-outs and layers
+--------------------
+
+The block routes signals on M2 to M7. Its power grid uses M1, M2 and M5 to
+M9, with the M8 and M9 mesh over the whole core. The abstract blocks M1 to M8
+over the whole die, which covers the macros and every routed layer. M9 holds
+nothing but the supply pins. The top must place no cell and route no signal
+over the block.
 
 .. list-table::
    :header-rows: 1
-   :widths: 18 22 60
+   :widths: 30 26 44
 
-   * - view
-     - file
+   * - macros
+     - area (um)
      - notes
-   * - GDS
-     - ``fei.gds``
-     - the merged layout; the memory macros are referenced by name and their
-       layout comes from the chip's memory release
-   * - LEF abstract
-     - ``fei.lef``
-     - pins, with every layer that the block uses blocked over it, M9 power
-       pins
-   * - Liberty
-     - ``fei_SS.lib``, ``fei_TT.lib``, ``fei_FF.lib``
-     - timing model of each corner from the routed layout in ``func`` mode,
-       characterized without the port driving cells, which the top supplies;
-       arcs through the macros rest on typical-only views and are estimates
-   * - netlist
-     - ``fei.v``
-     - the final netlist with scan chains and clock tree
-   * - SPEF
-     - ``fei.spef``
-     - parasitics extracted from the final layout
-   * - SDC
-     - ``fei_func.sdc``, ``fei_shift.sdc``
-     - the block's constraints of each mode
+   * - 20 ``fakeregfile_64x64``, 8.36 x 28 um
+     - y 2.16 to 62.56
+     - two rows in the south band, in five slice groups
+   * - 4 ``fakeram7_128x64``, 16.72 x 21.6 um
+     - y 166.32 to 187.92
+     - north band, under the AHB pins
 
-The netlist holds only ``fakeregfile_64x64`` and ``fakeram7_128x64`` of the
-memory release and no instance of the withdrawn ``fakeregfile_128x64``. The
-chip must use the same release.
+The macros use M1 to M4, with their pins on M4, and have a halo of 1.08 um
+inside the block. All of this lies under the abstract's obstructions.
 
 Scan
 ----
 
-Each instance has 16 scan chains from ``scan_in[i]`` to ``scan_out[i]``,
-shifted at 100 MHz on both clocks while ``scan_en`` is high. ``scan_en`` must
-be low in functional mode. One chain crosses from the fabric domain into the
-link domain through a lockup latch, so both clocks must be driven in step
-during shift.
+Each instance has 16 scan chains from ``scan_in[i]`` to ``scan_out[i]``. The
+chains of the frozen-outline layout hold 981 to 982 flops each. To shift,
+hold ``scan_en`` high and pulse both clocks together at 100 MHz. ``scan_en``
+must be low in functional mode. One full load takes 982 shift cycles.
 
-The chains of the layout on commit cecf76f hold 981 to 982 flops each. The
-scan flops have only an inverted output, so the data inverts at every flop
-along a chain.
+Chain 15 holds the 95 fabric-domain flops first, then the lockup latch
+``scan_lockup_15``, then link-domain flops, so both clocks must be driven in
+step during shift. The scan flops have only an inverted output, so the data
+inverts at every flop along a chain, and a pattern must be loaded with that
+parity. The memory wrappers hold the macro enables off while ``scan_en`` is
+high, so shifting neither writes nor reads a macro. ``make sim_scan`` flushes
+every chain of the final netlist in simulation.
+
+Memory release
+--------------
+
+The tape-out memory release withdraws ``fakeregfile_128x64``. The set-up
+script ``scripts/memory_release.py`` derives the release from the installed
+ASAP7 memories at build time.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - item
+     - content
+   * - reads
+     - the LEF and NLDM Liberty views of ``fakeregfile_64x64`` and
+       ``fakeram7_128x64`` in the ASAP7 platform of ``$FLOW_HOME`` (or
+       ``--platform``), and the simulation models in ``tb/models/``
+   * - checks
+     - that LEF, Liberty and model agree on the name, direction and bits of
+       every signal pin of each macro
+   * - writes
+     - ``build/release/lef/`` and ``build/release/lib/`` with the two views
+       of each released macro, and ``build/release/manifest.txt`` with each
+       macro's pin count, the SHA-256 of its source views and a line that
+       marks ``fakeregfile_128x64`` withdrawn
+   * - leaves out
+     - every view of ``fakeregfile_128x64``. The output folder is emptied
+       first, and the script fails if a file of that name is found in it.
+
+The release is derived by ``make release``, and every build stage depends on
+its manifest. It can also be run alone from the project's root:
+
+::
+
+   python3 scripts/memory_release.py --models tb/models --out build/release
+
+Synthesis and layout read their macro views from ``build/release/`` only, so
+they cannot find the withdrawn one. ``scripts/check_withdrawn.py`` fails on
+any instance of ``fakeregfile_128x64`` in a netlist or DEF. Make runs it on
+the synthesized netlist and on the final netlist and DEF, and ``make
+check_withdrawn`` runs it alone. On the frozen-outline layout it gave:
+
+::
+
+   PASS build/fei/1_synth.v: no withdrawn macro among 69860 instances
+   PASS build/fei/6_final.v: no withdrawn macro among 86022 instances
+   PASS build/fei/6_final.def: no withdrawn macro among 167300 instances
+   PASS build/views/fei.v: no withdrawn macro among 86022 instances
+
+The chip must take its memories from the same release.
+
+Hand-off views
+--------------
+
+``make views`` writes the views of the final layout (``build/fei/6_final.odb``
+and the files written with it) into ``build/views/``, and checks the
+abstract. The views listed here were written from the frozen-outline layout
+of commit 64d69bd. That layout is not signed off, and the commit is to be
+replaced by that of the release run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 24 18 44
+
+   * - view
+     - file
+     - make target
+     - notes
+   * - GDS
+     - ``fei.gds``
+     - ``views``, from ``final``
+     - the merged layout, top cell ``fei``; the memory macros are black-box
+       cells referenced by name, and their layout comes from the chip's
+       memory release
+   * - LEF abstract
+     - ``fei.lef``
+     - ``views``, ``check_lef``
+     - 1,422 signal pins, ``VDD`` and ``VSS`` on M9, M1 to M8 blocked over
+       the die, M9 left open for the top's straps
+   * - Liberty
+     - ``fei_SS.lib``, ``fei_TT.lib``, ``fei_FF.lib``
+     - ``views``, ``compare_views``
+     - timing model of each corner in ``func`` mode, written in a session of
+       its own from the constraints without ``set_driving_cell``
+   * - netlist
+     - ``fei.v``
+     - ``views``, from ``final``
+     - the final netlist with scan chains and clock tree, without fill and
+       tap cells, checked by ``check_withdrawn``
+   * - SPEF
+     - ``fei.spef``
+     - ``views``, from ``final``
+     - parasitics extracted from the final layout
+   * - SDC
+     - ``fei_func.sdc``, ``fei_shift.sdc``
+     - ``views``
+     - the block's constraints of each mode; they source the sign-off
+       command's ``sdc.tcl`` for the mean clock arrival at the port
+       registers
+
+``make check_lef`` on this abstract printed:
+
+::
+
+   PASS build/views/fei.lef: 1422 signal pins on their edges and layers, VDD, VSS on M9, M1, M2, M3, M4, M5, M6, M7, M8 blocked over the die
+
+None of the views is kept in the repository.
