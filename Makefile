@@ -24,7 +24,7 @@ MODELS := $(sort $(wildcard tb/models/*.sv))
 include tools/tools.mk
 
 .PHONY: FORCE release synth floorplan place cts route final views signoff model test \
-        sim_reset sim_scan equiv check_route check_withdrawn check_vt clean
+        sim_reset sim_scan equiv check_route check_withdrawn check_vt check_lef compare_views clean
 
 # Each stage depends on a stamp that holds the digest of its inputs' content and settings.
 # The stamp is recomputed on every run but rewritten only when the digest changes, so a
@@ -131,7 +131,25 @@ $(VIEWS_DIR)/fei_%.lib: $(HASH_DIR)/views_%.sha
 	  || { tail -30 $(VIEWS_DIR)/views_$*.log; exit 1; }
 
 views: $(VIEWS_DIR)/fei.gds $(VIEWS_DIR)/fei.lef $(VIEWS_DIR)/fei.v $(VIEWS_DIR)/fei.spef \
-       $(VIEWS_DIR)/fei_func.sdc $(VIEWS_DIR)/fei_shift.sdc $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/fei_$(corner).lib)
+       $(VIEWS_DIR)/fei_func.sdc $(VIEWS_DIR)/fei_shift.sdc $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/fei_$(corner).lib) \
+       check_lef
+
+# abstract: pin edges and layers, supply pins on M9, obstructions
+CHECK_LEF ?= $(VIEWS_DIR)/fei.lef
+
+check_lef: $(CHECK_LEF)
+	$(PYTHON) scripts/check_lef.py $(CHECK_LEF)
+
+# each corner's timing model against the flat layout at that corner, on the same parasitics
+$(VIEWS_DIR)/compare_%.rpt: $(VIEWS_DIR)/fei_%.lib $(VIEWS_DIR)/fei.v $(STAGE_DIR)/6_final.odb \
+  $(STAGE_DIR)/6_final.spef flow/compare_views.tcl constraints/func.sdc
+	for side in flat model; do \
+	  VIEW_CORNER=$* VIEW_SIDE=$$side VIEW_DIR=$(VIEWS_DIR) $(LAYOUT) flow/compare_views.tcl \
+	    > $(VIEWS_DIR)/compare_$*_$$side.log 2>&1 || { tail -30 $(VIEWS_DIR)/compare_$*_$$side.log; exit 1; }; \
+	done
+
+compare_views: $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/compare_$(corner).rpt)
+	for corner in $(VIEW_CORNERS); do echo "$$corner"; cat $(VIEWS_DIR)/compare_$$corner.rpt; done
 
 # simulation models: run-time copies of the kit's cells in each threshold flavour
 KIT_CELLS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
@@ -201,7 +219,7 @@ signoff:
 	status=0; \
 	signoff run signoff/fei.toml $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) sim_reset SIM_NETLIST=$(STAGE_DIR)/6_final.v || status=1; \
-	for check in sim_scan check_floorplan check_vt check_route views; do \
+	for check in sim_scan check_floorplan check_vt check_route views compare_views; do \
 	  $(MAKE) $$check || status=1; \
 	done; \
 	echo "make signoff: $$([ $$status -eq 0 ] && echo every part passed || echo a part failed)"; \
