@@ -631,8 +631,10 @@ Pins
 
 Each flit bus and its valid, 321 pins, lies over the 49 um of its lane.
 Split over two layers that is one pin every 0.31 um on each, about one in six
-M4 tracks (48 nm pitch) and one in five M6 tracks (64 nm pitch). Both clock
-pins are on M5.
+M4 tracks (48 nm pitch) and one in five M6 tracks (64 nm pitch). The
+``clk_link`` pin is placed on M5 at the middle of the replay field's channel.
+The other edge pins, ``clk_fab`` among them, take M5 or M7 as the pin placer
+assigns them.
 
 Power grid
 ~~~~~~~~~~
