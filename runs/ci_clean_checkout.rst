@@ -49,4 +49,4 @@ CPU time), against the aim of 30 minutes, and ended with
      - 20 s
      - final netlist against the RTL
 
-The remaining time, about a minute, is the package step and make's own work.
+The parts add up to about 700 s; the rest is the package step.
