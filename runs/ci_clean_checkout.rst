@@ -49,4 +49,4 @@ CPU time), against the aim of 30 minutes, and ended with
      - 20 s
      - final netlist against the RTL
 
-The parts add up to about 700 s; the rest is the package step.
+The parts add up to about 700 s, and the package step takes the rest.
