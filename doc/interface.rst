@@ -361,6 +361,18 @@ end with OKAY and change nothing. A register access takes about 3 link cycles
 (5 for log word 0) plus two crossings of the bridge, 5 to 6 fabric cycles in
 all.
 
+The link half makes each register or rule word access in one link cycle, its
+access cycle. A write takes effect at the end of its access cycle, and a read
+returns what the word holds during its access cycle. A read therefore returns
+the value of the last write to that word that has been answered, from the
+next transfer on. A read of ``TIME`` returns the number of its own access
+cycle. The access cycle follows the address phase by a number of link cycles
+that is the same for every register and rule word and depends only on where
+the clock edges of the two domains fall relative to each other. With both
+clocks at fixed periods, two transfers started at the same phase of the two
+clocks therefore have their access cycles at the same distance from their
+address phases.
+
 Register map
 ------------
 
@@ -495,7 +507,10 @@ Rule words
      - the generator value; 0 after link reset
 
 Disarming takes effect from the next flit. ``COUNTS`` and ``GEN`` keep their
-values after a disarm until the rule is armed again. A write of ``CTRL`` while
+values after a disarm until the rule is armed again. A read of ``COUNTS`` or
+``GEN`` in the access cycle whose ``TIME`` is ``R`` includes every flit of the
+rule's direction that entered the block at ``TIME`` ``R - 2`` or earlier, as
+log word 3 gives it, and no later flit. A write of ``CTRL`` while
 the rule is armed changes only the arm bit, so a write with the arm bit set
 changes nothing, and ``CTRL`` bit 0 reads whether the rule is armed. A write
 of any other word while it is armed is answered with ERROR and changes nothing.
