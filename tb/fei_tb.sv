@@ -1801,6 +1801,44 @@ module fei_tb;
       fail_now($sformatf("TIME %0d outside %0d to %0d", result.data, result.issue_cycle - time_base, result.done_cycle - time_base));
   endtask
 
+  // reads started at one phase of the two clocks
+  real link_rise_ns = 0.0;
+  real link_cycle_ns = 1.0;
+
+  always @(posedge clk_link) begin
+    link_cycle_ns = $realtime - link_rise_ns;
+    link_rise_ns = $realtime;
+  end
+
+  // place of a time within the link cycle, from the last link rise
+  function automatic real link_phase(real at_ns);
+    real x = (at_ns - link_rise_ns) / link_cycle_ns;
+    return (x - $floor(x)) * link_cycle_ns;
+  endfunction
+
+  function automatic real rise_distance(real at_ns);
+    real p = link_phase(at_ns);
+    return p < link_cycle_ns - p ? p : link_cycle_ns - p;
+  endfunction
+
+  // nearest approach of the fabric edges of a transfer started at the next fabric fall to the link edges
+  function automatic real start_margin();
+    real start_ns = $realtime + fab_period;
+    real margin = rise_distance(start_ns + link_cycle_ns / 2.0);
+    for (int j = 0; j < 6; j++) begin
+      real m = rise_distance(start_ns + fab_period / 2.0 + j * fab_period);
+      if (m < margin) margin = m;
+    end
+    return margin;
+  endfunction
+
+  function automatic real start_offset(real reference);
+    real d = link_phase($realtime + fab_period) - reference;
+    if (d > link_cycle_ns / 2.0) d -= link_cycle_ns;
+    if (d < -link_cycle_ns / 2.0) d += link_cycle_ns;
+    return d < 0.0 ? -d : d;
+  endfunction
+
   // log record reads
 
   longint records_checked = 0;
@@ -3305,6 +3343,18 @@ module fei_tb;
       end
     end
 
+    // a read right after a write, and other slots in the next transfers
+    for (int i = 0; i < 24; i++) begin
+      int d = random_below(2);
+      int r = random_below(rules);
+      bit [13:0] w = 14'(4 * (1 + random_below(5)));
+      reg_write(rule_base(d, r) + w, random32());
+      reg_check(rule_base(d, r) + w);
+      reg_check(rule_base(d, (r + 1) % rules) + w);
+      reg_check(rule_base(1 - d, r) + w);
+      reg_check(rule_base(d, r) + w);
+    end
+
     // read-only registers ignore writes
     foreach (read_only_addresses[i]) begin
       reg_write(read_only_addresses[i], 32'hFFFF_FFFF);
@@ -3371,6 +3421,7 @@ module fei_tb;
       read_record(DS, 0, identity);
     end
     for (int i = 0; i < 4; i++) check_time_register();
+    rule_read_cycle();
 
     // transfers during link reset
     fork
@@ -3382,6 +3433,70 @@ module fei_tb;
     join
     wait_until_ahb_ready();
     check_counters();
+  endtask
+
+  // a read started where the fabric edges fall within 0.02 ns of those of the reference
+  task automatic read_at_phase(bit [13:0] a, real reference, output ahb_result_t result);
+    int waited = 0;
+    while (start_offset(reference) > 0.02) begin
+      @(negedge clk_fab);
+      waited++;
+      if (waited > 400) begin
+        fail_now($sformatf("no fabric edge at %.3f ns into the link cycle within 400 fabric cycles", reference));
+        break;
+      end
+    end
+    ahb_transfer(a, 1'b0, 0, 3'd2, 2'b10, result);
+    if (!result.okay) fail_now($sformatf("read %h at a fixed phase: no OKAY response", a));
+  endtask
+
+  // COUNTS against the access cycle, which TIME reads started at the same phase give
+  task automatic rule_read_cycle();
+    ahb_result_t result;
+    real reference;
+    longint offset = 0;
+    longint first_flit;
+    int flits = 1500;
+    if (!time_base_known) fail_now("TIME of the link cycles not known from a record");
+    for (int d = 0; d < 2; d++) configure_rule(d, 0, 6'b010001, 0, 0, 32'h0001_0001, 32'h1, 0);
+
+    // a phase with every fabric edge at least 0.06 ns from a link edge
+    wait_fab(2);
+    while (start_margin() < 0.06) @(negedge clk_fab);
+    reference = link_phase($realtime + fab_period);
+
+    first_flit = cyc + 40;
+    for (int i = 0; i < flits; i++) begin
+      send_at(DS, first_flit + i, make_flit(make_header(TYPE_IDLE, 8'(i), 1'b0, 1'b0, 2'd0)));
+      send_at(US, first_flit + i, make_flit(make_header(TYPE_IDLE, 8'(i), 1'b0, 1'b0, 2'd0)));
+    end
+    for (int i = 0; i < 9; i++) begin
+      if (i % 2 == 0) begin
+        longint k;
+        read_at_phase(14'h010, reference, result);
+        k = longint'(result.data) + time_base - result.issue_cycle;
+        if (i != 0 && k != offset)
+          fail_now($sformatf("TIME reads at one clock phase made %0d and %0d link cycles after their start", offset, k));
+        offset = k;
+      end else begin
+        int d = (i / 2) % 2;
+        longint counted;
+        bit [31:0] expected;
+        read_at_phase(rule_base(d, 0) + 14'h18, reference, result);
+        counted = result.issue_cycle + offset - 2 - first_flit + 1;
+        if (counted < 0) counted = 0;
+        if (counted > flits) counted = flits;
+        expected = {16'(counted != 0), 16'(counted)};
+        if (result.data !== expected)
+          fail_now($sformatf("COUNTS of direction %0d read in access cycle %0d: %h, expected %h for the flits that entered by cycle %0d",
+                             d, result.issue_cycle + offset - time_base, result.data, expected, result.issue_cycle + offset - 2 - time_base));
+      end
+    end
+    quiet(30);
+    for (int d = 0; d < 2; d++) begin
+      reg_check(rule_base(d, 0) + 14'h18);
+      reg_write(rule_base(d, 0), 0);
+    end
   endtask
 
   task automatic idle_transfers();
