@@ -469,7 +469,10 @@ module fei_tb;
   // figures
   int latency_min = 1000;
   int latency_max = -1;
+  int replay_latency_min = 1000;
   int replay_latency_max = -1;
+  longint replay_compares [4];
+  longint replay_mismatches [4][5];
   longint flits_out [2];
   longint measure_start = -1;
   longint measure_end = -1;
@@ -488,7 +491,15 @@ module fei_tb;
       $display("FIGURE flit_latency_min_cycles %0d", latency_min);
       $display("FIGURE flit_latency_max_cycles %0d", latency_max);
     end
-    if (replay_latency_max >= 0) $display("FIGURE replay_flag_latency_max_cycles %0d", replay_latency_max);
+    if (replay_latency_max >= 0) begin
+      $display("FIGURE replay_flag_latency_min_cycles %0d", replay_latency_min);
+      $display("FIGURE replay_flag_latency_max_cycles %0d", replay_latency_max);
+    end
+    for (int b = 0; b < 4; b++) begin
+      if (replay_compares[b] == 0) continue;
+      $display("replay bank %0d: %0d compares, mismatches in slices 0 to 4: %0d %0d %0d %0d %0d", b, replay_compares[b],
+               replay_mismatches[b][0], replay_mismatches[b][1], replay_mismatches[b][2], replay_mismatches[b][3], replay_mismatches[b][4]);
+    end
     if (measure_end > measure_start && measure_start >= 0) begin
       longint span = measure_end - measure_start;
       longint low = measure_count[DS] < measure_count[US] ? measure_count[DS] : measure_count[US];
@@ -1135,7 +1146,15 @@ module fei_tb;
           end
           if (in_window && trk_copy[s]) begin
             flit_t difference = ds ^ trk_store[s];
+            flit_t compared = difference & {16'h0000, {288{1'b1}}, 16'hF3FF};
             if (replay_count != 32'hFFFF_FFFF) replay_count++;
+
+            // bank and slice of a compare that the monitor port shows
+            if (trk_enable) begin
+              replay_compares[s[7:6]]++;
+              for (int slice = 0; slice < 5; slice++)
+                if (compared[64 * slice +: 64] != 0) replay_mismatches[s[7:6]][slice]++;
+            end
             if (difference[303:16] != 0 || difference[9:0] != 0 || difference[15:12] != 0) ds_events[0] = 1'b1;
             if (difference[10]) ds_events[1] = 1'b1;
           end else if (!trk_copy[s]) begin
@@ -1398,6 +1417,7 @@ module fei_tb;
       for (int i = 0; i < replay_seen.size(); i++) begin
         if (replay_seen[i] == longint'(mon_seq)) begin
           int latency = int'(cyc - replay_cycle_of[i]);
+          if (latency < replay_latency_min) replay_latency_min = latency;
           if (latency > replay_latency_max) replay_latency_max = latency;
           replay_seen.delete(i);
           replay_cycle_of.delete(i);
