@@ -8,4 +8,5 @@ Aricant-FEI documents
    interface
    retry_protocol
    design_review
+   latency
    integration

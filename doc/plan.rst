@@ -862,8 +862,10 @@ sign-off goals hold them to the specification.
    * - ``flit_latency_min_cycles``, ``flit_latency_max_cycles``
      - every flit of both directions, input port to output port
      - 6 and 6
-   * - ``replay_flag_latency_max_cycles``
+   * - ``replay_flag_latency_min_cycles``,
+       ``replay_flag_latency_max_cycles``
      - every replayed flit, from ``w_ds_flit`` to its event on ``mon_*``
      - at most 7
 
-The workload run also gives the activity for the power and drop checks.
+The workload run also gives the activity for the power and drop checks. The
+measurements on the replay buffer's banking are in Latency measurements.
