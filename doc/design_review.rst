@@ -244,15 +244,24 @@ Each change of the architecture after the plan was fixed had the same review.
      - run record Macro clock pins on the register tree, and sign-off hold at
        FF (+8.5 ps in sign-off run full1)
    * - 20
-     - A master that shares the fabric reset starts a transfer in the first
-       fabric cycle after ``rst_fab_n`` rises. The reset synchronizer holds
-       the fabric domain in reset for two more edges, so the transfer ended
-       with OKAY, was not made and read 0, and the interface did not say when
-       a reset ends.
-     - medium
+     - A master starts a write in the first fabric cycle after ``rst_fab_n``
+       rises. The reset synchronizer holds the fabric domain in reset for two
+       more edges, so the write ended with OKAY and was not made, and the
+       interface did not say when a reset ends. Holding ``ahb_htrans`` at
+       IDLE was first put on the master, but on a second reading the
+       requirements let no port accept a transfer while the logic behind it
+       is in reset, whatever the master does.
+     - high
      - A domain's reset ends at the second rising edge that samples its input
-       high, and a master must hold ``ahb_htrans`` at IDLE until then
-       (Aricant-FEI interface, Resets). The minimum reset length is derived
-       on the same definition.
-     - ``+test=resets``, resets aligned to end just after a fabric clock edge
+       high, and the minimum reset length is derived on that definition. A
+       transfer in the fabric reset, the two cycles after ``rst_fab_n`` rises
+       included, gets the two-cycle ERROR response and is not made. The reset
+       returns ``ahb_hreadyout`` and ``ahb_hresp`` to OKAY only between
+       transfers, and their reset is the synchronizer's output (Aricant-FEI
+       plan, Resets).
+     - the four-state simulation after reset, and ``+test=resets`` with a
+       read and a write at each of the first three fabric edges after
+       ``rst_fab_n`` rises, alone and with the link reset, and in the first
+       and a middle cycle of the fabric reset, each response checked cycle by
+       cycle, resets aligned to end just after a fabric clock edge
        and an access in the first cycle after each reset ends

@@ -349,6 +349,7 @@ transfer is answered with the two-cycle ERROR response when:
 
 * ``ahb_hsize`` is not 2 (32 bits), or ``ahb_haddr[1:0]`` is not 0;
 * the address is not in the register map;
+* the fabric domain is in reset;
 * the link domain is in reset, as seen by the fabric half (a transfer already
   waiting for the link half then also ends with ERROR);
 * it writes a rule word other than ``CTRL`` while that rule is armed.
@@ -557,13 +558,14 @@ every register, rule, log pointer, tracker state and stored-copy flag returns
 to its reset value. The contents of the memories are kept but no copy is
 considered present. AHB transfers are answered with ERROR.
 
-While the fabric domain is in reset, ``ahb_hreadyout`` is high,
-``ahb_hresp`` is OKAY, no transfer is taken, and ``irq`` is low. This includes
-the two cycles after ``rst_fab_n`` rises, so a master that shares the fabric
-reset must hold ``ahb_htrans`` at IDLE until the fabric domain is out of reset
-(a transfer started earlier completes with OKAY, is not made, and reads 0). The link
-domain goes on forwarding, injecting, checking and logging with its
-configuration.
+While the fabric domain is in reset, ``irq`` is low and every transfer whose
+address phase falls in a cycle of the reset is answered with the two-cycle
+ERROR response and is not made. This includes the two cycles that end at the
+first two rising edges of ``clk_fab`` after ``rst_fab_n`` rises. Between
+these transfers ``ahb_hreadyout`` is high and ``ahb_hresp`` is OKAY. A transfer
+that is waiting for the link half when the fabric domain enters reset ends with
+OKAY, whether or not it was made. The link domain goes on forwarding,
+injecting, checking and logging with its configuration.
 
 Concurrent requests
 -------------------
@@ -592,10 +594,11 @@ Concurrent requests
    * - an AHB transfer during link reset, or in the first cycle after it ends
      - ERROR, until the fabric half sees the link domain out of reset, about
        3 fabric and 3 link cycles after ``rst_link_n`` rises
-   * - an AHB transfer during fabric reset
-     - not taken
-   * - an AHB transfer under way when fabric reset starts
-     - free: it may or may not have been made in the link domain
+   * - an AHB transfer during fabric reset, including the two cycles after
+       ``rst_fab_n`` rises
+     - ERROR, not made
+   * - an AHB transfer waiting for the link half when fabric reset starts
+     - OKAY, and free whether it was made in the link domain
    * - an AHB transfer in the first cycle after fabric reset ends
      - taken and answered normally, or with ERROR while the fabric half still
        sees the link domain in reset (after both resets end together)

@@ -330,7 +330,7 @@ request toggle, and keeps ``ahb_hreadyout`` low. The link half
 request, makes the access in the register file (``u_regs``), holds the read
 data and an error bit, and flips its response toggle. The fabric half then
 ends the transfer with OKAY or the two-cycle ERROR response. Size, alignment
-and link-reset errors are answered by the fabric half alone. An access takes
+and reset errors are answered by the fabric half alone. An access takes
 about six fabric cycles with both clocks running. A read of word 0 of a log
 record takes a few link cycles more, because it reads both macros into the
 holding register.
@@ -400,9 +400,20 @@ a response:
 * The fabric half's pending flag, ``ahb_hreadyout`` and ``ahb_hresp`` follow
   the fabric reset only. When the fabric half sees the link domain in reset, a
   pending transfer ends with the ERROR response.
+* A transfer taken while the fabric domain is in reset gets the ERROR
+  response and flips no toggle. The reset returns ``ahb_hreadyout`` and
+  ``ahb_hresp`` to OKAY only between transfers.
 * A toggle never changes because the other domain is in reset.
 * While a half is held in reset, its last-seen register follows the other
   half's synchronized toggle.
+
+The response flops keep the output of ``fei_reset_sync`` as their reset, so
+they are known two edges into any reset, and every reset path starts at a
+``clk_fab`` flop, which the crossing and timing checks take as synchronous.
+The raw ``rst_fab_n`` would reach them unsynchronized. The synchronizer's first
+stage can still be metastable, and since it releases only one edge earlier, a
+response stage held by it would still answer OKAY to a transfer in the first
+cycle after ``rst_fab_n`` rises.
 
 Each reset input must be held low for at least 20 ns with both clocks
 running. The length covers the longest chain that the start of a reset sets
