@@ -98,8 +98,17 @@ module fei_ahb (
     if (rst_fab) begin
       pending <= 1'b0;
       issue <= 1'b0;
-      ahb_hreadyout <= 1'b1;
-      ahb_hresp <= 1'b0;
+      // A transfer taken in reset gets the ERROR response, so the reset
+      // returns the response to OKAY only between transfers.
+      if (take) begin
+        ahb_hreadyout <= 1'b0;
+        ahb_hresp <= 1'b1;
+      end else if (!ahb_hreadyout && ahb_hresp) begin
+        ahb_hreadyout <= 1'b1;
+      end else begin
+        ahb_hreadyout <= 1'b1;
+        ahb_hresp <= 1'b0;
+      end
     end else begin
       issue <= 1'b0;
       if (!ahb_hreadyout && ahb_hresp) begin
