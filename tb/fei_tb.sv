@@ -2968,20 +2968,100 @@ module fei_tb;
     if (!result.error) fail_now("AHB transfer in the first cycle after link reset was not answered with ERROR");
   endtask
 
-  // a fabric reset ends at the second edge that samples rst_fab_n high; a transfer sampled
-  // at the first of them ends OKAY, is not made and reads 0
+  // one transfer driven at the next falling edge whatever the reset inputs, its response checked cycle by cycle
+  task automatic window_transfer(bit [13:0] address, bit write, bit [31:0] wdata, output ahb_result_t result);
+    int waits = 0;
+    result.okay = 0;
+    result.error = 0;
+    result.aborted = 0;
+    result.data = 0;
+    @(negedge clk_fab);
+    if (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0)
+      fail_now($sformatf("AHB %h: slave not idle before the transfer, hreadyout %b hresp %b", address, ahb_hreadyout, ahb_hresp));
+    ahb_busy = 1'b1;
+    ahb_hsel = 1'b1;
+    ahb_haddr = address;
+    ahb_hwrite = write;
+    ahb_hsize = 3'd2;
+    ahb_htrans = 2'b10;
+    result.issue_cycle = cyc;
+    @(negedge clk_fab);
+    ahb_hsel = 1'b0;
+    ahb_htrans = 2'b00;
+    ahb_hwdata = wdata;
+    forever begin
+      if (ahb_hreadyout === 1'b1 && ahb_hresp === 1'b0) begin
+        result.okay = 1'b1;
+        result.data = ahb_hrdata;
+        break;
+      end
+      if (ahb_hreadyout === 1'b0 && ahb_hresp === 1'b1) begin
+        @(negedge clk_fab);
+        if (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b1)
+          fail_now($sformatf("AHB %h: second ERROR cycle shows hreadyout %b hresp %b", address, ahb_hreadyout, ahb_hresp));
+        result.error = 1'b1;
+        break;
+      end
+      if (ahb_hreadyout !== 1'b0 || ahb_hresp !== 1'b0) begin
+        fail_now($sformatf("AHB %h: response hreadyout %b hresp %b", address, ahb_hreadyout, ahb_hresp));
+        result.aborted = 1'b1;
+        break;
+      end
+      waits++;
+      if (waits > ahb_wait_limit) begin
+        fail_now($sformatf("AHB %h: no response after %0d fabric cycles", address, waits));
+        result.aborted = 1'b1;
+        break;
+      end
+      @(negedge clk_fab);
+    end
+    result.wait_cycles = waits;
+    result.done_cycle = cyc;
+    if (trace) $display("trace %0d ahb %s %h data %h: %s after %0d", cyc, write ? "write" : "read", address,
+                        write ? wdata : result.data, result.error ? "ERROR" : result.okay ? "OKAY" : "aborted", waits);
+    ahb_busy = 1'b0;
+    ahb_done_fab = fab_cyc;
+    ahb_transfers++;
+  endtask
+
+  // A fabric reset ends at the second rising edge that samples rst_fab_n high. The transfer
+  // sampled at edge 1 or 2 after the rise gets ERROR and is not made, and the one at edge 3
+  // is the first after the reset ends. After both resets it may still see the link domain in reset.
   task automatic accesses_after_fabric_reset(bit [13:0] target, bit link_too);
-    ahb_result_t result;
-    bit known;
-    bit [31:0] expected = expect_read(target, known);
-    ahb_transfer(target, 1'b1, ~expected, 3'd2, 2'b10, result);
-    if (!result.okay) fail_now("write sampled in fabric reset not answered with OKAY");
-    ahb_transfer(target, 1'b0, 0, 3'd2, 2'b10, result);
-    if (link_too) begin
-      if (result.okay && result.data !== expected)
-        fail_now($sformatf("first read after both resets: %h, expected %h or ERROR", result.data, expected));
-    end else if (!result.okay || result.data !== expected) begin
-      fail_now($sformatf("first read after fabric reset: %s %h, expected OKAY %h", result.okay ? "OKAY" : "ERROR", result.data, expected));
+    int d;
+    int r;
+    int w;
+    void'(rule_address(target, d, r, w));
+    for (int edge_index = 1; edge_index <= 3; edge_index++) begin
+      for (int write = 0; write < 2; write++) begin
+        ahb_result_t result;
+        bit known;
+        bit [31:0] value;
+        bit [31:0] expected;
+        bit error_allowed;
+        bit okay_allowed;
+        string what;
+        reg_write(target, random32());
+        value = random32();
+        align_to_fabric(RESET_MIN_NS);
+        if (link_too) both_reset_pulse(RESET_MIN_NS);
+        else fab_reset_pulse(RESET_MIN_NS);
+        repeat (edge_index - 1) @(posedge clk_fab);
+        expected = expect_read(target, known);
+        window_transfer(target, write, value, result);
+        error_allowed = edge_index <= 2 || link_too;
+        okay_allowed = edge_index == 3;
+        if (write) what = $sformatf("write at edge %0d after rst_fab_n rises", edge_index);
+        else what = $sformatf("read at edge %0d after rst_fab_n rises", edge_index);
+        if (link_too) what = {what, " with the link reset"};
+        if (result.error && !error_allowed) fail_now({what, ": ERROR, expected OKAY"});
+        if (result.okay && !okay_allowed) fail_now({what, ": OKAY, expected ERROR"});
+        if (result.okay && !write && result.data !== expected)
+          fail_now($sformatf("%s: %h, expected %h", what, result.data, expected));
+        if (result.okay && write) rule_seed[d][r] = value;
+        if (link_too) wait_until_ahb_ready();
+        reg_check(target);
+      end
     end
   endtask
 
@@ -3029,29 +3109,24 @@ module fei_tb;
     fork
       fab_reset_pulse(RESET_MIN_NS);
       begin
-        // a transfer during fabric reset is not taken
-        wait_fab(3);
-        ahb_hsel = 1'b1;
-        ahb_htrans = 2'b10;
-        ahb_hwrite = 1'b1;
-        ahb_haddr = rule_base(DS, 5) + 14'h10;
-        ahb_hsize = 3'd2;
-        @(negedge clk_fab);
-        ahb_htrans = 2'b00;
-        ahb_hsel = 1'b0;
-        ahb_hwdata = 32'hDEAD_BEEF;
+        // in the first fabric cycle of the reset and in mid-reset
+        wait_fab(2);
+        window_transfer(rule_base(DS, 5) + 14'h10, 1'b1, 32'hDEAD_BEEF, result);
+        if (!result.error) fail_now("write in the first cycle of fabric reset not answered with ERROR");
+        wait_fab(1);
+        window_transfer(rule_base(DS, 5) + 14'h10, 1'b0, 32'd0, result);
+        if (!result.error) fail_now("read in fabric reset not answered with ERROR");
       end
     join
+    wait_fab(2);
+    reg_check(rule_base(DS, 5) + 14'h10);
     accesses_after_fabric_reset(rule_base(DS, 5) + 14'h10, 1'b0);
     wait_link(200);
     reg_check(14'h184);
     check_counters();
 
     // both resets together at their minimum length
-    align_to_fabric(RESET_MIN_NS);
-    both_reset_pulse(RESET_MIN_NS);
-    accesses_after_fabric_reset(14'h000, 1'b1);
-    wait_until_ahb_ready();
+    accesses_after_fabric_reset(rule_base(DS, 5) + 14'h10, 1'b1);
     wait_link(60);
     check_counters();
     reg_check(14'h00C);
