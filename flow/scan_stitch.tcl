@@ -78,6 +78,23 @@ set total [expr {[llength $fabric] + [llength $link]}]
 set fabric [serpentine $fabric $scan_band_height]
 set link [serpentine $link $scan_band_height]
 
+proc first_stage {inst} {
+  foreach pattern $::synchronizer_first_stage {
+    if {[string match $pattern [$inst getName]]} { return 1 }
+  }
+  return 0
+}
+
+proc last_not_first_stage {flops} {
+  set at [expr {[llength $flops] - 1}]
+  while {$at > 0 && [first_stage [lindex $flops $at]]} { incr at -1 }
+  concat [lreplace $flops $at $at] [list [lindex $flops $at]]
+}
+
+# The fabric flops end on the lockup latch, which the crossing check takes as
+# logic, so they must not end on a synchronizer's first stage either.
+set fabric [last_not_first_stage $fabric]
+
 # The fabric flops head the last chain, which lies to the north where they are placed.
 set chains {}
 set start 0
@@ -93,17 +110,7 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
 }
 
 # no chain ends on a synchronizer's first stage
-proc first_stage {inst} {
-  foreach pattern $::synchronizer_first_stage {
-    if {[string match $pattern [$inst getName]]} { return 1 }
-  }
-  return 0
-}
-set chains [lmap flops $chains {
-  set at [expr {[llength $flops] - 1}]
-  while {$at > 0 && [first_stage [lindex $flops $at]]} { incr at -1 }
-  concat [lreplace $flops $at $at] [list [lindex $flops $at]]
-}]
+set chains [lmap flops $chains { last_not_first_stage $flops }]
 
 # stitch
 set scan_map [open [file join $results_dir scan_chains.txt] w]
