@@ -482,7 +482,7 @@ replaced by that of the release run.
    * - GDS
      - ``fei.gds``
      - ``views``, from ``final``
-     - the merged layout, top cell ``fei``; the memory macros are black-box
+     - the merged layout, top cell ``fei``. The memory macros are black-box
        cells referenced by name, and their layout comes from the chip's
        memory release
    * - LEF abstract
@@ -507,7 +507,7 @@ replaced by that of the release run.
    * - SDC
      - ``fei_func.sdc``, ``fei_shift.sdc``
      - ``views``
-     - the block's constraints of each mode; they source the sign-off
+     - the block's constraints of each mode. They source the sign-off
        command's ``sdc.tcl`` for the mean clock arrival at the port
        registers
 

@@ -216,7 +216,7 @@ The CRC register starts at 0xFFFF. For each flit bit ``i`` from 0 up to 303,
 ``f = c[15] ^ flit[i]`` and ``c = (c << 1) ^ (f ? 0x1021 : 0)`` on 16 bits.
 The CRC field holds the final ``c``. ``L(m)`` is the same CRC of ``m[303:0]``
 started at 0. With fix-up, the outgoing CRC field is the incoming field XOR
-``m[319:304]`` XOR ``L(m)``; without it, the incoming field XOR
+``m[319:304]`` XOR ``L(m)``. Without fix-up it is the incoming field XOR
 ``m[319:304]``.
 
 The arrival syndrome of a flit is its CRC over bits 303:0 XOR its CRC field,
@@ -226,9 +226,9 @@ clean when its arrival syndrome is zero.
 The SEC-DED code is a (72,64) Hsiao code on each beat. The syndrome of beat
 bits ``x[71:0]`` is the XOR of ``col(j)`` over the set bits ``j``. For
 ``j < 56``, ``col(j)`` is the ``j``-th byte of weight 3 in ascending order
-(0x07, 0x0B, 0x0D, 0x0E, 0x13, ...); for ``56 <= j < 64`` it is the
+(0x07, 0x0B, 0x0D, 0x0E, 0x13, ...). For ``56 <= j < 64`` it is the
 ``(j-56)``-th byte of weight 5 in ascending order (0x1F, 0x2F, 0x37, 0x3B,
-0x3D, 0x3E, 0x4F, 0x57); for ``j >= 64`` it is ``1 << (j - 64)``.
+0x3D, 0x3E, 0x4F, 0x57). For ``j >= 64`` it is ``1 << (j - 64)``.
 
 The symbol code is RS(18,16) over GF(2^8) with the field polynomial
 ``x^8 + x^4 + x^3 + x^2 + 1`` (0x11D) and ``alpha = 0x02``. A pair with symbols
@@ -244,8 +244,8 @@ ORed mask ``m`` and the outgoing syndrome, under each of the two codes.
 Beat outcome under SEC-DED, for the error ``e`` (the mask bits of one beat) with
 syndrome ``s``:
 
-* ``s == 0``: no error indicated; wrong data if ``e[63:0] != 0``.
-* ``s`` equals ``col(j)``: bit ``j`` is corrected; wrong data if
+* ``s == 0``: no error indicated, with wrong data if ``e[63:0] != 0``.
+* ``s`` equals ``col(j)``: bit ``j`` is corrected, with wrong data if
   ``(e ^ (1 << j))[63:0] != 0``.
 * otherwise: uncorrectable.
 
@@ -272,7 +272,7 @@ The verdict under each code is the first that applies:
      - the outgoing syndrome is nonzero
    * - 2
      - miscorrect
-     - ``m[15:0] != 0``; or the flit is a control flit and ``m[303:0] != 0``;
+     - ``m[15:0] != 0``, or the flit is a control flit and ``m[303:0] != 0``,
        or a data flit with a beat (pair) that decodes to wrong data
    * - 1
      - poison
@@ -423,7 +423,7 @@ reset to 0 on link reset. W1C bits are cleared by writing 1.
    * - 0x104
      - ``TRK_TIMEOUT``
      - RW
-     - [23:0] retry timeout in link cycles; 0 turns the timer off
+     - [23:0] retry timeout in link cycles, where 0 turns the timer off
    * - 0x108
      - ``TRK_STATE``
      - RO
@@ -459,7 +459,7 @@ rule number at or above RULES read 0 and ignore writes.
 ``STATUS`` bits: [7:0] monitor event of each code, [8] downstream log full,
 [9] upstream log full, [10] downstream log drop, [11] upstream log drop,
 [12] monitor drop, [13] downstream arrival CRC error, [14] upstream arrival
-CRC error; bits 13 and 14 are set by any valid flit with a nonzero arrival
+CRC error. Bits 13 and 14 are set by any valid flit with a nonzero arrival
 syndrome, whatever ``TRK_CTRL``. ``irq`` is high while ``STATUS & IRQ_ENABLE`` is nonzero, seen
 through a synchronizer in the fabric domain.
 
@@ -505,7 +505,7 @@ Rule words
    * - 0x1C
      - ``GEN``
      - RO
-     - the generator value; 0 after link reset
+     - the generator value, 0 after link reset
 
 Disarming takes effect from the next flit. ``COUNTS`` and ``GEN`` keep their
 values after a disarm until the rule is armed again. A read of ``COUNTS`` or
@@ -534,7 +534,7 @@ every flit that at least one rule hits, in the order of the flits.
        [11:8] lowest rule that hit, [31:16] hit vector (bit ``r`` for rule ``r``)
    * - 1
      - the lowest hit rule's mask pointers: [5:0] byte 0, [13:6] vector 0,
-       [19:14] byte 1, [27:20] vector 1, [29:28] ``CTRL.kind``; a pointer
+       [19:14] byte 1, [27:20] vector 1, [29:28] ``CTRL.kind``. A pointer
        that the kind leaves unused reads 0, and in fixed mode the pointers
        are ``POS`` [27:0]
    * - 2
@@ -544,7 +544,7 @@ every flit that at least one rule hits, in the order of the flits.
 
 Records fill entries 0, 1, 2 and so on. When the log holds 128 records it
 either stops, dropping and counting new records, or wraps, overwriting the
-oldest; ``LOG_STATE`` gives the next entry, which is the oldest once the log
+oldest. ``LOG_STATE`` gives the next entry, which is the oldest once the log
 has wrapped. The full status bit is set when the 128th record is written.
 Clearing empties the log, its one-entry buffer and the drop count, and a
 record that arrives in the cycle of the clear is lost without being counted.
@@ -554,8 +554,8 @@ A read of word 0 of an entry reads that whole record from the log memory into
 a holding register and returns word 0. A read of word 1, 2 or 3 of any entry
 returns that word of the holding register, so the four words of one record are
 read without tearing. A record that meets a read of the log memory in the same
-cycle waits in a one-entry buffer and is written in the next free cycle; one
-that finds the buffer full is dropped and counted.
+cycle waits in a one-entry buffer and is written in the next free cycle. A
+record that finds the buffer full is dropped and counted.
 
 Resets
 ------
@@ -595,17 +595,18 @@ Concurrent requests
      - the read goes first, the record waits in the one-entry buffer
    * - a replay read and an original write of one sequence number in one
        cycle
-     - cannot happen, since one downstream flit arrives per cycle; a replay
+     - cannot happen, since one downstream flit arrives per cycle. A replay
        in the cycle after its original compares against the new copy
    * - a nak in the cycle before or after a replay
      - the tracker takes the nak and the replay in the order in which they
-       leave and arrive at the block; see the retry protocol
+       leave and arrive at the block (Retry protocol and tracker, Pipeline)
    * - a rule written while armed
-     - ``CTRL``: only the arm bit changes; other words: ERROR, no change
+     - a write of ``CTRL`` changes only the arm bit, and a write of any
+       other word gets ERROR and changes nothing
    * - two monitor events in one cycle
-     - the downstream event is reported; a code 5 or 6 that meets it is
-       counted in ``MON_DROPS``, while a second event of the same flit is not;
-       all set their status bits and counters
+     - the downstream event is reported. A code 5 or 6 that meets it is
+       counted in ``MON_DROPS``, while a second event of the same flit is not.
+       All set their status bits and counters
    * - an AHB transfer during link reset, or in the first cycle after it ends
      - ERROR, until the fabric half sees the link domain out of reset, about
        3 fabric and 3 link cycles after ``rst_link_n`` rises

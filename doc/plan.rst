@@ -574,7 +574,7 @@ Regions
      - contents
    * - south band
      - about 62 um
-     - replay field: five slice groups, slice 0 at the west; each holds its
+     - replay field: five slice groups, slice 0 at the west. Each holds its
        four banks in two rows, each row a pair facing across the slice's
        channel (the west macro MY, the east macro R0)
    * - lower middle

@@ -181,11 +181,11 @@ A downstream flit on ``w_ds_flit`` in cycle ``n`` is handled as follows.
    * - ``n + 1`` (S1)
      - copy flag of ``S`` read, with the bypass below
    * - ``n + 2`` (S2, tracker cycle)
-     - arrival check registered; a clean original writes the memory and sets
-       the flag; a clean replay reads the memory when its flag was set, and
-       otherwise writes it and sets the flag; a damaged flit does neither.
+     - arrival check registered. A clean original writes the memory and sets
+       the flag. A clean replay reads the memory when its flag was set, and
+       otherwise writes it and sets the flag. A damaged flit does neither.
        ``E``, ``A``, ``R``, ``allowed``, ``running``, ``damaged`` and the timer
-       updated and the events decided; the clear of the copy flags from ``E``
+       updated and the events decided. The clear of the copy flags from ``E``
        up to ``S - 1`` on a gap, or of ``S`` for a replay taken in place of a
        damaged original, applied at the end of the cycle
    * - ``n + 3``
@@ -366,7 +366,7 @@ the round trip.
      - ``o0`` in cycle 0, ``o1`` sent but not yet arrived. The timer expires,
        and the host times out and sends ``r0``, ``r1`` behind ``o1``. Ack 0
        leaves before ``o1`` arrives.
-     - code 6 at the expiry only; ``r0`` is ignored (the first rules gave code
+     - code 6 at the expiry only. ``r0`` is ignored (the first rules gave code
        3 on ``o1`` and code 2 on ``r0``)
    * - ack ends a replay run
      - ``o0``, ``o1`` in cycles 0 and 1. Ack 0 is dropped by a rule that
@@ -377,12 +377,12 @@ the round trip.
    * - replay behind its ack
      - ``o0``, ``o1`` in cycles 0 and 1. The timer expires and the host
        replays ``r0``, ``r1``. Ack 0 leaves before ``r0`` arrives.
-     - code 6 at the expiry only; ``r0`` is ignored and ``r1`` is in order
+     - code 6 at the expiry only. ``r0`` is ignored and ``r1`` is in order
    * - damaged original and a lost nak
      - ``o0`` in cycle 0 with a CRC error on arrival. Nak 255 leaves with its
        CRC broken by a rule without fix-up, and the host drops it. The host
        times out and sends ``r0``.
-     - arrival CRC error status, then code 6 after ``T`` cycles; ``r0`` is
+     - arrival CRC error status, then code 6 after ``T`` cycles. ``r0`` is
        stored as the copy of 0 and ``E`` becomes 1 (the first rules kept the
        timer at 0 and gave code 2 on ``r0``)
    * - nak just behind a damaged original
@@ -398,12 +398,12 @@ the round trip.
      - ``o0`` with a CRC error on arrival, then ``o1``, still on its way. The
        device's nak 255 is changed with fix-up to nak 0. The host takes it and
        sends ``r1``.
-     - code 5 on the nak, then code 2 on ``r1``; the device waits for flit 0,
+     - code 5 on the nak, then code 2 on ``r1``. The device waits for flit 0,
        which the host no longer replays
    * - original with a number in the window
      - ``o0``, ``o1``, ``o2``, then ``o1`` again (a replay with its replay bit
        clear), then ``r1`` after nak 0.
-     - code 4 on the second ``o1``, ``E`` stays 3; the copy of 1 is the second
+     - code 4 on the second ``o1``, ``E`` stays 3. The copy of 1 is the second
        ``o1``, so ``r1`` compares with it (the first rules cleared the copies
        of every number from 3 round to 0 and set ``E`` to 2)
    * - overflow
@@ -414,12 +414,12 @@ the round trip.
      - Nak 255 leaves before cycle 0. ``r0`` with data X arrives in cycle 0,
        while 0 is outside the window, and is stored. ``o1`` arrives in cycle 1
        (a gap over 0), and ``r0`` with data Y in cycle 2.
-     - code 4 on ``o1`` only; the second ``r0`` is stored and not compared
+     - code 4 on ``o1`` only. The second ``r0`` is stored and not compared
        (without the bypass it is compared with X and reports code 0)
    * - flag clear of a damaged original and a replay in the next cycle
      - Nak 255 leaves before cycle 0. ``o0`` arrives with a CRC error in cycle
        0, ``r0`` in cycle 1 and ``r0`` again in cycle 2.
-     - arrival CRC error status only; neither ``r0`` is compared, so
+     - arrival CRC error status only. Neither ``r0`` is compared, so
        ``REPLAYS`` does not count them (without the bypass the second ``r0``
        is compared with the first)
 

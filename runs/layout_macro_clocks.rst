@@ -15,7 +15,7 @@ nearest ungated register lay far from the macros, and several macros shared one 
 
 Hold into the macros missed by 265 ps at FF even after 3,103 hold buffers. With the macros
 left on the clock net as ordinary sinks, this tree builder balanced them with the registers
-around them: the same macro was clocked 25 ps after the register that drives its write data,
+around them. The same macro was clocked 25 ps after the register that drives its write data,
 and the worst macro input missed hold by 5 ps before repair. The clock tree stage now keeps
 the macros on the net.
 

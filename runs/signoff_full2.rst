@@ -35,10 +35,10 @@ It ended SIGNOFF FAIL with 25 checks passed and four failed.
    * - bench latency and rate
      - 6 cycles for every flit, replay flag 7 cycles, 1000 flits per thousand cycles
 
-The deck checks failed because the GDS was older than the database: a make
+The deck checks failed because the GDS was older than the database. A make
 target that needed only the DEF had rebuilt the layout without streaming the
 GDS again. The layout has since been rebuilt whole, with the ECO stage, and
 its GDS streamed, but drc and lvs have not been run on it. The mutant
 survivors show rule instances that never use some features in the bench,
-register bits that are never read back, and long counters; the bench is being
+register bits that are never read back, and long counters. The bench is being
 extended for them. The run record file runs/signoff.csv is not written yet.

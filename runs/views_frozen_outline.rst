@@ -45,9 +45,9 @@ showed how the model holds the OCV. The model's checks stayed at the derated
 figures (setup at ``ahb_hsel`` 138.0 ps, flat 123.1 ps nominal and 138.0 ps
 derated), while its clock to output matched the nominal layout (452.7 ps at
 ``e_ds_flit[319]``, 475.4 ps derated). A top must therefore derate the
-model's arcs as it derates its own cells. This is stated in the integration
-notes.
+model's arcs as it derates its own cells, as Aricant-FEI integration, Timing model
+states.
 
-Not checked here: no top was built with the abstract and models, and the GDS
+No top was built with the abstract and models, and the GDS
 of the views was not run through the deck checks in this run. The models
 cover ``func`` mode only.
