@@ -7,7 +7,7 @@ SHELL := /bin/bash
 export FLOW_HOME ?= /opt/orfs/flow
 PYTHON ?= python3
 TOP := fei
-# empty: the RTL's own default; set only to try another size
+# empty keeps the RTL's default rule count
 RULES ?=
 
 BUILD := build
@@ -208,8 +208,8 @@ VT_DEF ?= $(STAGE_DIR)/6_final.def
 check_vt: $(VT_DEF)
 	python3 scripts/check_vt_mix.py $(VT_DEF) --max-slvt-percent 28
 
-# sign-off rebuilds every stage from an empty build folder, records its figures, runs the
-# project's own checks and writes the hand-off views; every part runs, and any failure fails
+# Every part runs even after a failure, and any failure fails the target, so that one run
+# reports every miss.
 SIGNOFF_ARGS ?= --record -j $(THREADS)
 
 signoff:

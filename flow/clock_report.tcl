@@ -1,5 +1,4 @@
-# Latency of the port registers and macros against the mean of all link registers, at the
-# slow corner, where the port budgets are tightest.
+# offsets from the mean link latency, at SS where the port budgets are tightest
 set latencies {}
 foreach pin [get_pins -of_objects [all_registers -clock $link_clock -edge_triggered] -filter "is_register_clock == 1"] {
   set cell [get_cells -of_objects $pin]

@@ -41,8 +41,8 @@ $(STAGE_DIR)/5_eco.odb: $(HASH_DIR)/eco.sha
 $(STAGE_DIR)/6_final.odb $(STAGE_DIR)/6_final.def $(STAGE_DIR)/6_final.v $(STAGE_DIR)/6_final.spef &: $(HASH_DIR)/final.sha
 	$(call run_layout,flow/final.tcl,6_final)
 
-# macros without a drawn layout stay black boxes in the merged GDS; the GDS is streamed again
-# whenever the final database or its DEF changes in content
+# Macros without a drawn layout stay black boxes in the merged GDS. The GDS is streamed again
+# whenever the final database or its DEF changes in content.
 $(eval $(call stage_inputs,gds,$(STAGE_DIR)/6_final.odb $(STAGE_DIR)/6_final.def scripts/merge_gds.py \
   $(RELEASE_DIR)/manifest.txt))
 

@@ -40,7 +40,7 @@ foreach inst $replay {
   set group_left [snap [expr {$core_llx + $slice * $group_width}] $site_width $core_llx floor]
   set group_right [snap [expr {$core_llx + ($slice + 1) * $group_width}] $site_width $core_llx floor]
   if {$slice == 4} { set group_right $core_urx }
-  # backs of neighbouring groups keep a gap, since their obstructions may not nearly touch
+  # backs of neighbouring groups keep a gap, since their obstructions must not nearly touch
   if {$slice > 0} { set group_left [snap [expr {$group_left + $replay_back_gap / 2}] $site_width $core_llx ceil] }
   if {$slice < 4} { set group_right [expr {$group_right - $replay_back_gap / 2}] }
   set left_x $group_left

@@ -30,8 +30,7 @@ set row_height 0.27
 set site_width 0.054
 
 # floorplan
-# frozen outline: core size in um, die adds core_margin on each side;
-# the floorplan check measures each netlist's starting utilization against the target
+# frozen outline, core in um
 set core_width 147.528
 set core_height 185.76
 set target_utilization 0.60

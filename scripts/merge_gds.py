@@ -22,7 +22,7 @@ top = pya.Layout()
 top.read(def_file, options)
 top_cell = top.top_cell()
 
-# The cells of the DEF are abstracts from LEF; each is replaced by its drawn layout.
+# abstracts replaced by drawn layout
 drawn = set()
 for gds in gds_files:
     library = pya.Layout()
