@@ -1,8 +1,6 @@
 """Bit-exact reference model of Aricant-FEI.
 
-Follows the Aricant-FEI interface (flit format, injection, masks, codes and
-CRC, predicted outcome, log record) and the Aricant-FEI retry protocol and
-tracker. Flits, masks and beats are plain integers, bit 0 being flit bit 0.
+Flits, masks and beats are plain integers, bit 0 being flit bit 0.
 """
 
 from dataclasses import dataclass, field

@@ -28,8 +28,8 @@ var
   acked: seqnum;
   skip: boolean;
 
-  -- replay memory and copy flags; data is kept for one number only, since no
-  -- step depends on the data of another
+  -- replay memory and copy flags
+  -- Data is kept for one number only, since no step depends on the data of another.
   memory: boolean;
   copy_valid: array [seqnum] of boolean;
 
