@@ -27,4 +27,4 @@ Each layer was tried alone on the same routed design, then all three together:
 
 The flow now uses all three. On the latest netlist the estimate is 2.41% on VDD and 2.40% on
 VSS. Routing stayed clean with the denser straps. Sign-off's IR check, which needs the
-workload's power, has not been run yet.
+workload's power, had not been run at that point. Run full2 later read 1.63% on VDD and 1.45% on VSS.

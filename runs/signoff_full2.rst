@@ -3,7 +3,8 @@ Whole sign-off run full2
 
 The first whole sign-off run with the bench in place was made on the routed
 layout of 09:44 (69,835 synthesized cells, 10 rules), with the nine bench runs.
-It ended SIGNOFF FAIL with 25 checks passed and four failed.
+It ended SIGNOFF FAIL with 25 checks passed and four failed (mutants, drc, lvs and
+record, the last because ``runs/signoff.csv`` was not written).
 
 ::
 
