@@ -208,9 +208,10 @@ VT_DEF ?= $(STAGE_DIR)/6_final.def
 check_vt: $(VT_DEF)
 	python3 scripts/check_vt_mix.py $(VT_DEF) --max-slvt-percent 28
 
-# Every part runs even after a failure, and any failure fails the target, so that one run
-# reports every miss.
-SIGNOFF_ARGS ?= --record -j $(THREADS)
+# every part runs even after a failure, and any failure fails the target, so that one run
+# reports every miss; the sign-off figures are compared with runs/signoff.csv, and
+# SIGNOFF_ARGS="--record -j 8" writes them anew
+SIGNOFF_ARGS ?= -j $(THREADS)
 
 signoff:
 	git diff --quiet HEAD || echo "note: the checkout has uncommitted changes"
