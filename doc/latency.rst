@@ -53,9 +53,9 @@ compares and the mismatches in each slice.
 Results
 -------
 
-The figures below come from the nine testbench runs of one sign-off run of the
-bench and coverage checks on branch wt-mut at commit 14f54c0, in Verilator on
-the full design at 10 rules.
+The figures below come from the nine testbench runs of the bench check in the
+closing sign-off run (``make signoff`` on a clean checkout of commit d3c7331,
+release 1.0), in Verilator on the full design at 10 rules.
 
 .. list-table::
    :header-rows: 1
@@ -90,7 +90,7 @@ Replay compares by bank, summed over all runs:
      - slice 4
    * - 0
      - 0 to 63
-     - 123
+     - 143
      - 55
      - 54
      - 53

@@ -73,6 +73,15 @@ global route. Area is the standard-cell area at the last stage, without fill.
      - 115
      - 0
      - 18,890
+   * - frozen outline, reset-window response (closing run, commit d3c7331)
+     - 69,777
+     - final
+     - 41.4 (sign-off)
+     - 0
+     - 10.8 (sign-off)
+     - 157
+     - 0
+     - 18,863 (12,737 of cells, 6,126 of macros)
 
 The records below give the cause and fix behind each change between rows.
 

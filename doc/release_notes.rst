@@ -1,0 +1,53 @@
+Release notes
+=============
+
+Release 1.0
+-----------
+
+Release 1.0 of ``fei`` is commit d3c7331. Its ``make signoff``, run once on a
+clean checkout with an empty build folder, gave RELEASE_MAKE_VERDICT, and
+``signoff run signoff/fei.toml --release`` on the same build gave
+RELEASE_RUN_VERDICT with nothing open. The run record Closing sign-off run
+gives the reports' lines.
+
+The block is Aricant-FEI at 10 rules per direction on ASAP7, with 20
+``fakeregfile_64x64`` macros for the replay buffer and 4 ``fakeram7_128x64``
+macros for the event logs, from the memory release that the build derives
+from the installed ASAP7 memories without the withdrawn
+``fakeregfile_128x64``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - figure
+     - specification
+     - release 1.0
+RELEASE_TABLE
+
+Changes since the first full pass
+---------------------------------
+
+* The outline is frozen at a die of 151.848 x 190.08 um, and the floorplan
+  stage takes it instead of computing it.
+* A transfer on the AHB-Lite port while the fabric domain is in reset,
+  the two fabric cycles after ``rst_fab_n`` rises included, gets the two-cycle
+  ERROR response and is not made (design review row 20).
+* The retry timer rule counts the host's round trip to the first flit that the
+  host sends after taking an ack, so its bound is exact (design review row 21).
+  The tracker logic is unchanged.
+* The interface fixes the access cycle of register and rule word reads.
+* The GDS is streamed again whenever the final database changes.
+
+Known limits
+------------
+
+* The memory views are typical only and not characterized, so timing through
+  the macros, power and IR drop are estimates. The macro power in the
+  sign-off figure includes the clock-pin energy of the memory Liberty views on
+  top of the specification's 46 mW (Aricant-FEI plan, Power and the drop
+  figure).
+* The bench does not test the saturation of the 32-bit ``EVENTS`` counters,
+  which would take 2^32 events, so one mutant of the control logic survives.
+* ASAP7 has no LVS deck. Sign-off traced the GDS's metal and vias to the
+  cells' pins and extracted no devices.
