@@ -13,16 +13,18 @@ The die is 151.848 x 190.08 um, with a core of 147.528 x 185.76 um inside
 freeze). Each instance must be placed R0. Every other orientation moves a
 group of pins off its edge (MX puts the AHB-Lite pins on the south edge).
 
-The block is not yet signed off. What is still open stands in
-``signoff/pending``, and the figures below name the run that they come from.
+The block is signed off at release 1.0 (commit d3c7331), and
+``signoff/pending`` is empty. The figures below come from the closing sign-off
+run, a ``make signoff`` on a clean checkout of that commit, unless they name
+another run.
 
 Pins
 ----
 
 The ports and their functions are listed in Aricant-FEI interface, Ports. The
-pin map below is read from the abstract of the frozen-outline layout. Spans
-are the pin centres along the edge, in um from the lower left corner of the
-die.
+pin map below is read from the abstract of the closing sign-off run (commit
+d3c7331). Spans are the pin centres along the edge, in um from the lower left
+corner of the die.
 
 .. list-table::
    :header-rows: 1
@@ -36,49 +38,49 @@ die.
    * - west
      - ``w_ds_valid``, ``w_ds_flit[319:0]``, in
      - M4, M6
-     - y 63.7 to 104.2
+     - y 63.7 to 87.1
      - ``clk_link``
    * - west
      - ``w_us_valid``, ``w_us_flit[319:0]``, out
      - M4, M6
-     - y 139.8 to 165.2
+     - y 130.3 to 165.2
      - ``clk_link``
    * - east
      - ``e_ds_valid``, ``e_ds_flit[319:0]``, out
      - M4, M6
-     - y 63.7 to 85.7
+     - y 63.7 to 87.7
      - ``clk_link``
    * - east
      - ``e_us_valid``, ``e_us_flit[319:0]``, in
      - M4, M6
-     - y 114.5 to 163.5
+     - y 114.4 to 163.5
      - ``clk_link``
    * - north
      - ``ahb_hsel``, ``ahb_haddr[13:0]``, ``ahb_htrans[1:0]``,
        ``ahb_hwrite``, ``ahb_hsize[2:0]``, ``ahb_hwdata[31:0]``,
        ``ahb_hready``, in
      - M5, M7
-     - x 49.7 to 102.1
+     - x 49.7 to 84.7
      - ``clk_fab``
    * - north
      - ``ahb_hreadyout``, ``ahb_hresp``, ``ahb_hrdata[31:0]``, ``irq``, out
      - M5, M7
-     - x 50.9 to 55.4
+     - x 75.3 to 87.4
      - ``clk_fab``
    * - north
-     - ``clk_fab`` (M7), ``rst_fab_n`` (M7)
-     - M7
-     - x 52.7, 50.4
+     - ``clk_fab`` (M7), ``rst_fab_n`` (M5)
+     - M5, M7
+     - x 80.8, 86.4
      -
    * - south
      - ``mon_valid``, ``mon_code[2:0]``, ``mon_seq[7:0]``, out
      - M5, M7
-     - x 22.1 to 24.1
+     - x 77.6 to 82.8
      - ``clk_link``
    * - south
-     - ``clk_link`` (M5), ``rst_link_n`` (M5), ``scan_en`` (M5)
-     - M5
-     - x 75.9, 72.3, 72.5
+     - ``clk_link`` (M5), ``rst_link_n`` (M7), ``scan_en`` (M5)
+     - M5, M7
+     - x 75.9, 62.8, 78.6
      -
    * - south
      - ``scan_in[15:0]``, in
@@ -88,7 +90,7 @@ die.
    * - south
      - ``scan_out[15:0]``, out
      - M5, M7
-     - x 72.4 to 74.3
+     - x 81.7 to 90.1
      - shift
    * - core
      - ``VDD``, ``VSS``
@@ -124,29 +126,30 @@ The block is signed off with a setup uncertainty of 22 ps on ``clk_link`` and
 75 ps on ``clk_fab``, and a hold uncertainty of 8 ps on both. The link clock
 is timed at SS, 0.63 V, 100 C with 5% OCV, and hold also at FF.
 
-The block's own clock trees start at its clock pins. Sign-off run full2
-measured these insertion delays, as the mean arrival over the registers of
-each clock. The timing models carry the insertion of the layout that they
-were written from, as their clock tree path figures.
+The block's own clock trees start at its clock pins. The closing sign-off
+run (commit d3c7331) measured these insertion delays in ``func`` mode, as the
+mean arrival at the port registers of each clock (1,333 on ``clk_link`` and
+82 on ``clk_fab``). The timing models carry the insertion of the layout that
+they were written from, as their clock tree path figures.
 
 .. list-table::
    :header-rows: 1
    :widths: 28 24 24 24
 
-   * - clock (run full2)
+   * - clock (closing run)
      - SS
      - TT
      - FF
    * - ``clk_link``
-     - 299 ps
-     - 220 ps
-     - 176 ps
+     - 302 ps
+     - 226 ps
+     - 183 ps
    * - ``clk_fab``
-     - 146 ps
-     - 106 ps
-     - 84 ps
+     - 118 ps
+     - 87 ps
+     - 69 ps
 
-The same run measured 32.1 ps of clock slew and 21.7 ps of skew.
+The same run measured 34.3 ps of clock slew at TT and 23.1 ps of skew.
 
 Resets
 ------
@@ -188,8 +191,8 @@ Port budgets
 The budgets are the external delays of ``func`` mode. Each counts from the
 mean clock arrival at the block's port registers (the reference point), so
 the top must balance its own clock to that point, at the insertion delays
-above. In sign-off run full2 the port registers lay within 9.9 ps of that
-mean.
+above. In the closing sign-off run the port registers lay within 8.3 ps of
+that mean on ``clk_link`` and within 4.3 ps on ``clk_fab``, both at SS.
 
 .. list-table::
    :header-rows: 1
@@ -260,63 +263,63 @@ the group, clock to output the latest (max) and earliest (min).
      - FF model
    * - ``w_ds_*``
      - setup, hold
-     - -31.0, 232.3
-     - -31.0, 232.3
-     - -47.0, 183.6
-     - -47.0, 183.6
-     - -49.8, 152.0
-     - -49.8, 152.0
+     - -22.6, 199.8
+     - -22.6, 199.8
+     - -39.9, 162.0
+     - -39.9, 162.1
+     - -44.7, 137.4
+     - -44.7, 137.4
    * - ``e_us_*``
      - setup, hold
-     - -105.6, 228.8
-     - -105.6, 228.8
-     - -91.6, 177.0
-     - -91.6, 177.0
-     - -80.1, 149.3
-     - -80.2, 149.3
+     - -31.3, 201.0
+     - -31.3, 201.0
+     - -44.8, 164.0
+     - -44.8, 164.0
+     - -48.2, 140.8
+     - -48.2, 140.8
    * - ``ahb_*`` in
      - setup, hold
-     - 189.1, 63.7
-     - 189.1, 63.7
-     - 116.3, 50.0
-     - 116.3, 50.0
-     - 77.0, 39.5
-     - 77.0, 39.5
+     - 204.5, 53.7
+     - 204.5, 53.7
+     - 128.7, 48.1
+     - 128.7, 48.1
+     - 89.9, 41.5
+     - 89.9, 41.5
    * - ``w_us_*``
      - max, min
-     - 561.2, 409.1
-     - 561.5, 409.0
-     - 397.4, 297.7
-     - 397.6, 297.6
-     - 304.9, 232.7
-     - 305.1, 232.7
+     - 555.1, 413.8
+     - 555.5, 413.6
+     - 389.6, 297.5
+     - 389.9, 297.3
+     - 296.4, 231.1
+     - 296.6, 231.0
    * - ``e_ds_*``
      - max, min
-     - 539.6, 403.1
-     - 539.6, 402.9
-     - 383.9, 292.7
-     - 383.9, 292.6
-     - 296.7, 229.0
-     - 296.9, 229.0
+     - 562.4, 411.6
+     - 562.9, 411.5
+     - 396.2, 297.3
+     - 396.5, 297.2
+     - 300.9, 231.4
+     - 301.2, 231.4
    * - ``mon_*``
      - max, min
-     - 631.9, 432.0
-     - 631.9, 431.8
-     - 449.1, 311.6
-     - 449.5, 311.4
-     - 342.7, 241.9
-     - 342.9, 241.8
+     - 606.1, 454.9
+     - 606.4, 454.6
+     - 435.4, 333.9
+     - 435.6, 333.6
+     - 338.6, 262.8
+     - 338.7, 262.6
    * - ``ahb_*`` out, ``irq``
      - max, min
-     - 273.8, 197.8
-     - 274.0, 197.6
-     - 190.0, 142.5
-     - 190.1, 142.4
-     - 143.0, 109.7
-     - 143.1, 109.6
+     - 295.5, 208.8
+     - 295.6, 208.7
+     - 202.2, 148.2
+     - 202.3, 148.1
+     - 150.2, 112.7
+     - 150.3, 112.7
 
-These figures come from the models of the frozen-outline layout of commit
-64d69bd. At every port and corner the model is within 0.6 ps of the flat
+These figures come from the models of the closing sign-off run (commit
+d3c7331). At every port and corner the model is within 0.5 ps of the flat
 layout, which is the interpolation in the model's load tables. Each corner
 reads its own figures (the FF model matches the FF layout), so no corner's
 clock to output has reached another corner's model. The large hold figures
@@ -329,10 +332,12 @@ The differences that remain are these:
   because the model was characterized with it. Its clock to output arcs are
   nominal. A top must therefore apply at least a 5% late and early cell
   derate to the model's arcs, as to any cell, and no check derate. This was
-  seen in a run of the comparison at SS without the derates. The model's
-  checks kept the derated figures (setup at ``ahb_hsel`` 138.0 ps against
-  123.1 ps flat), while its clock to output matched the nominal flat layout
-  (452.7 ps at ``e_ds_flit[319]``, against 475.4 ps derated).
+  seen in a run of the comparison at SS without the derates, on the models of
+  the frozen-outline layout of commit 64d69bd (Hand-off views of the
+  frozen-outline layout). The model's checks kept the derated figures (setup
+  at ``ahb_hsel`` 138.0 ps against 123.1 ps flat), while its clock to output
+  matched the nominal flat layout (452.7 ps at ``e_ds_flit[319]``, against
+  475.4 ps derated). The closing sign-off run did not repeat it.
 * ``rst_link_n`` and ``rst_fab_n`` have a setup arc but no hold arc, because
   the block's constraints take hold off the asynchronous resets.
 * The scan ports have ``func`` mode arcs only. ``scan_in[15]`` is timed
@@ -352,22 +357,25 @@ The block's ``VDD`` and ``VSS`` pins are on M9, each 14 straps of 1.6 um at a
 of a ``VDD`` strap. The top's M9 straps must land on these pins. Its grid
 cannot pass the block on any other layer.
 
-Sign-off run full2 read 238.6 mW at TT in ``func`` mode on the sustained
-workload, of which 209.1 mW is in the 24 macros. The macro figure is the
-specification's 46 mW plus 163 mW from the uncharacterized memory views
-(Aricant-FEI plan, Power and the drop figure). The same run measured a static
-drop of 1.63% (11.4 mV) on ``VDD`` and 1.45% (10.1 mV) on ``VSS``, from ideal
-supplies at the M9 pins, both at the replay field. These figures are
-estimates. Since they count the macros at 4.5 times the specification's
-figure, the drop is an upper estimate.
+The closing sign-off run (commit d3c7331) read 239.5 mW at TT in ``func``
+mode on the sustained workload, of which 209.1 mW is in the 24 macros. The
+macro figure is the specification's 46 mW plus 163 mW from the
+uncharacterized memory views. The plan derives the same split from the
+238.6 mW of an earlier run, full2 (Aricant-FEI plan, Power and the drop
+figure). The closing run measured a static drop of 1.62% (11.3 mV) on ``VDD``
+and 1.44% (10.0 mV) on ``VSS``, from ideal supplies at the M9 pins, both at
+the replay macro ``u_replay.slice[1].bank[0]`` in the replay field. These
+figures are estimates. Since they count the macros at 4.5 times the
+specification's figure, the drop is an upper estimate.
 
 The specification's limit is 3% of each rail, and the drops of the block and
-of the chip's grid add. The block therefore takes 1.63% of the ``VDD`` budget
-and 1.45% of the ``VSS`` budget. The chip's grid may drop at most 1.37%
-(9.6 mV at 0.7 V) on ``VDD`` and 1.55% (10.9 mV) on ``VSS`` from the bumps to
-the M9 pins of each instance. Run full2 was made on the layout before the
-outline was frozen, and the frozen-outline layout has not yet been through
-sign-off's IR check.
+of the chip's grid add. The block therefore takes 1.62% of the ``VDD`` budget
+and 1.44% of the ``VSS`` budget. The chip's grid may drop at most 1.38%
+(9.6 mV at 0.7 V) on ``VDD`` and 1.56% (10.9 mV) on ``VSS`` from the bumps to
+the M9 pins of each instance. These are 21 mV less the block's unrounded
+drops (9.68 mV and 10.95 mV), rounded down. The released layout has the
+frozen outline, and these drops come from its own IR check in the closing
+run.
 
 Keep-outs and layers
 --------------------
@@ -399,11 +407,12 @@ Scan
 ----
 
 Each instance has 16 scan chains from ``scan_in[i]`` to ``scan_out[i]``. The
-chains of the frozen-outline layout hold 981 to 982 flops each. To shift,
-hold ``scan_en`` high and pulse both clocks together at 100 MHz. ``scan_en``
-must be low in functional mode. One full load takes 982 shift cycles.
+chains of the closing sign-off run (commit d3c7331) hold 981 to 982 flops
+each. To shift, hold ``scan_en`` high and pulse both clocks together at
+100 MHz. ``scan_en`` must be low in functional mode. One full load takes 982
+shift cycles.
 
-Chain 15 holds the 95 fabric-domain flops first, then the lockup latch
+Chain 15 holds the 94 fabric-domain flops first, then the lockup latch
 ``scan_lockup_15``, then link-domain flops, so both clocks must be driven in
 step during shift. The scan flops have only an inverted output, so the data
 inverts at every flop along a chain, and a pattern must be loaded with that
@@ -451,14 +460,16 @@ Synthesis and layout read their macro views from ``build/release/`` only, so
 they cannot find the withdrawn one. ``scripts/check_withdrawn.py`` fails on
 any instance of ``fakeregfile_128x64`` in a netlist or DEF. Make runs it on
 the synthesized netlist and on the final netlist and DEF, and ``make
-check_withdrawn`` runs it alone. On the frozen-outline layout it gave:
+check_withdrawn`` runs it alone. In the closing sign-off run it gave:
 
 ::
 
-   PASS build/fei/1_synth.v: no withdrawn macro among 69860 instances
-   PASS build/fei/6_final.v: no withdrawn macro among 86022 instances
-   PASS build/fei/6_final.def: no withdrawn macro among 167300 instances
-   PASS build/views/fei.v: no withdrawn macro among 86022 instances
+   PASS build/fei/1_synth.v: no withdrawn macro among 69802 instances
+   PASS build/fei/6_final.v: no withdrawn macro among 85180 instances
+   PASS build/fei/6_final.def: no withdrawn macro among 170455 instances
+
+The run did not check the views' netlist on its own. ``build/views/fei.v`` is
+a copy of ``build/fei/6_final.v``.
 
 The chip must take its memories from the same release.
 
@@ -467,9 +478,8 @@ Hand-off views
 
 ``make views`` writes the views of the final layout (``build/fei/6_final.odb``
 and the files written with it) into ``build/views/``, and checks the
-abstract. The views listed here were written from the frozen-outline layout
-of commit 64d69bd. That layout is not signed off, and the commit is to be
-replaced by that of the release run.
+abstract. The views listed here were written from the signed-off layout in
+the closing sign-off run (commit d3c7331).
 
 .. list-table::
    :header-rows: 1
@@ -499,7 +509,7 @@ replaced by that of the release run.
      - ``fei.v``
      - ``views``, from ``final``
      - the final netlist with scan chains and clock tree, without fill and
-       tap cells, checked by ``check_withdrawn``
+       tap cells, a copy of ``6_final.v`` as ``check_withdrawn`` checked it
    * - SPEF
      - ``fei.spef``
      - ``views``, from ``final``
