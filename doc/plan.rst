@@ -483,9 +483,10 @@ Test structures
 The block has full scan in 16 chains, shifted at 10 ns on both clocks with
 ``scan_en`` high. The flops are swapped for scan flops after the floorplan and
 stitched by location after the first global placement, in bands of 5.4 um. The
-layout on commit cecf76f has chains of 981 to 982 flops. Chain 15 holds the 95
-fabric-domain flops first, then the lockup latch ``scan_lockup_15`` (a
-``DLLx1``), then link-domain flops. No chain ends on a synchronizer's first
+layout of release 1.0 (commit d3c7331) has chains of 981 to 982 flops. Chain
+15 holds the 94 fabric-domain flops first, then the lockup latch
+``scan_lockup_15`` (inserted as a ``DLLx1``, which repair sized up to a
+``DLLx2``), then link-domain flops. No chain ends on a synchronizer's first
 stage. The scan ports stand in the RTL, with ``scan_out`` tied low until the
 chains are stitched.
 
