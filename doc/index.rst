@@ -10,3 +10,4 @@ Aricant-FEI documents
    design_review
    latency
    integration
+   release_notes

@@ -5,9 +5,10 @@ Release 1.0
 -----------
 
 Release 1.0 of ``fei`` is commit d3c7331. Its ``make signoff``, run once on a
-clean checkout with an empty build folder, gave RELEASE_MAKE_VERDICT, and
+clean checkout with an empty build folder, gave SIGNOFF PASS (29 checks
+passed, 5 not applicable) with every own check passing, and
 ``signoff run signoff/fei.toml --release`` on the same build gave
-RELEASE_RUN_VERDICT with nothing open. The run record Closing sign-off run
+SIGNOFF PASS with nothing open. The run record Closing sign-off run
 gives the reports' lines.
 
 The block is Aricant-FEI at 10 rules per direction on ASAP7, with 20
@@ -23,7 +24,42 @@ from the installed ASAP7 memories without the withdrawn
    * - figure
      - specification
      - release 1.0
-RELEASE_TABLE
+   * - link clock setup slack at SS
+     - at least 0, 740.7 ps period
+     - +41.4 ps
+   * - hold slack at FF, both modes
+     - at least 0
+     - +10.8 ps
+   * - flit latency
+     - 6 cycles for every flit
+     - 6 cycles, minimum and maximum
+   * - replay mismatch flag latency
+     - at most 7 cycles
+     - 7 cycles
+   * - throughput
+     - one flit per cycle per direction
+     - 432 Gb/s
+   * - placed cells
+     - about 80,000
+     - 85,155
+   * - die
+     - frozen, 28,800 to 28,900 um2, ratio 1.245 to 1.255
+     - 151.848 x 190.08 um, 28,863 um2, 1.252
+   * - SLVT share
+     - at most 28%
+     - 9.6%
+   * - static IR drop
+     - at most 3% per rail
+     - 1.62% on VDD, 1.44% on VSS (estimate)
+   * - power on the workload
+     - 
+     - 239.5 mW at TT (estimate)
+   * - coverage
+     - 
+     - 99.8% of lines, 99.2% of branches
+   * - mutants caught
+     - 
+     - 30 of 30, 19 of 20 in control logic
 
 Changes since the first full pass
 ---------------------------------

@@ -23,6 +23,9 @@ with ``runs/signoff.csv``, which run full4 wrote on the same commit's layout.
    PASS no unlisted negative slack or router DRC violation (16 slack rows)
    make signoff: every part passed
 
+``signoff run signoff/fei.toml --release`` then ran on the same build and
+ended ``SIGNOFF PASS fei: 29 passed`` with nothing open, and the same figures.
+
 Worst paths
 -----------
 
