@@ -391,7 +391,7 @@ reset to 0 on link reset. W1C bits are cleared by writing 1.
    * - 0x000
      - ``ID``
      - RO
-     - 0x46454901
+     - 0x46454901 in release 1.0, 0x46454902 in release 1.1
    * - 0x004
      - ``CONFIG``
      - RO
@@ -438,12 +438,21 @@ reset to 0 on link reset. W1C bits are cleared by writing 1.
    * - 0x180 + 0x20d
      - ``LOG_CTRL``
      - RW
-     - [0] enable, [1] wrap when full (else stop), [2] clear (reads 0)
+     - [0] enable, [1] wrap when full (else stop), [2] clear (reads 0),
+       [15:8] fill threshold (release 1.1)
    * - 0x184 + 0x20d
      - ``LOG_STATE``
      - RO
      - [7:0] records held (0 to 128), [14:8] next entry, [15] full,
        [31:16] records dropped, saturating
+   * - 0x188 + 0x20d
+     - ``LOG_CONSUME``
+     - WO
+     - release 1.1: [7:0] number of oldest records to release, reads 0
+   * - 0x18C + 0x20d
+     - ``LOG_OLDEST``
+     - RO
+     - release 1.1: [6:0] entry of the oldest record held
    * - 0x400 + 0x200d + 0x20r
      - rule ``r`` of direction ``d``
      - 
@@ -459,8 +468,11 @@ rule number at or above RULES read 0 and ignore writes.
 ``STATUS`` bits: [7:0] monitor event of each code, [8] downstream log full,
 [9] upstream log full, [10] downstream log drop, [11] upstream log drop,
 [12] monitor drop, [13] downstream arrival CRC error, [14] upstream arrival
-CRC error. Bits 13 and 14 are set by any valid flit with a nonzero arrival
-syndrome, whatever ``TRK_CTRL``. ``irq`` is high while ``STATUS & IRQ_ENABLE`` is nonzero, seen
+CRC error, and in release 1.1 [15] downstream log fill level and [16]
+upstream log fill level. Bits 13 and 14 are set by any valid flit with a
+nonzero arrival syndrome, whatever ``TRK_CTRL``. In release 1.0, bits 15 and
+16 of ``STATUS`` and ``IRQ_ENABLE`` read 0 and ignore writes, and addresses
+0x188, 0x18C, 0x1A8 and 0x1AC are not in the register map. ``irq`` is high while ``STATUS & IRQ_ENABLE`` is nonzero, seen
 through a synchronizer in the fabric domain.
 
 Rule words
@@ -557,6 +569,61 @@ read without tearing. A record that meets a read of the log memory in the same
 cycle waits in a one-entry buffer and is written in the next free cycle. A
 record that finds the buffer full is dropped and counted.
 
+The record of a flit that entered the block at ``TIME`` ``T`` is written in
+the cycle whose ``TIME`` is ``T + 7``, or ``T + 8`` when it waited in the
+buffer. A read of ``LOG_STATE`` in the access cycle whose ``TIME`` is ``R``
+gives the log as it stands after the writes of cycle ``R - 1`` and earlier.
+
+Draining the log (release 1.1)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.1 lets software take records out while injection goes on. It reads
+``LOG_OLDEST``, reads the records from that entry on, and writes the number
+read to ``LOG_CONSUME``. The log then releases that many of its oldest
+records: the records held drop by that number, ``LOG_OLDEST`` moves on by it
+(modulo 128), and in stop mode the released entries take new records again.
+The next entry, the drop count and the entries' contents do not change.
+``LOG_OLDEST`` is the next entry minus the records held, modulo 128, and is
+read with the same timing as ``LOG_STATE``.
+
+A write of ``n`` to ``LOG_CONSUME`` takes effect in the cycle after its access
+cycle, the consume cycle, and releases the ``n`` oldest of the records that
+the log holds at the start of that cycle, or all of them when it holds fewer
+than ``n``. A write of 0 changes nothing. A record written in the consume cycle
+is never released by it. A consume whose access cycle has ``TIME`` ``R``
+therefore releases only records of flits that entered at ``TIME`` ``R - 7``
+or earlier, oldest first.
+
+A record written in the consume cycle is stored as in release 1.0, with the
+records held counted before the release. In stop mode a full log drops and
+counts it, and takes records again from the next cycle. In wrap mode a full
+log writes it into the oldest entry. When that entry is among the released
+ones the record takes its place and the log holds ``129 - n`` records (1
+when ``n`` is 128 or more);
+otherwise (``n`` = 0) it overwrites the oldest record as in release 1.0. No
+record is lost uncounted or counted twice because of a consume.
+
+The full status bit is set when a record is written while 127 other records
+are held after the cycle's release. In release 1.0, which has no release,
+that is the write of the 128th record.
+
+``LOG_CTRL`` [15:8] is the fill threshold, 0 turning it off. The fill-level bit
+of ``STATUS`` is set at the end of every cycle in which the threshold is
+nonzero and the records held, as ``LOG_STATE`` gives them, are at least the
+threshold. A write of 1 to clear it while the log is still at or above the
+threshold leaves it set. A threshold above 128 is never reached. A write of
+``LOG_CTRL`` sets enable, wrap, clear and threshold together.
+
+Software drains a log in this order::
+
+    oldest = LOG_OLDEST; held = LOG_STATE[7:0]
+    for i in 0 .. held-1: read entry (oldest + i) mod 128, word 0 first
+    LOG_CONSUME = held
+
+In wrap mode a record can be overwritten between the read of ``LOG_OLDEST``
+and the consume. Software that must not lose records uses stop mode, where
+the drop count gives every record that found the log full.
+
 Resets
 ------
 
@@ -618,3 +685,33 @@ Concurrent requests
    * - an AHB transfer in the first cycle after fabric reset ends
      - taken and answered normally, or with ERROR while the fabric half still
        sees the link domain in reset (after both resets end together)
+   * - release 1.1: a consume and a record write in the consume cycle
+     - the record is written, counted with the records held before the
+       release, and not released
+   * - release 1.1: a consume with a full log in stop mode and a record in
+       the consume cycle
+     - the record is dropped and counted, and the released entries take
+       records from the next cycle
+   * - release 1.1: a consume with a full log in wrap mode and a record in
+       the consume cycle
+     - the record goes into the released oldest entry, and the log holds
+       ``129 - n`` records (at least 1). With ``n`` = 0 it overwrites the
+       oldest record and the log holds 128
+   * - release 1.1: a consume of ``n`` = 0, or of more than the records held
+     - nothing changes, or every record held is released
+   * - release 1.1: a consume and a clear
+     - cannot meet, since one transfer is made at a time. A consume after a
+       clear releases only records written since the clear
+   * - release 1.1: a consume and a record waiting in the one-entry buffer,
+       or a word-0 read
+     - cannot meet, since a record waits only in the cycle after a word-0
+       read's access cycle and transfers are made one at a time. The
+       holding register keeps the record that a word-0 read took, so words
+       1 to 3 still give it after a consume, even once its entry holds a new
+       record
+   * - release 1.1: a link reset during a consume transfer
+     - the log is emptied by the reset, and the transfer ends as any other
+       transfer that meets a link reset
+   * - release 1.1: a fabric reset during a consume transfer
+     - the transfer ends with OKAY. The consume is made or not, and either
+       way ``LOG_STATE`` and ``LOG_OLDEST`` give the result
