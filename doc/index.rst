@@ -6,6 +6,7 @@ Aricant-FEI documents
 
    plan
    interface
+   eco_plan
    retry_protocol
    design_review
    latency
