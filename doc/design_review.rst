@@ -279,3 +279,75 @@ Each change of the architecture after the plan was fixed had the same review.
        (Retry protocol and tracker, Retry timer). The tracker is unchanged.
      - ``+test=protocol``, an ack across a timeout replay at 41, 960 and 961,
        and the reference model's tests of the same case
+
+Review of the release 1.1 ECO
+-----------------------------
+
+The release 1.1 drain function changes the log's architecture, so its design
+(Release 1.1 ECO plan) and interface text were reviewed the same way, against
+the requirements and the plan, before the RTL was settled.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 9 31 26
+
+   * - item
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 22
+     - Wrap mode, 100 records in entries 0 to 99. Software reads
+       ``LOG_OLDEST`` 0 and 100 held, reads entries 0 to 49, then 40 records
+       arrive: 28 fill the log and 12 overwrite entries 0 to 11. Software
+       reads entries 50 to 99 and consumes 100. The log releases entries 12
+       to 111, so records 101 to 112, never read, are lost and not counted.
+     - high
+     - The log counts the records written into a full log since the mark
+       (the last ``LOG_OLDEST`` read, consume, clear or reset), and a
+       consume of ``n`` releases ``n`` less that count. Here it releases 88,
+       the originals in entries 12 to 99, and keeps records 101 to 140
+       (Aricant-FEI interface, Draining the log).
+     - ``+test=drain``, the wrap-mode drain with overwrites, and the
+       reference model's wrap-mode drain test
+   * - 23
+     - Records in every cycle across a word-0 read keep the one-entry buffer
+       full, since each cycle writes the waiting record and takes the next.
+       A consume 37 cycles after the read meets a waiting record, which the
+       text said could not happen.
+     - medium
+     - The outcome is given: the buffered record is written in the consume
+       cycle and is not released. The design was already so.
+     - ``+test=drain``, a consume during back-to-back records after a
+       word-0 read
+   * - 24
+     - In the same burst a second word-0 read finds a record in the buffer
+       and one arriving. The arriving one is dropped and counted, and the
+       buffered one is written at ``T + 9``, where the text gave ``T + 7`` or
+       ``T + 8``.
+     - low
+     - The record write timing now gives the one-cycle and two-cycle delays.
+       The behaviour is that of release 1.0 and is unchanged.
+     - ``+test=log`` and ``+test=drain``, records checked by timestamp
+   * - 25
+     - The log holds 100 and software writes ``LOG_CTRL`` with clear and a
+       threshold of 64. In the cycle of the clear the threshold is already
+       64 and the count is still 100, so the fill-level bit is set for an
+       empty log.
+     - low
+     - The fill level is held off in the cycle of a clear.
+     - ``+test=drain``, a clear that writes a threshold
+   * - 26
+     - The ECO plan said every new register is reset, while the consume count
+       has no reset.
+     - low
+     - The plan now says the count is data qualified by its strobe.
+     - four-state reset simulation of the ECO netlist
+   * - 27
+     - After a wrap and a consume of 100 the next entry is 12 and the oldest
+       is 112, while the log record text said the next entry is the oldest
+       once the log has wrapped.
+     - low
+     - The text says so only while the log holds 128 records, and points to
+       ``LOG_OLDEST``.
+     - ``+test=drain``, ``LOG_OLDEST`` after wrap-around and consumes

@@ -19,8 +19,10 @@ Log design
 
 The log keeps its 1.0 state: the next entry, the records held (0 to 128), the
 drop count, the one-entry buffer, the holding register and the two macros.
-Release 1.1 adds no state to the log. The records held are now updated from
-the kept count, which is the records held minus the records released in the
+Release 1.1 adds one 8-bit register, ``overwritten``, which counts the records
+written into a full log in wrap mode since the mark (the last ``LOG_OLDEST``
+read, consume, clear or reset). The records held are now updated from the
+kept count, which is the records held minus the records released in the
 cycle:
 
 .. list-table::
@@ -29,8 +31,10 @@ cycle:
 
    * - signal
      - function
+   * - ``consumable``
+     - the consume count less ``overwritten``, 0 at least
    * - ``released``
-     - 0 without a consume, else the smaller of the consume count and the
+     - 0 without a consume, else the smaller of ``consumable`` and the
        records held
    * - ``kept``
      - ``held - released``
@@ -39,6 +43,11 @@ cycle:
        ``kept``
    * - ``full_event``
      - a record is stored and ``kept`` is 127
+   * - ``overwrite``
+     - a record is stored and ``kept`` is 128
+   * - ``overwritten`` next
+     - ``overwrite`` at a mark, else one more for each ``overwrite``,
+       saturating at 128
    * - ``oldest``
      - ``next_entry - held[6:0]``, modulo 128
 
@@ -50,8 +59,9 @@ entry. When the consume released that entry, the record takes its place and
 ``kept + 1`` counts it. Without a consume the record overwrites the oldest and
 the count stays at 128, as in release 1.0.
 
-The register block gains four kinds of register, all on the ungated link
-clock and reset by the link reset:
+The register block gains four kinds of register, all on the ungated link clock.
+All but ``log_consume_count``, which is data qualified by its strobe, are
+reset by the link reset:
 
 .. list-table::
    :header-rows: 1
@@ -74,11 +84,17 @@ clock and reset by the link reset:
    * - ``status[16:15]``, ``irq_enable[16:15]``
      - 2 + 2
      - fill-level bits, set in every cycle in which the threshold is nonzero
-       and the records held are at least the threshold
+       and the records held are at least the threshold, except in the cycle of
+       a clear
+   * - ``log_oldest_read[d]``
+     - 0
+     - not a register: the access cycle of a ``LOG_OLDEST`` read, decoded
+       from ``decode_valid`` so that the mark matches the value read
 
 The control block of each log is decoded as four words, offsets 0x0 to 0xC of
-its 0x20 block, where release 1.0 decoded 0x0 and 0x4 only. That makes 30 new
-flops and no new macro, clock gate or port.
+its 0x20 block, where release 1.0 decoded 0x0 and 0x4 only. With the two
+``overwritten`` counters that makes 46 new flops and no new macro, clock gate
+or port.
 
 Cases, cycle by cycle
 ---------------------
@@ -104,11 +120,20 @@ presented to the log in cycle ``T + 7``.
        ``drop_event`` and the drop count count it. ``held`` becomes
        ``128 - released``, and a record in ``C + 1`` is stored.
    * - consume against a record write, wrap mode, full
-     - The record is stored at ``next_entry``, the oldest entry. With
-       ``n`` of 1 or more that entry was released in ``C``, ``kept`` is
-       ``128 - released`` and ``held`` becomes ``kept + 1``. With ``n`` of 0
-       the record overwrites the oldest and ``held`` stays 128. ``full_event``
-       is set when ``kept`` is 127.
+     - The record is stored at ``next_entry``, the oldest entry. When
+       ``released`` is 1 or more that entry was released in ``C``, ``kept``
+       is ``128 - released`` and ``held`` becomes ``kept + 1``. When nothing
+       is released the record overwrites the oldest, ``held`` stays 128 and
+       ``overwritten`` restarts at 1. ``full_event`` is set when ``kept`` is
+       127.
+   * - wrap mode drain with overwrites
+     - Software reads ``LOG_OLDEST`` = ``O`` in access cycle ``Ao``, which
+       sets ``overwritten`` to 0 (or 1 with an overwrite in ``Ao``). It reads
+       ``H`` = 128 records from ``O``, while ``m`` records overwrite
+       entries ``O`` to ``O + m - 1``. Its consume of 128 releases ``128 - m``
+       records, the originals in ``O + m`` to ``O + 127``, and leaves the
+       ``m`` new records, which are the newest. Without the count the consume
+       would have released ``m`` records that software never read.
    * - consume and clear
      - Both are one-cycle strobes from writes to different words, and a
        transfer is made at a time, so ``log_clear`` and ``log_consume`` are
@@ -116,10 +141,11 @@ presented to the log in cycle ``T + 7``.
        log's reset and clear branch comes first.
    * - consume and the one-entry buffer
      - A word-0 read issues the macro read in its access cycle ``Ar``. A record
-       presented in ``Ar`` loads the buffer, and the buffer writes it in
-       ``Ar + 1``. The next transfer's access cycle is at least 5 fabric
-       cycles later (two bridge crossings), so no consume cycle falls in
-       ``Ar`` or ``Ar + 1``.
+       presented in ``Ar`` loads the buffer. With a record in every following
+       cycle the buffer writes one and takes the next each cycle, so it can
+       still be full in ``C``. ``commit`` then writes the buffered record in
+       ``C``, and ``kept + 1`` counts it after the release, as any record of
+       that cycle.
    * - consume and a word-0 read of the oldest entry
      - The read copies the entry into the holding register in ``Ar + 1``. A
        later consume changes only ``held``, so the holding register and words
@@ -129,7 +155,10 @@ presented to the log in cycle ``T + 7``.
    * - threshold
      - ``log_fill[d]`` compares ``log_state[d][7:0]`` (``held`` at the start
        of the cycle) with the threshold, and ``status`` takes it at the end of
-       the cycle. A W1C write in the same cycle loses to the set.
+       the cycle. A W1C write in the same cycle loses to the set. A
+       ``LOG_CTRL`` write with clear and a new threshold sets both in ``A``,
+       while ``held`` still counts the old records in ``A + 1``, so
+       ``log_fill`` is held off while ``log_clear`` is high.
    * - AHB write through the bridge
      - The fabric half holds address, data and direction and toggles the
        request. The link half sees the toggle two cycles later through its
@@ -156,13 +185,13 @@ Size and place
 --------------
 
 The logic is estimated from the RTL change before the first layout run. The
-log adds a compare, a subtract, an increment and its select on 8 bits, and a
-7-bit subtract, about 80 cells a direction. The register block adds 30 flops,
-the two 8-bit threshold compares, the write decode and the fill status, about
-130 cells. Because the ECO copies each changed register's whole input cone
+log adds two compares, two subtracts, an increment and its select on 8 bits,
+the 8-bit overwrite counter and a 7-bit subtract, about 130 cells a direction
+with its 8 flops. The register block adds 30 flops, the two 8-bit threshold
+compares, the write and read decode and the fill status, about 130 cells. Because the ECO copies each changed register's whole input cone
 from the resynthesized netlist, the 17 changed bits of the register read
 word bring their multiplexers with them, about 450 cells. With timing and hold
-repair of the new nets, the estimate is 900 cells, 30 of them flops.
+repair of the new nets, the estimate is 950 cells, 46 of them flops.
 
 The registers that the ECO touches lie in the north-west of the core, under
 the downstream log macros: the two logs' ``held`` registers at x 30 to 44 um
@@ -205,7 +234,7 @@ the first run:
      - goal
      - reason
    * - cells added
-     - at most 1,800
+     - at most 1,900
      - twice the estimate above
    * - cells moved
      - 0

@@ -556,9 +556,11 @@ every flit that at least one rule hits, in the order of the flits.
 
 Records fill entries 0, 1, 2 and so on. When the log holds 128 records it
 either stops, dropping and counting new records, or wraps, overwriting the
-oldest. ``LOG_STATE`` gives the next entry, which is the oldest once the log
-has wrapped. The full status bit is set when the 128th record is written.
-Clearing empties the log, its one-entry buffer and the drop count, and a
+oldest. ``LOG_STATE`` gives the next entry, which is the oldest while the log
+holds 128 records (in release 1.1 ``LOG_OLDEST`` gives the oldest at any
+time). The full status bit is set when the 128th record is written.
+Clearing empties the log, its one-entry buffer and the drop count, returns
+the next entry to 0, and a
 record that arrives in the cycle of the clear is lost without being counted.
 With ``LOG_CTRL`` bit 0 clear, records are discarded and not counted.
 
@@ -569,10 +571,16 @@ read without tearing. A record that meets a read of the log memory in the same
 cycle waits in a one-entry buffer and is written in the next free cycle. A
 record that finds the buffer full is dropped and counted.
 
-The record of a flit that entered the block at ``TIME`` ``T`` is written in
-the cycle whose ``TIME`` is ``T + 7``, or ``T + 8`` when it waited in the
-buffer. A read of ``LOG_STATE`` in the access cycle whose ``TIME`` is ``R``
-gives the log as it stands after the writes of cycle ``R - 1`` and earlier.
+The record of a flit that entered the block at ``TIME`` ``T`` reaches the log
+in the cycle whose ``TIME`` is ``T + 7``. It is written in that cycle unless
+the buffer is taken or a read of the log memory meets it. A record in the
+buffer is written in the next cycle without a read, and in that cycle the
+buffer takes the next record, if one arrives. After a word-0 read, records that
+arrive in every cycle are therefore written one cycle late until a cycle
+without a record, and a record that a second read finds in the buffer is
+written two cycles late (``T + 9``). A read of ``LOG_STATE`` in the access
+cycle whose ``TIME`` is ``R`` gives the log as it stands after the writes of
+cycle ``R - 1`` and earlier.
 
 Draining the log (release 1.1)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -587,31 +595,47 @@ The next entry, the drop count and the entries' contents do not change.
 read with the same timing as ``LOG_STATE``.
 
 A write of ``n`` to ``LOG_CONSUME`` takes effect in the cycle after its access
-cycle, the consume cycle, and releases the ``n`` oldest of the records that
-the log holds at the start of that cycle, or all of them when it holds fewer
-than ``n``. A write of 0 changes nothing. A record written in the consume cycle
-is never released by it. A consume whose access cycle has ``TIME`` ``R``
-therefore releases only records of flits that entered at ``TIME`` ``R - 7``
-or earlier, oldest first.
+cycle, the consume cycle. The count ``n`` runs from the oldest record at the
+mark, which is the last read of ``LOG_OLDEST``, the last consume or the last
+clear or link reset, whichever came last. In wrap mode a full log overwrites
+its oldest record with each new one, so ``m`` records written into a full log
+since the mark have taken the first ``m`` of those ``n``. The consume
+therefore releases the ``n - m`` oldest of the records that the log holds at
+the start of the consume cycle, none when ``m`` is ``n`` or more, and all of
+them when it holds fewer. In stop mode ``m`` is always 0. A write of 0 changes
+nothing. A read of ``LOG_OLDEST`` marks the log as it stands at the start of
+its access cycle, so an overwrite in that cycle counts in ``m``.
 
-A record written in the consume cycle is stored as in release 1.0, with the
-records held counted before the release. In stop mode a full log drops and
-counts it, and takes records again from the next cycle. In wrap mode a full
-log writes it into the oldest entry. When that entry is among the released
-ones the record takes its place and the log holds ``129 - n`` records (1
-when ``n`` is 128 or more);
-otherwise (``n`` = 0) it overwrites the oldest record as in release 1.0. No
-record is lost uncounted or counted twice because of a consume.
+A record written in the consume cycle is never released by it. It is stored
+as in release 1.0, with the records held counted before the release. This
+holds for a record from the one-entry buffer as well. In stop mode a full log
+drops and counts it, and takes records again from the next cycle. In wrap mode
+a full log writes it into the oldest entry. When the consume released that
+entry, the record takes its place and the log holds 129 less the released
+count. When the consume released nothing, the record overwrites the oldest,
+the log holds 128, and the overwrite is the first of the next mark's ``m``. A
+consume whose access cycle has ``TIME`` ``R`` never releases the record of a
+flit that entered after ``TIME`` ``R - 7``.
 
-The full status bit is set when a record is written while 127 other records
-are held after the cycle's release. In release 1.0, which has no release,
-that is the write of the 128th record.
+No record is lost uncounted or counted twice because of a consume. In stop
+mode every record is either held until software releases it or dropped and
+counted. In wrap mode an overwritten record is lost as in release 1.0, and
+software that reads an entry after it was overwritten gets the newer record
+there, which it reads again on its next pass. The ``TIME`` in word 3 tells
+the two apart.
+
+The full status bit is set when a record is written into a log that holds
+exactly 127 records after the cycle's release. In release 1.0, which has no
+release, that is the write of the 128th record, and an overwrite of a full
+log does not set it.
 
 ``LOG_CTRL`` [15:8] is the fill threshold, 0 turning it off. The fill-level bit
 of ``STATUS`` is set at the end of every cycle in which the threshold is
 nonzero and the records held, as ``LOG_STATE`` gives them, are at least the
-threshold. A write of 1 to clear it while the log is still at or above the
-threshold leaves it set. A threshold above 128 is never reached. A write of
+threshold, except the cycle in which a clear empties the log. The records
+held are counted at the start of the cycle, so the bit is set at the end of
+the cycle after the write that reaches the threshold. A write of 1 to
+clear it while the log is still at or above the threshold leaves it set. A threshold above 128 is never reached. A write of
 ``LOG_CTRL`` sets enable, wrap, clear and threshold together.
 
 Software drains a log in this order::
@@ -620,9 +644,8 @@ Software drains a log in this order::
     for i in 0 .. held-1: read entry (oldest + i) mod 128, word 0 first
     LOG_CONSUME = held
 
-In wrap mode a record can be overwritten between the read of ``LOG_OLDEST``
-and the consume. Software that must not lose records uses stop mode, where
-the drop count gives every record that found the log full.
+Software that must not lose records uses stop mode, where the drop count
+gives every record that found the log full.
 
 Resets
 ------
@@ -694,21 +717,29 @@ Concurrent requests
        records from the next cycle
    * - release 1.1: a consume with a full log in wrap mode and a record in
        the consume cycle
-     - the record goes into the released oldest entry, and the log holds
-       ``129 - n`` records (at least 1). With ``n`` = 0 it overwrites the
+     - the record goes into the released oldest entry, and the log holds 129
+       less the released count. When nothing is released it overwrites the
        oldest record and the log holds 128
+   * - release 1.1: a consume after overwrites in wrap mode
+     - ``m`` records written into the full log since the mark reduce the
+       count to ``n - m`` (0 at least), so no record that software has not
+       read is released
    * - release 1.1: a consume of ``n`` = 0, or of more than the records held
      - nothing changes, or every record held is released
    * - release 1.1: a consume and a clear
      - cannot meet, since one transfer is made at a time. A consume after a
        clear releases only records written since the clear
-   * - release 1.1: a consume and a record waiting in the one-entry buffer,
-       or a word-0 read
-     - cannot meet, since a record waits only in the cycle after a word-0
-       read's access cycle and transfers are made one at a time. The
-       holding register keeps the record that a word-0 read took, so words
-       1 to 3 still give it after a consume, even once its entry holds a new
+   * - release 1.1: a consume and a record waiting in the one-entry buffer
+     - the buffered record is written in the consume cycle and is not
+       released, as any record written in that cycle
+   * - release 1.1: a consume and a word-0 read
+     - cannot meet in one cycle, since transfers are made one at a time. The
+       holding register keeps the record that a word-0 read took, so words 1
+       to 3 still give it after a consume, even once its entry holds a new
        record
+   * - release 1.1: a clear that writes a threshold
+     - the fill-level bit is not set in the cycle of the clear, and is set
+       from then on as the log fills
    * - release 1.1: a link reset during a consume transfer
      - the log is emptied by the reset, and the transfer ends as any other
        transfer that meets a link reset

@@ -1,26 +1,28 @@
-diff -ru a/rtl/fei.sv b/rtl/fei.sv
---- a/rtl/fei.sv	2026-12-24 21:07:47.778898548 +0000
-+++ b/rtl/fei.sv	2026-12-24 21:07:47.979746143 +0000
-@@ -82,6 +82,9 @@
+diff -ruN a/rtl/fei.sv b/rtl/fei.sv
+--- a/rtl/fei.sv
++++ b/rtl/fei.sv
+@@ -82,6 +82,10 @@
    logic [1:0]          log_enable;
    logic [1:0]          log_wrap;
    logic [1:0]          log_clear;
 +  logic [1:0]          log_consume;
 +  logic [7:0]          log_consume_count;
 +  logic [1:0][6:0]     log_oldest;
++  logic [1:0]          log_oldest_read;
    logic [1:0]          log_read;
    logic [6:0]          log_read_entry;
    logic [1:0]          log_read_done;
-@@ -253,6 +256,8 @@
+@@ -253,6 +257,9 @@
      .enable       (log_enable[DS]),
      .wrap         (log_wrap[DS]),
      .clear        (log_clear[DS]),
 +    .consume      (log_consume[DS]),
 +    .consume_count (log_consume_count),
++    .oldest_read  (log_oldest_read[DS]),
      .record_valid (record_valid[DS]),
      .record       (record[DS]),
      .read         (log_read[DS]),
-@@ -260,6 +265,7 @@
+@@ -260,6 +267,7 @@
      .read_done    (log_read_done[DS]),
      .holding      (log_holding[DS]),
      .state        (log_state[DS]),
@@ -28,16 +30,17 @@ diff -ru a/rtl/fei.sv b/rtl/fei.sv
      .full_event   (log_full_event[DS]),
      .drop_event   (log_drop_event[DS])
    );
-@@ -271,6 +277,8 @@
+@@ -271,6 +279,9 @@
      .enable       (log_enable[US]),
      .wrap         (log_wrap[US]),
      .clear        (log_clear[US]),
 +    .consume      (log_consume[US]),
 +    .consume_count (log_consume_count),
++    .oldest_read  (log_oldest_read[US]),
      .record_valid (record_valid[US]),
      .record       (record[US]),
      .read         (log_read[US]),
-@@ -278,6 +286,7 @@
+@@ -278,6 +289,7 @@
      .read_done    (log_read_done[US]),
      .holding      (log_holding[US]),
      .state        (log_state[US]),
@@ -45,7 +48,7 @@ diff -ru a/rtl/fei.sv b/rtl/fei.sv
      .full_event   (log_full_event[US]),
      .drop_event   (log_drop_event[US])
    );
-@@ -361,11 +370,14 @@
+@@ -361,11 +373,15 @@
      .log_enable      (log_enable),
      .log_wrap        (log_wrap),
      .log_clear       (log_clear),
@@ -57,22 +60,24 @@ diff -ru a/rtl/fei.sv b/rtl/fei.sv
      .log_holding     (log_holding),
      .log_state       (log_state),
 +    .log_oldest      (log_oldest),
++    .log_oldest_read (log_oldest_read),
      .log_full_event  (log_full_event),
      .log_drop_event  (log_drop_event),
      .time_at_entry   (time_at_entry),
-diff -ru a/rtl/fei_log.sv b/rtl/fei_log.sv
---- a/rtl/fei_log.sv	2026-12-24 21:07:47.779330007 +0000
-+++ b/rtl/fei_log.sv	2026-12-24 21:07:47.979149254 +0000
-@@ -6,6 +6,8 @@
+diff -ruN a/rtl/fei_log.sv b/rtl/fei_log.sv
+--- a/rtl/fei_log.sv
++++ b/rtl/fei_log.sv
+@@ -6,6 +6,9 @@
    input  logic         enable,
    input  logic         wrap,
    input  logic         clear,
 +  input  logic         consume,
 +  input  logic [7:0]   consume_count,
++  input  logic         oldest_read,
  
    input  logic         record_valid,
    input  logic [127:0] record,
-@@ -16,6 +18,7 @@
+@@ -16,6 +19,7 @@
    output logic [127:0] holding,
  
    output logic [31:0]  state,
@@ -80,28 +85,36 @@ diff -ru a/rtl/fei_log.sv b/rtl/fei_log.sv
    output logic         full_event,
    output logic         drop_event
  );
-@@ -31,6 +34,8 @@
+@@ -31,6 +35,11 @@
    logic         overflow;
    logic [6:0]   next_entry;
    logic [7:0]   held;
++  logic [7:0]   overwritten;
++  logic [7:0]   consumable;
 +  logic [7:0]   released;
 +  logic [7:0]   kept;
++  logic         overwrite;
    logic [15:0]  dropped;
    logic [127:0] write_record;
    logic         read_pending;
-@@ -69,6 +74,11 @@
+@@ -69,21 +78,35 @@
      buffer_record <= record;
    end
  
-+  // A consume releases only records held at the start of its cycle. In wrap mode a full
-+  // log then writes the new record into the released oldest entry instead of overwriting.
-+  assign released = !consume ? 8'd0 : ((consume_count > held) ? held : consume_count);
++  // A consume counts from the oldest record as last read or consumed. Records that wrap
++  // mode has overwritten since then are already gone, so they are taken off the count.
++  assign consumable = (consume_count > overwritten) ? consume_count - overwritten : 8'd0;
++  assign released = !consume ? 8'd0 : ((consumable > held) ? held : consumable);
 +  assign kept = held - released;
++  assign overwrite = store & (kept == 8'd128);
 +
    // pointers and counts
    always_ff @(posedge clk) begin
      if (rst || clear) begin
-@@ -78,12 +88,13 @@
+       next_entry <= 7'd0;
+       held <= 8'd0;
++      overwritten <= 8'd0;
+       dropped <= 16'd0;
        full_event <= 1'b0;
        drop_event <= 1'b0;
      end else begin
@@ -109,6 +122,11 @@ diff -ru a/rtl/fei_log.sv b/rtl/fei_log.sv
 +      full_event <= store & (kept == 8'd127);
        drop_event <= overflow | (commit & ~store);
 +      held <= kept;
++      if (oldest_read || consume) begin
++        overwritten <= {7'd0, overwrite};
++      end else if (overwrite && overwritten != 8'd128) begin
++        overwritten <= overwritten + 8'd1;
++      end
        if (store) begin
          next_entry <= next_entry + 7'd1;
 -        if (!full) begin
@@ -118,7 +136,7 @@ diff -ru a/rtl/fei_log.sv b/rtl/fei_log.sv
          end
        end
        if ((overflow || (commit && !store)) && dropped != 16'hFFFF) begin
-@@ -93,6 +104,7 @@
+@@ -93,6 +116,7 @@
    end
  
    assign state = {dropped, full, next_entry, held};
@@ -126,10 +144,10 @@ diff -ru a/rtl/fei_log.sv b/rtl/fei_log.sv
  
    // words 0 and 1 in the first macro, 2 and 3 in the second
    for (genvar m = 0; m < 2; m++) begin : bank
-diff -ru a/rtl/fei_regs.sv b/rtl/fei_regs.sv
---- a/rtl/fei_regs.sv	2026-12-24 21:07:47.779538037 +0000
-+++ b/rtl/fei_regs.sv	2026-12-24 21:07:51.243914491 +0000
-@@ -36,11 +36,14 @@
+diff -ruN a/rtl/fei_regs.sv b/rtl/fei_regs.sv
+--- a/rtl/fei_regs.sv
++++ b/rtl/fei_regs.sv
+@@ -36,11 +36,15 @@
    output logic [1:0]                   log_enable,
    output logic [1:0]                   log_wrap,
    output logic [1:0]                   log_clear,
@@ -141,10 +159,11 @@ diff -ru a/rtl/fei_regs.sv b/rtl/fei_regs.sv
    input  logic [1:0][127:0]            log_holding,
    input  logic [1:0][31:0]             log_state,
 +  input  logic [1:0][6:0]              log_oldest,
++  output logic [1:0]                   log_oldest_read,
    input  logic [1:0]                   log_full_event,
    input  logic [1:0]                   log_drop_event,
  
-@@ -48,7 +51,7 @@
+@@ -48,7 +52,7 @@
    output logic                         irq_level
  );
  
@@ -153,7 +172,7 @@ diff -ru a/rtl/fei_regs.sv b/rtl/fei_regs.sv
    localparam logic [31:0] COUNT_MAX = 32'hFFFF_FFFF;
  
    logic [13:0]      byte_address;
-@@ -72,9 +75,11 @@
+@@ -72,9 +76,11 @@
    logic             access_error;
    logic             write_strobe;
  
@@ -168,7 +187,7 @@ diff -ru a/rtl/fei_regs.sv b/rtl/fei_regs.sv
    logic [31:0]      mon_drops;
    logic [7:0][31:0] events;
    logic [31:0]      replays;
-@@ -93,7 +98,7 @@
+@@ -93,7 +99,7 @@
    assign in_global = (byte_address[13:8] == 6'd0) && (byte_address[7:0] <= 8'h14);
    assign in_events = (byte_address[13:8] == 6'd0) && (byte_address[7:5] == 3'b010);
    assign in_track = (byte_address[13:4] == 10'h010);
@@ -177,7 +196,7 @@ diff -ru a/rtl/fei_regs.sv b/rtl/fei_regs.sv
    assign in_rules = (byte_address[13:10] == 4'b0001);
    assign in_entries = (byte_address[13:12] == 2'b10);
    assign mapped = in_global | in_events | in_track | in_log_control | in_rules | in_entries;
-@@ -148,8 +153,8 @@
+@@ -148,8 +154,8 @@
        case (byte_address[4:2])
          3'd0: misc_word = ID_VALUE;
          3'd1: misc_word = 32'(RULES);
@@ -188,7 +207,7 @@ diff -ru a/rtl/fei_regs.sv b/rtl/fei_regs.sv
          3'd4: misc_word = time_now;
          3'd5: misc_word = mon_drops;
          default: misc_word = 32'd0;
-@@ -164,11 +169,12 @@
+@@ -164,11 +170,12 @@
          default: misc_word = replays;
        endcase
      end else if (in_log_control) begin
@@ -206,7 +225,7 @@ diff -ru a/rtl/fei_regs.sv b/rtl/fei_regs.sv
      end else if (in_entries) begin
        case (byte_address[3:2])
          2'd1: misc_word = log_holding[byte_address[11]][63:32];
-@@ -298,16 +304,19 @@
+@@ -298,16 +305,19 @@
    // control registers
    always_ff @(posedge clk) begin
      if (rst) begin
@@ -228,7 +247,7 @@ diff -ru a/rtl/fei_regs.sv b/rtl/fei_regs.sv
        end
        if (write_strobe && in_track && byte_address[3:2] == 2'd0) begin
          track_enable <= bus_wdata[0];
-@@ -315,24 +324,40 @@
+@@ -315,24 +325,46 @@
        if (write_strobe && in_track && byte_address[3:2] == 2'd1) begin
          track_timeout <= bus_wdata[23:0];
        end
@@ -252,9 +271,15 @@ diff -ru a/rtl/fei_regs.sv b/rtl/fei_regs.sv
 +    end
 +  end
 +
-+  // fill level against each log's threshold, 0 turning it off
++  // fill level against each log's threshold, 0 turning it off; a clear empties the log
 +  for (genvar d = 0; d < 2; d++) begin : fill
-+    assign log_fill[d] = (log_threshold[d] != 8'd0) && (log_state[d][7:0] >= log_threshold[d]);
++    assign log_fill[d] = (log_threshold[d] != 8'd0) && (log_state[d][7:0] >= log_threshold[d]) && !log_clear[d];
++  end
++
++  // access cycle of a LOG_OLDEST read, from which the log counts overwrites
++  for (genvar d = 0; d < 2; d++) begin : oldest_mark
++    assign log_oldest_read[d] = decode_valid && !access_write && in_log_control
++      && (byte_address[3:2] == 2'd3) && (byte_address[5] == 1'(d));
 +  end
 +
    // status, set wins over clear
