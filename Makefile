@@ -23,7 +23,7 @@ MODELS := $(sort $(wildcard tb/models/*.sv))
 
 include tools/tools.mk
 
-.PHONY: FORCE release synth floorplan place cts route final views signoff model test \
+.PHONY: FORCE release synth floorplan place cts route final views views_1.0 compare_views_1.0 signoff model test \
         sim_reset sim_scan equiv check_route check_withdrawn check_vt check_lef compare_views clean
 
 # Each stage depends on a stamp that holds the digest of its inputs' content and settings.
@@ -89,15 +89,19 @@ check_route:
 check_withdrawn:
 	$(PYTHON) scripts/check_withdrawn.py $(wildcard $(STAGE_DIR)/1_synth.v $(STAGE_DIR)/6_final.v)
 
-# hand-off views
+# hand-off views: release 1.1 from the ECO database, release 1.0 with views_1.0
 VIEW_CORNERS := SS TT FF
+VIEW_SOURCE ?= $(BUILD)/eco
+view_tag := $(notdir $(VIEW_SOURCE))
+view_env = FLOW_RESULTS=$(abspath $(VIEW_SOURCE)) VIEW_DIR=$(VIEWS_DIR)
 
-$(VIEWS_DIR)/fei.gds: $(STAGE_DIR)/6_final.gds
+$(VIEWS_DIR)/fei.gds: $(VIEW_SOURCE)/6_final.gds
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(VIEWS_DIR)/fei.v: $(STAGE_DIR)/6_final.v $(STAGE_DIR)/6_final.checked
+$(VIEWS_DIR)/fei.v: $(VIEW_SOURCE)/6_final.v
 	@mkdir -p $(@D)
+	$(PYTHON) scripts/check_withdrawn.py $<
 	cp $< $@
 
 $(VIEWS_DIR)/fei_%.sdc: constraints/%.sdc
@@ -110,29 +114,32 @@ $(VIEWS_DIR)/characterize.sdc: constraints/func.sdc
 	@mkdir -p $(@D)
 	grep -v '^set_driving_cell' $< > $@
 
-$(eval $(call stage_inputs,abstract,flow/abstract.tcl $(STAGE_DIR)/6_final.odb))
+$(eval $(call stage_inputs,abstract_$(view_tag),flow/abstract.tcl $(VIEW_SOURCE)/6_final.odb))
 
-$(VIEWS_DIR)/fei.lef: $(HASH_DIR)/abstract.sha
+$(VIEWS_DIR)/fei.lef: $(HASH_DIR)/abstract_$(view_tag).sha
 	@mkdir -p $(@D)
-	VIEW_DIR=$(VIEWS_DIR) $(LAYOUT) flow/abstract.tcl > $(VIEWS_DIR)/abstract.log 2>&1 \
+	$(view_env) $(LAYOUT) flow/abstract.tcl > $(VIEWS_DIR)/abstract.log 2>&1 \
 	  || { tail -30 $(VIEWS_DIR)/abstract.log; exit 1; }
 
-$(VIEWS_DIR)/fei.spef: $(STAGE_DIR)/6_final.spef
+$(VIEWS_DIR)/fei.spef: $(VIEW_SOURCE)/6_final.spef
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(foreach corner,$(VIEW_CORNERS),$(eval $(call stage_inputs,views_$(corner), \
-  flow/views.tcl $(STAGE_DIR)/6_final.odb $(VIEWS_DIR)/characterize.sdc,$(corner))))
+$(foreach corner,$(VIEW_CORNERS),$(eval $(call stage_inputs,views_$(view_tag)_$(corner), \
+  flow/views.tcl $(VIEW_SOURCE)/6_final.odb $(VIEWS_DIR)/characterize.sdc,$(corner))))
 
 # one session for each corner, so that no corner's clock to output leaks into another's view
-$(VIEWS_DIR)/fei_%.lib: $(HASH_DIR)/views_%.sha
-	VIEW_CORNER=$* VIEW_SDC=$(VIEWS_DIR)/characterize.sdc VIEW_DIR=$(VIEWS_DIR) \
+$(VIEWS_DIR)/fei_%.lib: $(HASH_DIR)/views_$(view_tag)_%.sha
+	$(view_env) VIEW_CORNER=$* VIEW_SDC=$(VIEWS_DIR)/characterize.sdc \
 	  $(LAYOUT) flow/views.tcl > $(VIEWS_DIR)/views_$*.log 2>&1 \
 	  || { tail -30 $(VIEWS_DIR)/views_$*.log; exit 1; }
 
 views: $(VIEWS_DIR)/fei.gds $(VIEWS_DIR)/fei.lef $(VIEWS_DIR)/fei.v $(VIEWS_DIR)/fei.spef \
        $(VIEWS_DIR)/fei_func.sdc $(VIEWS_DIR)/fei_shift.sdc $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/fei_$(corner).lib) \
        check_lef
+
+views_1.0 compare_views_1.0:
+	$(MAKE) $(@:_1.0=) VIEW_SOURCE=$(STAGE_DIR) VIEWS_DIR=$(BUILD)/views_1.0
 
 # abstract: pin edges and layers, supply pins on M9, obstructions
 CHECK_LEF ?= $(VIEWS_DIR)/fei.lef
@@ -141,10 +148,10 @@ check_lef: $(CHECK_LEF)
 	$(PYTHON) scripts/check_lef.py $(CHECK_LEF)
 
 # each corner's timing model against the flat layout at that corner, on the same parasitics
-$(VIEWS_DIR)/compare_%.rpt: $(VIEWS_DIR)/fei_%.lib $(VIEWS_DIR)/fei.v $(STAGE_DIR)/6_final.odb \
-  $(STAGE_DIR)/6_final.spef flow/compare_views.tcl constraints/func.sdc
+$(VIEWS_DIR)/compare_%.rpt: $(VIEWS_DIR)/fei_%.lib $(VIEWS_DIR)/fei.v $(VIEW_SOURCE)/6_final.odb \
+  $(VIEW_SOURCE)/6_final.spef flow/compare_views.tcl constraints/func.sdc
 	for side in flat model; do \
-	  VIEW_CORNER=$* VIEW_SIDE=$$side VIEW_DIR=$(VIEWS_DIR) $(LAYOUT) flow/compare_views.tcl \
+	  $(view_env) VIEW_CORNER=$* VIEW_SIDE=$$side $(LAYOUT) flow/compare_views.tcl \
 	    > $(VIEWS_DIR)/compare_$*_$$side.log 2>&1 || { tail -30 $(VIEWS_DIR)/compare_$*_$$side.log; exit 1; }; \
 	done
 

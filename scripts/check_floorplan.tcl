@@ -157,8 +157,11 @@ if {[catch {
     if {[$net getSigType] in {POWER GROUND}} continue
     set wire [$net getWire]
     if {$wire eq "NULL"} continue
-    foreach layer [$wire getLayers] {
-      if {[$layer getRoutingLevel] > [$top_layer getRoutingLevel]} { lappend high [$net getName]; break }
+    set decoder [odb::dbWireDecoder]
+    $decoder begin $wire
+    while {[$decoder next] != $odb::dbWireDecoder_END_DECODE} {
+      set layer [$decoder getLayer]
+      if {$layer ne "NULL" && [$layer getRoutingLevel] > [$top_layer getRoutingLevel]} { lappend high [$net getName]; break }
     }
   }
   set limit [exec grep -A2 {^\[routing\]} [file join $project_dir signoff fei.limits.toml]]
@@ -213,8 +216,9 @@ if {[catch {
   foreach inst $cells { if {[string match SDF* [[$inst getMaster] getName]]} { incr scan_flops } }
   set mean [expr {double([tcl::mathop::+ {*}$sizes]) / [llength $sizes]}]
   set spread [expr {([tcl::mathfunc::max {*}$sizes] - [tcl::mathfunc::min {*}$sizes]) / $mean}]
+  set lengths [expr {[tcl::mathfunc::max {*}$sizes] - [tcl::mathfunc::min {*}$sizes]}]
   verdict scan_chains [expr {[llength $lines] == $scan_chains && ![llength $problems] && $spread <= 0.01
-    && [dict size $listed] == $scan_flops && $fabric_chains <= 1}] \
+    && $lengths <= 2 && [dict size $listed] == $scan_flops && $fabric_chains <= 1}] \
     [format "%d chains of %d to %d flops (spread %.2f%%), %d of %d scan flops listed, %d lockup latch; %s" \
       [llength $lines] [tcl::mathfunc::min {*}$sizes] [tcl::mathfunc::max {*}$sizes] [expr {100 * $spread}] \
       [dict size $listed] $scan_flops $fabric_chains [lrange $problems 0 2]]
