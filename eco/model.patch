@@ -1,7 +1,7 @@
 diff -ru a/model/fei_model.py b/model/fei_model.py
---- a/model/fei_model.py	2026-12-24 21:24:44.650069424 +0000
-+++ b/model/fei_model.py	2026-12-24 21:27:22.239538637 +0000
-@@ -755,3 +755,167 @@
+--- a/model/fei_model.py
++++ b/model/fei_model.py
+@@ -755,3 +755,181 @@
          self.allowed = False
          self.running = False
          return []
@@ -34,6 +34,7 @@ diff -ru a/model/fei_model.py b/model/fei_model.py
 +    waiting: tuple = None
 +    dropped: list = field(default_factory=list)
 +    lost: list = field(default_factory=list)
++    overwritten: tuple = None
 +    released: int = 0
 +    full_event: bool = False
 +
@@ -54,6 +55,7 @@ diff -ru a/model/fei_model.py b/model/fei_model.py
 +        self.next_entry = 0
 +        self.held = 0
 +        self.dropped = 0
++        self.overwrites = 0
 +        self.buffer = None
 +        self.holding = None
 +        self.status = 0
@@ -90,19 +92,20 @@ diff -ru a/model/fei_model.py b/model/fei_model.py
 +
 +    # one link cycle
 +
-+    def cycle(self, record=None, read=None, clear=False, consume=0, status_clear=0):
++    def cycle(self, record=None, read=None, clear=False, consume=0, oldest_read=False,
++              status_clear=0):
 +        """record: the record presented in this cycle. read: the entry of a word-0
 +        read whose access cycle this is. clear: this is the cycle of a clear.
-+        consume: n when this is a consume cycle. status_clear: the data of a
-+        STATUS write that takes effect at the end of this cycle."""
++        consume: n when this is a consume cycle. oldest_read: this is the access
++        cycle of a LOG_OLDEST read. status_clear: the data of a STATUS write that
++        takes effect at the end of this cycle."""
 +        consume &= 0xFF
-+        if (read is not None) + bool(clear) + bool(consume) > 1:
++        transfers = (read is not None) + bool(clear) + bool(consume) + bool(oldest_read)
++        if transfers > 1:
 +            raise ValueError("reads, clears and consumes come from one transfer at a time")
-+        if consume and self.buffer is not None:
-+            raise ValueError("a consume cannot meet a record waiting in the buffer")
 +
 +        result = LogCycle()
-+        fill = self.threshold != 0 and self.held >= self.threshold
++        fill = self.threshold != 0 and self.held >= self.threshold and not clear
 +
 +        incoming = None
 +        if record is not None:
@@ -116,6 +119,7 @@ diff -ru a/model/fei_model.py b/model/fei_model.py
 +            self.next_entry = 0
 +            self.held = 0
 +            self.dropped = 0
++            self.overwrites = 0
 +            self.buffer = None
 +            self.update_status(result, fill, status_clear)
 +            return result
@@ -130,28 +134,38 @@ diff -ru a/model/fei_model.py b/model/fei_model.py
 +            elif incoming is not None:
 +                self.drop(result, incoming)
 +        elif self.buffer is not None:
-+            # The waiting record is written in the cycle after the read, so a new
-+            # record in that cycle finds the buffer full and is dropped.
 +            write = self.buffer
-+            self.buffer = None
-+            if incoming is not None:
-+                self.drop(result, incoming)
++            self.buffer = incoming
++            result.waiting = incoming
 +        else:
 +            write = incoming
 +
++        # Each overwrite since the mark has already taken one of the n records that
++        # software counted from there, so only n less the overwrites are released.
++        result.released = min(max(consume - self.overwrites, 0), self.held)
++
 +        # Whether the record is stored depends on the records held at the start of
 +        # the cycle, and the release counts only those, never the record itself.
-+        result.released = min(consume, self.held)
 +        kept = self.held - result.released
++        overwrite = False
 +        if write is not None and self.full and not self.wrap:
 +            self.drop(result, write)
 +        elif write is not None:
++            overwrite = kept == LOG_ENTRIES
++            if overwrite:
++                result.overwritten = self.memory[self.next_entry]
 +            self.memory[self.next_entry] = write
 +            result.stored.append((self.next_entry, write))
 +            result.full_event = kept == LOG_ENTRIES - 1
 +            self.next_entry = (self.next_entry + 1) % LOG_ENTRIES
 +            kept = min(kept + 1, LOG_ENTRIES)
 +        self.held = kept
++
++        # new mark
++        if consume or oldest_read:
++            self.overwrites = int(overwrite)
++        else:
++            self.overwrites += int(overwrite)
 +
 +        self.update_status(result, fill, status_clear)
 +        return result
@@ -170,8 +184,8 @@ diff -ru a/model/fei_model.py b/model/fei_model.py
 +            events |= STATUS_LOG_FILL[self.direction]
 +        self.status = (self.status & ~status_clear) | events
 diff -ru a/model/test_model.py b/model/test_model.py
---- a/model/test_model.py	2026-12-24 21:24:44.650408861 +0000
-+++ b/model/test_model.py	2026-12-24 21:25:39.453076229 +0000
+--- a/model/test_model.py
++++ b/model/test_model.py
 @@ -1,6 +1,7 @@
  #!/usr/bin/env python3
  """Self-tests of the reference model against independent computations."""
@@ -180,7 +194,7 @@ diff -ru a/model/test_model.py b/model/test_model.py
  import os
  import random
  import sys
-@@ -685,6 +686,481 @@
+@@ -685,6 +686,765 @@
          assert value >> 320 == crc_by_table(bits, 0)
  
  
@@ -224,67 +238,98 @@ diff -ru a/model/test_model.py b/model/test_model.py
 +    return [words[3] for _, words in result.stored]
 +
 +
++def read_oldest(log, record=None):
++    """A LOG_OLDEST read, which gives the log as it stands at the start of its cycle."""
++    oldest = log.oldest
++    return oldest, log.cycle(record, oldest_read=True)
++
++
++def read_entry(log, entry):
++    """A word-0 read of the entry and a word-3 read of the holding register."""
++    log.cycle(read=entry)
++    log.cycle()
++    return log.holding_word(3)
++
++
 +class LogLedger:
-+    """The numbers of the records held, oldest first, kept on a deque by the log rules."""
++    """The records held, oldest first, as (serial, number), where the serial counts
++    the writes since the clear. A consume of n releases what is still held of the
++    n records from the one that was oldest at the mark."""
 +
 +    def __init__(self, wrap=False):
 +        self.wrap = wrap
 +        self.held = collections.deque()
++        self.entries = {}
 +        self.waiting = None
 +        self.stored = 0
++        self.mark = 0
 +        self.dropped = []
 +        self.released = []
 +        self.overwritten = []
 +
++    def numbers(self):
++        return [number for _, number in self.held]
++
 +    def next_entry(self):
 +        return self.stored % 128
 +
-+    def cycle(self, number=None, read=False, consume=0):
-+        """Returns the number stored, the numbers dropped, the numbers released and
-+        whether the full status is set."""
++    def oldest_serial(self):
++        return self.held[0][0] if self.held else self.stored
++
++    def cycle(self, number=None, read=False, consume=0, oldest_read=False):
++        """Returns the number stored, the numbers dropped, the numbers released, the
++        number overwritten and whether the full status is set."""
 +        full = len(self.held) == 128
-+        released = [self.held.popleft() for _ in range(min(consume, len(self.held)))]
++        if oldest_read:
++            self.mark = self.oldest_serial()
++
++        released = []
++        if consume:
++            while self.held and self.held[0][0] < self.mark + consume:
++                released.append(self.held.popleft()[1])
++            self.mark = self.oldest_serial()
 +        self.released += released
 +
 +        dropped = []
 +        write = None
-+        if read and number is not None:
-+            if self.waiting is None:
++        if read:
++            if number is not None and self.waiting is None:
 +                self.waiting = number
-+            else:
++            elif number is not None:
 +                dropped.append(number)
-+        elif self.waiting is not None and not read:
-+            write = self.waiting
-+            self.waiting = None
-+            if number is not None:
-+                dropped.append(number)
-+        elif not read:
++        elif self.waiting is not None:
++            write, self.waiting = self.waiting, number
++        else:
 +            write = number
 +
 +        full_event = False
++        overwritten = None
 +        if write is not None and full and not self.wrap:
 +            dropped.append(write)
 +            write = None
 +        elif write is not None:
 +            full_event = len(self.held) == 127
 +            if len(self.held) == 128:
-+                self.overwritten.append(self.held.popleft())
-+            self.held.append(write)
++                overwritten = self.held.popleft()[1]
++                self.overwritten.append(overwritten)
++            self.held.append((self.stored, write))
++            self.entries[self.next_entry()] = write
 +            self.stored += 1
 +        self.dropped += dropped
-+        return write, dropped, released, full_event
++        return write, dropped, released, overwritten, full_event
 +
 +
 +def check_with_ledger(log, ledger, result, expected):
-+    write, dropped, released, full_event = expected
++    write, dropped, released, overwritten, full_event = expected
 +    assert stored_numbers(result) == ([] if write is None else [write])
 +    assert numbers_of(result.dropped) == dropped
 +    assert result.released == len(released)
++    assert (None if result.overwritten is None else result.overwritten[3]) == overwritten
 +    assert result.full_event == full_event
 +    held, next_entry, full, count = state_fields(log)
 +    assert (held, next_entry, full) == (len(ledger.held), ledger.next_entry(), int(held == 128))
 +    assert count == min(len(ledger.dropped), 0xFFFF)
-+    assert held_numbers(log) == list(ledger.held)
++    assert held_numbers(log) == ledger.numbers()
 +
 +
 +# release 1.0 behaviour
@@ -307,6 +352,7 @@ diff -ru a/model/test_model.py b/model/test_model.py
 +    assert log.oldest == 22
 +    assert [log.memory[i][3] for i in range(128)] == list(range(128, 150)) + list(range(22, 128))
 +    assert [n for n, result in enumerate(results) if result.full_event] == [127]
++    assert numbers_of(result.overwritten for result in results[128:]) == list(range(22))
 +    assert log.status == FULL
 +
 +
@@ -339,12 +385,31 @@ diff -ru a/model/test_model.py b/model/test_model.py
 +    assert result.waiting == log_record(10) and result.stored == []
 +    assert log.holding == log_record(3) and log.held == 10
 +
-+    # the waiting record takes the next cycle, so a record there finds the buffer full
++    # the waiting record is written in the next cycle, and the buffer takes the one there
 +    result = log.cycle(log_record(11))
-+    assert result.stored == [(10, log_record(10))]
-+    assert result.dropped == [log_record(11)]
-+    assert state_fields(log) == (11, 11, 0, 1)
-+    assert log.cycle(log_record(12)).stored == [(11, log_record(12))]
++    assert result.stored == [(10, log_record(10))] and result.waiting == log_record(11)
++    assert result.dropped == [] and state_fields(log) == (11, 11, 0, 0)
++    result = log.cycle()
++    assert result.stored == [(11, log_record(11))] and log.buffer is None
++    assert log.cycle(log_record(12)).stored == [(12, log_record(12))]
++
++
++def test_record_write_timing():
++    # a record presented in cycle t carries TIME t - 7 in word 3
++    log = new_log()
++    reads = {100: 5, 103: 6}
++    delays = {}
++    dropped = []
++    for cycle in range(95, 110):
++        record = None if cycle in (105, 107, 108, 109) else log_record(cycle - 7)
++        result = log.cycle(record, read=reads.get(cycle))
++        delays.update((words[3], cycle - words[3]) for _, words in result.stored)
++        dropped += numbers_of(result.dropped)
++
++    assert delays == {88: 7, 89: 7, 90: 7, 91: 7, 92: 7, 93: 8, 94: 8, 95: 9, 97: 8, 99: 7}
++    assert dropped == [96]
++    assert state_fields(log) == (10, 10, 0, 1) and log.status == DROP
++    assert numbers_of(log.memory[:10]) == list(range(88, 96)) + [97, 99]
 +
 +
 +def test_log_clear_and_disable():
@@ -359,6 +424,27 @@ diff -ru a/model/test_model.py b/model/test_model.py
 +    log.control = 0
 +    result = log.cycle(log_record(132))
 +    assert result.lost == [log_record(132)] and state_fields(log) == (1, 1, 0, 0)
++
++
++def test_clear_returns_next_entry_to_zero():
++    for wrap in (False, True):
++        log = new_log(wrap=wrap)
++        present(log, 0, 50)
++        log.cycle(read=7)
++        log.cycle(log_record(50))
++        result = log.cycle(log_record(51), clear=True)
++        assert result.lost == [log_record(51)]
++        assert log.state == 0 and log.oldest == 0 and log.buffer is None
++        assert log.cycle(log_record(52)).stored == [(0, log_record(52))]
++
++    # a clear is a mark, so overwrites before it do not count
++    log = new_log(wrap=True)
++    present(log, 0, 128)
++    read_oldest(log)
++    present(log, 128, 30)
++    log.cycle(clear=True)
++    present(log, 200, 10)
++    assert log.cycle(consume=10).released == 10 and log.held == 0
 +
 +
 +def test_log_drop_count_saturates():
@@ -414,6 +500,29 @@ diff -ru a/model/test_model.py b/model/test_model.py
 +    assert held_numbers(log) == [11] and log.oldest == 11
 +
 +
++def test_consume_meets_buffered_record():
++    log = new_log()
++    present(log, 0, 10)
++    log.cycle(log_record(10), read=0)
++    present(log, 11, 37)
++    assert log.buffer == log_record(47) and log.held == 47
++
++    result = log.cycle(log_record(48), consume=5)
++    assert result.released == 5
++    assert result.stored == [(47, log_record(47))] and result.waiting == log_record(48)
++    assert state_fields(log) == (43, 48, 0, 0) and log.oldest == 5
++    assert held_numbers(log) == list(range(5, 48))
++
++    # a consume of everything keeps the buffered record written in its cycle
++    log.cycle(log_record(49), read=1)
++    result = log.cycle(log_record(50), consume=255)
++    assert result.released == 43 and result.stored == [(48, log_record(48))]
++    assert held_numbers(log) == [48] and log.buffer == log_record(50)
++    assert result.dropped == [] and log.dropped == 1
++    log.cycle()
++    assert held_numbers(log) == [48, 50] and log.buffer is None
++
++
 +def test_consume_full_stop_mode_with_record():
 +    for n in (1, 5, 127, 128, 255):
 +        log = new_log()
@@ -436,10 +545,11 @@ diff -ru a/model/test_model.py b/model/test_model.py
 +    for n in (0, 1, 2, 64, 127, 128, 129, 255):
 +        log = new_log(wrap=True)
 +        present(log, 0, 130)
-+        assert log.oldest == 2 and log.full
++        assert read_oldest(log)[0] == 2 and log.full
 +        result = log.cycle(log_record(130), consume=n)
 +        assert result.released == min(n, 128)
 +        assert result.stored == [(2, log_record(130))] and result.dropped == []
++        assert (result.overwritten is None) == (n != 0)
 +
 +        if n == 0:
 +            held = 128
@@ -482,6 +592,7 @@ diff -ru a/model/test_model.py b/model/test_model.py
 +    # in wrap mode the record of the consume cycle itself takes the entry
 +    log = new_log(wrap=True)
 +    present(log, 0, 130)
++    read_oldest(log)
 +    log.cycle(read=2)
 +    log.cycle()
 +    assert log.cycle(log_record(130), consume=3).stored == [(2, log_record(130))]
@@ -504,10 +615,113 @@ diff -ru a/model/test_model.py b/model/test_model.py
 +
 +    log = new_log(wrap=True)
 +    present(log, 0, 200)
-+    assert log.oldest == 72
++    assert read_oldest(log)[0] == 72
 +    log.cycle(consume=100)
 +    assert log.oldest == 44 and log.memory[44][3] == 172
 +    assert held_numbers(log) == list(range(172, 200))
++
++
++# release 1.1 marks and overwrites
++
++def test_drain_wrap_mode_with_overwrites():
++    log = new_log(wrap=True)
++    present(log, 1, 100)
++    oldest, _ = read_oldest(log)
++    assert (oldest, log.state & 0xFF) == (0, 100)
++    read = [read_entry(log, entry) for entry in range(50)]
++
++    results = present(log, 101, 40)
++    assert numbers_of(result.overwritten for result in results[28:]) == list(range(1, 13))
++    assert state_fields(log) == (128, 12, 1, 0)
++    read += [read_entry(log, entry) for entry in range(50, 100)]
++    assert read == list(range(1, 101))
++
++    result = log.cycle(consume=100)
++    assert result.released == 88
++    assert state_fields(log) == (40, 12, 0, 0) and log.oldest == 100
++    assert held_numbers(log) == list(range(101, 141))
++
++
++def test_mark_at_reset():
++    log = new_log(wrap=True)
++    present(log, 0, 130)
++    assert log.cycle(consume=128).released == 126
++    assert held_numbers(log) == [128, 129]
++
++    log.reset()
++    log.control = 3
++    present(log, 300, 10)
++    assert log.cycle(consume=10).released == 10
++
++
++def test_consume_within_overwrites():
++    for n, released in ((1, 0), (12, 0), (20, 0), (21, 1), (128, 108)):
++        log = new_log(wrap=True)
++        present(log, 0, 128)
++        assert read_oldest(log)[0] == 0
++        present(log, 128, 20)
++        result = log.cycle(consume=n)
++        assert result.released == released
++        assert state_fields(log) == (128 - released, 20, int(released == 0), 0)
++        assert log.oldest == (20 + released) % 128
++
++    # the consume that released nothing is itself the mark for the next one
++    log = new_log(wrap=True)
++    present(log, 0, 128)
++    read_oldest(log)
++    present(log, 128, 20)
++    log.cycle(consume=20)
++    log.cycle()
++    assert log.cycle(consume=5).released == 5
++    assert held_numbers(log) == list(range(25, 148))
++
++    # the count of overwrites has no ceiling
++    log = new_log(wrap=True)
++    present(log, 0, 128)
++    read_oldest(log)
++    present(log, 128, 300)
++    assert log.cycle(consume=255).released == 0
++    assert log.held == 128 and log.oldest == 44
++
++
++def test_overwrite_in_oldest_read_cycle():
++    log = new_log(wrap=True)
++    present(log, 0, 128)
++    oldest, result = read_oldest(log, log_record(128))
++    assert oldest == 0 and result.overwritten == log_record(0)
++    read = [read_entry(log, (oldest + i) % 128) for i in range(128)]
++    assert read == [128] + list(range(1, 128))
++
++    # record 128 came after the mark and was read in entry 0 ahead of its turn
++    result = log.cycle(consume=128)
++    assert result.released == 127
++    assert held_numbers(log) == [128] and log.oldest == 0
++
++    # one cycle earlier the overwrite is behind the mark
++    log = new_log(wrap=True)
++    present(log, 0, 129)
++    oldest, result = read_oldest(log)
++    assert oldest == 1 and result.overwritten is None
++    read = [read_entry(log, (oldest + i) % 128) for i in range(128)]
++    assert read == list(range(1, 129))
++    assert log.cycle(consume=128).released == 128 and log.held == 0
++
++
++def test_overwrite_in_consume_cycle():
++    log = new_log(wrap=True)
++    present(log, 0, 128)
++    read_oldest(log)
++    present(log, 128, 5)
++    result = log.cycle(log_record(133), consume=5)
++    assert result.released == 0 and result.overwritten == log_record(5)
++    assert result.stored == [(5, log_record(133))] and not result.full_event
++    assert state_fields(log) == (128, 6, 1, 0)
++
++    # that overwrite counts against the next consume, which marks from record 5
++    log.cycle()
++    result = log.cycle(consume=10)
++    assert result.released == 9
++    assert held_numbers(log) == list(range(15, 134)) and log.oldest == 15
 +
 +
 +def test_full_status_after_release():
@@ -532,8 +746,33 @@ diff -ru a/model/test_model.py b/model/test_model.py
 +
 +    log = new_log(wrap=True)
 +    present(log, 0, 130)
++    read_oldest(log)
 +    assert log.cycle(log_record(130), consume=1).full_event
 +    assert not log.cycle(log_record(131)).full_event
++
++
++def test_full_status_not_set_by_overwrite():
++    log = new_log(wrap=True)
++    results = present(log, 0, 300)
++    assert [n for n, result in enumerate(results) if result.full_event] == [127]
++    log.cycle(status_clear=FULL)
++    present(log, 300, 50)
++    assert not log.status & FULL
++
++    # n less the overwrites releases one, so the consume cycle's record fills the log again
++    read_oldest(log)
++    present(log, 350, 3)
++    result = log.cycle(log_record(353), consume=4)
++    assert result.released == 1 and result.overwritten is None
++    assert result.full_event and log.status == FULL
++    log.cycle(status_clear=FULL)
++
++    # released nothing, so the record overwrites
++    read_oldest(log)
++    present(log, 354, 3)
++    result = log.cycle(log_record(357), consume=3)
++    assert result.released == 0 and result.overwritten is not None
++    assert not result.full_event and not log.status & FULL
 +
 +
 +def test_fill_threshold():
@@ -573,8 +812,28 @@ diff -ru a/model/test_model.py b/model/test_model.py
 +        assert log.full and not log.status & FILL
 +
 +
-+def drain_software(rng):
-+    """Software draining the log, one yield for each transfer, receiving its read data."""
++def test_clear_with_threshold():
++    log = new_log()
++    present(log, 0, 100)
++    assert log.status == 0
++
++    log.control = 1 | (64 << 8)
++    log.cycle(log_record(100), clear=True)
++    assert log.state == 0 and not log.status & FILL
++    log.cycle()
++    assert not log.status & FILL
++
++    present(log, 0, 64)
++    assert not log.status & FILL
++    log.cycle()
++    assert log.status & FILL
++
++
++# random drain runs
++
++def drain_software(rng, overrun):
++    """Software draining the log, one yield for each transfer, receiving its read data.
++    With overrun it sometimes consumes more than it read."""
 +    while True:
 +        oldest = yield ("oldest",)
 +        held = (yield ("state",)) & 0xFF
@@ -583,80 +842,119 @@ diff -ru a/model/test_model.py b/model/test_model.py
 +            entry = (oldest + i) % 128
 +            yield ("read", entry, i)
 +            yield ("word", 3, i)
-+        yield ("consume", rng.choice([count, count, count, 0, count + rng.randint(1, 3), 255]))
++        if overrun:
++            yield ("consume", rng.choice([count, count, count, 0, count + rng.randint(1, 3), 255]))
++        else:
++            yield ("consume", rng.choice([count, count, count, 0, rng.randint(0, count)]))
 +
 +
-+def test_drain_random_stop_mode():
-+    rng = random.Random(13)
++def drain_run(wrap, seed, overrun, cycles):
++    rng = random.Random(seed)
 +    threshold = 96
-+    log = new_log(threshold=threshold)
-+    ledger = LogLedger()
-+    software = drain_software(rng)
++    log = new_log(wrap=wrap, threshold=threshold)
++    ledger = LogLedger(wrap)
++    software = drain_software(rng, overrun)
 +    transfer = next(software)
 +    access = 5
 +    consume_cycle = None
 +    consume_count = 0
 +    presented = []
++    read_by_software = set()
 +    seen = collections.Counter()
 +    rate = 0.0
 +
-+    for cycle in range(48000):
++    for cycle in range(cycles):
 +        if cycle % 400 == 0:
-+            rate = rng.choice([0.0, 0.01, 0.03, 0.06, 0.1, 0.5, 1.0]) if cycle < 36000 else 0.0
++            rate = rng.choice([0.0, 0.01, 0.03, 0.06, 0.1, 0.5, 1.0]) if cycle < cycles - 12000 else 0.0
 +        number = len(presented) if rng.random() < rate else None
 +        if number is not None:
 +            presented.append(number)
 +
 +        read = None
++        oldest_read = False
 +        consume = consume_count if cycle == consume_cycle else 0
 +        data = None
 +        if cycle == access:
 +            kind = transfer[0]
 +            if kind == "oldest":
 +                data = log.oldest
++                oldest_read = True
 +            elif kind == "state":
 +                data = log.state
 +            elif kind == "read":
 +                read = transfer[1]
 +            elif kind == "word":
 +                data = log.holding_word(transfer[1])
-+                assert data == ledger.held[transfer[2]]
++                read_by_software.add(data)
++                if not wrap:
++                    assert data == ledger.numbers()[transfer[2]]
 +            else:
 +                consume_cycle = cycle + 1
 +                consume_count = transfer[1]
 +
 +        held_at_start = log.held
-+        expected = ledger.cycle(number, read is not None, consume)
++        buffered = log.buffer is not None
++        overwrites = log.overwrites
++        releasable = held_numbers(log) if consume else []
++        expected = ledger.cycle(number, read is not None, consume, oldest_read)
 +        record = None if number is None else log_record(number)
-+        result = log.cycle(record, read=read, consume=consume)
++        result = log.cycle(record, read=read, consume=consume, oldest_read=oldest_read)
 +        check_with_ledger(log, ledger, result, expected)
++        released = releasable[:result.released]
++        assert released == expected[2]
 +        if held_at_start >= threshold:
 +            assert log.status & FILL
 +        if not log.status & DROP:
 +            assert not ledger.dropped
++        if wrap and not overrun:
++            assert read_by_software.issuperset(released)
 +
 +        # what the cycle covered
 +        if consume:
 +            seen["consume"] += 1
 +            seen["consume above held"] += consume > held_at_start
 +            seen["consume with record"] += bool(result.stored)
++            seen["consume with buffered record"] += buffered and bool(result.stored)
++            seen["consume drops buffered record"] += buffered and bool(result.dropped)
 +            seen["consume of full log"] += held_at_start == 128
++            seen["consume after overwrites"] += overwrites > 0 and result.released > 0
++            seen["consume within overwrites"] += overwrites >= consume
++            seen["overwrite in consume cycle"] += result.overwritten is not None
++        if oldest_read:
++            seen["overwrite in oldest read cycle"] += result.overwritten is not None
 +        if result.dropped:
-+            seen["buffer drop" if read is None and result.stored else "full drop"] += 1
-+
++            seen["buffer drop" if read is not None else "full drop"] += 1
 +        if read is not None:
-+            data = log.holding_word(0)
-+            assert data == log_record(ledger.held[transfer[2]])[0]
++            assert log.holding == log_record(ledger.entries[read])
++            seen["read of newer record"] += log.holding[3] != ledger.numbers()[transfer[2]]
 +        if cycle == access:
 +            transfer = software.send(data)
 +            access = cycle + rng.randint(5, 8)
 +
 +    assert not ledger.held and log.held == 0
-+    assert sorted(ledger.released + ledger.dropped) == presented
++    assert sorted(ledger.released + ledger.dropped + ledger.overwritten) == presented
 +    assert ledger.released == sorted(ledger.released)
 +    assert log.dropped == len(ledger.dropped)
++    return ledger, seen
++
++
++def test_drain_random_stop_mode():
++    ledger, seen = drain_run(wrap=False, seed=13, overrun=True, cycles=120000)
++    assert not ledger.overwritten
 +    assert all(seen[name] for name in ("consume above held", "consume with record",
-+                                       "consume of full log", "buffer drop", "full drop"))
++                                       "consume with buffered record",
++                                       "consume drops buffered record", "consume of full log",
++                                       "buffer drop", "full drop"))
++
++
++def test_drain_random_wrap_mode():
++    ledger, seen = drain_run(wrap=True, seed=14, overrun=False, cycles=120000)
++    assert ledger.overwritten and ledger.released
++    assert all(seen[name] for name in ("consume with record", "consume with buffered record",
++                                       "consume of full log", "consume after overwrites",
++                                       "consume within overwrites", "overwrite in consume cycle",
++                                       "overwrite in oldest read cycle", "read of newer record",
++                                       "buffer drop"))
 +
 +
  def main():
