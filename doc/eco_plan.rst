@@ -46,8 +46,9 @@ cycle:
    * - ``overwrite``
      - a record is stored and ``kept`` is 128
    * - ``overwritten`` next
-     - ``overwrite`` at a mark, else one more for each ``overwrite``,
-       saturating at 128
+     - ``overwrite`` at a mark (a consume of 0 is none), else one more
+       for each ``overwrite``, saturating at 255, which no consume count
+       exceeds
    * - ``oldest``
      - ``next_entry - held[6:0]``, modulo 128
 

@@ -603,8 +603,9 @@ since the mark have taken the first ``m`` of those ``n``. The consume
 therefore releases the ``n - m`` oldest of the records that the log holds at
 the start of the consume cycle, none when ``m`` is ``n`` or more, and all of
 them when it holds fewer. In stop mode ``m`` is always 0. A write of 0 changes
-nothing. A read of ``LOG_OLDEST`` marks the log as it stands at the start of
-its access cycle, so an overwrite in that cycle counts in ``m``.
+nothing and is not a mark. A read of ``LOG_OLDEST`` marks the log as it
+stands at the start of its access cycle, so an overwrite in that cycle counts
+in ``m``.
 
 A record written in the consume cycle is never released by it. It is stored
 as in release 1.0, with the records held counted before the release. This

@@ -122,9 +122,9 @@ diff -ruN a/rtl/fei_log.sv b/rtl/fei_log.sv
 +      full_event <= store & (kept == 8'd127);
        drop_event <= overflow | (commit & ~store);
 +      held <= kept;
-+      if (oldest_read || consume) begin
++      if (oldest_read || (consume && consume_count != 8'd0)) begin
 +        overwritten <= {7'd0, overwrite};
-+      end else if (overwrite && overwritten != 8'd128) begin
++      end else if (overwrite && overwritten != 8'd255) begin
 +        overwritten <= overwritten + 8'd1;
 +      end
        if (store) begin
