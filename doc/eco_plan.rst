@@ -31,13 +31,14 @@ cycle:
 
    * - signal
      - function
-   * - ``consumable``
-     - the consume count less ``overwritten``, 0 at least
-   * - ``released``
-     - 0 without a consume, else the smaller of ``consumable`` and the
-       records held
+   * - released
+     - 0 without a consume, else the consume count less ``overwritten`` (0
+       at least), but no more than the records held
    * - ``kept``
-     - ``held - released``
+     - ``held - released``, formed as ``held + overwritten - count``, 0 at
+       least, or ``held`` when the count is not above ``overwritten``. One
+       three-input sum replaces a compare, a select and a subtract in series,
+       which missed the link clock by 17 ps at SS on the first ECO layout
    * - ``held`` next
      - ``kept + 1`` when a record is stored and ``kept`` is below 128, else
        ``kept``

@@ -85,27 +85,27 @@ diff -ruN a/rtl/fei_log.sv b/rtl/fei_log.sv
    output logic         full_event,
    output logic         drop_event
  );
-@@ -31,6 +35,11 @@
+@@ -31,6 +35,10 @@
    logic         overflow;
    logic [6:0]   next_entry;
    logic [7:0]   held;
 +  logic [7:0]   overwritten;
-+  logic [7:0]   consumable;
-+  logic [7:0]   released;
++  logic [9:0]   balance;
 +  logic [7:0]   kept;
 +  logic         overwrite;
    logic [15:0]  dropped;
    logic [127:0] write_record;
    logic         read_pending;
-@@ -69,21 +78,35 @@
+@@ -69,21 +77,36 @@
      buffer_record <= record;
    end
  
 +  // A consume counts from the oldest record as last read or consumed. Records that wrap
 +  // mode has overwritten since then are already gone, so they are taken off the count.
-+  assign consumable = (consume_count > overwritten) ? consume_count - overwritten : 8'd0;
-+  assign released = !consume ? 8'd0 : ((consumable > held) ? held : consumable);
-+  assign kept = held - released;
++  // The records kept are held + overwritten - count, at least 0, in one three-input sum
++  // rather than a compare, a select and a subtract in series.
++  assign balance = {2'b00, held} + {2'b00, overwritten} - {2'b00, consume_count};
++  assign kept = (!consume || consume_count <= overwritten) ? held : (balance[9] ? 8'd0 : balance[7:0]);
 +  assign overwrite = store & (kept == 8'd128);
 +
    // pointers and counts
