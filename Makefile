@@ -24,7 +24,8 @@ MODELS := $(sort $(wildcard tb/models/*.sv))
 include tools/tools.mk
 
 .PHONY: FORCE release synth floorplan place cts route final views views_1.0 compare_views_1.0 signoff model test \
-        sim_reset sim_scan equiv check_route check_withdrawn check_vt check_lef compare_views clean
+        sim_reset sim_scan equiv check_route check_withdrawn check_vt check_lef compare_views clean \
+        check_floorplan_eco eco_checks release_checks
 
 # Each stage depends on a stamp that holds the digest of its inputs' content and settings.
 # The stamp is recomputed on every run but rewritten only when the digest changes, so a
@@ -215,21 +216,54 @@ VT_DEF ?= $(STAGE_DIR)/6_final.def
 check_vt: $(VT_DEF)
 	python3 scripts/check_vt_mix.py $(VT_DEF) --max-slvt-percent 28
 
-# every part runs even after a failure, and any failure fails the target, so that one run
-# reports every miss; the sign-off figures are compared with runs/signoff.csv, and
-# SIGNOFF_ARGS="--record -j 8" writes them anew
+# own checks on the release 1.1 layout, each of which runs even after a failure
+ECO_REPORTS = $(BUILD)/eco/reports
+
+check_floorplan_eco: $(BUILD)/eco/6_final.odb
+	@mkdir -p $(BUILD)/eco/logs
+	$(layout_env) FLOW_RESULTS=$(abspath $(BUILD)/eco) CHECK_DATABASE=$(abspath $(BUILD)/eco)/6_final.odb \
+	  $(LAYOUT) scripts/check_floorplan.tcl > $(BUILD)/eco/logs/check_floorplan.log 2>&1 \
+	  || { grep -E '^(PASS|FAIL)|failed' $(BUILD)/eco/logs/check_floorplan.log; exit 1; }
+	grep -E '^(PASS|FAIL)|failed' $(BUILD)/eco/logs/check_floorplan.log
+
+eco_checks:
+	status=0; \
+	$(MAKE) sim_reset SIM_NETLIST=$(BUILD)/eco/6_final.v SIM_DIR=$(BUILD)/sim_eco || status=1; \
+	$(MAKE) sim_scan SCAN_NETLIST=$(BUILD)/eco/6_final.v SCAN_CHAINS=$(BUILD)/eco/scan_chains.txt \
+	  SIM_DIR=$(BUILD)/sim_eco || status=1; \
+	$(MAKE) check_floorplan_eco || status=1; \
+	$(MAKE) check_vt VT_DEF=$(BUILD)/eco/6_final.def || status=1; \
+	$(MAKE) check_route ROUTE_SUMMARY=$(ECO_REPORTS)/6_final.summary.rpt ROUTE_DRC=$(ECO_REPORTS)/3_eco_route_drc.rpt \
+	  || status=1; \
+	$(PYTHON) scripts/check_withdrawn.py $(BUILD)/eco/6_final.v $(BUILD)/eco/6_final.def || status=1; \
+	$(MAKE) views compare_views || status=1; \
+	exit $$status
+
+release_checks:
+	status=0; \
+	$(MAKE) sim_reset SIM_NETLIST=$(STAGE_DIR)/6_final.v || status=1; \
+	for check in sim_scan check_floorplan check_vt check_route views_1.0 compare_views_1.0; do \
+	  $(MAKE) $$check || status=1; \
+	done; \
+	exit $$status
+
+# Release 1.0 and its ECO, release 1.1, are rebuilt from a clean build folder, and each gets
+# its sign-off run and the project's own checks. Every part runs even after a failure, and any
+# failure fails the target. The sign-off figures are compared with runs/signoff.csv, and
+# SIGNOFF_ARGS="--record -j 8" writes them anew.
 SIGNOFF_ARGS ?= -j $(THREADS)
 
 signoff:
 	git diff --quiet HEAD || echo "note: the checkout has uncommitted changes"
-	rm -rf $(STAGE_DIR) $(RELEASE_DIR) $(HASH_DIR) $(SIM_DIR) $(VIEWS_DIR) $(EQUIV_DIR)
+	rm -rf $(BUILD)/fei $(BUILD)/eco $(RELEASE_DIR) $(HASH_DIR) $(SIM_DIR) $(BUILD)/sim_eco $(VIEWS_DIR) \
+	  $(BUILD)/views_1.0 $(EQUIV_DIR)
 	$(MAKE) final
+	$(MAKE) eco_layout
 	status=0; \
 	signoff run signoff/fei.toml $(SIGNOFF_ARGS) || status=1; \
-	$(MAKE) sim_reset SIM_NETLIST=$(STAGE_DIR)/6_final.v || status=1; \
-	for check in sim_scan check_floorplan check_vt check_route views compare_views; do \
-	  $(MAKE) $$check || status=1; \
-	done; \
+	$(MAKE) release_checks || status=1; \
+	signoff run signoff/fei_eco.toml $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) eco_checks || status=1; \
 	echo "make signoff: $$([ $$status -eq 0 ] && echo every part passed || echo a part failed)"; \
 	exit $$status
 

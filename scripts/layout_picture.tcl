@@ -15,6 +15,24 @@ if {[info exists ::env(PICTURE_CELLS_ONLY)]} {
   }
 }
 
+# cells named in a file, one a line, drawn highlighted; highlights need the GUI's display
+if {[info exists ::env(PICTURE_HIGHLIGHT)]} {
+  if {![gui::enabled]} { error "highlighted cells need the GUI, under a virtual display" }
+  set block [ord::get_db_block]
+  set channel [open $::env(PICTURE_HIGHLIGHT)]
+  while {[gets $channel name] >= 0} {
+    set inst [$block findInst [string map {\\ {}} $name]]
+    if {$inst ne "NULL"} { gui::highlight_inst [$inst getName] 0 }
+  }
+  close $channel
+}
+
+# a window of the die, x1 y1 x2 y2 in um
+if {[info exists ::env(PICTURE_AREA)]} { lappend options -area $::env(PICTURE_AREA) }
+
 set width 1200
 if {[info exists ::env(PICTURE_WIDTH)]} { set width $::env(PICTURE_WIDTH) }
 save_image -width $width {*}$options $::env(PICTURE_FILE)
+
+# the GUI stays open after its script unless told
+if {[gui::enabled]} { exit }

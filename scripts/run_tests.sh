@@ -111,5 +111,18 @@ if [ -f build/fei/6_final.v ] && [ -z "$stopped" ]; then
 fi
 step equiv "$make" equiv
 
+# release 1.1, the ECO on the routed release 1.0 database
+stage eco_source
+step eco_bench signoff run signoff/fei_eco.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_eco_bench
+stage eco_synth
+stage eco_logic
+stage eco_place
+stage eco_route
+if [ -f build/eco/3_eco_route.odb ] && [ -z "$stopped" ]; then
+  step eco_route_check "$make" check_route ROUTE_SUMMARY=build/eco/reports/3_eco_route.summary.rpt \
+    ROUTE_DRC=build/eco/reports/3_eco_route_drc.rpt
+fi
+step eco_equiv "$make" eco_equiv
+
 echo "$passed passed, $failed failed, $open open"
 [ "$failed" -eq 0 ]
