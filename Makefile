@@ -72,6 +72,7 @@ synth: $(STAGE_DIR)/1_synth.v $(STAGE_DIR)/1_synth.sdc
 
 # layout stages: floorplan, place, cts, route, final
 -include flow/layout.mk
+include eco/eco.mk
 
 final: $(STAGE_DIR)/6_final.checked
 
