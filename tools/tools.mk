@@ -25,6 +25,3 @@ EQUIV = EQUIV_LIBS="$(EQUIV_LIBS)" THREADS=$(THREADS) tools/equiv.sh
 # open tools: GDS merge and layout pictures
 KLAYOUT = klayout
 VIEWER = openroad -no_init -no_splash -exit
-
-# registers whose next state differs between two netlists
-ECO_COMPARE = EQUIV_LIBS="$(EQUIV_LIBS)" THREADS=$(THREADS) tools/eco_compare.sh
