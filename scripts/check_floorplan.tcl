@@ -153,12 +153,18 @@ if {[catch {
       }
     }
   }
+  set shapes [odb::dbWireShapeItr]
+  set shape [odb::dbShape]
   foreach net [$block getNets] {
     if {[$net getSigType] in {POWER GROUND}} continue
     set wire [$net getWire]
     if {$wire eq "NULL"} continue
-    foreach layer [$wire getLayers] {
-      if {[$layer getRoutingLevel] > [$top_layer getRoutingLevel]} { lappend high [$net getName]; break }
+    $shapes begin $wire
+    while {[$shapes next $shape]} {
+      if {![$shape isVia] && [[$shape getTechLayer] getRoutingLevel] > [$top_layer getRoutingLevel]} {
+        lappend high [$net getName]
+        break
+      }
     }
   }
   set limit [exec grep -A2 {^\[routing\]} [file join $project_dir signoff fei.limits.toml]]
