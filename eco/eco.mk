@@ -1,10 +1,12 @@
+include tools/eco.mk
+
 ECO_DIR := $(BUILD)/eco
 ECO_SOURCE := $(ECO_DIR)/src
 ECO_PATCHES := $(sort $(wildcard eco/*.patch))
 ECO_RTL := $(patsubst rtl/%,$(ECO_SOURCE)/rtl/%,$(RTL))
 ECO_INPUTS := $(wildcard rtl/*.sv tb/*.sv tb/models/*.sv model/*.py model/*.m model/*.mk)
 
-.PHONY: eco_source eco_synth eco_logic
+.PHONY: eco_source eco_synth eco_logic eco_place eco_route eco eco_equiv eco_check
 
 # patched sources
 $(eval $(call stage_inputs,eco_source,design.json scripts/eco_source.py $(ECO_PATCHES) $(ECO_INPUTS)))
@@ -36,20 +38,101 @@ ECO_LEFS = $(cell_lefs) $(foreach macro,$(RELEASED),$(RELEASE_DIR)/lef/$(macro).
 ECO_CUT := $(ECO_DIR)/compare/cut
 
 $(eval $(call stage_inputs,eco_compare,$(STAGE_DIR)/1_synth.v $(ECO_DIR)/1_synth.v scripts/eco_logic.py \
-  tools/eco_compare.sh tools/tools.mk $(RELEASE_DIR)/manifest.txt))
+  tools/eco_compare.sh tools/eco.mk tools/tools.mk $(RELEASE_DIR)/manifest.txt))
 
 $(ECO_DIR)/changed_points.txt: $(HASH_DIR)/eco_compare.sha
 	$(PYTHON) scripts/eco_logic.py cut --release $(STAGE_DIR)/1_synth.v --patched $(ECO_DIR)/1_synth.v \
 	  --lef $(ECO_LEFS) --out $(ECO_CUT)
 	$(ECO_COMPARE) $(TOP) $(ECO_CUT)/release.v $(ECO_CUT)/patched.v $(ECO_DIR)/compare/run $@
 
-# the changed and new registers' cones, copied from the patched netlist
-$(eval $(call stage_inputs,eco_logic,$(ECO_DIR)/changed_points.txt $(STAGE_DIR)/1_synth.v $(ECO_DIR)/1_synth.v \
+# The cones are copied from a second synthesis of the patched RTL at a shorter link period.
+# Copied into free sites away from the registers they join, and read through isolation
+# buffers, cones built for the full period missed it by up to 75 ps after repair.
+ECO_CONE_PERIOD ?= 640
+ECO_CONE_DIR := $(ECO_DIR)/cone
+
+$(eval $(call stage_inputs,eco_cone,$(ECO_RTL) tools/synth.tcl tools/tools.mk constraints/func.sdc \
+  $(RELEASE_DIR)/manifest.txt,RULES=$(RULES) SLVT=$(SYNTH_SLVT_GROUPS) PERIOD=$(ECO_CONE_PERIOD)))
+
+$(ECO_CONE_DIR)/1_synth.v: $(HASH_DIR)/eco_cone.sha
+	@mkdir -p $(ECO_CONE_DIR)
+	rm -rf $(ECO_CONE_DIR)/stages
+	sed 's/^create_clock -name clk_link -period [0-9.]* /create_clock -name clk_link -period $(ECO_CONE_PERIOD) /' \
+	  constraints/func.sdc > $(ECO_CONE_DIR)/func.sdc
+	grep -q -- '-name clk_link -period $(ECO_CONE_PERIOD) ' $(ECO_CONE_DIR)/func.sdc
+	SYNTH_OUT=$(ECO_CONE_DIR) SYNTH_TOP=$(TOP) SYNTH_RULES=$(RULES) SYNTH_FILES="$(ECO_RTL)" \
+	  SYNTH_SDC=$(ECO_CONE_DIR)/func.sdc $(SYNTH) > $(ECO_CONE_DIR)/synth.log 2>&1 \
+	  || { tail -30 $(ECO_CONE_DIR)/synth.log; exit 1; }
+	cat $(ECO_CONE_DIR)/synth_counts.txt
+
+# the changed and new registers' cones, copied into the release database
+$(eval $(call stage_inputs,eco_logic,$(ECO_DIR)/changed_points.txt $(STAGE_DIR)/1_synth.v $(ECO_CONE_DIR)/1_synth.v \
   scripts/eco_logic.py))
 
 $(ECO_DIR)/eco_patch.txt $(ECO_DIR)/eco_size.txt &: $(HASH_DIR)/eco_logic.sha
-	$(PYTHON) scripts/eco_logic.py patch --release $(STAGE_DIR)/1_synth.v --patched $(ECO_DIR)/1_synth.v \
+	$(PYTHON) scripts/eco_logic.py patch --release $(STAGE_DIR)/1_synth.v --patched $(ECO_CONE_DIR)/1_synth.v \
 	  --changed $(ECO_DIR)/changed_points.txt --lef $(ECO_LEFS) --out $(ECO_DIR)/eco_patch.txt --size $(ECO_DIR)/eco_size.txt
 
 eco_logic: $(ECO_DIR)/eco_patch.txt
 
+# physical ECO on a copy of the release database
+eco_logs := $(ECO_DIR)/logs
+eco_env = FLOW_RESULTS=$(abspath $(ECO_DIR)) FLOW_NETLIST=$(abspath $(ECO_DIR))/1_synth.v \
+  FLOW_SDC=$(abspath constraints/func.sdc) MEMORY_VIEWS=$(abspath $(RELEASE_DIR)) THREADS=$(THREADS) \
+  ECO_PATCH=$(abspath $(ECO_DIR))/eco_patch.txt ECO_CHAINS=$(abspath $(STAGE_DIR))/scan_chains.txt
+
+# $(call run_eco,SCRIPT,LOG)
+define run_eco
+	@mkdir -p $(eco_logs)
+	$(eco_env) $(LAYOUT) $(1) > $(eco_logs)/$(2).log 2>&1 || { tail -20 $(eco_logs)/$(2).log; exit 1; }
+endef
+
+$(ECO_DIR)/0_release.odb: $(STAGE_DIR)/6_final.odb
+	@mkdir -p $(ECO_DIR)
+	cp $< $@
+
+eco_lists := $(foreach list,cells nets new_nets rerouted,$(ECO_DIR)/eco_place_$(list).txt)
+
+$(eval $(call stage_inputs,eco_place,$(ECO_DIR)/0_release.odb $(ECO_DIR)/eco_patch.txt $(STAGE_DIR)/scan_chains.txt \
+  $(layout_common) flow/eco_place.tcl flow/eco_logic.tcl flow/eco_scan.tcl flow/eco_repair.tcl))
+$(eval $(call stage_inputs,eco_route,$(ECO_DIR)/2_eco_place.odb $(eco_lists) $(layout_common) flow/eco_route.tcl \
+  flow/eco_repair.tcl))
+$(eval $(call stage_inputs,eco_final,$(ECO_DIR)/3_eco_route.odb $(ECO_DIR)/eco_place_cells.txt $(ECO_DIR)/eco_fillers.txt \
+  $(layout_common) flow/eco_final.tcl flow/clock_report.tcl))
+
+$(ECO_DIR)/2_eco_place.odb $(ECO_DIR)/scan_chains.txt $(ECO_DIR)/eco_fillers.txt $(eco_lists) &: $(HASH_DIR)/eco_place.sha
+	$(call run_eco,flow/eco_place.tcl,2_eco_place)
+
+$(ECO_DIR)/3_eco_route.odb: $(HASH_DIR)/eco_route.sha
+	$(call run_eco,flow/eco_route.tcl,3_eco_route)
+
+$(ECO_DIR)/6_final.odb $(ECO_DIR)/6_final.def $(ECO_DIR)/6_final.v $(ECO_DIR)/6_final.spef &: $(HASH_DIR)/eco_final.sha
+	$(call run_eco,flow/eco_final.tcl,6_final)
+
+$(eval $(call stage_inputs,eco_gds,$(ECO_DIR)/6_final.odb $(ECO_DIR)/6_final.def scripts/merge_gds.py \
+  $(RELEASE_DIR)/manifest.txt))
+
+$(ECO_DIR)/6_final.gds: $(HASH_DIR)/eco_gds.sha
+	@mkdir -p $(eco_logs)
+	cd $(ECO_DIR) && $(KLAYOUT) -zz -rd def_file=6_final.def -rd out_file=6_final.gds \
+	  -rd tech_file=$(kit)/KLayout/asap7.lyt \
+	  -rd lef_files="$(cell_lefs) $(abspath $(wildcard $(RELEASE_DIR)/lef/*.lef))" \
+	  -rd gds_files="$(cell_gds)" -rd black_boxes="fake*" \
+	  -r $(abspath scripts/merge_gds.py) > logs/6_gds.log 2>&1 || { tail -5 logs/6_gds.log; exit 1; }
+
+eco_place: $(ECO_DIR)/2_eco_place.odb
+eco_route: $(ECO_DIR)/3_eco_route.odb
+eco: $(ECO_DIR)/6_final.gds $(ECO_DIR)/6_final.v
+
+# equivalence of the ECO netlist with the patched RTL
+eco_equiv: $(ECO_DIR)/6_final.v $(ECO_DIR)/1_synth.v
+	$(EQUIV) $(ECO_DIR)/6_final.v $(ECO_DIR)/stages $(EQUIV_DIR)/eco_6_final $(TOP) "$(RULES)" $(ECO_RTL)
+
+# floorplan and scan checks on the ECO layout, against the release outline and netlist
+eco_check: $(ECO_DIR)/6_final.odb $(ECO_DIR)/6_final.v $(ECO_DIR)/scan_chains.txt $(CELL_MODELS)
+	@mkdir -p $(eco_logs)
+	$(eco_env) FLOW_NETLIST=$(abspath $(STAGE_DIR))/1_synth.v CHECK_DATABASE=$(abspath $(ECO_DIR))/6_final.odb \
+	  $(LAYOUT) scripts/check_floorplan.tcl > $(eco_logs)/check_floorplan.log 2>&1 \
+	  || { grep -E '^(PASS|FAIL)|failed' $(eco_logs)/check_floorplan.log; exit 1; }
+	grep -E '^(PASS|FAIL)|failed' $(eco_logs)/check_floorplan.log
+	$(MAKE) sim_scan SCAN_NETLIST=$(ECO_DIR)/6_final.v SCAN_CHAINS=$(ECO_DIR)/scan_chains.txt
