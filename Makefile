@@ -25,7 +25,7 @@ include tools/tools.mk
 
 .PHONY: FORCE release synth floorplan place cts route final views views_1.0 compare_views_1.0 signoff model test \
         sim_reset sim_scan equiv check_route check_withdrawn check_vt check_lef compare_views clean \
-        check_floorplan_eco eco_checks release_checks
+        eco_checks release_checks
 
 # Each stage depends on a stamp that holds the digest of its inputs' content and settings.
 # The stamp is recomputed on every run but rewritten only when the digest changes, so a
@@ -220,19 +220,10 @@ check_vt: $(VT_DEF)
 # own checks on the release 1.1 layout, each of which runs even after a failure
 ECO_REPORTS = $(BUILD)/eco/reports
 
-check_floorplan_eco: $(BUILD)/eco/6_final.odb
-	@mkdir -p $(BUILD)/eco/logs
-	$(layout_env) FLOW_RESULTS=$(abspath $(BUILD)/eco) CHECK_DATABASE=$(abspath $(BUILD)/eco)/6_final.odb \
-	  $(LAYOUT) scripts/check_floorplan.tcl > $(BUILD)/eco/logs/check_floorplan.log 2>&1 \
-	  || { grep -E '^(PASS|FAIL)|failed' $(BUILD)/eco/logs/check_floorplan.log; exit 1; }
-	grep -E '^(PASS|FAIL)|failed' $(BUILD)/eco/logs/check_floorplan.log
-
 eco_checks:
 	status=0; \
 	$(MAKE) sim_reset SIM_NETLIST=$(BUILD)/eco/6_final.v SIM_DIR=$(BUILD)/sim_eco || status=1; \
-	$(MAKE) sim_scan SCAN_NETLIST=$(BUILD)/eco/6_final.v SCAN_CHAINS=$(BUILD)/eco/scan_chains.txt \
-	  SIM_DIR=$(BUILD)/sim_eco || status=1; \
-	$(MAKE) check_floorplan_eco || status=1; \
+	$(MAKE) eco_check SIM_DIR=$(BUILD)/sim_eco || status=1; \
 	$(MAKE) check_vt VT_DEF=$(BUILD)/eco/6_final.def || status=1; \
 	$(MAKE) check_route ROUTE_SUMMARY=$(ECO_REPORTS)/6_final.summary.rpt ROUTE_DRC=$(ECO_REPORTS)/3_eco_route_drc.rpt \
 	  || status=1; \

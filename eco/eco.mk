@@ -6,7 +6,7 @@ ECO_PATCHES := $(sort $(wildcard eco/*.patch))
 ECO_RTL := $(patsubst rtl/%,$(ECO_SOURCE)/rtl/%,$(RTL))
 ECO_INPUTS := $(wildcard rtl/*.sv tb/*.sv tb/models/*.sv model/*.py model/*.m model/*.mk)
 
-.PHONY: eco_source eco_synth eco_logic eco_place eco_route eco eco_equiv eco_check
+.PHONY: eco_source eco_synth eco_logic eco_place eco_route eco_layout eco_equiv eco_check
 
 # patched sources
 $(eval $(call stage_inputs,eco_source,design.json scripts/eco_source.py $(ECO_PATCHES) $(ECO_INPUTS)))
@@ -122,7 +122,7 @@ $(ECO_DIR)/6_final.gds: $(HASH_DIR)/eco_gds.sha
 
 eco_place: $(ECO_DIR)/2_eco_place.odb
 eco_route: $(ECO_DIR)/3_eco_route.odb
-eco: $(ECO_DIR)/6_final.gds $(ECO_DIR)/6_final.v
+eco_layout: $(ECO_DIR)/6_final.gds $(ECO_DIR)/6_final.v
 
 # equivalence of the ECO netlist with the patched RTL
 eco_equiv: $(ECO_DIR)/6_final.v $(ECO_DIR)/1_synth.v

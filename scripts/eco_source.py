@@ -34,6 +34,7 @@ def main():
     source.mkdir(parents=True)
     for folder in FOLDERS:
         shutil.copytree(folder, source / folder, ignore=shutil.ignore_patterns(*GENERATED))
+    shutil.copy("design.json", source / "design.json")
 
     for patch in arguments.patches:
         with open(patch) as handle:
@@ -47,7 +48,7 @@ def main():
         fail(f"rejected hunks in {rejects[0]}")
 
     # the tests and the macro models stay where they are
-    design = json.load(open("design.json"))
+    design = json.load(open(source / "design.json"))
     design["files"] = [patched(path, source) for path in design["files"]]
     design["bench"]["files"] = [patched(path, source) for path in design["bench"]["files"]]
     design["model"] = patched(design["model"], source)
