@@ -6,7 +6,7 @@ ECO_PATCHES := $(sort $(wildcard eco/*.patch))
 ECO_RTL := $(patsubst rtl/%,$(ECO_SOURCE)/rtl/%,$(RTL))
 ECO_INPUTS := $(wildcard rtl/*.sv tb/*.sv tb/models/*.sv model/*.py model/*.m model/*.mk)
 
-.PHONY: eco_source eco_synth eco_logic eco_place eco_route eco_layout eco_equiv eco_check
+.PHONY: eco_source eco_synth eco_logic eco_place eco_route eco_layout eco_equiv eco_check eco_picture
 
 # patched sources
 $(eval $(call stage_inputs,eco_source,design.json scripts/eco_source.py $(ECO_PATCHES) $(ECO_INPUTS)))
@@ -136,3 +136,15 @@ eco_check: $(ECO_DIR)/6_final.odb $(ECO_DIR)/6_final.v $(ECO_DIR)/scan_chains.tx
 	  || { grep -E '^(PASS|FAIL)|failed' $(eco_logs)/check_floorplan.log; exit 1; }
 	grep -E '^(PASS|FAIL)|failed' $(eco_logs)/check_floorplan.log
 	$(MAKE) sim_scan SCAN_NETLIST=$(ECO_DIR)/6_final.v SCAN_CHAINS=$(ECO_DIR)/scan_chains.txt
+
+# picture of the ECO's area with its cells highlighted; highlights need the GUI, on a virtual display
+ECO_AREA ?= 5 115 80 185
+VIEWER_GUI = openroad -gui -no_init -no_splash
+
+$(ECO_DIR)/eco_area.png: $(ECO_DIR)/6_final.def $(ECO_DIR)/eco_place_cells.txt scripts/layout_picture.tcl
+	@mkdir -p $(eco_logs)
+	MEMORY_VIEWS=$(abspath $(RELEASE_DIR)) PICTURE_DEF=$< PICTURE_FILE=$@ PICTURE_AREA="$(ECO_AREA)" \
+	  PICTURE_WIDTH=700 PICTURE_CELLS_ONLY=1 PICTURE_HIGHLIGHT=$(ECO_DIR)/eco_place_cells.txt \
+	  xvfb-run -a $(VIEWER_GUI) scripts/layout_picture.tcl > $(eco_logs)/eco_area_picture.log 2>&1
+
+eco_picture: $(ECO_DIR)/eco_area.png
