@@ -1,6 +1,6 @@
 diff -ru a/tb/README.rst b/tb/README.rst
 --- a/tb/README.rst	2026-12-24 21:15:46.960703264 +0000
-+++ b/tb/README.rst	2026-12-24 22:02:55.114496314 +0000
++++ b/tb/README.rst	2026-12-24 23:26:40.430396616 +0000
 @@ -5,7 +5,8 @@
  checks every output against its own models, which are written from the
  Aricant-FEI interface and the retry protocol documents and share no code with
@@ -61,8 +61,8 @@ diff -ru a/tb/README.rst b/tb/README.rst
 +       buffer, and a clear that writes a threshold. The software drain loop on
 +       both logs under random traffic, first slower and then faster than it
 +       drains. A link reset and a fabric reset in each cycle of a consume
-+     - 108,000
-+     - 1.5
++     - 112,000
++     - 1.8
  
  Cycles and seconds are for one run in Verilator on the full design at 10 rules.
  Every run in which a replayed flit raises a monitor event prints
@@ -102,7 +102,7 @@ diff -ru a/tb/README.rst b/tb/README.rst
  simulator (see ``tools/``).
 diff -ru a/tb/fei_tb.sv b/tb/fei_tb.sv
 --- a/tb/fei_tb.sv	2026-12-24 21:15:46.960807209 +0000
-+++ b/tb/fei_tb.sv	2026-12-24 22:04:50.209948175 +0000
++++ b/tb/fei_tb.sv	2026-12-24 23:01:49.863518221 +0000
 @@ -382,7 +382,7 @@
    localparam int MAY_DROP = 1;
    localparam int MUST_IDLE = 2;
@@ -387,7 +387,25 @@ diff -ru a/tb/fei_tb.sv b/tb/fei_tb.sv
      // an entry written just before the read may not have reached the memory yet
      if (expected_cycle >= 0 && log_entry_time[d][entry] > start - 24 && log_count[d] < 128) expected_cycle = -1;
      log_read_low[d] = cyc;
-@@ -2182,6 +2288,8 @@
+@@ -1996,6 +2102,7 @@
+   ahb_result_t op_result;
+   bit [31:0] op_value = 0;
+   longint op_identity = 0;
++  string op_text = "";
+ 
+   initial begin
+     forever begin
+@@ -2007,6 +2114,9 @@
+         3: reg_read_body(op_address, op_value);
+         4: expect_response_body(op_address, op_write, op_size, op_trans, op_flag);
+         5: read_record_body(op_direction, op_entry, op_identity);
++        7: log_expect_body(op_direction, op_text, op_flag);
++        8: read_records_body(op_direction, op_flag);
++        9: drain_once_body(op_direction, op_entry);
+         default: check_time_register_body();
+       endcase
+       op_request = 1'b0;
+@@ -2182,6 +2292,8 @@
      reg_check(14'h10C);
      if (!log_unsure[DS]) reg_check(14'h184);
      if (!log_unsure[US]) reg_check(14'h1A4);
@@ -396,7 +414,7 @@ diff -ru a/tb/fei_tb.sv b/tb/fei_tb.sv
    endtask
  
    task automatic check_rule_registers(int d);
-@@ -2208,7 +2316,7 @@
+@@ -2208,7 +2320,7 @@
    endtask
  
    task automatic clear_status();
@@ -405,7 +423,7 @@ diff -ru a/tb/fei_tb.sv b/tb/fei_tb.sv
    endtask
  
    // vector files
-@@ -3400,7 +3508,7 @@
+@@ -3400,7 +3512,7 @@
        return;
      end
      if (count > 128 || state[15] != (count == 128)) fail_now($sformatf("LOG_STATE %h inconsistent", state));
@@ -414,7 +432,7 @@ diff -ru a/tb/fei_tb.sv b/tb/fei_tb.sv
      log_unsure[d] = 1'b0;
      log_last_add[d] = -1000;
      for (int i = 0; i < count; i++) begin
-@@ -3979,6 +4087,709 @@
+@@ -3979,6 +4091,717 @@
      $display("protocol: %0d cases from the protocol models", cases_run);
    endtask
  
@@ -447,57 +465,114 @@ diff -ru a/tb/fei_tb.sv b/tb/fei_tb.sv
 +    reg_write(log_register(d, 8), count);
 +  endtask
 +
-+  // LOG_STATE, LOG_OLDEST and STATUS against the model
-+  task automatic log_expect(int d, string what);
++  // LOG_STATE, STATUS and, unless the mark must stay, LOG_OLDEST against the model
++  task automatic log_expect_body(int d, string what, bit with_oldest);
 +    bit [13:0] address [3];
 +    string names [3];
 +    address[0] = log_register(d, 4);
-+    address[1] = log_register(d, 12);
-+    address[2] = 14'h008;
++    address[1] = 14'h008;
++    address[2] = log_register(d, 12);
 +    names[0] = "LOG_STATE";
-+    names[1] = "LOG_OLDEST";
-+    names[2] = "STATUS";
-+    for (int i = 0; i < 3; i++) begin
++    names[1] = "STATUS";
++    names[2] = "LOG_OLDEST";
++    for (int i = 0; i < (with_oldest ? 3 : 2); i++) begin
 +      bit known;
 +      bit [31:0] expected = expect_read(address[i], known);
 +      bit [31:0] seen;
-+      reg_read(address[i], seen);
++      reg_read_body(address[i], seen);
 +      if (seen !== expected) fail_now($sformatf("%s, log %0d: %s %h, expected %h", what, d, names[i], seen, expected));
 +    end
 +  endtask
 +
-+  task automatic irq_expect(bit expected, string what);
-+    wait_link(60);
-+    if (irq !== expected) fail_now($sformatf("%s: irq %b, expected %b", what, irq, expected));
-+  endtask
-+
-+  task automatic read_held_records(int d);
++  // every held record, or the oldest two and newest two
++  task automatic read_records_body(int d, bit boundary);
 +    longint identity;
 +    longint previous = -1;
 +    int oldest = log_oldest(d);
 +    int count = log_count[d];
 +    for (int i = 0; i < count; i++) begin
-+      read_record(d, (oldest + i) % 128, identity);
++      if (boundary && i > 1 && i < count - 2) continue;
++      read_record_body(d, (oldest + i) % 128, identity);
 +      if (identity >= 0 && identity <= previous)
 +        fail_now($sformatf("log %0d: held entry %0d gives input cycle %0d after %0d", d, (oldest + i) % 128, identity, previous));
 +      if (identity >= 0) previous = identity;
 +    end
 +  endtask
 +
-+  // oldest two and newest two held records
-+  task automatic read_boundary_records(int d);
-+    longint identity;
-+    int oldest = log_oldest(d);
-+    int count = log_count[d];
-+    int picks [4];
-+    picks[0] = 0;
-+    picks[1] = 1;
-+    picks[2] = count - 2;
-+    picks[3] = count - 1;
-+    for (int i = 0; i < 4; i++) begin
-+      if (picks[i] < 0 || picks[i] >= count || (i > 0 && picks[i] <= picks[i - 1])) continue;
-+      read_record(d, (oldest + picks[i]) % 128, identity);
++  // one pass of the software sequence, checking each record read and LOG_OLDEST
++  task automatic drain_once_body(int d, output int held);
++    bit [31:0] oldest_word;
++    bit [31:0] state;
++    int oldest;
++    reg_read_body(log_register(d, 12), oldest_word);
++    reg_read_body(log_register(d, 4), state);
++    oldest = oldest_word[6:0];
++    held = state[7:0];
++    if (oldest_word !== 32'(drain_oldest[d]))
++      fail_now($sformatf("drain loop, log %0d: LOG_OLDEST %h, expected entry %0d after the last consume", d, oldest_word, drain_oldest[d]));
++    if (7'(state[14:8] - state[7:0]) != 7'(oldest))
++      fail_now($sformatf("drain loop, log %0d: LOG_STATE %h, whose next entry less records held is not LOG_OLDEST %0d", d, state, oldest));
++    for (int i = 0; i < held; i++) begin
++      bit [31:0] words [4];
++      longint identity;
++      int entry = (oldest + i) % 128;
++      for (int w = 0; w < 4; w++) begin
++        ahb_result_t result;
++        ahb_transfer_body(log_address(d, entry, w), 1'b0, 0, 3'd2, 2'b10, result);
++        words[w] = result.data;
++      end
++      identity = identify_record(d, words);
++      if (identity < 0) begin
++        fail_now($sformatf("drain loop, log %0d entry %0d: record %h %h %h %h matches no record made", d, entry,
++                           words[3], words[2], words[1], words[0]));
++      end else if (identity <= drain_last[d]) begin
++        fail_now($sformatf("drain loop, log %0d entry %0d: record of input cycle %0d read after that of %0d", d, entry, identity,
++                           drain_last[d]));
++      end else begin
++        drain_reads[d]++;
++        drain_last[d] = identity;
++      end
 +    end
++    if (held != 0) reg_write_body(log_register(d, 8), held);
++    drain_oldest[d] = (oldest + held) % 128;
++  endtask
++
++  task automatic log_expect(int d, string what);
++    op_direction = d;
++    op_text = what;
++    op_flag = 1'b1;
++    run_op(7);
++  endtask
++
++  // LOG_STATE and STATUS, which leave the mark alone
++  task automatic state_expect(int d, string what);
++    op_direction = d;
++    op_text = what;
++    op_flag = 1'b0;
++    run_op(7);
++  endtask
++
++  task automatic read_held_records(int d);
++    op_direction = d;
++    op_flag = 1'b0;
++    run_op(8);
++  endtask
++
++  task automatic read_boundary_records(int d);
++    op_direction = d;
++    op_flag = 1'b1;
++    run_op(8);
++  endtask
++
++  task automatic drain_once(int d, output int held);
++    op_direction = d;
++    run_op(9);
++    held = op_entry;
++  endtask
++
++  task automatic irq_expect(bit expected, string what);
++    wait_link(60);
++    if (irq !== expected) fail_now($sformatf("%s: irq %b, expected %b", what, irq, expected));
 +  endtask
 +
 +  // access cycle of a transfer started at one phase of the two clocks, from TIME reads
@@ -565,20 +640,6 @@ diff -ru a/tb/fei_tb.sv b/tb/fei_tb.sv
 +    mark_cycle[d] = access;
 +    reg_read(log_register(d, 12), oldest);
 +    mark_timed = 1'b0;
-+  endtask
-+
-+  // LOG_STATE and STATUS, which leave the mark alone
-+  task automatic state_expect(int d, string what);
-+    reg_check_named(log_register(d, 4), {what, ", LOG_STATE"});
-+    reg_check_named(14'h008, {what, ", STATUS"});
-+  endtask
-+
-+  task automatic reg_check_named(bit [13:0] a, string what);
-+    bit known;
-+    bit [31:0] expected = expect_read(a, known);
-+    bit [31:0] seen;
-+    reg_read(a, seen);
-+    if (seen !== expected) fail_now($sformatf("%s: %h, expected %h", what, seen, expected));
 +  endtask
 +
 +  task automatic drain_basic();
@@ -807,18 +868,18 @@ diff -ru a/tb/fei_tb.sv b/tb/fei_tb.sv
 +    read_boundary_records(d);
 +  endtask
 +
++  // direction, scenario, consume count and record cycle of each case
++  int same_cycle_cases [][4] = '{
++    '{DS, 0, 21, -2}, '{DS, 0, 21, -1}, '{DS, 0, 21, 0}, '{DS, 0, 21, 1}, '{DS, 0, 21, 2},
++    '{DS, 1, 3, -2}, '{DS, 1, 3, -1}, '{DS, 1, 3, 0}, '{DS, 1, 3, 1}, '{DS, 1, 3, 2},
++    '{DS, 2, 3, -2}, '{DS, 2, 3, -1}, '{DS, 2, 3, 0}, '{DS, 2, 3, 1}, '{DS, 2, 3, 2},
++    '{DS, 2, 128, -1}, '{DS, 2, 128, 0}, '{DS, 2, 128, 1},
++    '{DS, 2, 0, 0}, '{DS, 2, 1, -1}, '{DS, 2, 1, 0}, '{DS, 2, 200, 0},
++    '{US, 0, 21, 0}, '{US, 1, 3, 0}, '{US, 2, 5, 0}};
++
 +  task automatic drain_same_cycle();
-+    for (int delta = -2; delta <= 2; delta++) same_cycle_case(DS, 0, 21, delta);
-+    for (int delta = -2; delta <= 2; delta++) same_cycle_case(DS, 1, 3, delta);
-+    for (int delta = -2; delta <= 2; delta++) same_cycle_case(DS, 2, 3, delta);
-+    for (int delta = -1; delta <= 1; delta++) same_cycle_case(DS, 2, 128, delta);
-+    same_cycle_case(DS, 2, 0, 0);
-+    same_cycle_case(DS, 2, 1, -1);
-+    same_cycle_case(DS, 2, 1, 0);
-+    same_cycle_case(DS, 2, 200, 0);
-+    same_cycle_case(US, 0, 21, 0);
-+    same_cycle_case(US, 1, 3, 0);
-+    same_cycle_case(US, 2, 5, 0);
++    foreach (same_cycle_cases[i])
++      same_cycle_case(same_cycle_cases[i][0], same_cycle_cases[i][1], same_cycle_cases[i][2], same_cycle_cases[i][3]);
 +    reg_write(log_register(DS, 0), 32'h4);
 +    reg_write(log_register(US, 0), 32'h4);
 +  endtask
@@ -839,8 +900,9 @@ diff -ru a/tb/fei_tb.sv b/tb/fei_tb.sv
 +    log_expect(d, "full again, with a read of LOG_OLDEST");
 +    send_records(d, 5);
 +    quiet(30);
++    reg_check(log_register(1 - d, 12));
 +    consume(d, 4);
-+    state_expect(d, "consume of 4 after 5 overwrites since the mark");
++    state_expect(d, "consume of 4 after 5 overwrites since the mark, with the other log's LOG_OLDEST read");
 +    send_records(d, 2);
 +    quiet(30);
 +    consume(d, 0);
@@ -875,6 +937,22 @@ diff -ru a/tb/fei_tb.sv b/tb/fei_tb.sv
 +      fail_now($sformatf("log %0d: consume of 3 after a consume of 2 that met an overwrite with 3 before it: %0d records held, expected 126",
 +                         d, state[7:0]));
 +    state_expect(d, "consume of 3 after a consume that released nothing and met an overwrite");
++
++    // a record that takes a released entry is no overwrite
++    reg_write(log_register(d, 0), 32'h7);
++    send_records(d, 128);
++    quiet(30);
++    log_expect(d, "128 records");
++    plan_start(12, start_ns, access);
++    send_at(d, access + 1 - 7, record_flit());
++    timed_consume(d, 3, start_ns, access + 1);
++    quiet(30);
++    consume(d, 2);
++    reg_read(log_register(d, 4), state);
++    if (state[7:0] != 124)
++      fail_now($sformatf("log %0d: consume of 2 after a consume of 3 whose cycle wrote a released entry: %0d records held, expected 124",
++                         d, state[7:0]));
++    state_expect(d, "consume of 2 after a consume whose cycle wrote a released entry");
 +
 +    // an overwrite in the access cycle of a LOG_OLDEST read counts after the mark
 +    for (int delta = -1; delta <= 1; delta++) begin
@@ -921,44 +999,6 @@ diff -ru a/tb/fei_tb.sv b/tb/fei_tb.sv
 +    log_expect(d, "consume of all in the cycle that writes a record from the buffer");
 +    read_boundary_records(d);
 +    reg_write(log_register(d, 0), 32'h4);
-+  endtask
-+
-+  // one pass of the software sequence, checking each record read and LOG_OLDEST
-+  task automatic drain_once(int d, output int held);
-+    bit [31:0] oldest_word;
-+    bit [31:0] state;
-+    int oldest;
-+    reg_read(log_register(d, 12), oldest_word);
-+    reg_read(log_register(d, 4), state);
-+    oldest = oldest_word[6:0];
-+    held = state[7:0];
-+    if (oldest_word !== 32'(drain_oldest[d]))
-+      fail_now($sformatf("drain loop, log %0d: LOG_OLDEST %h, expected entry %0d after the last consume", d, oldest_word, drain_oldest[d]));
-+    if (7'(state[14:8] - state[7:0]) != 7'(oldest))
-+      fail_now($sformatf("drain loop, log %0d: LOG_STATE %h, whose next entry less records held is not LOG_OLDEST %0d", d, state, oldest));
-+    for (int i = 0; i < held; i++) begin
-+      bit [31:0] words [4];
-+      longint identity;
-+      int entry = (oldest + i) % 128;
-+      for (int w = 0; w < 4; w++) begin
-+        ahb_result_t result;
-+        ahb_transfer(log_address(d, entry, w), 1'b0, 0, 3'd2, 2'b10, result);
-+        words[w] = result.data;
-+      end
-+      identity = identify_record(d, words);
-+      if (identity < 0) begin
-+        fail_now($sformatf("drain loop, log %0d entry %0d: record %h %h %h %h matches no record made", d, entry,
-+                           words[3], words[2], words[1], words[0]));
-+      end else if (identity <= drain_last[d]) begin
-+        fail_now($sformatf("drain loop, log %0d entry %0d: record of input cycle %0d read after that of %0d", d, entry, identity,
-+                           drain_last[d]));
-+      end else begin
-+        drain_reads[d]++;
-+        drain_last[d] = identity;
-+      end
-+    end
-+    if (held != 0) consume(d, held);
-+    drain_oldest[d] = (oldest + held) % 128;
 +  endtask
 +
 +  // every record made is either read once or counted as dropped
@@ -1090,31 +1130,17 @@ diff -ru a/tb/fei_tb.sv b/tb/fei_tb.sv
 +    calibrate_access();
 +
 +    if (drain_runs("basic")) drain_basic();
-+    if (drain_runs("stop")) begin
-+      drain_full_stop(DS);
-+      drain_full_stop(US);
-+    end
-+    if (drain_runs("wrap")) begin
-+      drain_wrap(DS);
-+      drain_wrap(US);
-+    end
-+    if (drain_runs("clear")) drain_after_clear(US);
-+    if (drain_runs("holding")) begin
-+      drain_holding(DS);
-+      drain_holding(US);
-+    end
-+    if (drain_runs("threshold")) begin
-+      drain_threshold(DS);
-+      drain_threshold(US);
++    for (int d = 0; d < 2; d++) begin
++      if (drain_runs("stop")) drain_full_stop(d);
++      if (drain_runs("wrap")) drain_wrap(d);
++      if (drain_runs("clear") && d == US) drain_after_clear(d);
++      if (drain_runs("holding")) drain_holding(d);
++      if (drain_runs("threshold")) drain_threshold(d);
 +    end
 +    if (drain_runs("cycle")) drain_same_cycle();
-+    if (drain_runs("overwrite")) begin
-+      drain_overwrites(DS);
-+      drain_overwrites(US);
-+    end
-+    if (drain_runs("buffer")) begin
-+      drain_buffer(DS);
-+      drain_buffer(US);
++    for (int d = 0; d < 2; d++) begin
++      if (drain_runs("overwrite")) drain_overwrites(d);
++      if (drain_runs("buffer")) drain_buffer(d);
 +    end
 +    if (drain_runs("loop")) drain_loop();
 +    if (drain_runs("resets")) drain_resets();
@@ -1124,7 +1150,7 @@ diff -ru a/tb/fei_tb.sv b/tb/fei_tb.sv
    task automatic run_test();
      case (test_name)
        "workload": test_workload();
-@@ -3990,6 +4801,7 @@
+@@ -3990,6 +4813,7 @@
        "ahb": test_ahb();
        "random": test_random();
        "protocol": test_protocol();
@@ -1132,7 +1158,7 @@ diff -ru a/tb/fei_tb.sv b/tb/fei_tb.sv
        default: fail_now($sformatf("unknown test %s", test_name));
      endcase
    endtask
-@@ -4004,6 +4816,7 @@
+@@ -4004,6 +4828,7 @@
      trace = $test$plusargs("trace");
      if ($value$plusargs("test=%s", text)) test_name = text;
      if ($value$plusargs("seed=%d", seed)) ;
