@@ -602,7 +602,9 @@ its oldest record with each new one, so ``m`` records written into a full log
 since the mark have taken the first ``m`` of those ``n``. The consume
 therefore releases the ``n - m`` oldest of the records that the log holds at
 the start of the consume cycle, none when ``m`` is ``n`` or more, and all of
-them when it holds fewer. In stop mode ``m`` is always 0. A write of 0 changes
+them when it holds fewer. Only wrap mode overwrites, so ``m`` stays 0 in stop
+mode, but overwrites counted in wrap mode still count after a switch to stop
+mode until the next mark. A write of 0 changes
 nothing and is not a mark. A read of ``LOG_OLDEST`` marks the log as it
 stands at the start of its access cycle, so an overwrite in that cycle counts
 in ``m``.
