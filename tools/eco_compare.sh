@@ -1,11 +1,11 @@
 #!/usr/bin/env bash
-# usage: eco_compare.sh TOP RELEASE_CUT PATCHED_CUT WORK LIST
+# usage: eco_compare.sh TOP FIRST_CUT SECOND_CUT WORK LIST
 # compares two netlists whose registers are cut into ports, and lists the points that differ
 set -euo pipefail
 
 top=$1
-release=$(realpath "$2")
-patched=$(realpath "$3")
+first=$(realpath "$2")
+second=$(realpath "$3")
 mkdir -p "$4"
 work=$(realpath "$4")
 list=$(realpath -m "$5")
@@ -15,8 +15,8 @@ for library in $EQUIV_LIBS; do libraries+=("$(realpath "$library")"); done
 # eqcheck refuses links in its paths and inputs in its own folder
 rm -rf "$work/in"
 mkdir -p "$work/in"
-cp "$release" "$work/in/release.v"
-cp "$patched" "$work/in/patched.v"
+cp "$first" "$work/in/first.v"
+cp "$second" "$work/in/second.v"
 cd "$work"
 : > differ.txt
 
@@ -25,8 +25,8 @@ for library in "${libraries[@]}"; do library_list+="'$library', "; done
 
 cat > job.yaml <<EOF
 input_paths:
-  - ['in/release.v']
-  - ['in/patched.v']
+  - ['in/first.v']
+  - ['in/second.v']
 verilog_design1_top: '$top'
 verilog_design2_top: '$top'
 liberty_files: [${library_list%, }]
@@ -52,7 +52,7 @@ for round in $(seq 1 20); do
     tail -5 compare.out
     exit 1
   fi
-  python3 - report.json differ.txt in/release.v in/patched.v <<'EOF'
+  python3 - report.json differ.txt in/first.v in/second.v <<'EOF'
 import json, re, sys
 report = json.load(open(sys.argv[1]))
 points = sorted({item["candidate"] for item in report["comparison"]["differences"]})
