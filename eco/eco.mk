@@ -41,9 +41,9 @@ $(eval $(call stage_inputs,eco_compare,$(STAGE_DIR)/1_synth.v $(ECO_DIR)/1_synth
   tools/eco_compare.sh tools/eco.mk tools/tools.mk $(RELEASE_DIR)/manifest.txt))
 
 $(ECO_DIR)/changed_points.txt: $(HASH_DIR)/eco_compare.sha
-	$(PYTHON) scripts/eco_logic.py cut --release $(STAGE_DIR)/1_synth.v --patched $(ECO_DIR)/1_synth.v \
+	$(PYTHON) scripts/eco_logic.py cut --first $(STAGE_DIR)/1_synth.v --second $(ECO_DIR)/1_synth.v \
 	  --lef $(ECO_LEFS) --out $(ECO_CUT)
-	$(ECO_COMPARE) $(TOP) $(ECO_CUT)/release.v $(ECO_CUT)/patched.v $(ECO_DIR)/compare/run $@
+	$(ECO_COMPARE) $(TOP) $(ECO_CUT)/first.v $(ECO_CUT)/second.v $(ECO_DIR)/compare/run $@
 
 # The cones are copied from a second synthesis of the patched RTL at a shorter link period.
 # Copied into free sites away from the registers they join, and read through isolation
@@ -124,9 +124,21 @@ eco_place: $(ECO_DIR)/2_eco_place.odb
 eco_route: $(ECO_DIR)/3_eco_route.odb
 eco: $(ECO_DIR)/6_final.gds $(ECO_DIR)/6_final.v
 
-# equivalence of the ECO netlist with the patched RTL
+# Equivalence of the ECO netlist with the patched RTL, in two proofs: the patched netlist
+# against the RTL, then the ECO netlist against the patched netlist register by register,
+# since the ECO netlist mixes the logic of three syntheses and a proof against the RTL at
+# once found no relation between their registers. Scan outputs are left out, as in equiv.
+ECO_EQUIV_DIR := $(EQUIV_DIR)/eco_6_final
+
 eco_equiv: $(ECO_DIR)/6_final.v $(ECO_DIR)/1_synth.v
-	$(EQUIV) $(ECO_DIR)/6_final.v $(ECO_DIR)/stages $(EQUIV_DIR)/eco_6_final $(TOP) "$(RULES)" $(ECO_RTL)
+	$(EQUIV) $(ECO_DIR)/1_synth.v $(ECO_DIR)/stages $(EQUIV_DIR)/eco_1_synth $(TOP) "$(RULES)" $(ECO_RTL)
+	$(PYTHON) scripts/eco_logic.py cut --first $(ECO_DIR)/6_final.v --second $(ECO_DIR)/1_synth.v \
+	  --lef $(ECO_LEFS) --ignore-port scan_out --out $(ECO_EQUIV_DIR)/cut
+	$(ECO_COMPARE) $(TOP) $(ECO_EQUIV_DIR)/cut/first.v $(ECO_EQUIV_DIR)/cut/second.v $(ECO_EQUIV_DIR)/run \
+	  $(ECO_EQUIV_DIR)/differ.txt
+	test ! -s $(ECO_EQUIV_DIR)/cut/second_only.txt || { echo "registers missing from the ECO netlist"; exit 1; }
+	test ! -s $(ECO_EQUIV_DIR)/differ.txt || { head $(ECO_EQUIV_DIR)/differ.txt; exit 1; }
+	echo "eco equiv: the ECO netlist equals the patched RTL"
 
 # floorplan and scan checks on the ECO layout, against the release outline and netlist
 eco_check: $(ECO_DIR)/6_final.odb $(ECO_DIR)/6_final.v $(ECO_DIR)/scan_chains.txt $(CELL_MODELS)

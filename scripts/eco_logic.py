@@ -116,6 +116,12 @@ class Netlist:
             if direction == "input":
                 self.drivers[port] = (None, port)
 
+    # ports left out of a comparison become wires
+    def ignore(self, ports):
+        for port in ports:
+            self.port_order = [name for name in self.port_order if name != port]
+            self.declarations = [re.sub(rf"^output(\s.*\b{port};)$", r"wire\1", line) for line in self.declarations]
+
     def sequential(self):
         return {name: cell for name, cell in self.cells.items() if SEQUENTIAL.match(cell[0])}
 
@@ -175,18 +181,21 @@ def sequential_pins(netlist, direction):
 
 def cut(arguments):
     directions = Directions(arguments.lef)
-    release = Netlist(arguments.release, directions)
-    patched = Netlist(arguments.patched, directions)
-    inputs = sequential_pins(release, "out") | sequential_pins(patched, "out")
-    outputs = sequential_pins(release, "in") & sequential_pins(patched, "in")
+    first = Netlist(arguments.first, directions)
+    second = Netlist(arguments.second, directions)
+    for netlist in (first, second):
+        netlist.ignore(arguments.ignore_port)
+    inputs = sequential_pins(first, "out") | sequential_pins(second, "out")
+    outputs = sequential_pins(first, "in") & sequential_pins(second, "in")
     arguments.out.mkdir(parents=True, exist_ok=True)
-    write_cut(release, arguments.out / "release.v", inputs, outputs)
-    write_cut(patched, arguments.out / "patched.v", inputs, outputs)
-    new = sorted(set(patched.registers()) - set(release.registers()))
-    gone = sorted(set(release.registers()) - set(patched.registers()))
-    (arguments.out / "new_registers.txt").write_text("".join(f"{name}\n" for name in new))
-    (arguments.out / "removed_registers.txt").write_text("".join(f"{name}\n" for name in gone))
-    print(f"eco logic: {len(outputs)} register inputs compared, {len(new)} new registers, {len(gone)} removed")
+    write_cut(first, arguments.out / "first.v", inputs, outputs)
+    write_cut(second, arguments.out / "second.v", inputs, outputs)
+    added = sorted(set(second.registers()) - set(first.registers()))
+    dropped = sorted(set(first.registers()) - set(second.registers()))
+    (arguments.out / "second_only.txt").write_text("".join(f"{name}\n" for name in added))
+    (arguments.out / "first_only.txt").write_text("".join(f"{name}\n" for name in dropped))
+    print(f"eco logic: {len(outputs)} register inputs compared, {len(added)} registers in the second netlist alone,"
+          f" {len(dropped)} in the first alone")
 
 
 class Cone:
@@ -297,10 +306,11 @@ def main():
     parser = argparse.ArgumentParser()
     commands = parser.add_subparsers(dest="command", required=True)
     command = commands.add_parser("cut")
-    command.add_argument("--release", required=True)
-    command.add_argument("--patched", required=True)
+    command.add_argument("--first", required=True)
+    command.add_argument("--second", required=True)
     command.add_argument("--out", required=True, type=Path)
     command.add_argument("--lef", nargs="+", required=True)
+    command.add_argument("--ignore-port", nargs="*", default=[])
     command = commands.add_parser("patch")
     command.add_argument("--release", required=True)
     command.add_argument("--patched", required=True)
