@@ -82,6 +82,15 @@ global route. Area is the standard-cell area at the last stage, without fill.
      - 157
      - 0
      - 18,863 (12,737 of cells, 6,126 of macros)
+   * - release 1.1 ECO on the closing database
+     - 69,777 and 1,431 added
+     - final
+     - 31.2 (41.4 sign-off)
+     - 0
+     - 10.4 (10.2 sign-off)
+     - 269
+     - 0
+     - 19,155 with macros by the layout's report, against 19,006 for the closing run
 
 The records below give the cause and fix behind each change between rows.
 
@@ -91,3 +100,4 @@ The records below give the cause and fix behind each change between rows.
    layout_port_bands
    layout_power_grid
    layout_shift_hold
+   eco_release_1_1
