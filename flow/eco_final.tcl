@@ -54,6 +54,7 @@ extract_parasitics -for_timing -ext_model_file [file join $platform_dir rcx_patt
 write_spef [file join $results_dir 6_final.spef]
 report_stage 6_final
 report_clock_skew -digits 1 > [file join $reports_dir 6_final.skew.rpt]
+report_design_area
 
 # new clock sinks against the log registers, at the slow corner of functional mode
 set new_plain {}

@@ -73,7 +73,7 @@ proc repair_new_logic {} {
   }
 }
 
-# the new paths are repaired past the ECO's setup goal of 25 ps, for what routing takes
+# new paths keep 35 ps in hand at global route for what detailed routing takes from them
 set eco_setup_margin 35
 
 proc write_names {file names} {
