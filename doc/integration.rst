@@ -18,6 +18,45 @@ The block is signed off at release 1.0 (commit d3c7331), and
 run, a ``make signoff`` on a clean checkout of that commit, unless they name
 another run.
 
+Release 1.1
+-----------
+
+Release 1.1 adds log draining (Aricant-FEI interface, Draining the log) as an
+ECO on the routed release 1.0 layout. Nothing changes at the ports. The pins,
+their order and shapes, the outline, the macros and the power grid are those
+of release 1.0, and sign-off's frozen check holds them to it. The timing
+budgets, clocks, resets, scan ports and keep-outs below hold for both
+releases. Software sees these register changes:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 20 54
+
+   * - register
+     - address
+     - change in release 1.1
+   * - ``ID``
+     - 0x000
+     - reads 0x46454902
+   * - ``STATUS``, ``IRQ_ENABLE``
+     - 0x008, 0x00C
+     - bits 15 and 16, the downstream and upstream log fill level
+   * - ``LOG_CTRL``
+     - 0x180 + 0x20d
+     - [15:8] fill threshold, 0 turning it off
+   * - ``LOG_CONSUME``
+     - 0x188 + 0x20d
+     - new, write-only: releases the oldest records
+   * - ``LOG_OLDEST``
+     - 0x18C + 0x20d
+     - new, read-only: entry of the oldest record held
+
+A driver written for release 1.0 runs unchanged on release 1.1, apart from
+the value of ``ID``. The scan chains hold 46 more flops, 983 to 985 a chain.
+``make views`` writes the release 1.1 views from the ECO layout
+(``build/eco/6_final.odb``), and ``make views_1.0`` those of release 1.0 into
+``build/views_1.0/``.
+
 Pins
 ----
 

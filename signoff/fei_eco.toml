@@ -105,8 +105,7 @@ reason = "response held from before the response toggle changes until the next r
 [frozen]
 start = "build/fei/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement"]
-except = ["FILLER_*"]
-reason = "release 1.1 adds its cells in free sites of the release 1.0 layout, and the filler cells that stood in those sites are taken out"
+reason = "release 1.1 adds its cells in free sites of the release 1.0 layout; the fill cells that stood in those sites are taken out, and the check counts no fill cell, so they need no exception"
 
 # goals set in the release 1.1 ECO plan before the first run
 [[goal]]
