@@ -308,8 +308,8 @@ the requirements and the plan, before the RTL was settled.
        consume of ``n`` releases ``n`` less that count. Here it releases 88,
        the originals in entries 12 to 99, and keeps records 101 to 140
        (Aricant-FEI interface, Draining the log).
-     - ``+test=drain``, the wrap-mode drain with overwrites, and the
-       reference model's wrap-mode drain test
+     - ``+test=drain``, parts ``overwrite`` and ``loop``, and the reference
+       model's tests of the review's case and of a random wrap-mode drain
    * - 23
      - Records in every cycle across a word-0 read keep the one-entry buffer
        full, since each cycle writes the waiting record and takes the next.
@@ -318,8 +318,8 @@ the requirements and the plan, before the RTL was settled.
      - medium
      - The outcome is given: the buffered record is written in the consume
        cycle and is not released. The design was already so.
-     - ``+test=drain``, a consume during back-to-back records after a
-       word-0 read
+     - ``+test=drain``, part ``buffer``, and the reference model's test of a
+       consume that meets a buffered record
    * - 24
      - In the same burst a second word-0 read finds a record in the buffer
        and one arriving. The arriving one is dropped and counted, and the
@@ -328,7 +328,9 @@ the requirements and the plan, before the RTL was settled.
      - low
      - The record write timing now gives the one-cycle and two-cycle delays.
        The behaviour is that of release 1.0 and is unchanged.
-     - ``+test=log`` and ``+test=drain``, records checked by timestamp
+     - the reference model's record timing test. The bench does not reach
+       the ``T + 9`` case, since the interface gives no access cycle for a
+       word-0 read
    * - 25
      - The log holds 100 and software writes ``LOG_CTRL`` with clear and a
        threshold of 64. In the cycle of the clear the threshold is already
@@ -336,7 +338,8 @@ the requirements and the plan, before the RTL was settled.
        empty log.
      - low
      - The fill level is held off in the cycle of a clear.
-     - ``+test=drain``, a clear that writes a threshold
+     - ``+test=drain``, part ``threshold``, and the reference model's test
+       of the same case
    * - 26
      - The ECO plan said every new register is reset, while the consume count
        has no reset.
@@ -350,4 +353,5 @@ the requirements and the plan, before the RTL was settled.
      - low
      - The text says so only while the log holds 128 records, and points to
        ``LOG_OLDEST``.
-     - ``+test=drain``, ``LOG_OLDEST`` after wrap-around and consumes
+     - ``+test=drain``, parts ``wrap`` and ``loop``, and the reference
+       model's test of ``LOG_OLDEST`` after wrap-around
