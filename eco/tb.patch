@@ -1,6 +1,6 @@
-diff -ru a/tb/README.rst b/tb/README.rst
---- a/tb/README.rst	2026-12-24 21:15:46.960703264 +0000
-+++ b/tb/README.rst	2026-12-24 23:26:40.430396616 +0000
+diff -ruN a/tb/README.rst b/tb/README.rst
+--- a/tb/README.rst
++++ b/tb/README.rst
 @@ -5,7 +5,8 @@
  checks every output against its own models, which are written from the
  Aricant-FEI interface and the retry protocol documents and share no code with
@@ -66,7 +66,7 @@ diff -ru a/tb/README.rst b/tb/README.rst
  
  Cycles and seconds are for one run in Verilator on the full design at 10 rules.
  Every run in which a replayed flit raises a monitor event prints
-@@ -160,6 +193,22 @@
+@@ -160,6 +193,35 @@
  chosen with every fabric edge at least 0.06 ns from a link edge, and holds the
  ``TIME`` reads to one distance between address phase and access cycle.
  
@@ -86,10 +86,23 @@ diff -ru a/tb/README.rst b/tb/README.rst
 +and against ``LOG_STATE``, and at the end that the records read and the drop
 +count add up to the records made, with none read twice.
 +
++Some cases of the release 1.1 text are not tested. A record that a second
++word-0 read finds in the buffer, and that is written at ``T + 9``, is not
++reached, since the interface gives no access cycle for a word-0 read. Nor is
++a switch from wrap to stop mode while overwrites are counted. For a link
++reset during a consume, the bench accepts OKAY or ERROR, as the reset rules
++allow. The drain loop's faster phase mostly drops records (228 read against
++734 dropped on one log in one run), so it exercises drops more than releases.
++
++The release 1.0 bench fails the random run on the release 1.0 RTL at seeds 4
++and 6, in its tracker model (``STATUS`` bit 6 and ``TRK_STATE`` bit 24). The
++release 1.1 bench keeps that model and was not run at those seeds. Sign-off
++runs seed 1, which passes. The model faults are not mended.
++
  The 32-bit saturation of ``EVENTS``, ``MON_DROPS`` and ``REPLAYS`` is not
  tested. It takes 2^32 events, about 3.2 s of link time or many hours of
  simulation, against the 40 s that all runs get together in sign-off. The bench
-@@ -178,6 +227,10 @@
+@@ -178,6 +240,10 @@
      obj_dir/fei_tb +test=retry +period_ns=0.7407
  
  ``+trace`` prints every AHB transfer, tracker cycle and monitor event.
@@ -100,9 +113,9 @@ diff -ru a/tb/README.rst b/tb/README.rst
  ``+seed=N`` changes the stimulus of every run, and ``+cycles=N`` the length of
  the workload's measured window. The bench runs unchanged in the four-state
  simulator (see ``tools/``).
-diff -ru a/tb/fei_tb.sv b/tb/fei_tb.sv
---- a/tb/fei_tb.sv	2026-12-24 21:15:46.960807209 +0000
-+++ b/tb/fei_tb.sv	2026-12-24 23:01:49.863518221 +0000
+diff -ruN a/tb/fei_tb.sv b/tb/fei_tb.sv
+--- a/tb/fei_tb.sv
++++ b/tb/fei_tb.sv
 @@ -382,7 +382,7 @@
    localparam int MAY_DROP = 1;
    localparam int MUST_IDLE = 2;
