@@ -1,6 +1,63 @@
 Release notes
 =============
 
+Release 1.1
+-----------
+
+The release 1.1 candidate of ``fei`` is commit 0459c1c. It adds log
+draining (Aricant-FEI interface, Draining the log) as an ECO on the routed
+release 1.0 database: ``LOG_CONSUME``, ``LOG_OLDEST``, a fill threshold with
+its ``STATUS`` and ``IRQ_ENABLE`` bits, and ``ID`` 0x46454902. The release 1.0
+RTL, bench, model and layout scripts are unchanged; the 1.1 changes are the
+patches in ``eco/``. Its ``make signoff``, run once on a clean checkout with
+an empty build folder, rebuilt release 1.0 and the ECO. ``signoff/fei.toml``
+gave SIGNOFF PASS. ``signoff/fei_eco.toml`` passed 28 checks and failed
+``equiv``, which left 13 registers of the downstream lane (``u_ds.s5_lm``)
+undecided between the ECO netlist and the resynthesis of the patched RTL. The
+ECO changes nothing in the lane, the ``rtl`` check passes, and the project's
+own proof (``make eco_equiv``) passes. The item stands in ``signoff/pending``,
+and release 1.1 is not signed off until the ECO configuration gives SIGNOFF
+PASS. The project's own checks passed on both layouts (run record Release 1.1
+ECO on the release 1.0 layout).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - figure
+     - ECO target
+     - release 1.1
+   * - cells added
+     - at most 1,900
+     - 1,431
+   * - release cells moved, removed
+     - 0
+     - 0, 0 (1,562 fill cells gave way)
+   * - link clock setup slack at SS
+     - at least +25 ps
+     - +41.4 ps
+   * - hold slack at FF, both modes
+     - at least +5 ps
+     - +10.2 ps
+   * - flit latency, replay flag, throughput
+     - as release 1.0
+     - 6 cycles, 7 cycles, 432 Gb/s
+   * - placed cells
+     - about 80,000
+     - 86,586
+   * - static IR drop
+     - at most 3% per rail
+     - 1.62% on the worse rail (estimate)
+   * - power on the workload
+     -
+     - 239.6 mW at TT (estimate)
+   * - coverage
+     -
+     - 99.8% lines, 99.2% branches
+   * - mutants caught
+     -
+     - 30 of 30, 19 of 20 in control logic
+
 Release 1.0
 -----------
 

@@ -82,10 +82,115 @@ A proof of the ECO netlist against the patched RTL in one step ran 13 minutes an
 no relation between the registers of its three syntheses. The two-step proof takes under
 a minute.
 
-Not checked
------------
+Sign-off
+--------
 
-The whole sign-off run was not made on the ECO. Its ``frozen`` check fails only on the
-configuration's ``except = ["FILLER_*"]``, which matches no change because the check
-leaves fill cells out by itself. Static IR drop, antennas in the kit deck, DRC and LVS
-were not run on the ECO layout.
+``make signoff`` on a clean checkout of 0459c1c rebuilt release 1.0 and the
+ECO from an empty build folder and ran both configurations, each with
+``--record``. Release 1.0 gave SIGNOFF PASS with the same figures as its
+closing run. The ECO configuration gave:
+
+::
+
+   PASS  frozen       5 of 5 items passed, 267 s
+   PASS  slack        36 of 36 items passed, 306 s
+   PASS  rtl          7 of 7 items passed, 2091 s
+   ERROR equiv        5 of 6 items passed, 2828 s
+   PASS  coverage     3 of 3 items passed, 3127 s
+   PASS  bench        14 of 14 items passed, 3356 s
+   PASS  drc          3 of 3 items passed, 4337 s
+   PASS  routing      6 of 6 items passed, 4406 s
+   PASS  mutants      2 of 2 items passed, 4619 s
+   PASS  goals        13 of 13 items passed, 0 s
+   SIGNOFF FAIL fei_eco (not signed off): 28 passed; failed: equiv; not applicable: antenna, rebuilt, levels, faults, record
+
+Slack by mode and corner, release 1.0 against release 1.1, both from that
+run's sign-off reports:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode, corner
+     - setup 1.0
+     - setup 1.1
+     - hold 1.0
+     - hold 1.1
+   * - ``func``, SS
+     - +41.4 ps
+     - +41.4 ps
+     - +29.1 ps
+     - +21.4 ps
+   * - ``func``, TT
+     - +151.6 ps
+     - +151.4 ps
+     - +17.4 ps
+     - +15.1 ps
+   * - ``func``, FF
+     - +201.9 ps
+     - +201.9 ps
+     - +10.8 ps
+     - +10.2 ps
+   * - ``shift``, SS
+     - +4856.2 ps
+     - +4856.2 ps
+     - +29.1 ps
+     - +21.4 ps
+   * - ``shift``, TT
+     - +4871.6 ps
+     - +4871.6 ps
+     - +17.4 ps
+     - +15.1 ps
+   * - ``shift``, FF
+     - +4882.5 ps
+     - +4882.5 ps
+     - +10.8 ps
+     - +10.2 ps
+
+Setup is unchanged, and its worst path is the release's own. Hold lost 0.6 ps
+at FF, 2.3 ps at TT and 7.7 ps at SS on a new path, ``u_regs.log_consume_count[4]`` to
+``u_regs.misc_read[5]``, through the new read of ``LOG_OLDEST`` (+10.2 ps at
+FF, +21.4 ps at SS). The release's own worst hold path, ``u_us.u_mask.s4_mask[278]``
+to ``s4_mask[246]``, keeps +10.8 ps.
+
+The ``equiv`` check left 13 registers undecided, ``u_ds.s5_lm[*]`` in the
+downstream lane, after 47 minutes. The ECO netlist keeps release 1.0's
+synthesis of the lane, while the reference is the resynthesis of the patched
+RTL, whose CRC logic there differs in structure. The ECO changes nothing in
+the lane. The ``rtl`` check, which compares the ECO netlist with the patched
+RTL, passed, and ``make eco_equiv`` proves the ECO netlist equal to the
+patched RTL with the equivalence tool. The item stands in ``signoff/pending``
+as a fault of the check, and release 1.1 is not signed off until the ECO
+configuration passes.
+
+The frozen check counted 1,431 cells added, 0 moved, 0 removed and 0
+resized, and 2,589 nets routed again. Its ``except`` for fill cells, which
+the configuration first carried, made the check fail with "names that match
+no change", since the check leaves fill cells out by itself. The
+configuration now gives the reason without an exception.
+
+The project's own checks passed on the ECO layout: the four-state reset
+simulation, the scan shift simulation of the 16 chains (983 to 985 flops),
+the floorplan and scan check, the SLVT share (10.0%), the route check, the
+netlist check for the withdrawn macro, and the release 1.1 views with the
+LEF check and the comparison of each corner's timing model with the flat
+layout.
+
+.. image:: eco_area.png
+   :width: 420
+   :alt: north-west of the core, new cells highlighted under the log macros
+
+The picture shows x 5 to 80 um and y 115 to 185 um of the ECO layout, cells
+only, with the release 1.1 cells highlighted. Most lie below the downstream
+log macros, between the log registers and the register block. The few to
+the south are isolation buffers next to the release registers that they
+serve.
+
+Before the first layout run, the design review of the drain function found
+that a consume in wrap mode released records that software had not read; the
+log gained the overwrite count (design review row 22), which doubled the
+ECO's logic. The first layout of that RTL missed the link clock by 17 ps at
+SS on the consume arithmetic (a compare, a select and a subtract in series
+into ``held``), and the RTL now forms the kept count as one three-input sum.
+The release 1.1 bench's largest compiled block takes about 25 minutes to
+compile in the sign-off command's bench build, against about 4 for release
+1.0, so the ECO configuration's run took 77 minutes.
