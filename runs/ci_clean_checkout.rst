@@ -1,6 +1,51 @@
 CI on a clean checkout
 ======================
 
+Release 1.1
+-----------
+
+The test run of CI (``.ci/run``) was made on a clean clone of commit 94d1fa1
+(release 1.1's build inputs, equal to 0459c1c's) with an empty ``HOME`` and
+an empty build folder, 8 threads for the layout stages. It took 38 min 21 s
+of wall time and ended with ``33 passed, 0 failed, 0 open``, above the aim of
+30 minutes. For its first 25 minutes it shared the machine with the closing
+``make signoff`` run, so the release 1.0 parts ran slower than alone. The
+release 1.1 bench step is the long part: the bench's largest compiled block
+takes about 20 minutes to compile in the sign-off command's build, against
+about 4 for the release 1.0 bench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - part
+     - time
+     - what it runs
+   * - release 1.0 parts, as below
+     - 820 s
+     - bench step 281 s, synthesis, floorplan and placement 75 s, early
+       sign-off 180 s, clock tree to final stage 260 s, checks and
+       equivalence 24 s
+   * - release 1.1 sources
+     - 1 s
+     - the patches applied to a copy
+   * - release 1.1 sign-off configuration and bench
+     - 1,288 s
+     - lock, design, the ten bench runs, coverage and the mutants on the
+       patched RTL and bench
+   * - patched synthesis and changed-register cones
+     - 51 s
+     -
+   * - ECO placement, repair and routing, route check
+     - 100 s
+     -
+   * - ECO equivalence
+     - 34 s
+     - the final stage, then the two proofs of ``make eco_equiv``
+
+Release 1.0
+-----------
+
 The test run of CI (``.ci/run``, which calls ``make test``) was made on a clean
 clone of commit 915ea2e (the release 1.0 design with its records) with an
 empty ``HOME`` and an empty build folder, with 8 threads for the layout stages.
