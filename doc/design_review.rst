@@ -308,8 +308,9 @@ the requirements and the plan, before the RTL was settled.
        consume of ``n`` releases ``n`` less that count. Here it releases 88,
        the originals in entries 12 to 99, and keeps records 101 to 140
        (Aricant-FEI interface, Draining the log).
-     - ``+test=drain``, parts ``overwrite`` and ``loop``, and the reference
-       model's tests of the review's case and of a random wrap-mode drain
+     - ``+test=drain``, parts ``overwrite``, ``switch`` and ``loop``, and
+       the reference model's tests of the review's case, of a switch to stop
+       mode and of a random wrap-mode drain
    * - 23
      - Records in every cycle across a word-0 read keep the one-entry buffer
        full, since each cycle writes the waiting record and takes the next.

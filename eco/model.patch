@@ -1,4 +1,4 @@
-diff -ru a/model/fei_model.py b/model/fei_model.py
+diff -ruN a/model/fei_model.py b/model/fei_model.py
 --- a/model/fei_model.py
 +++ b/model/fei_model.py
 @@ -755,3 +755,181 @@
@@ -183,7 +183,7 @@ diff -ru a/model/fei_model.py b/model/fei_model.py
 +        if fill:
 +            events |= STATUS_LOG_FILL[self.direction]
 +        self.status = (self.status & ~status_clear) | events
-diff -ru a/model/test_model.py b/model/test_model.py
+diff -ruN a/model/test_model.py b/model/test_model.py
 --- a/model/test_model.py
 +++ b/model/test_model.py
 @@ -1,6 +1,7 @@
@@ -194,7 +194,7 @@ diff -ru a/model/test_model.py b/model/test_model.py
  import os
  import random
  import sys
-@@ -685,6 +686,765 @@
+@@ -685,6 +686,810 @@
          assert value >> 320 == crc_by_table(bits, 0)
  
  
@@ -722,6 +722,51 @@ diff -ru a/model/test_model.py b/model/test_model.py
 +    result = log.cycle(consume=10)
 +    assert result.released == 9
 +    assert held_numbers(log) == list(range(15, 134)) and log.oldest == 15
++
++
++def test_overwrites_count_after_switch_to_stop_mode():
++    for overwrites, n, released in ((0, 5, 5), (9, 5, 0), (9, 9, 0), (9, 10, 1), (20, 50, 30),
++                                    (3, 128, 125), (200, 201, 1), (300, 255, 0)):
++        log = new_log(wrap=True)
++        present(log, 0, 128 + overwrites)
++        log.control = 1
++
++        # stop mode drops without counting overwrites
++        results = present(log, 1000, 2)
++        assert all(result.dropped and result.overwritten is None for result in results)
++        result = log.cycle(consume=n)
++        assert result.released == released
++        next_entry = overwrites % 128
++        assert state_fields(log) == (128 - released, next_entry, int(released == 0), 2)
++        assert log.oldest == (next_entry + released) % 128
++
++        # the released entries take records, the rest are dropped
++        results = present(log, 2000, released + 2)
++        assert [(entry, words[3]) for result in results for entry, words in result.stored] == \
++            [((next_entry + i) % 128, 2000 + i) for i in range(released)]
++        assert numbers_of(words for result in results[released:] for words in result.dropped) == \
++            [2000 + released, 2001 + released]
++        assert state_fields(log) == (128, (next_entry + released) % 128, 1, 4)
++        assert held_numbers(log) == list(range(overwrites + released, 128 + overwrites)) + \
++            list(range(2000, 2000 + released))
++
++        # the consume was a mark
++        assert log.cycle(consume=3).released == 3
++        assert log.oldest == (next_entry + released + 3) % 128
++
++    # a LOG_OLDEST read after the switch is a mark, a consume of 0 is none
++    log = new_log(wrap=True)
++    present(log, 0, 137)
++    log.control = 1
++    assert read_oldest(log)[0] == 9
++    assert log.cycle(consume=5).released == 5
++
++    log = new_log(wrap=True)
++    present(log, 0, 137)
++    log.control = 1
++    log.cycle(consume=0)
++    assert log.cycle(consume=5).released == 0
++    assert log.cycle(consume=5).released == 5
 +
 +
 +def test_full_status_after_release():
