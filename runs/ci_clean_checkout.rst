@@ -4,6 +4,52 @@ CI on a clean checkout
 Release 1.1
 -----------
 
+The test run of CI (``.ci/run``) was made on a clean clone of commit 30fa212
+with an empty ``HOME`` and an empty build folder, 8 threads for the layout
+stages. It took 21 min 4 s of wall time and ended with ``33 passed, 0 failed,
+0 open``, within the aim of 30 minutes. It shared the machine with the
+closing ``make signoff`` run from start to end.
+
+The release 1.1 bench step took 270 s, against 1,288 s in the first run
+below. The bench used to be compiled as one large function that held every
+run, with its bus tasks and end-of-run report inlined at each call. Built
+alone with the sign-off command's options at four jobs, that function took
+1,168 s to compile. Commit 47d98c9 puts each run, each part of the drain run
+and the report in processes of their own, and the same build then took 55 s.
+Every run gave the same output as before, line for line.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - part
+     - time
+     - what it runs
+   * - release 1.0 parts
+     - 800 s
+     - bench step 231 s, synthesis, floorplan and placement 79 s, early
+       sign-off 179 s, clock tree to final stage 286 s, checks and
+       equivalence 25 s
+   * - release 1.1 sources
+     - 0 s
+     - the patches applied to a copy
+   * - release 1.1 sign-off configuration and bench
+     - 270 s
+     - lock, design, the ten bench runs (the drain run now in twelve parts),
+       coverage and the mutants on the patched RTL and bench
+   * - patched synthesis and changed-register cones
+     - 45 s
+     -
+   * - ECO placement, repair and routing, route check
+     - 102 s
+     -
+   * - ECO equivalence
+     - 40 s
+     - the final stage, then the two proofs of ``make eco_equiv``
+
+Release 1.1, first run
+----------------------
+
 The test run of CI (``.ci/run``) was made on a clean clone of commit 94d1fa1
 (release 1.1's build inputs, equal to 0459c1c's) with an empty ``HOME`` and
 an empty build folder, 8 threads for the layout stages. It took 38 min 21 s
