@@ -13,8 +13,8 @@ The die is 151.848 x 190.08 um, with a core of 147.528 x 185.76 um inside
 freeze). Each instance must be placed R0. Every other orientation moves a
 group of pins off its edge (MX puts the AHB-Lite pins on the south edge).
 
-The block is signed off at release 1.0 (commit d3c7331). Release 1.1 (commit
-0459c1c) is not signed off yet: its ECO configuration passed every check but
+The block is signed off at release 1.0 (commit d3c7331). Release 1.1 (candidate
+commit 30fa212) is not signed off yet: its ECO configuration passed every check but
 ``equiv``, which stands in ``signoff/pending`` (release notes). The figures
 below come from release 1.0's closing sign-off run, a ``make signoff`` on a
 clean checkout of d3c7331, unless they name another run. Release 1.1 keeps
@@ -55,7 +55,7 @@ releases. Software sees these register changes:
 
 A driver written for release 1.0 runs unchanged on release 1.1, apart from
 the value of ``ID``. In the release 1.1 closing run (``make signoff`` on a
-clean checkout of 0459c1c) setup at SS kept +41.4 ps, hold at FF was +10.2 ps
+clean checkout of 30fa212) setup at SS kept +41.4 ps, hold at FF was +10.2 ps
 on a new register read path, port skew 7.8 ps, power 239.6 mW and IR drop
 1.62% (both estimates), with 86,586 placed cells. The scan chains hold 46 more flops, 983 to 985 a chain.
 ``make views`` writes the release 1.1 views from the ECO layout

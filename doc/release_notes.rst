@@ -4,21 +4,22 @@ Release notes
 Release 1.1
 -----------
 
-The release 1.1 candidate of ``fei`` is commit 0459c1c. It adds log
+The release 1.1 candidate of ``fei`` is commit 30fa212. It adds log
 draining (Aricant-FEI interface, Draining the log) as an ECO on the routed
 release 1.0 database: ``LOG_CONSUME``, ``LOG_OLDEST``, a fill threshold with
 its ``STATUS`` and ``IRQ_ENABLE`` bits, and ``ID`` 0x46454902. The release 1.0
 RTL, bench, model and layout scripts are unchanged; the 1.1 changes are the
-patches in ``eco/``. Its ``make signoff``, run once on a clean checkout with
-an empty build folder, rebuilt release 1.0 and the ECO. ``signoff/fei.toml``
-gave SIGNOFF PASS. ``signoff/fei_eco.toml`` passed 28 checks and failed
-``equiv``, which left 13 registers of the downstream lane (``u_ds.s5_lm``)
-undecided between the ECO netlist and the resynthesis of the patched RTL. The
-ECO changes nothing in the lane, the ``rtl`` check passes, and the project's
-own proof (``make eco_equiv``) passes. The item stands in ``signoff/pending``,
-and release 1.1 is not signed off until the ECO configuration gives SIGNOFF
-PASS. The project's own checks passed on both layouts (run record Release 1.1
-ECO on the release 1.0 layout).
+patches in ``eco/``. Its ``make signoff``, run on a clean checkout with an
+empty build folder, rebuilt release 1.0 and the ECO. ``signoff/fei.toml``
+gave SIGNOFF PASS. ``signoff/fei_eco.toml`` gave SIGNOFF OPEN: it passed 28
+checks, and ``equiv`` left 13 registers of the downstream lane
+(``u_ds.s5_lm``) undecided between the ECO netlist and the resynthesis of the
+patched RTL. The ECO changes nothing in the lane, the ``rtl`` check passes,
+and the project's own proof (``make eco_equiv``) passes. The item stands in
+``signoff/pending``, and release 1.1 is not signed off until the ECO
+configuration gives SIGNOFF PASS. The project's own checks passed on both
+layouts (run record Release 1.1 ECO on the release 1.0 layout). The first
+candidate, 0459c1c, gave the same figures with an older release 1.1 bench.
 
 .. list-table::
    :header-rows: 1

@@ -194,3 +194,46 @@ into ``held``), and the RTL now forms the kept count as one three-input sum.
 The release 1.1 bench's largest compiled block takes about 25 minutes to
 compile in the sign-off command's bench build, against about 4 for release
 1.0, so the ECO configuration's run took 77 minutes.
+
+Second closing run
+------------------
+
+Three bench changes followed, none of them in the design or the layout
+scripts. Each run, each part of the drain run and the end-of-run report went
+into processes of their own, which took the bench's compile from 1,168 s to
+55 s at four jobs. The drain run gained a part that switches a log from wrap
+to stop mode while overwrites are counted. The random run's read check of
+``STATUS``, ``MON_DROPS``, ``EVENTS[6]`` and ``TRK_STATE`` now accepts any
+value that the model gives the word between the start of the transfer and its
+response, since a retry timer expiry inside that span made the release 1.0
+bench fail seeds 4, 9 and 18 (the bench's notes give the cycles).
+
+``make signoff`` on a clean checkout of 30fa212 then rebuilt both releases in
+60 min 54 s at 8 threads, against about two hours before. Release 1.0 gave
+SIGNOFF PASS again. The ECO configuration passed the same 28 checks with the
+same figures as at 0459c1c (``runs/signoff.csv`` was written again without a
+change), and its verdict is now SIGNOFF OPEN, because ``equiv`` stands in the
+pending list:
+
+::
+
+   PASS  coverage     3 of 3 items passed, 606 s
+   OPEN  equiv        5 of 6 items passed, 686 s
+   PASS  bench        14 of 14 items passed, 691 s
+   PASS  rtl          7 of 7 items passed, 1054 s
+   PASS  mutants      2 of 2 items passed, 1412 s
+   PASS  ir           2 of 2 items passed, 1437 s
+   PASS  goals        13 of 13 items passed, 0 s
+   SIGNOFF OPEN fei_eco (not signed off): 28 passed; open: equiv; not applicable: antenna, rebuilt, levels, faults, record
+
+``equiv`` again left 13 registers of ``u_ds.s5_lm`` undecided. Before that
+run the check was tried twice more on the first closing run's layout, with a
+reference synthesized from the patched RTL under release 1.0's operator
+choices. Synthesis built 175 of 183 operators as in release 1.0, but the
+lane's CRC cells still came out different (the cone of ``u_ds.s5_lm[0]`` has
+265 cells against the release's 268, with another mix of XOR gates and full
+adders), and the check left 14 registers of both lanes undecided in 167 s. At
+patience 10 its conflict limit stayed at 50,000 and the result was the same.
+Keeping the log and register block apart in synthesis did not give the
+release's lane cells either. These trials changed nothing in the flow. Every
+own check passed on both layouts in this run too.

@@ -82,7 +82,7 @@ global route. Area is the standard-cell area at the last stage, without fill.
      - 157
      - 0
      - 18,863 (12,737 of cells, 6,126 of macros)
-   * - release 1.1 ECO on the closing database
+   * - release 1.1 ECO on the closing database (closing runs of 0459c1c and 30fa212, same figures)
      - 69,777 and 1,431 added
      - final
      - 31.2 (41.4 sign-off)
