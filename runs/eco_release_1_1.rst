@@ -235,5 +235,9 @@ lane's CRC cells still came out different (the cone of ``u_ds.s5_lm[0]`` has
 adders), and the check left 14 registers of both lanes undecided in 167 s. At
 patience 10 its conflict limit stayed at 50,000 and the result was the same.
 Keeping the log and register block apart in synthesis did not give the
-release's lane cells either. These trials changed nothing in the flow. Every
+release's lane cells either. Synthesis of the release 1.0 RTL with nothing changed but
+the ``ID`` constant already gives other cells in that cone (264), so no
+resynthesis of the patched RTL can be expected to keep the release's lane,
+and the check cannot settle such XOR logic when the two sides differ in
+structure. These trials changed nothing in the flow. Every
 own check passed on both layouts in this run too.
