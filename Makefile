@@ -81,12 +81,12 @@ $(STAGE_DIR)/6_final.checked: $(STAGE_DIR)/6_final.v
 	$(PYTHON) scripts/check_withdrawn.py $< $(STAGE_DIR)/6_final.def
 	touch $@
 
-# the routed layout may carry no negative slack or router DRC violation that signoff/pending omits
+# the routed layout may carry no negative slack or router DRC violation that tb/pending omits
 ROUTE_SUMMARY ?= $(STAGE_DIR)/reports/6_final.summary.rpt
 ROUTE_DRC ?= $(STAGE_DIR)/reports/$(ROUTED)_drc.rpt
 
 check_route:
-	$(PYTHON) scripts/check_route.py --summary $(ROUTE_SUMMARY) --drc $(ROUTE_DRC) --pending signoff/pending
+	$(PYTHON) scripts/check_route.py --summary $(ROUTE_SUMMARY) --drc $(ROUTE_DRC) --pending tb/pending
 
 check_withdrawn:
 	$(PYTHON) scripts/check_withdrawn.py $(wildcard $(STAGE_DIR)/1_synth.v $(STAGE_DIR)/6_final.v)

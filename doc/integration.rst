@@ -13,9 +13,10 @@ The die is 151.848 x 190.08 um, with a core of 147.528 x 185.76 um inside
 freeze). Each instance must be placed R0. Every other orientation moves a
 group of pins off its edge (MX puts the AHB-Lite pins on the south edge).
 
-The block is signed off at release 1.0 (commit d3c7331). Release 1.1 (candidate
-commit 30fa212) is not signed off yet: its ECO configuration passed every check but
-``equiv``, which stands in ``signoff/pending`` (release notes). The figures
+The block is signed off at release 1.0 (commit d3c7331). Release 1.1 is released
+at commit 30fa212 with one check open: its ECO configuration passed every check but
+``equiv``, for which the sign-off command gives SIGNOFF OPEN, so it is not signed off
+on that check; the item stands in ``tb/pending`` as a fault of the check (release notes). The figures
 below come from release 1.0's closing sign-off run, a ``make signoff`` on a
 clean checkout of d3c7331, unless they name another run. Release 1.1 keeps
 them, apart from those given in its section.

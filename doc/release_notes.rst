@@ -4,7 +4,7 @@ Release notes
 Release 1.1
 -----------
 
-The release 1.1 candidate of ``fei`` is commit 30fa212. It adds log
+Release 1.1 of ``fei`` is released at commit 30fa212 (tag v1.1). It adds log
 draining (Aricant-FEI interface, Draining the log) as an ECO on the routed
 release 1.0 database: ``LOG_CONSUME``, ``LOG_OLDEST``, a fill threshold with
 its ``STATUS`` and ``IRQ_ENABLE`` bits, and ``ID`` 0x46454902. The release 1.0
@@ -16,8 +16,10 @@ checks, and ``equiv`` left 13 registers of the downstream lane
 (``u_ds.s5_lm``) undecided between the ECO netlist and the resynthesis of the
 patched RTL. The ECO changes nothing in the lane, the ``rtl`` check passes,
 and the project's own proof (``make eco_equiv``) passes. The item stands in
-``signoff/pending``, and release 1.1 is not signed off until the ECO
-configuration gives SIGNOFF PASS. The project's own checks passed on both
+``tb/pending`` as a fault of the check. Release 1.1 is released with that one
+check open: the sign-off command gives SIGNOFF OPEN for it, so release 1.1 is
+not signed off on ``equiv``, and the project's own equivalence proof stands in
+for that check alone. The project's own checks passed on both
 layouts (run record Release 1.1 ECO on the release 1.0 layout). The first
 candidate, 0459c1c, gave the same figures with an older release 1.1 bench.
 

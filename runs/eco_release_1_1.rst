@@ -158,7 +158,7 @@ synthesis of the lane, while the reference is the resynthesis of the patched
 RTL, whose CRC logic there differs in structure. The ECO changes nothing in
 the lane. The ``rtl`` check, which compares the ECO netlist with the patched
 RTL, passed, and ``make eco_equiv`` proves the ECO netlist equal to the
-patched RTL with the equivalence tool. The item stands in ``signoff/pending``
+patched RTL with the equivalence tool. The item stands in ``tb/pending``
 as a fault of the check, and release 1.1 is not signed off until the ECO
 configuration passes.
 

@@ -26,7 +26,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--summary", required=True)
     parser.add_argument("--drc", required=True)
-    parser.add_argument("--pending", default="signoff/pending")
+    parser.add_argument("--pending", default="tb/pending")
     parser.add_argument("--name", default="fei")
     arguments = parser.parse_args()
 

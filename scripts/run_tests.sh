@@ -30,15 +30,15 @@ step() {
   return 1
 }
 
-# known NAME COMMAND...: a failing own check that signoff/pending lists under NAME counts as open
+# known NAME COMMAND...: a failing own check that tb/pending lists under NAME counts as open
 known() {
   local name=$1
   shift
   local log=$log_dir/$name.log
   if "$@" > "$log" 2>&1; then
-    report PASS "$name" "passed, remove its row from signoff/pending"
-  elif grep -q "^$name " signoff/pending; then
-    printf '%-5s %-28s %s\n' OPEN "$name" "listed in signoff/pending"
+    report PASS "$name" "passed, remove its row from tb/pending"
+  elif grep -q "^$name " tb/pending; then
+    printf '%-5s %-28s %s\n' OPEN "$name" "listed in tb/pending"
     open=$((open + 1))
   else
     report FAIL "$name" "see $log"
