@@ -18,12 +18,20 @@ SIM_DIR := $(BUILD)/sim
 VIEWS_DIR := $(BUILD)/views
 EQUIV_DIR := $(BUILD)/equiv
 
+# functional constraints of synthesis and layout, and a grade's own layout settings, scripts, inputs
+# and environment (none for a release)
+FUNC_SDC ?= constraints/func.sdc
+GRADE_SETTINGS ?=
+GRADE_SCRIPTS ?=
+GRADE_INPUTS ?=
+GRADE_ENV ?=
+
 RTL := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 MODELS := $(sort $(wildcard tb/models/*.sv))
 
 include tools/tools.mk
 
-.PHONY: FORCE release synth floorplan place cts route final views views_1.0 compare_views_1.0 signoff model test \
+.PHONY: FORCE release synth floorplan place cts route final views views_1.0 compare_views_1.0 signoff model test clock_report \
         sim_reset sim_scan equiv check_route check_withdrawn check_vt check_lef compare_views clean \
         eco_checks release_checks
 
@@ -54,16 +62,16 @@ $(RELEASE_DIR)/manifest.txt: $(HASH_DIR)/release.sha
 release: $(RELEASE_DIR)/manifest.txt
 
 # synthesis
-$(eval $(call stage_inputs,synth,$(RTL) tools/synth.tcl tools/tools.mk constraints/func.sdc \
+$(eval $(call stage_inputs,synth,$(RTL) tools/synth.tcl tools/tools.mk $(FUNC_SDC) \
   $(RELEASE_DIR)/manifest.txt,RULES=$(RULES) SLVT=$(SYNTH_SLVT_GROUPS)))
 
 $(STAGE_DIR)/1_synth.v: $(HASH_DIR)/synth.sha
 	@mkdir -p $(STAGE_DIR)
 	rm -rf $(STAGE_DIR)/stages
 	SYNTH_OUT=$(STAGE_DIR) SYNTH_TOP=$(TOP) SYNTH_RULES=$(RULES) SYNTH_FILES="$(RTL)" \
-	  SYNTH_SDC=constraints/func.sdc $(SYNTH) > $(STAGE_DIR)/synth.log 2>&1 \
+	  SYNTH_SDC=$(FUNC_SDC) $(SYNTH) > $(STAGE_DIR)/synth.log 2>&1 \
 	  || { tail -30 $(STAGE_DIR)/synth.log; exit 1; }
-	cp constraints/func.sdc $(STAGE_DIR)/1_synth.sdc
+	cp $(FUNC_SDC) $(STAGE_DIR)/1_synth.sdc
 	$(PYTHON) scripts/check_withdrawn.py $@
 	cat $(STAGE_DIR)/synth_counts.txt
 
@@ -74,6 +82,7 @@ synth: $(STAGE_DIR)/1_synth.v $(STAGE_DIR)/1_synth.sdc
 # layout stages: floorplan, place, cts, route, final
 -include flow/layout.mk
 include eco/eco.mk
+include fast/fast.mk
 
 final: $(STAGE_DIR)/6_final.checked
 
@@ -84,9 +93,10 @@ $(STAGE_DIR)/6_final.checked: $(STAGE_DIR)/6_final.v
 # the routed layout may carry no negative slack or router DRC violation that tb/pending omits
 ROUTE_SUMMARY ?= $(STAGE_DIR)/reports/6_final.summary.rpt
 ROUTE_DRC ?= $(STAGE_DIR)/reports/$(ROUTED)_drc.rpt
+ROUTE_NAME ?= fei
 
 check_route:
-	$(PYTHON) scripts/check_route.py --summary $(ROUTE_SUMMARY) --drc $(ROUTE_DRC) --pending tb/pending
+	$(PYTHON) scripts/check_route.py --summary $(ROUTE_SUMMARY) --drc $(ROUTE_DRC) --pending tb/pending --name $(ROUTE_NAME)
 
 check_withdrawn:
 	$(PYTHON) scripts/check_withdrawn.py $(wildcard $(STAGE_DIR)/1_synth.v $(STAGE_DIR)/6_final.v)
@@ -95,7 +105,7 @@ check_withdrawn:
 VIEW_CORNERS := SS TT FF
 VIEW_SOURCE ?= $(BUILD)/eco
 view_tag := $(notdir $(VIEW_SOURCE))
-view_env = FLOW_RESULTS=$(abspath $(VIEW_SOURCE)) VIEW_DIR=$(VIEWS_DIR)
+view_env = FLOW_RESULTS=$(abspath $(VIEW_SOURCE)) VIEW_DIR=$(VIEWS_DIR) FLOW_SDC=$(abspath $(FUNC_SDC))
 
 $(VIEWS_DIR)/fei.gds: $(VIEW_SOURCE)/6_final.gds
 	@mkdir -p $(@D)
@@ -106,13 +116,17 @@ $(VIEWS_DIR)/fei.v: $(VIEW_SOURCE)/6_final.v
 	$(PYTHON) scripts/check_withdrawn.py $<
 	cp $< $@
 
-$(VIEWS_DIR)/fei_%.sdc: constraints/%.sdc
+$(VIEWS_DIR)/fei_func.sdc: $(FUNC_SDC)
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(VIEWS_DIR)/fei_shift.sdc: constraints/shift.sdc
 	@mkdir -p $(@D)
 	cp $< $@
 
 # The timing views take their inputs' drive from the integrating level, so the views are
 # characterized from the functional constraints without the port driving cells.
-$(VIEWS_DIR)/characterize.sdc: constraints/func.sdc
+$(VIEWS_DIR)/characterize.sdc: $(FUNC_SDC)
 	@mkdir -p $(@D)
 	grep -v '^set_driving_cell' $< > $@
 
@@ -143,15 +157,17 @@ views: $(VIEWS_DIR)/fei.gds $(VIEWS_DIR)/fei.lef $(VIEWS_DIR)/fei.v $(VIEWS_DIR)
 views_1.0 compare_views_1.0:
 	$(MAKE) $(@:_1.0=) VIEW_SOURCE=$(STAGE_DIR) VIEWS_DIR=$(BUILD)/views_1.0
 
-# abstract: pin edges and layers, supply pins on M9, obstructions
+# abstract: pin edges and layers, supply pins on M9, obstructions; a drop-in part names the
+# abstract whose footprint and pins it repeats
 CHECK_LEF ?= $(VIEWS_DIR)/fei.lef
+LEF_REFERENCE ?=
 
-check_lef: $(CHECK_LEF)
-	$(PYTHON) scripts/check_lef.py $(CHECK_LEF)
+check_lef: $(CHECK_LEF) $(LEF_REFERENCE)
+	$(PYTHON) scripts/check_lef.py $(CHECK_LEF) $(if $(LEF_REFERENCE),--reference $(LEF_REFERENCE))
 
 # each corner's timing model against the flat layout at that corner, on the same parasitics
 $(VIEWS_DIR)/compare_%.rpt: $(VIEWS_DIR)/fei_%.lib $(VIEWS_DIR)/fei.v $(VIEW_SOURCE)/6_final.odb \
-  $(VIEW_SOURCE)/6_final.spef flow/compare_views.tcl constraints/func.sdc
+  $(VIEW_SOURCE)/6_final.spef flow/compare_views.tcl $(FUNC_SDC)
 	for side in flat model; do \
 	  $(view_env) VIEW_CORNER=$* VIEW_SIDE=$$side $(LAYOUT) flow/compare_views.tcl \
 	    > $(VIEWS_DIR)/compare_$*_$$side.log 2>&1 || { tail -30 $(VIEWS_DIR)/compare_$*_$$side.log; exit 1; }; \
@@ -211,6 +227,20 @@ endif
 
 test:
 	scripts/run_tests.sh
+
+# clock report of the routed layout at SS and FF; CHECK_TAMPER names a script that spoils it
+CLOCK_DATABASE ?= $(STAGE_DIR)/6_final.odb
+
+clock_report: $(CLOCK_DATABASE)
+	@mkdir -p $(layout_logs)
+	status=0; \
+	for corner in slow fast; do \
+	  $(layout_env) CLOCK_DATABASE=$(abspath $(CLOCK_DATABASE)) CLOCK_CORNER=$$corner \
+	    $(if $(CHECK_TAMPER),CHECK_TAMPER=$(abspath $(CHECK_TAMPER))) $(LAYOUT) scripts/clock_report.tcl \
+	    > $(layout_logs)/clock_report_$$corner.log 2>&1 || status=1; \
+	  grep -E '^(clock|PASS|FAIL)' $(layout_logs)/clock_report_$$corner.log || status=1; \
+	done; \
+	exit $$status
 
 # threshold mix of the final layout against the specification's SLVT share
 VT_DEF ?= $(STAGE_DIR)/6_final.def

@@ -7,6 +7,7 @@ Aricant-FEI documents
    plan
    interface
    eco_plan
+   grade_plan
    retry_protocol
    design_review
    latency

@@ -33,6 +33,7 @@ source [file join $platform_dir openRoad make_tracks.tcl]
 
 source [file join $flow_dir macros.tcl]
 source [file join $flow_dir pins.tcl]
+foreach hook $floorplan_hooks { source $hook }
 
 # taps
 tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell \

@@ -2,9 +2,10 @@ ROUTED ?= 5_eco
 
 layout_logs := $(STAGE_DIR)/logs
 layout_env = FLOW_RESULTS=$(abspath $(STAGE_DIR)) FLOW_NETLIST=$(abspath $(STAGE_DIR))/1_synth.v \
-  FLOW_SDC=$(abspath constraints/func.sdc) MEMORY_VIEWS=$(abspath $(RELEASE_DIR)) FLOW_ROUTED=$(ROUTED) \
-  THREADS=$(THREADS)
-layout_common := flow/settings.tcl flow/load.tcl constraints/func.sdc tools/tools.mk
+  FLOW_SDC=$(abspath $(FUNC_SDC)) MEMORY_VIEWS=$(abspath $(RELEASE_DIR)) FLOW_ROUTED=$(ROUTED) \
+  THREADS=$(THREADS) $(if $(GRADE_SETTINGS),FLOW_GRADE_SETTINGS=$(abspath $(GRADE_SETTINGS))) $(GRADE_ENV)
+layout_common := flow/settings.tcl flow/load.tcl $(FUNC_SDC) tools/tools.mk $(GRADE_SETTINGS) $(GRADE_SCRIPTS) \
+  $(GRADE_INPUTS)
 kit := $(FLOW_HOME)/platforms/asap7
 cell_gds := $(foreach vt,L R SL,$(kit)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 cell_lefs := $(kit)/lef/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(kit)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)

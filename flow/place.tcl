@@ -7,6 +7,7 @@ set_dont_use $dont_use
 
 global_placement -timing_driven -density $place_density
 source [file join $flow_dir scan_stitch.tcl]
+foreach hook $place_hooks { source $hook }
 
 estimate_parasitics -placement
 buffer_ports

@@ -113,3 +113,11 @@ set fill_cells {}
 foreach vt $vt_flavours {
   foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} { lappend fill_cells ${cell}_ASAP7_75t_$vt }
 }
+
+# A grade reads its own settings after these: FLOW_GRADE_SETTINGS names the file. Scripts in
+# floorplan_hooks run after the pins are placed; scripts in place_hooks run after global placement
+# and scan stitching, ahead of repair.
+set floorplan_hooks {}
+set place_hooks {}
+set grade_settings [setting FLOW_GRADE_SETTINGS ""]
+if {$grade_settings ne ""} { source [file normalize $grade_settings] }

@@ -84,6 +84,8 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("lef")
     parser.add_argument("--macro", default="fei")
+    parser.add_argument("--reference", help="a LEF whose footprint, pin names, pin shapes and supply pins "
+                        "this one must repeat (a drop-in part)")
     arguments = parser.parse_args()
 
     try:
@@ -138,6 +140,29 @@ def main():
         if any(overlaps(cover, shape) for cover in covering for shape in pins.get(name, {"shapes": []})["shapes"]):
             failures.append(f"obstruction on {SUPPLY_LAYER} covers supply pin {name}")
 
+    # a drop-in part: the same footprint, the same pins, and each pin's shapes on the same layers
+    matched = ""
+    if arguments.reference:
+        try:
+            ref_width, ref_height, ref_pins, _ = read_macro(arguments.reference, arguments.macro)
+        except (OSError, ValueError) as error:
+            print(f"FAIL {arguments.reference}: cannot read the reference: {error}")
+            return 1
+        if abs(ref_width - width) > EPSILON or abs(ref_height - height) > EPSILON:
+            failures.append(f"footprint {width} x {height} um, reference {ref_width} x {ref_height} um")
+        for name in sorted(set(ref_pins) - set(pins)):
+            failures.append(f"pin {name} of the reference is missing")
+        for name in sorted(set(pins) - set(ref_pins)):
+            failures.append(f"pin {name} is not in the reference")
+        for name in sorted(set(pins) & set(ref_pins)):
+            def key(shapes):
+                return sorted((shape[0], *(round(value, 4) for value in shape[1:])) for shape in shapes)
+            if key(pins[name]["shapes"]) != key(ref_pins[name]["shapes"]):
+                failures.append(f"pin {name} differs in shape or layer from the reference")
+            if pins[name]["use"] != ref_pins[name]["use"]:
+                failures.append(f"pin {name} has USE {pins[name]['use']}, the reference {ref_pins[name]['use']}")
+        matched = f"; footprint and all {len(ref_pins)} pins equal to {arguments.reference}"
+
     for failure in failures[:20]:
         print(f"FAIL {arguments.lef}: {failure}")
     if len(failures) > 20:
@@ -145,7 +170,7 @@ def main():
     if failures:
         return 1
     print(f"PASS {arguments.lef}: {signals} signal pins on their edges and layers, {', '.join(SUPPLIES)} on "
-          f"{SUPPLY_LAYER}, {', '.join(BLOCKED_LAYERS)} blocked over the die")
+          f"{SUPPLY_LAYER}, {', '.join(BLOCKED_LAYERS)} blocked over the die{matched}")
     return 0
 
 

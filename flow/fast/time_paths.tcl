@@ -1,0 +1,50 @@
+# Times a database against the constraints that FLOW_SDC names and lists every link-clock endpoint
+# at the slow corner that fails or lies within 40 ps of the worst, with its start point, for the
+# grade plan's grouping of paths.
+# TIME_DATABASE: the database; TIME_WIRES: extract (routed) or placement (estimate from placement)
+source [file join [file dirname [file dirname [info script]]] load.tcl]
+
+set database [setting TIME_DATABASE ""]
+set wires [setting TIME_WIRES extract]
+set out [setting TIME_OUT [file join $reports_dir paths_666]]
+file mkdir [file dirname $out]
+
+read_timing
+read_db $database
+set_wire_values
+# before the tree the clocks are ideal
+read_constraints [expr {$wires eq "extract"}]
+if {$wires eq "extract"} {
+  extract_parasitics -for_timing -ext_model_file [file join $platform_dir rcx_patterns.rules]
+} else {
+  estimate_parasitics -placement
+}
+
+# every endpoint within 40 ps of the worst, or failing
+set channel [open $out.endpoints w]
+foreach scene {func_slow shift_slow} {
+  set worst [lindex [clock_slack $link_clock $scene max] 0]
+  set paths [find_timing_paths -path_group $link_clock -path_delay max -scene $scene \
+    -group_path_count 200000 -endpoint_path_count 1 -slack_max [expr {max(0.0, $worst + 40.0)}]]
+  foreach path $paths {
+    set start [get_full_name [get_property $path startpoint]]
+    set end [get_full_name [get_property $path endpoint]]
+    puts $channel [format "%s %.1f %s %s" $scene [get_property $path slack] $start $end]
+  }
+}
+close $channel
+report_checks -path_group $link_clock -path_delay max -scene func_slow -group_path_count 20 -endpoint_path_count 1 \
+  -digits 1 -fields {fanout cap slew} -format full_clock_expanded \
+  > $out.paths.rpt
+set summary [open $out.summary w]
+foreach scene [lmap item [sta::scenes] { $item name }] {
+  foreach clock [list $link_clock $fabric_clock] {
+    foreach side {max min} {
+      lassign [clock_slack $clock $scene $side] worst total count
+      if {$worst eq ""} { set worst nan }
+      puts $summary [format "%-10s %-9s %-4s WNS %8.1f TNS %10.1f failing %d" $scene $clock $side $worst $total $count]
+    }
+  }
+}
+close $summary
+puts "wrote $out.endpoints"
