@@ -269,23 +269,26 @@ release_checks:
 	done; \
 	exit $$status
 
-# Release 1.0 and its ECO, release 1.1, are rebuilt from a clean build folder, and each gets
-# its sign-off run and the project's own checks. Every part runs even after a failure, and any
+# Release 1.0, its ECO (release 1.1) and the 1.5 GHz grade are rebuilt from a clean build folder,
+# and each gets its sign-off run and the project's own checks. Every part runs even after a failure, and any
 # failure fails the target. The sign-off figures are compared with runs/signoff.csv, and
 # SIGNOFF_ARGS="--record -j 8" writes them anew.
 SIGNOFF_ARGS ?= -j $(THREADS)
 
 signoff:
 	git diff --quiet HEAD || echo "note: the checkout has uncommitted changes"
-	rm -rf $(BUILD)/fei $(BUILD)/eco $(RELEASE_DIR) $(HASH_DIR) $(SIM_DIR) $(BUILD)/sim_eco $(VIEWS_DIR) \
-	  $(BUILD)/views_1.0 $(EQUIV_DIR)
+	rm -rf $(BUILD)/fei $(BUILD)/eco $(BUILD)/fast $(RELEASE_DIR) $(HASH_DIR) $(SIM_DIR) $(BUILD)/sim_eco \
+	  $(BUILD)/sim_fast $(VIEWS_DIR) $(BUILD)/views_1.0 $(BUILD)/views_fast $(EQUIV_DIR) $(BUILD)/equiv_fast
 	$(MAKE) final
 	$(MAKE) eco_layout
+	$(MAKE) fast_layout
 	status=0; \
 	signoff run signoff/fei.toml $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) release_checks || status=1; \
 	signoff run signoff/fei_eco.toml $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) eco_checks || status=1; \
+	signoff run signoff/fei_fast.toml $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) fast_checks || status=1; \
 	echo "make signoff: $$([ $$status -eq 0 ] && echo every part passed || echo a part failed)"; \
 	exit $$status
 

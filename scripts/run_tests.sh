@@ -82,6 +82,8 @@ refused route_case '^FAIL setup' "$make" check_route ROUTE_SUMMARY=tests/cases/r
   ROUTE_DRC=/dev/null
 refused vt_mix_case 'FAIL SLVT share' "$make" check_vt VT_DEF=tests/cases/vt_mix_bad.def
 refused lef_case 'FAIL .*not on the east' "$make" check_lef CHECK_LEF=tests/cases/lef_bad.lef
+refused lef_drop_in_case 'differs in shape or layer from the reference' "$make" check_lef \
+  CHECK_LEF=tests/cases/lef_drop_in_bad.lef LEF_REFERENCE=tests/cases/lef_bad.lef
 refused reset_sim_case 'XCHECK FAIL' "$make" sim_reset SIM_NETLIST=tests/cases/unreset_control.v
 step scan_sim_tiny "$make" sim_scan SCAN_NETLIST=tests/cases/scan_tiny.v SCAN_CHAINS=tests/cases/scan_tiny_chains.txt
 refused scan_sim_case 'SCAN FAIL' "$make" sim_scan SCAN_NETLIST=tests/cases/scan_tiny_broken.v \
@@ -108,6 +110,8 @@ if [ -f build/fei/6_final.v ] && [ -z "$stopped" ]; then
   step route_check "$make" check_route
   step vt_mix "$make" check_vt
   step scan_sim "$make" sim_scan
+  step clock_report "$make" clock_report
+  refused clock_report_case '^FAIL port registers' "$make" clock_report CHECK_TAMPER=tests/cases/clock_late_port.tcl
 fi
 step equiv "$make" equiv
 
@@ -123,6 +127,22 @@ if [ -f build/eco/3_eco_route.odb ] && [ -z "$stopped" ]; then
     ROUTE_DRC=build/eco/reports/3_eco_route_drc.rpt
 fi
 step eco_equiv "$make" eco_equiv
+
+# the 1.5 GHz grade, a fresh implementation of release 1.1, through detailed routing
+stage fast_source
+step fast_bench signoff run signoff/fei_fast.toml --only lock,design,bench --out build/signoff/ci_fast_bench
+stage fast_synth
+stage fast_floorplan
+stage fast_place
+if [ -f build/fast/3_place.def ]; then
+  step fast_early signoff run signoff/fei_fast.toml --early build/fast/3_place.def --out build/signoff/ci_fast_early
+fi
+stage fast_cts
+stage fast_route
+if [ -f build/fast/5_route.odb ] && [ -z "$stopped" ]; then
+  step fast_route_check "$make" check_route ROUTE_SUMMARY=build/fast/reports/5_global_repair.summary.rpt \
+    ROUTE_DRC=build/fast/reports/5_route_drc.rpt ROUTE_NAME=fei_fast
+fi
 
 echo "$passed passed, $failed failed, $open open"
 [ "$failed" -eq 0 ]
