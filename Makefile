@@ -20,11 +20,11 @@ EQUIV_DIR := $(BUILD)/equiv
 
 # functional constraints of synthesis and layout, and a grade's own layout settings, scripts, inputs
 # and environment (none for a release)
-FUNC_SDC ?= constraints/func.sdc
-GRADE_SETTINGS ?=
-GRADE_SCRIPTS ?=
-GRADE_INPUTS ?=
-GRADE_ENV ?=
+FUNC_SDC := constraints/func.sdc
+GRADE_SETTINGS :=
+GRADE_SCRIPTS :=
+GRADE_INPUTS :=
+GRADE_ENV :=
 
 RTL := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 MODELS := $(sort $(wildcard tb/models/*.sv))

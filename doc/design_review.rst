@@ -356,3 +356,132 @@ the requirements and the plan, before the RTL was settled.
        ``LOG_OLDEST``.
      - ``+test=drain``, parts ``wrap`` and ``loop``, and the reference
        model's test of ``LOG_OLDEST`` after wrap-around
+
+Review of the 1.5 GHz grade
+---------------------------
+
+The grade's plan (Aricant-FEI 1.5 GHz grade plan), its constraints, settings
+and scripts were read against the requirements and the plan once the first
+grade runs stood, before the closing runs. The grade has no RTL change, so
+none was reviewed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 9 31 26
+
+   * - item
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 28
+     - Each spare flop has its clock tied low, so it is an unclocked register
+       that the timing or equivalence checks of sign-off could reject, and
+       the grade's configuration listed no check for the spares.
+     - high
+     - The grade was signed off with the spares in place: structure, equiv,
+       constrained and clocks passed with them and need no entry, as the
+       grade plan now says. A fix that uses a spare flop must clock it and
+       take it into a chain.
+     - sign-off ``structure``, ``equiv``, ``constrained`` and ``clocks`` on
+       the grade's layout
+   * - 29
+     - The frozen pins, the frozen check and the LEF comparison all read
+       release 1.0 as rebuilt from the same checkout, so a change of the
+       release flow that moved a pin would pass all three.
+     - medium
+     - The pins handed off with release 1.0 are kept in
+       ``fast/release_1_0_pins.txt``, written from the 30fa212 closing run,
+       and both the rebuilt release 1.0 layout and the grade's are compared
+       with it.
+     - ``scripts/pin_list.py`` in the grade's own checks and in the test
+       run (``release_pins``, ``fast_pins``), and its rejection of a list
+       with one pin moved (``release_pins_case``)
+   * - 30
+     - The port-path fix was a setup margin, which leaves the hold padding
+       that the plan named as the cause unchanged, and the run with release
+       1.0's pins (g1) was not shown.
+     - medium
+     - The g1 paths show the cause: a hold buffer placed 37 um away in a
+       full port register band. The grade makes the bands deeper (density
+       0.4), and the plan gives why useful skew is not used.
+     - run record Release 1.2, the 1.5 GHz grade (runs g1 to g3), and
+       sign-off ``slack``
+   * - 31
+     - The port, macro and reset budgets of the plan were derived at
+       740.7 ps and not again at 666.7 ps.
+     - medium
+     - The grade plan derives them at 666.7 ps. 20 ns of reset is 30 link
+       cycles and still covers the longer fabric chain (21.0 ns against
+       22.5 ns).
+     - sign-off ``sdc`` and ``slack``, and ``+test=resets`` run by sign-off
+       at the grade's period
+   * - 32
+     - The fabric-to-link and link reset bounds shrink to 666.7 ps, but
+       the timer keeps them out of the clock groups that the grade's timing
+       script and the flow's summaries read.
+     - medium
+     - The timing script reports both bounds, and the plan and run record
+       give them (+124.1 ps and +591.0 ps on the release 1.1 layout).
+     - sign-off ``slack`` and ``constrained`` in ``func``
+   * - 33
+     - The release 1.1 table put the mask CRC at -42.8 ps and ``time_now``
+       at -33.9 ps, while the release 1.1 run record named ``time_now`` as
+       the worst path at 740.7 ps.
+     - medium
+     - The release 1.1 layout was timed at both periods: every one of 50
+       endpoints moves by exactly 74.0 ps, and the mask CRC is the worst at
+       both. The release 1.1 run record was wrong and is corrected.
+     - ``flow/fast/time_paths.tcl`` at both periods
+   * - 34
+     - Figures of the plan and settings (runs g0 and g1, the routed grade,
+       the unchanged release build) had no run record.
+     - medium
+     - The grade's run record gives every run, and the closing run compares
+       the release databases with those of the 30fa212 closing run.
+     - run record Release 1.2, the 1.5 GHz grade
+   * - 35
+     - A ``FLOW_GRADE_SETTINGS``, ``FUNC_SDC`` or ``GRADE_SETTINGS`` left in
+       the environment could reach a release build unseen by its stage
+       digest.
+     - medium
+     - The Makefile sets the grade variables outright, so only a command
+       line changes them, and every layout command passes
+       ``FLOW_GRADE_SETTINGS``, empty for a release.
+     - a dry run of the release 1.0 floorplan with all three exported
+       shows the release constraints and no grade settings
+   * - 36
+     - The spares' count and spread were only printed at insertion, before
+       legalization, and nothing kept a cluster out of the port register
+       bands.
+     - low
+     - ``scripts/check_spares.py`` checks the placed and routed layouts:
+       clusters whole, share of the cells, ties and open outputs, halos and
+       bands, and the farthest free point.
+     - the grade's own checks, the test run (``fast_spares``) and its
+       rejection of a spare moved into a band (``fast_spares_case``)
+   * - 37
+     - One tie cell drives 23 inputs on a net kept from repair, and the
+       release 1.1 ECO's repair frees every instance after each round.
+     - low
+     - The load is static and within the library's limits. The integration
+       notes say that a later ECO of the grade must keep the spares from
+       repair.
+     - sign-off ``electrical``
+   * - 38
+     - A path that ends on a clock gate's enable fell into the macro class.
+     - low
+     - Clock gate enables have a class of their own.
+     - a two-line input with an enable and a macro endpoint, run by hand
+   * - 39
+     - The grade's macro power (2.3 and 1.7 mW a macro) and its drop were
+       not stated.
+     - low
+     - The grade plan gives the 52.8 mW, and the run record the sign-off
+       power and drop.
+     - sign-off ``power`` and ``ir``
+   * - 40
+     - The grade's steps could take the test run past its 30-minute aim.
+     - low
+     - The test run was timed on a clean checkout with the grade's steps.
+     - run record CI on a clean checkout

@@ -183,6 +183,48 @@ tree, routing and the routed repair it is +6.0 ps, with 266 endpoints within
 The paths are spread thinly: no class holds the worst by more than a few
 picoseconds, and no path needs a change in structure to close.
 
+Release 1.0's pins, and the spare cells
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Run g1 is g0 with release 1.0's pins and the spare cells (Drop-in outline and
+pins, Spare cells). It misses by 13.1 ps after routing, at four east inputs,
+and 37 endpoints lie within 40 ps of the worst.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - class
+     - routed, worst ps (within 40)
+     - note
+   * - port paths
+     - -13.1 (29)
+     - ``e_us_flit[246]`` to ``u_us.s1_flit[246]``
+   * - mask build
+     - +5.2 (5)
+     -
+   * - arrival CRC check
+     - +18.8 (2)
+     -
+   * - rule match
+     - +26.1 (1)
+     -
+
+On the worst port path the input buffer is followed by four hold buffers, and
+the last of them stands 37 um from its neighbours, so two wires of about
+9 fF cost 140 ps at SS. On the release 1.1 layout the same port carries three
+hold buffers beside its register and reads +73.9 ps at 666.7 ps, and its
+east inputs read +14.7 ps at worst.
+
+Crossing and reset bounds
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The fabric-to-link bound and the link reset's bound shrink with the period.
+The timer keeps them out of the clock groups, so they are given apart. On the
+release 1.1 layout at 666.7 ps the fabric-to-link crossings read +124.1 ps at
+SS and ``rst_link_n`` +591.0 ps. The link-to-fabric crossings and
+``rst_fab_n`` keep their 2.5 ns bound and read over 1.5 ns.
+
 Causes and fixes
 ----------------
 
@@ -207,15 +249,19 @@ Sizing and threshold mix within the SLVT share (all classes)
     under 15%.
 
 Port paths
-    The cause is hold padding. Port budgets count from the mean clock
-    arrival and the minimum input delay is 0, so at FF an east input reaches
-    its S1 register only an input buffer after the mean arrival, and hold
-    repair pads it with about 25 ps. Those buffers cost about four times as
-    much at SS: with release 1.0's pins (run g1) the east inputs missed by
-    13.1 ps behind a chain of four or five hold buffers. The hold margin stays
-    at 10 ps, since a block's hold reads worse at the chip top. The setup
-    margin above makes repair size these chains. Expected: positive, about
-    +20 ps.
+    Port budgets count from the mean clock arrival and the minimum input
+    delay is 0, so at FF an input reaches its S1 register only an input
+    buffer after the mean arrival, and hold repair pads it with about 25 ps,
+    in every release alike. Those buffers cost about four times as much at
+    SS. That alone leaves the east inputs positive (+14.7 ps on the release
+    1.1 layout). What failed in g1 is where a buffer went. The port register
+    bands are only as deep as their registers need at a density of 0.5, and
+    a hold buffer that routing repair added found no free site near its
+    register in the full band. The grade makes the bands deeper (a density of
+    0.4, 5.8 um in place of 4.6 um), so that the buffers stand beside their
+    registers. The hold margin stays at 10 ps, since a block's hold reads
+    worse at the chip top. Expected: the east inputs back near the release
+    1.1 figures, at least +30 ps.
 
 Macro places
     Kept as in the releases. No macro path is within 40 ps of the worst, and
@@ -227,12 +273,16 @@ Placement
     density, and the pins are release 1.0's.
 
 Clock tree
-    Kept: the release's tree already holds the port registers within 8 ps of
-    the mean, and no report shows a path that skew would mend.
+    Kept: in g2 the release's tree held the port registers within 13.5 ps of
+    the mean at SS and 8.4 ps at FF (clock report), and no report shows a
+    path that skew would mend.
 
 Useful skew
-    Not used. No report justifies it: the failing paths are spread over
-    many start and end registers, and every class closes without it.
+    Not used. An earlier clock on the east S1 registers would trade hold
+    padding for clock offset, but the g1 report shows that the padding was
+    not the cause, and the offset would come out of the 30 ps that the port
+    registers may stand from the mean at every corner. The other classes
+    spread over many start and end registers and close without it.
 
 RTL
     No timing-only patch is planned, since every class closes by the fixes
@@ -242,6 +292,54 @@ RTL
     read, add no stage to the flit path, pass the locked release 1.1 bench
     at 666.7 ps, and be proved equal to release 1.1 by the equivalence tool,
     and it would be reviewed before it was made.
+
+Budgets at 666.7 ps
+-------------------
+
+The derivations of the Aricant-FEI plan (Budgets), at the grade's period. A
+tenth of the mean link clock arrival at SS (323 ps in run g3) comes off every
+port budget. The macro figures are the grade's locked ones, release 1.0's
+scaled by 1.5 / 1.35 and rounded up.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 50 22
+
+   * - path
+     - derivation
+     - figure
+   * - input to S1, west
+     - 666.7 - 266.7 - 22 - 32
+     - 346 ps
+   * - input to S1, east
+     - 666.7 - 333.4 - 22 - 32
+     - 279 ps
+   * - S6 to output, west, and ``mon_*``
+     - 666.7 - 266.7 - 22 - 32 - 75 (S6 clock to output, derated)
+     - 271 ps
+   * - S6 to output, east
+     - 666.7 - 333.4 - 22 - 32 - 75
+     - 204 ps
+   * - S2 to macro inputs
+     - 666.7 - 22 - 55
+     - 590 ps
+   * - macro read path
+     - 666.7 - 22 - 240 - setup and derate of the read register
+     - about 375 ps for bank mux and wire
+   * - fabric-to-link crossings, link reset
+     - one link period
+     - 666.7 ps
+   * - macro power
+     - 20 x 2.3 mW + 4 x 1.7 mW
+     - 52.8 mW
+
+Resets keep their 20 ns. At 666.7 ps a step through a synchronizer takes
+2.0 ns in the link domain, the link reset's longest chain 11.5 ns (the request
+toggle that the fabric half flipped as it saw the reset) and the fabric
+reset's longest 21.0 ns (the response toggle back in the fabric half). The
+link domain's reset ends no sooner than 20.7 ns and the fabric domain's no
+sooner than 22.5 ns after assertion, after both chains. 20 ns is 30 link
+cycles. The bench's reset run at the grade's period tests it.
 
 Drop-in outline and pins
 ------------------------
@@ -256,6 +354,13 @@ and stops if a port is missing on either side or a pin is not placed.
 Sign-off's ``[frozen]`` check holds ports, pin shapes, pin order and outline
 to release 1.0's final layout, and the LEF check compares the grade's
 abstract with release 1.0's (footprint, every pin's shapes and layers).
+All three read the release 1.0 layout rebuilt from the same checkout, so a
+change of the release flow that moved a pin would move it in all three. The
+pins handed to chip integration with release 1.0 are therefore kept in
+``fast/release_1_0_pins.txt`` (die and every signal pin, written by
+``scripts/pin_list.py`` from the release 1.0 layout of the 30fa212 closing
+run), and the grade's checks compare both the rebuilt release 1.0 layout
+and the grade's with it.
 
 Spare cells
 -----------
@@ -291,10 +396,18 @@ them (``flow/fast/spares.tcl``).
      - gates and tie nets are kept from repair; the flop is left free, since
        a kept flop stops the clock tree builder
 
-A cluster's gates and flop have constant outputs and no loads. Each netlist
-check that they meet is listed in the grade's sign-off configuration with
-its reason. The spare flop is no scan flop and joins no chain: it holds no
-state of the design.
+A cluster's gates and flop have constant outputs and no loads. The tie cell
+drives 23 inputs of its cluster. The level is static, so its load is only
+judged by the electrical limits of the library, which sign-off checks. The
+spare flop is no scan flop and joins no chain, since it holds no state of the
+design. A fix that uses it must connect its clock and take it into a chain.
+``scripts/check_spares.py`` checks the spares of the placed and the routed
+layout: every cluster whole, 0.8% to 1.5% of the placed cells, every input on
+its cluster's tie net and every output open, none within a macro's halo or in
+a port register band, and no free point of the core more than 25 um from a
+cluster. Each netlist check of sign-off that the spares meet is listed in the
+grade's configuration with its reason (structure, equiv and constrained
+passed with them, so none needed an entry).
 
 Build
 -----
@@ -333,5 +446,7 @@ Risks
   and scan paths; their number follows the hold margin.
 - The grade's pins come from release 1.0's final layout, so the grade
   cannot be built before release 1.0.
-- The spare flop is an unclocked register; a check that judges every
-  register's clock may list it.
+- The spare flop is an unclocked register. Sign-off's netlist and timing
+  checks passed with it, and a fix that uses it must clock it.
+- A later ECO of the grade must keep the spares kept from repair: the
+  release 1.1 ECO's repair script frees every instance after each round.

@@ -21,7 +21,7 @@ fast_make = $(MAKE) --no-print-directory STAGE_DIR=$(FAST_DIR) HASH_DIR=$(FAST_D
   LEF_REFERENCE=$(BUILD)/views_1.0/fei.lef
 
 .PHONY: fast_source fast_synth fast_floorplan fast_place fast_cts fast_route fast_layout fast_equiv \
-        fast_checks fast_time_1_1
+        fast_checks fast_time_1_1 fast_picture check_spares
 
 # patched sources: release 1.1 (the ECO patches), then the grade's own patches
 $(eval $(call stage_inputs,fast_source,design.json scripts/eco_source.py $(FAST_PATCHES) $(ECO_INPUTS)))
@@ -43,6 +43,11 @@ fast_layout: fast_source $(FAST_PIN_DEF)
 fast_equiv: fast_source
 	$(fast_make) equiv
 
+# every target on the grade's folder goes through fast_make, since a plain make there would
+# take the release's sources and settings
+fast_picture: fast_source
+	$(fast_make) layout_picture
+
 # the release 1.1 layout timed with the grade's constraints, before any change for the grade
 fast_time_1_1: $(ECO_DIR)/6_final.odb
 	@mkdir -p $(FAST_DIR)/before
@@ -53,7 +58,7 @@ fast_time_1_1: $(ECO_DIR)/6_final.odb
 	cat $(FAST_DIR)/before/eco_1_1.summary
 
 # own checks on the grade's layout, each of which runs even after a failure; the abstract must
-# repeat release 1.0's footprint and pins
+# repeat release 1.0's footprint and pins, and both layouts the pins handed off with release 1.0
 fast_checks: fast_source
 	status=0; \
 	$(MAKE) views_1.0 || status=1; \
@@ -62,5 +67,15 @@ fast_checks: fast_source
 	  $(fast_make) $$check || status=1; \
 	done; \
 	$(PYTHON) scripts/check_withdrawn.py $(FAST_DIR)/6_final.v $(FAST_DIR)/6_final.def || status=1; \
-	cat $(FAST_DIR)/spares.txt | head -1; \
+	for layout in $(STAGE_DIR) $(FAST_DIR); do \
+	  $(PYTHON) scripts/pin_list.py $$layout/6_final.def --check fast/release_1_0_pins.txt || status=1; \
+	done; \
+	$(MAKE) check_spares || status=1; \
 	exit $$status
+
+# spare cells of a placed or routed grade layout against the grade's settings
+SPARES_DEF ?= $(FAST_DIR)/6_final.def
+
+check_spares: $(SPARES_DEF)
+	$(PYTHON) scripts/check_spares.py $(SPARES_DEF) --settings $(FAST_SETTINGS) \
+	  --lef $(cell_lefs) $(sort $(wildcard $(RELEASE_DIR)/lef/*.lef))

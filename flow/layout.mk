@@ -3,7 +3,7 @@ ROUTED ?= 5_eco
 layout_logs := $(STAGE_DIR)/logs
 layout_env = FLOW_RESULTS=$(abspath $(STAGE_DIR)) FLOW_NETLIST=$(abspath $(STAGE_DIR))/1_synth.v \
   FLOW_SDC=$(abspath $(FUNC_SDC)) MEMORY_VIEWS=$(abspath $(RELEASE_DIR)) FLOW_ROUTED=$(ROUTED) \
-  THREADS=$(THREADS) $(if $(GRADE_SETTINGS),FLOW_GRADE_SETTINGS=$(abspath $(GRADE_SETTINGS))) $(GRADE_ENV)
+  THREADS=$(THREADS) FLOW_GRADE_SETTINGS=$(if $(GRADE_SETTINGS),$(abspath $(GRADE_SETTINGS))) $(GRADE_ENV)
 layout_common := flow/settings.tcl flow/load.tcl $(FUNC_SDC) tools/tools.mk $(GRADE_SETTINGS) $(GRADE_SCRIPTS) \
   $(GRADE_INPUTS)
 kit := $(FLOW_HOME)/platforms/asap7

@@ -47,7 +47,11 @@ cell locked, and repaired alone. A whole run from an empty ``build/eco`` took 4 
      - 19,006 um2
      - 19,155 um2
 
-The worst setup path is the release's own, ``u_regs.time_now`` at +31.2 ps. The new
+The worst setup path in the flow's timing is the release's own, from
+``u_us.u_mask.s4_mask`` to ``u_us.s5_out_clean`` at +31.2 ps. An earlier text of this
+record named ``u_regs.time_now`` there, which is wrong: timed again with the same
+constraints, that path reads +40.1 ps (grade timing of the release 1.1 layout, in the
+Aricant-FEI 1.5 GHz grade plan). The new
 sinks hang on 17 leaves of the link tree, at most 28.7 ps from any log register and
 within 14.7 ps of the mean of all link registers. The floorplan check, the scan shift
 simulation of the 16 chains and the four-state reset run pass on the ECO layout. The

@@ -3,7 +3,7 @@
 
 Each line of the input is: scene slack start end. The classes are those of the grade plan:
 arrival CRC check, rule match, mask build, predictor, replay compare and bank mux, log, tracker,
-register block, port paths and macro paths. A line that does not parse, or a path that fits no
+register block, port paths and macro paths, with clock gate enables apart from the macro paths. A line that does not parse, or a path that fits no
 class, stops the script.
 """
 import argparse
@@ -13,6 +13,7 @@ import sys
 FLOP_PINS = {"D", "SI", "SE", "Q", "QN", "CLK"}
 CLASSES = [
     ("port paths", lambda s, e: "/" not in s or "/" not in e),
+    ("clock gate enable", lambda s, e: e.rsplit("/", 1)[1] in ("ENA", "SE")),
     ("macro paths", lambda s, e: s.rsplit("/", 1)[1] not in FLOP_PINS or e.rsplit("/", 1)[1] not in FLOP_PINS),
     ("arrival CRC check", lambda s, e: re.search(r"\.s2_(clean|syndrome|crc)", e)),
     ("rule match", lambda s, e: re.search(r"lane_rules|\.rule", s) or re.search(r"\.s2_(pointers|hit)|\.s3_", e)),

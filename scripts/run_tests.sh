@@ -111,6 +111,10 @@ if [ -f build/fei/6_final.v ] && [ -z "$stopped" ]; then
   step vt_mix "$make" check_vt
   step scan_sim "$make" sim_scan
   step clock_report "$make" clock_report
+  step release_pins python3 scripts/pin_list.py build/fei/6_final.def --check fast/release_1_0_pins.txt
+  sed 's/^pin ahb_haddr\[0\] M5 84000 /pin ahb_haddr[0] M5 84054 /' fast/release_1_0_pins.txt > "$log_dir/pins_moved.txt"
+  refused release_pins_case "^FAIL .*lacks 'pin ahb_haddr\[0\]" python3 scripts/pin_list.py build/fei/6_final.def \
+    --check "$log_dir/pins_moved.txt"
   refused clock_report_case '^FAIL port registers' "$make" clock_report CHECK_TAMPER=tests/cases/clock_late_port.tcl
 fi
 step equiv "$make" equiv
@@ -140,6 +144,12 @@ fi
 stage fast_cts
 stage fast_route
 if [ -f build/fast/5_route.odb ] && [ -z "$stopped" ]; then
+  step fast_pins python3 scripts/pin_list.py build/fast/3_place.def --check fast/release_1_0_pins.txt
+  step fast_spares "$make" check_spares SPARES_DEF=build/fast/3_place.def
+  sed -E 's/^(    - spare_0_tie \S+ \+ PLACED \( )[0-9]+ [0-9]+/\13000 70000/' build/fast/3_place.def \
+    > "$log_dir/spare_in_port_region.def"
+  refused fast_spares_case 'FAIL spares: spare_0_tie lies in a port register region' "$make" check_spares \
+    SPARES_DEF="$log_dir/spare_in_port_region.def"
   step fast_route_check "$make" check_route ROUTE_SUMMARY=build/fast/reports/5_global_repair.summary.rpt \
     ROUTE_DRC=build/fast/reports/5_route_drc.rpt ROUTE_NAME=fei_fast
 fi

@@ -46,5 +46,19 @@ foreach scene [lmap item [sta::scenes] { $item name }] {
     }
   }
 }
+# the crossing and reset bounds, which the timer keeps in a group of their own
+foreach scene {func_slow func_fast} {
+  foreach {label from to} [list fab_to_link [get_clocks $fabric_clock] [get_clocks $link_clock] \
+                                link_to_fab [get_clocks $link_clock] [get_clocks $fabric_clock]] {
+    set worst nan
+    foreach path [find_timing_paths -from $from -to $to -path_delay max -scene $scene] { set worst [get_property $path slack] }
+    puts $summary [format "%-10s %-11s max WNS %8.1f" $scene $label $worst]
+  }
+  foreach port {rst_link_n rst_fab_n} {
+    set worst nan
+    foreach path [find_timing_paths -from [get_ports $port] -path_delay max -scene $scene] { set worst [get_property $path slack] }
+    puts $summary [format "%-10s %-11s max WNS %8.1f" $scene $port $worst]
+  }
+}
 close $summary
 puts "wrote $out.endpoints"
