@@ -79,3 +79,15 @@ SPARES_DEF ?= $(FAST_DIR)/6_final.def
 check_spares: $(SPARES_DEF)
 	$(PYTHON) scripts/check_spares.py $(SPARES_DEF) --settings $(FAST_SETTINGS) \
 	  --lef $(cell_lefs) $(sort $(wildcard $(RELEASE_DIR)/lef/*.lef))
+
+# the routed grade with its spare cells highlighted; highlights need the GUI, on a virtual display,
+# and the GUI writes the picture only for a given area
+$(FAST_DIR)/spare_cells.txt: $(FAST_DIR)/6_final.def
+	grep -oE '^    - spare_[0-9]+_[0-9a-z]+ [A-Za-z0-9]+_ASAP7_75t_' $< | awk '{print $$2}' > $@
+	test -s $@
+
+$(FAST_DIR)/fast_layout.png: $(FAST_DIR)/6_final.def $(FAST_DIR)/spare_cells.txt scripts/layout_picture.tcl
+	@mkdir -p $(FAST_DIR)/logs
+	MEMORY_VIEWS=$(abspath $(RELEASE_DIR)) PICTURE_DEF=$< PICTURE_FILE=$(abspath $@) PICTURE_WIDTH=560 \
+	  PICTURE_AREA="0 0 151.848 190.08" PICTURE_CELLS_ONLY=1 PICTURE_HIGHLIGHT=$(FAST_DIR)/spare_cells.txt \
+	  xvfb-run -a $(VIEWER_GUI) scripts/layout_picture.tcl > $(FAST_DIR)/logs/fast_layout_picture.log 2>&1

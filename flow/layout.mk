@@ -58,6 +58,7 @@ $(STAGE_DIR)/6_final.gds: $(HASH_DIR)/gds.sha
 $(STAGE_DIR)/%.png: $(STAGE_DIR)/%.def scripts/layout_picture.tcl
 	@mkdir -p $(layout_logs)
 	QT_QPA_PLATFORM=offscreen MEMORY_VIEWS=$(abspath $(RELEASE_DIR)) PICTURE_DEF=$< PICTURE_FILE=$@ \
+	  $(if $(PICTURE_WIDTH),PICTURE_WIDTH=$(PICTURE_WIDTH)) \
 	  $(VIEWER) scripts/layout_picture.tcl > $(layout_logs)/$*_picture.log 2>&1
 
 .PHONY: eco layout_picture check_floorplan

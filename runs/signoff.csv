@@ -41,3 +41,24 @@ fei_eco,setup_slack_ns,0.041384
 fei_eco,synth_cells,70133
 fei_eco,timed_endpoints,68192
 fei_eco,wire_length_um,759443
+fei_fast,bench_flit_latency_max_cycles,6
+fei_fast,bench_flit_latency_min_cycles,6
+fei_fast,bench_flit_rate_permille,1000
+fei_fast,bench_replay_flag_latency_max_cycles,7
+fei_fast,bench_replay_flag_latency_min_cycles,7
+fei_fast,cell_area_um2,12931.9
+fei_fast,core_area_um2,27404.8
+fei_fast,die_area_um2,28863.3
+fei_fast,die_aspect_ratio,1.25178
+fei_fast,excepted_endpoints,180
+fei_fast,exceptions,14
+fei_fast,flit_latency_spread_cycles,0
+fei_fast,hold_slack_ns,0.010921
+fei_fast,link_throughput_gbps,479.976
+fei_fast,max_delays_ns,13.1667
+fei_fast,period_ns,0.6667
+fei_fast,power_mw,267.614
+fei_fast,setup_slack_ns,0.038214
+fei_fast,synth_cells,70617
+fei_fast,timed_endpoints,68192
+fei_fast,wire_length_um,754847

@@ -58,6 +58,13 @@ name = "*"
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 4
 
+# Spare cells (spare_*, 86 clusters of a tie cell, 10 gates and a flop, inputs tied low, outputs
+# open) and the netlist checks, none of which needs an entry for them:
+#   structure: their outputs reach no port and no read of the design, and every input is tied
+#   equiv, rtl: no compared output, register or macro input reads them
+#   crossings, constrained, clocks: the spare flop's clock is tied, so it starts and ends no path
+#   size: judged on the synthesized netlist, which the spares join only in layout
+#   scan (own check): the spare flop is no scan flop and joins no chain
 [[allow]]
 what = "latch"
 names = ["scan_lockup_15"]
