@@ -63,6 +63,112 @@ on a new register read path, port skew 7.8 ps, power 239.6 mW and IR drop
 (``build/eco/6_final.odb``), and ``make views_1.0`` those of release 1.0 into
 ``build/views_1.0/``.
 
+Release 1.2, the 1.5 GHz grade
+------------------------------
+
+Release 1.2 is ``fei`` at a link clock of 666.7 ps (1.5 GHz), with the
+release 1.1 function and register map. It drops into the same slots as
+release 1.0: the die, the pins, their shapes, layers and order, the supply
+pins and the abstract's footprint are release 1.0's. ``fast/release_1_0_pins.txt``
+lists the die and every signal pin as handed off with release 1.0, and the
+grade's layout and abstract are checked against them. Everything below holds
+for the grade unless this section gives another figure.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - item
+     - release 1.1
+     - release 1.2
+   * - ``clk_link`` period in ``func``
+     - 740.7 ps
+     - 666.7 ps
+   * - ``w_*`` and ``mon_*`` budgets
+     - 296 ps
+     - 266.7 ps
+   * - ``e_*`` budgets
+     - 370 ps
+     - 333.4 ps
+   * - ``ahb_*`` and ``irq`` budgets
+     - 1.375 ns
+     - 1.375 ns
+   * - fabric-to-link crossings and ``rst_link_n``, bound
+     - 740.7 ps
+     - 666.7 ps
+   * - ``clk_link`` insertion delay at SS, TT, FF
+     - 302, 226, 183 ps (release 1.0)
+     - 322, 238, 189 ps
+   * - ``clk_fab`` insertion delay at SS, TT, FF
+     - 118, 87, 69 ps (release 1.0)
+     - 99, 73, 58 ps
+   * - port registers from the mean, ``clk_link``
+     - 7.8 ps
+     - 12.8 ps
+   * - power on the workload at TT (estimate)
+     - 239.6 mW
+     - 267.6 mW
+   * - static drop, VDD and VSS (estimate)
+     - 1.62%, 1.44%
+     - 1.81% (12.7 mV), 1.61% (11.3 mV)
+   * - chip grid drop allowed to the M9 pins
+     - 1.38%, 1.56%
+     - 1.18% (8.3 mV), 1.38% (9.7 mV)
+
+The insertion delays are the mean arrival at the port registers, and the
+figures of the grade come from its sign-off run fast_full3. The drop that
+the chip's grid may take is 21 mV (3% of 0.7 V) less the grade's own drop,
+rounded down, so the grade asks more of the chip's grid than release 1.1.
+The macro figures of the grade's limits are 2.3 mW for each
+``fakeregfile_64x64`` and 1.7 mW for each ``fakeram7_128x64``.
+
+``make fast_views`` writes the grade's views into ``build/views_fast/``: GDS,
+LEF abstract, Liberty at SS, TT and FF (one session a corner, from the
+grade's functional constraints without ``set_driving_cell``), netlist, SPEF
+and both mode SDCs. Its abstract is checked against release 1.0's
+(footprint and every pin's shapes and layers), and each corner's model is
+within 0.5 ps of the flat layout, as for the releases. At SS the model gives
+a setup of -19.2 ps on the west inputs and -69.2 ps on the east inputs,
+hold of 226.3 ps and 228.5 ps, and clock to output of 420.7 to 527.1 ps on
+the west outputs and 422.5 to 535.8 ps on the east outputs. At FF the
+latest east input hold is 151.1 ps and the earliest west output 233.5 ps.
+
+Spare cells
+~~~~~~~~~~~
+
+The grade carries spare cells for metal-only fixes. Neither release 1.0 nor
+release 1.1 has any.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - item
+     - value
+   * - cluster
+     - ``spare_N_tie`` (``TIELOx1``) and ``spare_N_1`` to ``spare_N_11``: two
+       ``INVx2``, ``BUFx4``, two ``NAND2x1``, two ``NOR2x1``, ``AOI22x1``,
+       ``OAI22x1``, ``XOR2x1`` and ``DFFHQNx1``, all RVT
+   * - count
+     - 86 clusters, 1,032 cells, 1.18% of the placed cells
+   * - inputs
+     - every input of a cluster, the flop's ``CLK`` and ``D`` too, on the
+       net ``spare_N_low`` of its tie cell; outputs open
+   * - places
+     - a 16.2 um grid over the core, moved off the macros' halos, none in a
+       port register band; every free point of the core within 23.4 um
+       (Manhattan) of a cluster
+   * - list
+     - ``build/fast/spares.txt``, each cluster with its centre in um
+
+A fix takes an input off ``spare_N_low`` and joins the cells with metal only.
+The spare flop is no scan flop and is in no chain, so a fix that uses it must
+connect its clock to a leaf of the link tree and accept a flop outside the
+scan chains. A later ECO of the grade must keep the spare cells from repair
+and from being removed as unused. Sign-off needed no entry for the spares:
+its netlist checks pass with them, as ``signoff/fei_fast.toml`` gives check
+by check.
+
 Pins
 ----
 

@@ -1,6 +1,66 @@
 Release notes
 =============
 
+Release 1.2
+-----------
+
+Release 1.2 is the 1.5 GHz grade of ``fei``, for a 16-lane, 28 Gb/s channel:
+the release 1.1 function, register map and ``ID`` (0x46454902) at a link
+clock of 666.7 ps, 480 Gb/s per direction. It is a fresh implementation of
+the release 1.1 sources, not an ECO, in its own build folder, and it drops
+into the release 1.0 slots: its outline, pins, pin shapes and pin order are
+those of release 1.0, and sign-off's frozen check holds them to the release
+1.0 layout. The macro places are the release's, and the core is laid out
+afresh. The RTL is release 1.1's with no change for the grade, and the
+locked release 1.1 bench passes on it at the grade's period. The grade adds
+1,032 spare cells for metal-only fixes (integration notes, Release 1.2).
+The Aricant-FEI 1.5 GHz grade plan gives the causes and fixes, and the run
+record Release 1.2, the 1.5 GHz grade, the runs.
+
+The figures are those of sign-off run fast_full3 on the build inputs of commit
+031bb47, ``signoff/fei_fast.toml``, which gave SIGNOFF PASS.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - figure
+     - specification
+     - release 1.2
+   * - link clock setup slack at SS
+     - at least 0, 666.7 ps period
+     - +38.2 ps
+   * - hold slack at FF, both modes
+     - at least 0
+     - +10.9 ps
+   * - port register skew, farthest from the mean
+     - at most 30 ps
+     - 12.8 ps at SS
+   * - flit latency, replay flag
+     - 6 cycles for every flit, at most 7 cycles
+     - 6 cycles, 7 cycles
+   * - throughput
+     - at least 475 Gb/s
+     - 479.98 Gb/s (1,000 flits per 1,000 cycles)
+   * - placed cells
+     - about 80,000
+     - 87,502, of them 1,032 spare cells
+   * - SLVT share
+     - at most 28%
+     - 9.5%
+   * - static IR drop
+     - at most 3% per rail
+     - 1.81% on VDD, 1.61% on VSS (estimate)
+   * - power on the workload at 1.5 GHz
+     -
+     - 267.6 mW at TT (estimate)
+   * - coverage
+     -
+     - 99.8% of lines, 99.2% of branches
+   * - mutants caught
+     -
+     - 30 of 30, 19 of 20 in control logic
+
 Release 1.1
 -----------
 

@@ -21,7 +21,7 @@ fast_make = $(MAKE) --no-print-directory STAGE_DIR=$(FAST_DIR) HASH_DIR=$(FAST_D
   LEF_REFERENCE=$(BUILD)/views_1.0/fei.lef
 
 .PHONY: fast_source fast_synth fast_floorplan fast_place fast_cts fast_route fast_layout fast_equiv \
-        fast_checks fast_time_1_1 fast_picture check_spares
+        fast_checks fast_time_1_1 fast_picture fast_views check_spares
 
 # patched sources: release 1.1 (the ECO patches), then the grade's own patches
 $(eval $(call stage_inputs,fast_source,design.json scripts/eco_source.py $(FAST_PATCHES) $(ECO_INPUTS)))
@@ -47,6 +47,9 @@ fast_equiv: fast_source
 # take the release's sources and settings
 fast_picture: fast_source
 	$(fast_make) layout_picture
+
+fast_views: fast_source
+	$(fast_make) views compare_views
 
 # the release 1.1 layout timed with the grade's constraints, before any change for the grade
 fast_time_1_1: $(ECO_DIR)/6_final.odb

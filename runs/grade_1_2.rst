@@ -122,7 +122,108 @@ the release 1.1 layout at 666.7 ps and +78.9 ps in g3, ``rst_link_n``
 Sign-off
 --------
 
-(filled from the closing run)
+Sign-off run fast_full3 (``signoff run signoff/fei_fast.toml -j 8 --record``
+on the g3 layout, with the build inputs of commit 031bb47) gave SIGNOFF PASS,
+29 checks passed, and wrote the grade's rows of ``runs/signoff.csv``. The
+grade's own checks (``make fast_checks``) passed on the same layout.
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed, 307 s
+   PASS  frozen       4 of 4 items passed, 226 s
+   PASS  mutants      2 of 2 items passed, 1234 s
+   setup/func/SS | 0.038214 ns (at least 0), u_us.u_mask.s4_mask[198]$_SDFF_PP0_/QN to u_us.s5_out_clean$_SDFFE_PP1P_/D
+   hold/func/FF | 0.010921 ns (at least 0), u_ds.u_mask.s4_mask[247]$_SDFF_PP0_/QN to u_ds.u_mask.s4_mask[214]$_SDFF_PP0_/SI
+   port_skew/func/SS/clk_link | 0.012813 ns (at most 0.033335), u_replay.slice[0].flit_copy[9]$_DFF_P_/CLK at 0.309, mean 0.3218
+   link_throughput_gbps | 479.98 (at least 475)
+   SIGNOFF PASS fei_fast: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 14 14 14 14 14
+
+   * - mode
+     - setup SS
+     - setup TT
+     - setup FF
+     - hold SS
+     - hold TT
+     - hold FF
+   * - ``func``
+     - +38.2 ps
+     - +132.8 ps
+     - +179.4 ps
+     - +28.0 ps
+     - +17.2 ps
+     - +10.9 ps
+   * - ``shift``
+     - +4.85 ns
+     - +4.87 ns
+     - +4.88 ns
+     - +28.0 ps
+     - +17.2 ps
+     - +10.9 ps
+
+The worst setup path is the upstream mask CRC, ``u_us.u_mask.s4_mask`` to
+``u_us.s5_out_clean``, and the east inputs follow at +36.5 ps in the flow's
+timing. The worst hold paths are scan shift paths between mask registers,
+as in release 1.0. At TT and FF the worst setup path is an east input.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - figure
+     - release 1.1
+     - release 1.2
+   * - placed cells (``make check_vt``)
+     - 86,586
+     - 87,502, with 1,032 spare cells
+   * - SLVT, LVT, RVT
+     - 10.0% SLVT
+     - 9.5%, 21.0%, 69.6%
+   * - standard-cell area (sign-off)
+     - 12,737 um2 (release 1.0)
+     - 12,932 um2
+   * - power on the workload at TT (estimate)
+     - 239.6 mW
+     - 267.6 mW
+   * - static drop, VDD and VSS (estimate)
+     - 1.62%, 1.44%
+     - 1.81%, 1.61%
+   * - port register skew at SS, TT, FF
+     - 7.8 ps at SS
+     - 12.8, 9.2, 8.2 ps
+   * - ``clk_link`` mean late insertion at SS, skew (clock report)
+     - 322.3 ps, 25.8 ps (release 1.0)
+     - 345.9 ps, 26.1 ps
+   * - clock slew at TT
+     - 34.3 ps (release 1.0)
+     - 33.1 ps
+   * - bench, coverage, mutants
+     - 14 of 14, 99.8% and 99.2%, 30/30 and 19/20
+     - the same, at 666.7 ps
+
+The clock report of the g3 layout, at SS and FF:
+
+.. code-block:: text
+
+   PASS port registers u_ds.s1_*  FF: 321, -2.4 to +8.7 ps from the mean, farthest 8.7 ps (limit 30)
+   PASS port registers u_us.s1_*  FF: 321, -3.2 to +6.2 ps from the mean, farthest 6.2 ps (limit 30)
+   PASS spares: 86 clusters, 1032 cells (1.18% of 87502 placed cells), inputs tied, outputs open, none in a macro halo or port register region, farthest free point 23.4 um from a cluster
+   PASS build/fast/6_final.def: die and 1422 signal pins equal to fast/release_1_0_pins.txt
+
+.. image:: fast_layout.png
+   :width: 360
+   :alt: spare cell clusters of the grade, spread over the core between the macros
+
+.. image:: fast_routed.png
+   :width: 360
+   :alt: the routed grade
+
+The first picture shows the spare cell clusters (highlighted) over the
+grade's core, the second the routed grade. The macros stand where they stand
+in the releases.
 
 What failed on the way
 ----------------------

@@ -92,6 +92,43 @@ global route. Area is the standard-cell area at the last stage, without fill.
      - 0
      - 19,155 with macros by the layout's report, against 19,006 for the closing run
 
+   * - 1.5 GHz grade g0: synthesis at 666.7 ps, release scripts (grade constraints)
+     - 70,617
+     - final
+     - 6.0
+     - 0
+     - 10.8
+     - not read
+     - 0
+     - not measured
+   * - grade g1: release 1.0's pins and the spare cells
+     - 70,617
+     - final
+     - -13.1
+     - -35.2
+     - 10.8
+     - not read
+     - 0
+     - not measured
+   * - grade g2: setup margin of 20 ps
+     - 70,617
+     - final
+     - 19.8 (22.5 sign-off)
+     - 0
+     - 11.1 (10.4 sign-off)
+     - not read
+     - 0
+     - not measured
+   * - grade g3: deeper port register bands (the grade, sign-off run fast_full3)
+     - 70,617
+     - final
+     - 30.4 (38.2 sign-off)
+     - 0
+     - 11.2 (10.9 sign-off)
+     - not read
+     - 0
+     - 12,932 of cells by sign-off
+
 The records below give the cause and fix behind each change between rows.
 
 .. toctree::
@@ -101,3 +138,4 @@ The records below give the cause and fix behind each change between rows.
    layout_power_grid
    layout_shift_hold
    eco_release_1_1
+   grade_1_2
