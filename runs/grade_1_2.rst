@@ -238,3 +238,15 @@ What failed on the way
   path at 740.7 ps. Timing the release 1.1 layout at both periods showed the
   upstream mask CRC at +31.2 ps and ``time_now`` at +40.1 ps, and that record
   was corrected.
+
+Not tried or not checked
+------------------------
+
+- Synthesis that keeps the lanes' CRC logic as a unit of its own, which might
+  let a later resynthesis keep the lane's cells for the release 1.1 ``equiv``
+  check, was not tried in the grade. The grade's own ``equiv`` compares its
+  layout with its own synthesis and passed.
+- No RTL change was needed, so no timing-only patch was written or proved.
+- The spare cells have not been used in a trial metal-only fix.
+- The grade's memory figures rest on typical-only views, as in the releases,
+  so its power, drop and macro path figures are estimates.
