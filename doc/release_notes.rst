@@ -17,8 +17,17 @@ locked release 1.1 bench passes on it at the grade's period. The grade adds
 The Aricant-FEI 1.5 GHz grade plan gives the causes and fixes, and the run
 record Release 1.2, the 1.5 GHz grade, the runs.
 
-The figures are those of sign-off run fast_full3 on the build inputs of commit
-031bb47, ``signoff/fei_fast.toml``, which gave SIGNOFF PASS.
+Release 1.2 is commit 031bb47 (tag v1.2). Later commits change only records and
+add the ``make fast_views`` shortcut.
+Its ``make signoff``, run on a clean checkout with an empty build folder,
+rebuilt release 1.0, release 1.1 and the grade in 84 minutes and passed every
+part. ``signoff/fei_fast.toml`` gave SIGNOFF PASS (29 checks passed), with
+the figures below, which equal those of the grade's earlier sign-off run
+fast_full3 on a byte-identical layout. ``signoff/fei.toml`` gave SIGNOFF PASS
+and ``signoff/fei_eco.toml`` SIGNOFF OPEN on its one ``tool:`` item, as in
+release 1.1, and release 1.0's and 1.1's databases were byte for byte those
+of the 30fa212 closing run. The project's own checks passed on all three
+layouts.
 
 .. list-table::
    :header-rows: 1

@@ -225,6 +225,28 @@ The first picture shows the spare cell clusters (highlighted) over the
 grade's core, the second the routed grade. The macros stand where they stand
 in the releases.
 
+Closing run
+-----------
+
+``make signoff SIGNOFF_ARGS="--record -j 8" THREADS=8`` on a clean checkout of
+031bb47 with an empty build folder ran from 07:41 to 09:05 (84 minutes). It
+rebuilt the three layouts and ran each sign-off and the own checks.
+
+.. code-block:: text
+
+   SIGNOFF PASS fei: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF OPEN fei_eco (not signed off): 28 passed; open: equiv; not applicable: antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS fei_fast: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   make signoff: every part passed
+
+The grade's synthesized netlist, final DEF and final netlist were byte for
+byte those that fast_full3 signed off, and its figures the same
+(``runs/signoff.csv`` was rewritten by ``--record`` with no change). Release
+1.0's and release 1.1's synthesized netlists, final DEFs and final netlists
+were byte for byte those of the 30fa212 closing run, so the grade's hooks in
+the release scripts change nothing there. ``fei_eco``'s ``equiv`` left the
+same 13 ``u_ds.s5_lm`` registers undecided, with sign-off 1.6d.
+
 What failed on the way
 ----------------------
 
