@@ -1,6 +1,48 @@
 CI on a clean checkout
 ======================
 
+Release 1.2, the 1.5 GHz grade
+------------------------------
+
+The test run of CI (``.ci/run``) was made on a clean clone of commit 87b287c
+(the build inputs of release 1.2, 031bb47) with an empty ``HOME`` and an
+empty build folder, 8 threads for the layout stages, alone on the machine.
+It took 23 min 22 s of wall time and ended with ``50 passed, 0 failed, 0
+open``, within the aim of 30 minutes. The grade's parts added 6 min 26 s.
+Steps that run a check on its bad input print no time and are left out of
+the sums.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - part
+     - time
+     - what it runs
+   * - release 1.0 parts
+     - 640 s
+     - bench step 198 s, synthesis, floorplan and placement 66 s, early
+       sign-off 137 s, clock tree to final stage 206 s, checks, clock report
+       and equivalence 33 s
+   * - release 1.1 sign-off configuration and bench
+     - 209 s
+     -
+   * - release 1.1 synthesis, cones, ECO placement and routing, equivalence
+     - 143 s
+     -
+   * - grade sign-off configuration and bench
+     - 62 s
+     - lock, design and the ten bench runs at 666.7 ps
+   * - grade synthesis, floorplan and placement
+     - 60 s
+     -
+   * - grade early sign-off on the placed layout
+     - 146 s
+     -
+   * - grade clock tree and detailed routing, pin, spare and route checks
+     - 118 s
+     -
+
 Release 1.1
 -----------
 
