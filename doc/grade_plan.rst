@@ -391,7 +391,7 @@ them (``flow/fast/spares.tcl``).
      - 86 clusters, 1,032 cells, about 1.2% of the placed cells
    * - spread
      - the farthest free point of the core lies 23.2 um (Manhattan) from a
-       cluster
+       cluster at insertion, 23.4 um in the routed layout
    * - protection
      - gates and tie nets are kept from repair; the flop is left free, since
        a kept flop stops the clock tree builder
@@ -442,8 +442,8 @@ Risks
 
 - The flow's timing and sign-off's differ: release 1.0's flow read +31.2 ps
   where sign-off read +41.4 ps. The grade's target leaves room either way.
-- About 7,000 hold buffers stand in each grade layout, most of them on port
-  and scan paths; their number follows the hold margin.
+- The released grade layout holds 7,471 hold buffers. Their number follows
+  the hold margin, and where they go was the cause of the port path misses.
 - The grade's pins come from release 1.0's final layout, so the grade
   cannot be built before release 1.0.
 - The spare flop is an unclocked register. Sign-off's netlist and timing
