@@ -27,7 +27,9 @@ fast_full3 on a byte-identical layout. ``signoff/fei.toml`` gave SIGNOFF PASS
 and ``signoff/fei_eco.toml`` SIGNOFF OPEN on its one ``tool:`` item, as in
 release 1.1, and release 1.0's and 1.1's databases were byte for byte those
 of the 30fa212 closing run. The project's own checks passed on all three
-layouts.
+layouts. ``signoff run signoff/fei_fast.toml --release`` on the same build
+gave SIGNOFF PASS with nothing open (30 checks passed, the record among
+them).
 
 .. list-table::
    :header-rows: 1

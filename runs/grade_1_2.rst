@@ -247,6 +247,14 @@ were byte for byte those of the 30fa212 closing run, so the grade's hooks in
 the release scripts change nothing there. ``fei_eco``'s ``equiv`` left the
 same 13 ``u_ds.s5_lm`` registers undecided, with sign-off 1.6d.
 
+``signoff run signoff/fei_fast.toml --release -j 8`` on the same build then
+applied the release bars:
+
+.. code-block:: text
+
+   PASS  record       23 of 23 items passed, 0 s
+   SIGNOFF PASS fei_fast: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
 What failed on the way
 ----------------------
 
