@@ -391,7 +391,8 @@ reset to 0 on link reset. W1C bits are cleared by writing 1.
    * - 0x000
      - ``ID``
      - RO
-     - 0x46454901 in release 1.0, 0x46454902 in release 1.1
+     - 0x46454901 in release 1.0, 0x46454902 in releases 1.1 and 1.2,
+       0x46454903 in release 1.3
    * - 0x004
      - ``CONFIG``
      - RO
@@ -469,11 +470,51 @@ rule number at or above RULES read 0 and ignore writes.
 [9] upstream log full, [10] downstream log drop, [11] upstream log drop,
 [12] monitor drop, [13] downstream arrival CRC error, [14] upstream arrival
 CRC error, and in release 1.1 [15] downstream log fill level and [16]
-upstream log fill level. Bits 13 and 14 are set by any valid flit with a
-nonzero arrival syndrome, whatever ``TRK_CTRL``. In release 1.0, bits 15 and
+upstream log fill level. Up to release 1.2, bits 13 and 14 are set by any
+valid flit with a nonzero arrival syndrome, whatever ``TRK_CTRL``. In release
+1.3 they are set by such a flit only while the tracker is enabled (Arrival
+errors and the tracker enable, below). In release 1.0, bits 15 and
 16 of ``STATUS`` and ``IRQ_ENABLE`` read 0 and ignore writes, and addresses
 0x188, 0x18C, 0x1A8 and 0x1AC are not in the register map. ``irq`` is high while ``STATUS & IRQ_ENABLE`` is nonzero, seen
 through a synchronizer in the fabric domain.
+
+Arrival errors and the tracker enable (release 1.3)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In release 1.3 a valid flit with a nonzero arrival syndrome sets ``STATUS``
+bit 13 (downstream) or 14 (upstream) only if ``TRK_CTRL[0]`` is 1 when the
+bit is set, two cycles after the flit entered the block. The firmware turns
+the tracker off while the channel trains, and the bits then keep one meaning:
+an arrival CRC error while the tracker was on.
+
+A ``TRK_CTRL`` write takes effect at the end of its access cycle. For a write
+whose access cycle has ``TIME`` ``A``, the flits that see the new value are
+these, by the ``TIME`` at which they entered the block (log word 3):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - what
+     - flits that see the new value
+   * - ``STATUS`` bits 13 and 14, both directions
+     - entered at ``A - 1`` or later
+   * - tracker, downstream flit (events 0 to 4 and 7, replay compares)
+     - entered at ``A - 1`` or later
+   * - tracker, upstream ack or nak (event 5)
+     - entered at ``A - 7`` or later
+
+The upstream tracker takes an ack or nak 8 cycles after it is on
+``e_us_flit``, later than the status gate. An ack or nak that enters from
+``A - 7`` to ``A - 2`` is therefore tracked under the new value while its
+arrival error is judged under the old one. A timer expiry sees the new value
+from the cycle after ``A``.
+
+With the tracker off, an arrival CRC error leaves no trace in ``STATUS`` or
+``irq``. The log records only flits that a rule hits, and marks an arrival
+error on those in word 0 bit 6, whatever ``TRK_CTRL``. An arrival error on a
+flit that no rule hits is therefore seen nowhere while the tracker is off.
+Firmware that must see every arrival error keeps the tracker on.
 
 Rule words
 ~~~~~~~~~~
