@@ -485,3 +485,137 @@ none was reviewed.
      - low
      - The test run was timed on a clean checkout with the grade's steps.
      - run record CI on a clean checkout
+
+Review of the release 1.3 metal revision
+----------------------------------------
+
+The plan's section on release 1.3 was reviewed first, and gave items 41 to
+45. Its ECO plan (Release 1.3 ECO plan), the gate patch and the stage scripts
+were then read by a reviewer who had not written them, before the first run
+of the routing stage, and gave items 46 to 54. The reviewer evaluated each
+tapped net of the grade's netlist over its inputs and simulated the patched
+logic against the wanted next states of the three registers; no fault was
+found in the gates or the loads they move.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 9 31 26
+
+   * - item
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 41
+     - The gate acts two cycles after a flit's port cycle, and the upstream
+       tracker takes an ack or nak later still, while the locked bench
+       changes its tracker enable when the write's response comes back, which
+       matches neither.
+     - high
+     - The interface gives the boundary by ``TIME`` of entry: ``A - 1`` for
+       both status bits and the downstream tracker, ``A - 7`` for the upstream
+       tracker. The bench models one enable timeline at those cycles.
+     - bench ``+test=trkgate`` parts ``status`` and ``tracker``: bad CRC on
+       every flit from ``A - 3`` to ``A + 1``, both edges and directions;
+       a variant whose gate acts a cycle late fails at ``A - 1``
+   * - 42
+     - With the tracker off, an arrival error on a flit that no rule hits
+       leaves no trace in release 1.3.
+     - medium
+     - The interface and the release notes say so; firmware that must see
+       every arrival error keeps the tracker on.
+     - ``+test=trkgate`` part ``quiet``: bits 13 and 14 clear and ``irq`` low
+       with their enables set, log word 0 bit 6 on a hit flit
+   * - 43
+     - The ``ID`` constant is folded into the read mux, so the change is a
+       new term of address 0, and the select of bit 1 also matches
+       ``CONFIG``.
+     - medium
+     - Four partial decodes, none of which is the bit 1 select, give address
+       0; the whole ECO netlist is proved equal to the 1.3 RTL.
+     - ``+test=trkgate`` part ``words`` on the RTL; ``make fast_eco_equiv``
+       and sign-off ``rtl`` on the ECO netlist
+   * - 44
+     - ``equiv`` will likely leave lane registers undecided against any
+       resynthesis, as for release 1.1.
+     - medium
+     - The reference stays the resynthesis of the 1.3 sources; an undecided
+       lane register stands as a ``tool:`` row, with the project's proof.
+     - sign-off ``equiv`` and ``make fast_eco_equiv``
+   * - 45
+     - Patches in ``eco/`` or ``fast/`` would feed the release 1.1 and 1.2
+       builds and change the layout that the ECO starts from.
+     - high
+     - The 1.3 patches stand in ``fast_eco/``.
+     - ``make signoff`` on a clean checkout, with the release 1.0 to 1.2
+       databases compared with the 031bb47 run, and sign-off ``frozen``
+   * - 46
+     - The routing and final stages went on after router violations, antenna
+       violations or a failing path through the change, and a spare with no
+       path passed silently.
+     - medium
+     - Each stage fails on a nonempty violation or antenna report, and the
+       final stage on a negative slack or a missing path through any used
+       spare or changed net, in every scene and on both sides.
+     - the stage's own failure on the first routing trial, which left 32
+       violations; the path report of the final stage
+   * - 47
+     - Wiring kept on a net that lost pins still ends on pins that are now
+       another net's, and what the router does with it had not been tried.
+     - medium
+     - Trial runs of the routing stage showed the router cutting such ends
+       back with no violation left. Nets that lost pins are held without
+       wiring in the first of the two passes, whose report otherwise showed
+       32 minimum-area faults on the stale ends.
+     - the stage's violation reports, the splice, the wiring check and
+       sign-off ``routing`` and ``lvs``
+   * - 48
+     - The router's antenna cure may add cells.
+     - medium
+     - The cure uses metal alone (``tools/fast_eco.mk``).
+     - the splice, which fails on any difference outside the nets, and
+       sign-off ``frozen``
+   * - 49
+     - Only paths through the spares were timed, not the existing paths
+       whose nets gain load, and the plan's hold argument did not hold for
+       ``track_enable``.
+     - medium
+     - The final stage times every changed net of the grade too; the plan's
+       timing section is corrected.
+     - ``6_final.eco_paths.rpt`` and sign-off ``slack``
+   * - 50
+     - The rewiring did not check the nets it connects to or moves pins off,
+       so a misspelled net would be created silently.
+     - low
+     - Each input must be a net of the grade or an earlier gate's output,
+       each moved load names its old net, and every changed net must have
+       one driver and a load.
+     - the rewiring stage's own errors
+   * - 51
+     - Two commands of the final stage were the router's own and not
+       OpenROAD's.
+     - low
+     - The router check was dropped in favour of the routing stage's
+       reports and sign-off; the router-only options and the wiring check
+       stand in ``tools/``.
+     - reading of ``flow/fast_eco``
+   * - 52
+     - Nothing measured which layers change.
+     - low
+     - The splice counts the wires and vias removed and added on each layer,
+       and ``[frozen] layers`` lists the layers with none.
+     - ``eco_layers.txt`` and sign-off ``frozen``
+   * - 53
+     - The splice took any net text with a route as routed, so an open net
+       would pass.
+     - low
+     - The final stage checks the wiring for opens, dead ends, rings and
+       joints.
+     - ``tools/check_wiring.tcl`` in the final stage, and sign-off
+       ``routing`` and ``lvs``
+   * - 54
+     - An unchanged net without wiring stayed a normal net in the scratch
+       session and would be routed there.
+     - low
+     - Such nets are held as special nets too, and counted in the log.
+     - the routing stage's log

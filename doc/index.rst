@@ -8,6 +8,7 @@ Aricant-FEI documents
    interface
    eco_plan
    grade_plan
+   fast_eco_plan
    retry_protocol
    design_review
    latency
