@@ -83,6 +83,7 @@ synth: $(STAGE_DIR)/1_synth.v $(STAGE_DIR)/1_synth.sdc
 -include flow/layout.mk
 include eco/eco.mk
 include fast/fast.mk
+include fast_eco/fast_eco.mk
 
 final: $(STAGE_DIR)/6_final.checked
 
@@ -269,7 +270,8 @@ release_checks:
 	done; \
 	exit $$status
 
-# Release 1.0, its ECO (release 1.1) and the 1.5 GHz grade are rebuilt from a clean build folder,
+# Release 1.0, its ECO (release 1.1), the 1.5 GHz grade and its metal revision (release 1.3) are
+# rebuilt from a clean build folder,
 # and each gets its sign-off run and the project's own checks. Every part runs even after a failure, and any
 # failure fails the target. The sign-off figures are compared with runs/signoff.csv, and
 # SIGNOFF_ARGS="--record -j 8" writes them anew.
@@ -278,10 +280,12 @@ SIGNOFF_ARGS ?= -j $(THREADS)
 signoff:
 	git diff --quiet HEAD || echo "note: the checkout has uncommitted changes"
 	rm -rf $(BUILD)/fei $(BUILD)/eco $(BUILD)/fast $(RELEASE_DIR) $(HASH_DIR) $(SIM_DIR) $(BUILD)/sim_eco \
-	  $(BUILD)/sim_fast $(VIEWS_DIR) $(BUILD)/views_1.0 $(BUILD)/views_fast $(EQUIV_DIR) $(BUILD)/equiv_fast
+	  $(BUILD)/sim_fast $(VIEWS_DIR) $(BUILD)/views_1.0 $(BUILD)/views_fast $(EQUIV_DIR) $(BUILD)/equiv_fast \
+	  $(BUILD)/fast_eco $(BUILD)/sim_fast_eco $(BUILD)/views_fast_eco $(BUILD)/equiv_fast_eco
 	$(MAKE) final
 	$(MAKE) eco_layout
 	$(MAKE) fast_layout
+	$(MAKE) fast_eco_layout fast_eco_synth
 	status=0; \
 	signoff run signoff/fei.toml $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) release_checks || status=1; \
@@ -289,6 +293,8 @@ signoff:
 	$(MAKE) eco_checks || status=1; \
 	signoff run signoff/fei_fast.toml $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) fast_checks || status=1; \
+	signoff run signoff/fei_fast_eco.toml $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) fast_eco_checks || status=1; \
 	echo "make signoff: $$([ $$status -eq 0 ] && echo every part passed || echo a part failed)"; \
 	exit $$status
 

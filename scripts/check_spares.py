@@ -2,7 +2,8 @@
 """Checks the spare cells of a placed or routed layout (DEF) against the grade's settings: every
 cluster whole, about 1% of the placed cells, every input on its cluster's tie net and every output
 open, no spare in a macro's halo or a port register region, and every free point of the core near
-a cluster."""
+a cluster. Spares that a metal-only change has taken (--used) must have every pin on a net of the
+design instead, and are counted as used."""
 import argparse
 import re
 import sys
@@ -42,13 +43,19 @@ def main():
     parser.add_argument("def_file")
     parser.add_argument("--settings", required=True)
     parser.add_argument("--lef", nargs="+", required=True)
+    parser.add_argument("--used", help="spares taken by a metal-only change, the third word of each line")
     arguments = parser.parse_args()
 
     try:
         plan = settings(arguments.settings)
         sizes = lef_sizes(arguments.lef)
         text = open(arguments.def_file).read()
-    except (OSError, ValueError) as error:
+        used = set()
+        if arguments.used:
+            used = {line.split()[2] for line in open(arguments.used) if line.strip()}
+            if not used:
+                raise ValueError(f"{arguments.used} names no spare")
+    except (OSError, ValueError, IndexError) as error:
         print(f"FAIL spares: cannot check: {error}")
         return 1
     prefix = plan["spare_prefix"][0]
@@ -108,19 +115,31 @@ def main():
     # inputs on the cluster's tie net, outputs open
     nets = re.search(r"^NETS \d+ ;(.*?)^END NETS", text, re.M | re.S).group(1)
     tied = set()
+    wired = set()
+    for inst in used:
+        if inst not in cells:
+            failures.append(f"used spare {inst} is not in the layout")
     for net in re.finditer(r"^\s+- (\S+)((?:(?!^\s+- ).)*)", nets, re.M | re.S):
         for inst, pin in re.findall(r"\( (\S+) (\S+) \)", net.group(2)):
             if inst not in cells:
                 continue
             direction = sizes[cells[inst][0]][2].get(pin, "")
             cluster = re.match(re.escape(prefix) + r"(\d+)_", inst).group(1)
-            if direction == "INPUT" and net.group(1) == f"{prefix}{cluster}_low":
+            if inst in used:
+                if net.group(1).startswith(prefix):
+                    failures.append(f"used spare {inst}/{pin} is still on net {net.group(1)}")
+                else:
+                    wired.add((inst, pin))
+            elif direction == "INPUT" and net.group(1) == f"{prefix}{cluster}_low":
                 tied.add((inst, pin))
             elif not (direction == "OUTPUT" and inst == f"{prefix}{cluster}_tie" and net.group(1) == f"{prefix}{cluster}_low"):
                 failures.append(f"{inst}/{pin} is on net {net.group(1)}")
     for inst, (master, *_) in cells.items():
         for pin, direction in sizes[master][2].items():
-            if direction == "INPUT" and (inst, pin) not in tied:
+            if inst in used:
+                if direction in ("INPUT", "OUTPUT") and (inst, pin) not in wired:
+                    failures.append(f"used spare {inst}/{pin} is on no net of the design")
+            elif direction == "INPUT" and (inst, pin) not in tied:
                 failures.append(f"{inst}/{pin} is not tied")
 
     def overlaps(box, other):
@@ -163,6 +182,14 @@ def main():
     print(f"PASS spares: {len(clusters)} clusters, {len(cells)} cells ({share:.2f}% of {placed} placed cells), "
           f"inputs tied, outputs open, none in a macro halo or port register region, farthest free point "
           f"{farthest:.1f} um from a cluster")
+    if used:
+        free = {}
+        for inst, (master, *_) in cells.items():
+            if inst not in used:
+                kind = master.replace(suffix, "")
+                free[kind] = free.get(kind, 0) + 1
+        print(f"PASS spares: {len(used)} used, every pin on a net of the design; left: "
+              + ", ".join(f"{count} {kind}" for kind, count in sorted(free.items())))
     return 0
 
 

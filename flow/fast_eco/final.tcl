@@ -1,0 +1,69 @@
+# The spliced layout as the final database, with the grade's reports, a check of the wiring, and
+# the timing of the paths through every rewired spare and every changed net at each corner.
+source [file join [file dirname [file dirname [info script]]] load.tcl]
+
+read_timing
+read_views
+read_def [file join $results_dir 6_final.def]
+set_wire_values
+read_constraints 1
+
+check_placement
+set antenna_report [file join $reports_dir 6_antenna.rpt]
+check_antennas -report_file $antenna_report
+if {![file exists $antenna_report] || [file size $antenna_report] > 0} { error "eco: antenna violations, see $antenna_report" }
+source [setting FLOW_WIRING_CHECK ""]
+write_db [file join $results_dir 6_final.odb]
+write_verilog -remove_cells [concat $fill_cells [list $tap_cell]] [file join $results_dir 6_final.v]
+
+# timing on extracted wires
+extract_parasitics -for_timing -ext_model_file [file join $platform_dir rcx_patterns.rules]
+write_spef [file join $results_dir 6_final.spef]
+report_stage 6_final
+report_clock_skew -digits 1 > [file join $reports_dir 6_final.skew.rpt]
+report_design_area
+
+# Worst path through each rewired spare and each changed net of the grade, setup and hold, in
+# each scene. Every one must have a path, and none may fail, since no repair may run.
+set through {}
+set channel [open [file join $results_dir eco_spares.txt]]
+while {[gets $channel line] >= 0} { lappend through [lindex $line 2] [get_pins [lindex $line 2]/Y] }
+close $channel
+set channel [open [file join $results_dir eco_nets.txt]]
+while {[gets $channel line] >= 0} {
+  lassign $line name kind
+  if {$kind eq "new" || [string match ${spare_prefix}*_low $name]} continue
+  lappend through $name [get_nets $name]
+}
+close $channel
+set report [open [file join $reports_dir 6_final.eco_paths.rpt] w]
+set failed 0
+foreach {name object} $through {
+  foreach scene {func_slow func_fast} {
+    foreach side {max min} {
+      set paths [find_timing_paths -through $object -path_delay $side -scene $scene -group_path_count 1]
+      if {![llength $paths]} {
+        puts $report "$name $scene $side no path"
+        incr failed
+        continue
+      }
+      set path [lindex $paths 0]
+      set slack [get_property $path slack]
+      set line [format "%-18s %-10s %-3s slack %7.1f ps  %s -> %s" $name $scene $side $slack \
+        [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+      puts $report $line
+      puts $line
+      if {$slack < 0} { incr failed }
+    }
+  }
+}
+close $report
+if {$failed} { error "eco: $failed paths through the change fail or are missing, see 6_final.eco_paths.rpt" }
+
+# static drop, fed from the M9 straps, as an estimate ahead of sign-off
+set_pdnsim_net_voltage -net VDD -voltage 0.63 -corner func_slow
+set_pdnsim_net_voltage -net VSS -voltage 0.0 -corner func_slow
+foreach net {VDD VSS} {
+  analyze_power_grid -net $net -corner func_slow -source_type STRAPS \
+    -voltage_file [file join $reports_dir 6_final.$net.voltage.csv]
+}
