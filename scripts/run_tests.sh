@@ -154,5 +154,26 @@ if [ -f build/fast/5_route.odb ] && [ -z "$stopped" ]; then
     ROUTE_DRC=build/fast/reports/5_route_drc.rpt ROUTE_NAME=fei_fast
 fi
 
+# release 1.3, the metal-only revision of the grade, on the grade's final database
+stage fast_eco_source
+step fast_eco_bench signoff run signoff/fei_fast_eco.toml --only lock,design,bench --out build/signoff/ci_fast_eco_bench
+stage fast_eco_start
+stage fast_eco_final
+if [ -f build/fast_eco/6_final.odb ] && [ -z "$stopped" ]; then
+  step fast_eco_early signoff run signoff/fei_fast_eco.toml --early build/fast_eco/6_final.def \
+    --out build/signoff/ci_fast_eco_early
+  step fast_eco_route_check "$make" check_route ROUTE_SUMMARY=build/fast_eco/reports/6_final.summary.rpt \
+    ROUTE_DRC=build/fast_eco/reports/2_eco_route_low_drc.rpt ROUTE_NAME=fei_fast_eco
+  step fast_eco_pins python3 scripts/pin_list.py build/fast_eco/6_final.def --check fast/release_1_0_pins.txt
+  step fast_eco_spares "$make" fast_eco_spares
+  refused fast_eco_spares_case 'FAIL spares: used spare' "$make" fast_eco_spares FAST_ECO_SPARES_DEF=build/fast/6_final.def
+  # a wire of an unchanged net moved by one unit must be refused
+  awk '/^NETS /{nets=1} nets && /^    - _000100_ /{hit=1} hit && /ROUTED M[0-9] \( [0-9]+ /{sub(/ROUTED (M[0-9]) \( [0-9]+/, "&1"); hit=0} {print}' \
+    build/fast_eco/1_connect.def > "$log_dir/rewired_moved_wire.def"
+  refused splice_case '^FAIL splice: net .* differs from the start' python3 scripts/splice_nets.py \
+    --start build/fast/6_final.def --rewired "$log_dir/rewired_moved_wire.def" --routed build/fast_eco/2_route_low.def build/fast_eco/2_route_high.def \
+    --nets build/fast_eco/eco_nets.txt --out "$log_dir/spliced.def" --layers "$log_dir/spliced_layers.txt"
+fi
+
 echo "$passed passed, $failed failed, $open open"
 [ "$failed" -eq 0 ]
