@@ -104,7 +104,7 @@ RTL (below).
 Gates and spares
 ----------------
 
-The patch is ``fast_eco/spare_gates.txt``: eight gates, each with the cell
+The patch is ``fast_eco/spare_gates.txt``: nine gates, each with the cell
 that anchors it, its inputs, its output net and the pins that move onto that
 net. The ECO stage maps each gate, in file order, onto the free spare of its
 kind nearest to the anchor (by the distance between cell origins), as queried
@@ -129,6 +129,11 @@ from the database. The query gave:
      - downstream error and enable, to A1 and B1 of ``_124550_``
      - spare_74_6
      - 3.0 um
+   * - status_enable
+     - BUFx4
+     - ``!track_enable`` for the upstream gate
+     - spare_74_3
+     - 8.7 um from the enable register
    * - status_us_gate
      - NOR2x1
      - upstream ``s2_valid`` and enable, to A2 of ``_123053_``
@@ -160,18 +165,22 @@ from the database. The query gave:
      - spare_74_1
      - 9.2 um
 
-Three clusters are used: 74 (four gates, beside the status and read
+Three clusters are used: 74 (five gates, beside the status and read
 registers), 56 (three gates, beside the address decode) and 79 (one gate,
-beside the upstream status logic). No register is needed, so the spare flops
+beside the upstream status logic). The buffer was added after the first
+sign-off run of the ECO layout, in which the enable register's output,
+driving about 94 um of new wire to spare_79_6 unbuffered, reached a slew of
+409 ps at SS against the limit of 320 ps. It drives the long connection, and
+the register keeps only its own short loads. No register is needed, so the spare flops
 stay as they are. The tie cells stay, with the loads that are left.
 
-Nets whose pins change: the eight new nets, the nine existing nets
+Nets whose pins change: the nine new nets, the nine existing nets
 ``net8152``, ``_025501_``, ``_070139_`` (each loses pins), ``_015580_``,
 ``_015651_``, ``_041327_``, ``_005668_``, ``_042035_``, ``_052859_`` (each
-gains pins), and the tie nets of the three clusters, 20 nets in all. No other
-net is rerouted. Two new connections are long: ``!track_enable`` from its
-register (x 34 um) to spare_79_6 (x 122 um), about 90 um, and the address
-decode from cluster 56 to cluster 74, about 33 um.
+gains pins), and the tie nets of the three clusters, 21 nets in all (20 before the
+buffer). No other net is rerouted. Two new connections are long: the buffered
+``!track_enable`` from cluster 74 (x 40 um) to spare_79_6 (x 122 um), about
+85 um, and the address decode from cluster 56 to cluster 74, about 33 um.
 
 Timing
 ------
@@ -210,7 +219,7 @@ wires with the grade's constraints, and the estimate after the change:
 The new paths from ``!misc_word[0]`` and the address add delay to paths that
 exist, so hold at ``misc_read[0]`` cannot get worse. ``track_enable`` is a new
 start point into ``STATUS[13]`` and ``STATUS[14]``, and its register gains
-about 94 um of wire. The existing paths through every net that gains or loses
+a buffer that drives about 85 um of new wire. The existing paths through every net that gains or loses
 a pin change too: the enable's read path into ``misc_read[0]``, the upstream
 ``s2_valid`` into the stage 3 clock gate's enable, and the decode nets into
 the rule and register reads. The final stage therefore times the worst setup
@@ -271,7 +280,7 @@ Sign-off and checks
 grade's modes, crossings, inserted scan and allow lists. Its ``[frozen]``
 table starts from the grade's final layout and keeps the ports, pins, pin
 order, outline, base layers and clock tree. Its goals: cells added, removed,
-moved and resized 0, and nets rerouted 20 at most. ``equiv`` runs against the
+moved and resized 0, and nets rerouted 21 at most (20 before the buffer). ``equiv`` runs against the
 resynthesis of the 1.3 sources with the grade's constraints. A netlist edited
 from the grade's is no reference for it. If ``equiv`` leaves lane registers
 undecided, as it did for release 1.1 (any resynthesis builds the lanes' CRC

@@ -175,14 +175,15 @@ fast_eco_checks: fast_eco_source
 	$(MAKE) fast_eco_equiv || status=1; \
 	exit $$status
 
-# the changed area with the used spares highlighted
+# the changed area with the used spares and the changed nets highlighted
 FAST_ECO_AREA ?= 25 110 135 170
 
 $(FAST_ECO_DIR)/eco_area.png: $(FAST_ECO_DIR)/6_final.def $(FAST_ECO_DIR)/eco_spares.txt scripts/layout_picture.tcl
 	@mkdir -p $(fast_eco_logs)
 	awk '{print $$3}' $(FAST_ECO_DIR)/eco_spares.txt > $(FAST_ECO_DIR)/eco_spare_cells.txt
 	MEMORY_VIEWS=$(abspath $(RELEASE_DIR)) PICTURE_DEF=$< PICTURE_FILE=$(abspath $@) PICTURE_AREA="$(FAST_ECO_AREA)" \
-	  PICTURE_WIDTH=700 PICTURE_HIGHLIGHT=$(FAST_ECO_DIR)/eco_spare_cells.txt \
+	  PICTURE_WIDTH=700 PICTURE_CELLS_ONLY=1 PICTURE_HIGHLIGHT=$(FAST_ECO_DIR)/eco_spare_cells.txt \
+	  PICTURE_NETS=$(FAST_ECO_DIR)/eco_nets.txt \
 	  xvfb-run -a $(VIEWER_GUI) scripts/layout_picture.tcl > $(fast_eco_logs)/eco_area_picture.log 2>&1
 
 fast_eco_picture: $(FAST_ECO_DIR)/eco_area.png

@@ -27,6 +27,18 @@ if {[info exists ::env(PICTURE_HIGHLIGHT)]} {
   close $channel
 }
 
+# nets named in a file, one a line, drawn highlighted in a second colour
+if {[info exists ::env(PICTURE_NETS)]} {
+  if {![gui::enabled]} { error "highlighted nets need the GUI, under a virtual display" }
+  set block [ord::get_db_block]
+  set channel [open $::env(PICTURE_NETS)]
+  while {[gets $channel line] >= 0} {
+    set net [$block findNet [lindex $line 0]]
+    if {$net ne "NULL"} { gui::highlight_net [$net getName] 1 }
+  }
+  close $channel
+}
+
 # a window of the die, x1 y1 x2 y2 in um
 if {[info exists ::env(PICTURE_AREA)]} { lappend options -area $::env(PICTURE_AREA) }
 

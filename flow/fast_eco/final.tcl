@@ -23,6 +23,12 @@ report_stage 6_final
 report_clock_skew -digits 1 > [file join $reports_dir 6_final.skew.rpt]
 report_design_area
 
+# slew and load limits, which no repair may mend here
+set slew_misses [sta::max_slew_violation_count]
+set load_misses [sta::max_capacitance_violation_count]
+report_check_types -max_slew -max_capacitance -violators -digits 1 > [file join $reports_dir 6_final.electrical.rpt]
+if {$slew_misses || $load_misses} { error "eco: $slew_misses slew and $load_misses load limits missed, see 6_final.electrical.rpt" }
+
 # Worst path through each rewired spare and each changed net of the grade, setup and hold, in
 # each scene. Every one must have a path, and none may fail, since no repair may run.
 set through {}
