@@ -19,7 +19,7 @@ fast_eco_make = $(MAKE) --no-print-directory STAGE_DIR=$(FAST_ECO_DIR) HASH_DIR=
   RTL="$(FAST_ECO_RTL)" FUNC_SDC=$(FAST_SDC)
 
 .PHONY: fast_eco_source fast_eco_synth fast_eco_start fast_eco_connect fast_eco_route fast_eco_final fast_eco_layout fast_eco_equiv \
-        fast_eco_checks fast_eco_floorplan_check fast_eco_spares fast_eco_clock_report fast_eco_picture
+        fast_eco_checks fast_eco_floorplan_check fast_eco_spares fast_eco_clock_report fast_eco_paths_before fast_eco_picture
 
 # patched sources: release 1.1, the grade, then release 1.3
 $(eval $(call stage_inputs,fast_eco_source,design.json scripts/eco_source.py $(FAST_ECO_PATCHES) $(ECO_INPUTS)))
@@ -56,7 +56,7 @@ $(eval $(call stage_inputs,fast_eco_route,$(FAST_ECO_DIR)/1_connect.def $(FAST_E
 $(eval $(call stage_inputs,fast_eco_splice,$(FAST_DIR)/6_final.def $(FAST_ECO_DIR)/1_connect.def \
   $(FAST_ECO_DIR)/2_route_high.def $(FAST_ECO_DIR)/2_route_low.def $(FAST_ECO_DIR)/eco_nets.txt scripts/splice_nets.py))
 $(eval $(call stage_inputs,fast_eco_final,$(FAST_ECO_DIR)/6_final.def $(FAST_ECO_DIR)/eco_spares.txt \
-  $(FAST_ECO_DIR)/eco_nets.txt flow/fast_eco/final.tcl $(WIRING_CHECK) $(fast_eco_common)))
+  $(FAST_ECO_DIR)/eco_nets.txt flow/fast_eco/final.tcl flow/fast_eco/paths.tcl $(WIRING_CHECK) $(fast_eco_common)))
 $(eval $(call stage_inputs,fast_eco_gds,$(FAST_ECO_DIR)/6_final.def scripts/merge_gds.py $(RELEASE_DIR)/manifest.txt))
 
 # no flop is added, so the grade's chains stand
@@ -109,6 +109,10 @@ fast_eco_final: fast_eco_start fast_eco_source
 
 fast_eco_layout: fast_layout fast_eco_source
 	$(MAKE) --no-print-directory $(FAST_ECO_DIR)/6_final.gds $(FAST_ECO_DIR)/6_final.v
+
+# the grade's layout timed through the nets that the ECO changes, for comparison
+fast_eco_paths_before: $(FAST_ECO_DIR)/eco_nets.txt
+	$(call run_fast_eco,flow/fast_eco/paths.tcl,paths_before,ECO_PATHS_BEFORE=$(abspath $(FAST_DIR))/6_final.odb)
 
 # Equivalence of the ECO netlist with the 1.3 RTL, in two proofs as for release 1.1: the
 # resynthesis against the RTL, then the ECO netlist against the resynthesis register by register.

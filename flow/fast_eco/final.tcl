@@ -29,42 +29,7 @@ set load_misses [sta::max_capacitance_violation_count]
 report_check_types -max_slew -max_capacitance -violators -digits 1 > [file join $reports_dir 6_final.electrical.rpt]
 if {$slew_misses || $load_misses} { error "eco: $slew_misses slew and $load_misses load limits missed, see 6_final.electrical.rpt" }
 
-# Worst path through each rewired spare and each changed net of the grade, setup and hold, in
-# each scene. Every one must have a path, and none may fail, since no repair may run.
-set through {}
-set channel [open [file join $results_dir eco_spares.txt]]
-while {[gets $channel line] >= 0} { lappend through [lindex $line 2] [get_pins [lindex $line 2]/Y] }
-close $channel
-set channel [open [file join $results_dir eco_nets.txt]]
-while {[gets $channel line] >= 0} {
-  lassign $line name kind
-  if {$kind eq "new" || [string match ${spare_prefix}*_low $name]} continue
-  lappend through $name [get_nets $name]
-}
-close $channel
-set report [open [file join $reports_dir 6_final.eco_paths.rpt] w]
-set failed 0
-foreach {name object} $through {
-  foreach scene {func_slow func_fast} {
-    foreach side {max min} {
-      set paths [find_timing_paths -through $object -path_delay $side -scene $scene -group_path_count 1]
-      if {![llength $paths]} {
-        puts $report "$name $scene $side no path"
-        incr failed
-        continue
-      }
-      set path [lindex $paths 0]
-      set slack [get_property $path slack]
-      set line [format "%-18s %-10s %-3s slack %7.1f ps  %s -> %s" $name $scene $side $slack \
-        [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
-      puts $report $line
-      puts $line
-      if {$slack < 0} { incr failed }
-    }
-  }
-}
-close $report
-if {$failed} { error "eco: $failed paths through the change fail or are missing, see 6_final.eco_paths.rpt" }
+source [file join [file dirname [info script]] paths.tcl]
 
 # static drop, fed from the M9 straps, as an estimate ahead of sign-off
 set_pdnsim_net_voltage -net VDD -voltage 0.63 -corner func_slow
