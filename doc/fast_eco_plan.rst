@@ -133,7 +133,7 @@ from the database. The query gave:
      - BUFx4
      - ``!track_enable`` for the upstream gate
      - spare_74_3
-     - 8.7 um from the enable register
+     - 11.7 um from the enable register
    * - status_us_gate
      - NOR2x1
      - upstream ``s2_valid`` and enable, to A2 of ``_123053_``
