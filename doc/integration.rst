@@ -169,6 +169,82 @@ and from being removed as unused. Sign-off needed no entry for the spares:
 its netlist checks pass with them, as ``signoff/fei_fast.toml`` gives check
 by check.
 
+Release 1.3, the metal revision of the grade
+--------------------------------------------
+
+Release 1.3 is the grade with ``STATUS`` bits 13 and 14 gated by the tracker
+enable, and ``ID`` 0x46454903 (Aricant-FEI interface, Arrival errors and the
+tracker enable). It is a metal-only change of the grade's layout: the die,
+pins, cells, places, fill and clock tree are release 1.2's, and so are every
+figure of the release 1.2 section that the table below does not give again.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - item
+     - release 1.2
+     - release 1.3
+   * - ``ID``
+     - 0x46454902
+     - 0x46454903
+   * - masks that change
+     - 
+     - M1, V1, M2, V2, M3, V3, M4, V4, M5
+   * - masks held
+     - 
+     - M6, V5, M7, V6, M8, V7, M9; every base layer
+   * - setup at SS, hold at FF (sign-off)
+     - +38.2 ps, +10.9 ps
+     - +38.3 ps, +10.9 ps (fe_full1)
+   * - power on the workload at TT (estimate)
+     - 267.6 mW
+     - 267.6 mW (fe_full1)
+   * - static drop, VDD and VSS (estimate)
+     - 1.81%, 1.61%
+     - 1.81% (12.7 mV), 1.61% (11.3 mV) (fe_full1)
+
+The M5 and V4 shapes that change are a 2.3 um jog of one net beside the
+status registers (x 40 um, y 154 to 156 um). Every other change lies on M1
+to M4.
+
+Nine spares are used, all in clusters 74 (x 40 um, y 156 um), 56 (x 41 um,
+y 123 um) and 79 (x 122 um, y 156 um): ``spare_74_1``, ``spare_74_2``
+(``INVx2``), ``spare_74_3`` (``BUFx4``), ``spare_74_4``, ``spare_56_4``,
+``spare_56_5`` (``NAND2x1``), ``spare_74_6``, ``spare_56_7``, ``spare_79_6``
+(``NOR2x1``). Their tie cells stay, with the loads that are left. The spares
+left for a later fix:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - cell
+     - release 1.2
+     - release 1.3
+   * - ``INVx2``
+     - 172
+     - 170
+   * - ``BUFx4``
+     - 86
+     - 85
+   * - ``NAND2x1``
+     - 172
+     - 169
+   * - ``NOR2x1``
+     - 172
+     - 169
+   * - ``AOI22x1``, ``OAI22x1``, ``XOR2x1``, ``DFFHQNx1``
+     - 86 each
+     - 86 each
+
+``make fast_eco_checks`` writes the release 1.3 views into
+``build/views_fast_eco/``, as for the grade. Its abstract equals release
+1.0's in footprint and all 1,424 pins, and each corner's timing model lies
+within 0.5 ps of the flat layout (fast_eco_checks on the layout of run r4).
+The port timing of the models is the grade's at every corner: the change
+touches no port path.
+
 Pins
 ----
 
