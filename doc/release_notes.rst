@@ -1,6 +1,71 @@
 Release notes
 =============
 
+Release 1.3
+-----------
+
+Release 1.3 is a metal revision of the 1.5 GHz grade. ``STATUS`` bits 13 and
+14 are set by an arrival CRC error only while the tracker is enabled
+(``TRK_CTRL[0]``), and ``ID`` reads 0x46454903. Everything else is release
+1.2. The firmware turns the tracker off while the channel trains, and the
+bits then no longer latch on training traffic. A ``TRK_CTRL`` write whose
+access cycle has ``TIME`` ``A`` applies to the status bits for every flit
+that entered at ``A - 1`` or later (Aricant-FEI interface, Arrival errors and
+the tracker enable). With the tracker off, an arrival error on a flit that no
+rule hits leaves no trace: firmware that must see every arrival error keeps
+the tracker on.
+
+The change is made on the grade's spare cells in metal only. Nine spare
+gates (two inverters, three NAND2, three NOR2 and a buffer, in clusters 74,
+56 and 79) are rewired, and the 21 nets whose pins change are routed again
+with every other net held. No cell is added, removed, moved or resized, and
+the fill and the clock tree stay. Masks M1 to M5 and V1 to V4 change, and
+M6 to M9 and V5 to V8 are held. The Release 1.3 ECO plan gives the logic and
+the choice of spares, and the run record Release 1.3, the metal revision of
+the grade, the runs.
+
+``signoff/fei_fast_eco.toml`` passed 28 checks in run fe_full1. ``equiv``
+left 16 registers of the downstream lane's mask CRC undecided against the
+resynthesis of the 1.3 sources, which builds the lane differently, as for
+release 1.1; the change touches nothing in the lane, ``rtl`` passes, and
+``make fast_eco_equiv`` proves the ECO netlist equal to the 1.3 RTL. The
+item stands in ``tb/pending`` as a fault of the check.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - figure
+     - specification
+     - release 1.3 (fe_full1)
+   * - link clock setup slack at SS
+     - at least 0, 666.7 ps period
+     - +38.3 ps
+   * - hold slack at FF, both modes
+     - at least 0
+     - +10.9 ps
+   * - port register skew, farthest from the mean
+     - at most 30 ps
+     - 12.8 ps at SS
+   * - flit latency, replay flag, throughput
+     - 6 cycles, at most 7, at least 475 Gb/s
+     - 6, 7, 479.98 Gb/s
+   * - cells added, removed, moved, resized
+     - 0
+     - 0, 0, 0, 0
+   * - nets rerouted
+     - at most 21
+     - 21
+   * - power on the workload at TT
+     - 
+     - 267.6 mW (estimate)
+   * - static drop, VDD and VSS
+     - at most 3%
+     - 1.81%, 1.61% (estimate)
+   * - coverage, mutants
+     - sign-off bars
+     - 99.8% lines, 99.2% branches, 30/30, 19/20
+
 Release 1.2
 -----------
 
