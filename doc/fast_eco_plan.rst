@@ -47,10 +47,10 @@ from ``A - 3`` to ``A + 1``, for both edges and both directions.
 Logic in the grade's netlist
 ----------------------------
 
-The grade's final netlist was searched for the nets of each function by
-simulating its logic on 256 random words, with the address registers biased
-towards 0, and comparing each net's values with those of the wanted
-function. The flip-flops have only an inverted output (``QN``), so many
+The grade's final netlist was searched for the nets of each function with
+``scripts/find_nets.py``, which simulates its logic on 1,024 random words,
+with the address registers at 0 in half of them, and compares each net's
+values with every product of up to 12 address bits and their complements. The flip-flops have only an inverted output (``QN``), so many
 wanted signals exist in both senses.
 
 .. list-table::

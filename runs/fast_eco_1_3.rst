@@ -24,6 +24,15 @@ Runs
      - stopped: the tie nets are kept from repair, and the database refuses
        to take a pin off a kept net (ODB-0372); the stage now releases a
        kept net for the edit and keeps it again
+   * - q0
+     - search of the grade's netlist for the decode nets, the address
+       registers at 0 in 90% of 256 random words
+     - took ``_050794_`` for address bits 13 to 5 all 0, which also depends
+       on bits 4 and 3 and was not used. The search now holds them at 0 in
+       half of 1,024 words and ignores products that stay nearly constant
+       (``scripts/find_nets.py``), and no longer matches it. The four nets
+       used were evaluated over all their inputs in the review and are
+       covered by the equivalence proof
    * - r1
      - one routing pass over the 20 changed nets, M2 to M7, with the wiring
        of nets that lost pins removed
