@@ -62,6 +62,34 @@ refused() {
   fi
 }
 
+# background NAME COMMAND...: starts a step beside the others; collect NAME reports it
+declare -A background_pids
+background() {
+  local name=$1
+  shift
+  (
+    start=$SECONDS
+    if "$@" > "$log_dir/$name.log" 2>&1; then verdict=PASS; else verdict=FAIL; fi
+    echo "$verdict $((SECONDS - start))" > "$log_dir/$name.result"
+  ) &
+  background_pids[$name]=$!
+}
+
+collect() {
+  local name=$1 verdict seconds
+  wait "${background_pids[$name]}" || true
+  if ! read -r verdict seconds < "$log_dir/$name.result"; then
+    report FAIL "$name" "left no result"
+    return
+  fi
+  if [ "$verdict" = PASS ]; then
+    report PASS "$name" "$seconds s, beside the layout"
+  else
+    report FAIL "$name" "$seconds s, see $log_dir/$name.log"
+    tail -15 "$log_dir/$name.log" | sed 's/^/      /'
+  fi
+}
+
 # layout stage NAME: skipped once an earlier stage failed
 stage() {
   local name=$1
@@ -72,9 +100,18 @@ stage() {
   step "$name" "$make" "$name" || stopped=$name
 }
 
-# sign-off configuration and bench
+# sign-off configuration, and the bench of each release, which runs beside the layout stages
 step lock signoff lock
-step signoff_bench signoff run signoff/fei.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_bench
+rm -f "$log_dir"/*.result
+stage eco_source
+stage fast_source
+stage fast_eco_source
+background signoff_bench signoff run signoff/fei.toml -j 2 --only lock,design,bench,coverage,mutants --out build/signoff/ci_bench
+background eco_bench signoff run signoff/fei_eco.toml -j 2 --only lock,design,bench,coverage,mutants \
+  --out build/signoff/ci_eco_bench
+background fast_bench signoff run signoff/fei_fast.toml -j 2 --only lock,design,bench --out build/signoff/ci_fast_bench
+background fast_eco_bench signoff run signoff/fei_fast_eco.toml -j 2 --only lock,design,bench \
+  --out build/signoff/ci_fast_eco_bench
 
 # own checks on their bad inputs
 refused withdrawn_case 'withdrawn macro' python3 scripts/check_withdrawn.py tests/cases/withdrawn_macro.v
@@ -120,8 +157,6 @@ fi
 step equiv "$make" equiv
 
 # release 1.1, the ECO on the routed release 1.0 database
-stage eco_source
-step eco_bench signoff run signoff/fei_eco.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_eco_bench
 stage eco_synth
 stage eco_logic
 stage eco_place
@@ -133,8 +168,6 @@ fi
 step eco_equiv "$make" eco_equiv
 
 # the 1.5 GHz grade, a fresh implementation of release 1.1, through detailed routing
-stage fast_source
-step fast_bench signoff run signoff/fei_fast.toml --only lock,design,bench --out build/signoff/ci_fast_bench
 stage fast_synth
 stage fast_floorplan
 stage fast_place
@@ -155,8 +188,6 @@ if [ -f build/fast/5_route.odb ] && [ -z "$stopped" ]; then
 fi
 
 # release 1.3, the metal-only revision of the grade, on the grade's final database
-stage fast_eco_source
-step fast_eco_bench signoff run signoff/fei_fast_eco.toml --only lock,design,bench --out build/signoff/ci_fast_eco_bench
 stage fast_eco_start
 stage fast_eco_final
 if [ -f build/fast_eco/6_final.odb ] && [ -z "$stopped" ]; then
@@ -174,6 +205,10 @@ if [ -f build/fast_eco/6_final.odb ] && [ -z "$stopped" ]; then
     --start build/fast/6_final.def --rewired "$log_dir/rewired_moved_wire.def" --routed build/fast_eco/2_route_low.def build/fast_eco/2_route_high.def \
     --nets build/fast_eco/eco_nets.txt --out "$log_dir/spliced.def" --layers "$log_dir/spliced_layers.txt"
 fi
+
+for name in signoff_bench eco_bench fast_bench fast_eco_bench; do
+  collect $name
+done
 
 echo "$passed passed, $failed failed, $open open"
 [ "$failed" -eq 0 ]
