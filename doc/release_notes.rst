@@ -29,7 +29,18 @@ left 16 registers of the downstream lane's mask CRC undecided against the
 resynthesis of the 1.3 sources, which builds the lane differently, as for
 release 1.1; the change touches nothing in the lane, ``rtl`` passes, and
 ``make fast_eco_equiv`` proves the ECO netlist equal to the 1.3 RTL. The
-item stands in ``tb/pending`` as a fault of the check.
+item stands in ``tb/pending`` as a fault of the check, so release 1.3, like
+release 1.1, is released with SIGNOFF OPEN on ``equiv`` alone.
+
+Release 1.3 is commit a041619 (tag v1.3). Later commits change only records,
+documents and the order of the test run, and add the net search script. Its
+``make signoff``, run on a clean checkout with an empty build folder, rebuilt
+all four releases in 136 minutes and passed every part: ``signoff/fei.toml``
+and ``signoff/fei_fast.toml`` gave SIGNOFF PASS, ``signoff/fei_eco.toml`` and
+``signoff/fei_fast_eco.toml`` SIGNOFF OPEN on their ``tool:`` items alone, with
+the release 1.3 figures of fe_full1 below, and the project's own checks
+passed on all four layouts. Release 1.0's, 1.1's and 1.2's databases were
+byte for byte those of the 031bb47 closing run.
 
 .. list-table::
    :header-rows: 1

@@ -64,6 +64,15 @@ Runs
        gates, 21 nets); the final stage now fails on a slew or load miss,
        which it was seen to do on r3 (6 slew misses)
      - no violation; the same layers changed; slew at the far gate 120 ps
+   * - c1
+     - ``make signoff SIGNOFF_ARGS="--record -j 8"`` on a clean checkout of
+       a041619, empty build folder
+     - all four releases rebuilt in 136 min; release 1.0 to 1.2 synthesized
+       netlists, final DEFs, databases and final netlists byte for byte
+       those of the 031bb47 run, and release 1.3 byte for byte r4.
+       ``fei`` and ``fei_fast`` SIGNOFF PASS, ``fei_eco`` and
+       ``fei_fast_eco`` SIGNOFF OPEN on ``equiv`` alone, with the figures of
+       fe_full1; every own check passed
    * - s2
      - whole sign-off of r4 (fe_full1)
      - 28 checks passed; ``equiv`` left 16 registers of ``u_ds.s5_lm`` undecided

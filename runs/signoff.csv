@@ -62,3 +62,24 @@ fei_fast,setup_slack_ns,0.038214
 fei_fast,synth_cells,70617
 fei_fast,timed_endpoints,68192
 fei_fast,wire_length_um,754847
+fei_fast_eco,bench_flit_latency_max_cycles,6
+fei_fast_eco,bench_flit_latency_min_cycles,6
+fei_fast_eco,bench_flit_rate_permille,1000
+fei_fast_eco,bench_replay_flag_latency_max_cycles,7
+fei_fast_eco,bench_replay_flag_latency_min_cycles,7
+fei_fast_eco,cell_area_um2,12931.9
+fei_fast_eco,core_area_um2,27404.8
+fei_fast_eco,die_area_um2,28863.3
+fei_fast_eco,die_aspect_ratio,1.25178
+fei_fast_eco,excepted_endpoints,180
+fei_fast_eco,exceptions,14
+fei_fast_eco,flit_latency_spread_cycles,0
+fei_fast_eco,hold_slack_ns,0.010921
+fei_fast_eco,link_throughput_gbps,479.976
+fei_fast_eco,max_delays_ns,13.1667
+fei_fast_eco,period_ns,0.6667
+fei_fast_eco,power_mw,267.615
+fei_fast_eco,setup_slack_ns,0.038309
+fei_fast_eco,synth_cells,70666
+fei_fast_eco,timed_endpoints,68192
+fei_fast_eco,wire_length_um,755088
