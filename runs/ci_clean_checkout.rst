@@ -1,6 +1,51 @@
 CI on a clean checkout
 ======================
 
+Release 1.3, the metal revision of the grade
+--------------------------------------------
+
+The test run of CI (``.ci/run``) was made on a clean clone of commit aec8ca2
+(the build inputs of release 1.3, a041619, with the test run's new order)
+with an empty ``HOME`` and an empty build folder, 8 threads for the layout
+stages, alone on the machine. It took 22 min 2 s of wall time and ended with
+``60 passed, 0 failed, 0 open``, within the aim of 30 minutes. The release
+1.3 parts added 4 min 21 s to the layout sequence.
+
+The four bench steps now start beside the layout stages, two jobs each, and
+are reported at the end. The first run with the release 1.3 steps, on a
+clean clone of b69c3b7 with the benches in line, took 40 min 14 s while a
+whole sign-off run shared the machine, and a second, on be51725 beside the
+closing ``make signoff``, took 36 min 39 s; its steps summed to about
+29 min, too close to the aim even alone.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - part
+     - time
+     - what it runs
+   * - release 1.0 layout and checks
+     - 512 s
+     - synthesis, floorplan and placement 65 s, early sign-off 169 s, clock
+       tree to final stage 234 s, checks, clock report and equivalence 44 s
+   * - release 1.1 synthesis, cones, ECO placement and routing, equivalence
+     - 162 s
+     -
+   * - grade synthesis to detailed routing, early sign-off, pin, spare and
+       route checks
+     - 342 s
+     - early sign-off 166 s
+   * - release 1.3 grade final database, metal-only stage, early sign-off,
+       route, pin and spare checks, bad inputs
+     - 261 s
+     - grade's repair and final stage 36 s, rewiring, two routing passes,
+       splice and final database 48 s, early sign-off 165 s
+   * - bench steps, beside the above
+     - 532, 648, 88, 99 s
+     - release 1.0 with coverage and mutants, release 1.1 with coverage and
+       mutants, the grade, release 1.3 (``+test=trkgate`` included)
+
 Release 1.2, the 1.5 GHz grade
 ------------------------------
 
