@@ -12,11 +12,10 @@ stages, alone on the machine. It took 22 min 2 s of wall time and ended with
 1.3 parts added 4 min 21 s to the layout sequence.
 
 The four bench steps now start beside the layout stages, two jobs each, and
-are reported at the end. The first run with the release 1.3 steps, on a
-clean clone of b69c3b7 with the benches in line, took 40 min 14 s while a
-whole sign-off run shared the machine, and a second, on be51725 beside the
-closing ``make signoff``, took 36 min 39 s; its steps summed to about
-29 min, too close to the aim even alone.
+are reported at the end. The two earlier runs with the release 1.3 steps
+had the bench steps in line and shared the machine: on b69c3b7 beside a
+whole sign-off run, 40 min 14 s, and on be51725 beside the closing ``make
+signoff``, 36 min 39 s. No run with the benches in line was made alone.
 
 .. list-table::
    :header-rows: 1
