@@ -84,6 +84,7 @@ synth: $(STAGE_DIR)/1_synth.v $(STAGE_DIR)/1_synth.sdc
 include eco/eco.mk
 include fast/fast.mk
 include fast_eco/fast_eco.mk
+include compact/compact.mk
 
 final: $(STAGE_DIR)/6_final.checked
 
@@ -95,9 +96,11 @@ $(STAGE_DIR)/6_final.checked: $(STAGE_DIR)/6_final.v
 ROUTE_SUMMARY ?= $(STAGE_DIR)/reports/6_final.summary.rpt
 ROUTE_DRC ?= $(STAGE_DIR)/reports/$(ROUTED)_drc.rpt
 ROUTE_NAME ?= fei
+# a layout whose every item tb/pending lets list while it closes names an empty list here
+ROUTE_PENDING ?= tb/pending
 
 check_route:
-	$(PYTHON) scripts/check_route.py --summary $(ROUTE_SUMMARY) --drc $(ROUTE_DRC) --pending tb/pending --name $(ROUTE_NAME)
+	$(PYTHON) scripts/check_route.py --summary $(ROUTE_SUMMARY) --drc $(ROUTE_DRC) --pending $(ROUTE_PENDING) --name $(ROUTE_NAME)
 
 check_withdrawn:
 	$(PYTHON) scripts/check_withdrawn.py $(wildcard $(STAGE_DIR)/1_synth.v $(STAGE_DIR)/6_final.v)

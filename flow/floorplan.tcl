@@ -42,5 +42,6 @@ tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_ce
 source [file join $flow_dir pdn.tcl]
 source [file join $flow_dir scan_swap.tcl]
 source [file join $flow_dir guides.tcl]
+foreach hook $guide_hooks { source $hook }
 
 write_db [file join $results_dir 2_floorplan.odb]

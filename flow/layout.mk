@@ -72,9 +72,11 @@ final: $(STAGE_DIR)/6_final.odb $(STAGE_DIR)/6_final.gds
 layout_picture: $(STAGE_DIR)/$(if $(wildcard $(STAGE_DIR)/6_final.def),6_final,3_place).png
 
 # CHECK_TAMPER names a script that spoils the loaded layout, to see the check fail
-check_floorplan: $(STAGE_DIR)/3_place.odb
+FLOORPLAN_DATABASE ?= $(STAGE_DIR)/3_place.odb
+
+check_floorplan: $(FLOORPLAN_DATABASE)
 	@mkdir -p $(layout_logs)
-	$(layout_env) CHECK_DATABASE=$(abspath $(STAGE_DIR))/3_place.odb \
+	$(layout_env) CHECK_DATABASE=$(abspath $(FLOORPLAN_DATABASE)) \
 	  $(if $(CHECK_TAMPER),CHECK_TAMPER=$(abspath $(CHECK_TAMPER))) \
 	  $(LAYOUT) scripts/check_floorplan.tcl > $(layout_logs)/check_floorplan.log 2>&1 \
 	  || { grep -E '^(PASS|FAIL)|failed' $(layout_logs)/check_floorplan.log; exit 1; }

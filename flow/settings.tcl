@@ -115,9 +115,10 @@ foreach vt $vt_flavours {
 }
 
 # A grade reads its own settings after these: FLOW_GRADE_SETTINGS names the file. Scripts in
-# floorplan_hooks run after the pins are placed; scripts in place_hooks run after global placement
-# and scan stitching, ahead of repair.
+# floorplan_hooks run after the pins are placed; scripts in guide_hooks run after the port register
+# bands are made; scripts in place_hooks run after global placement and scan stitching, ahead of repair.
 set floorplan_hooks {}
+set guide_hooks {}
 set place_hooks {}
 set grade_settings [setting FLOW_GRADE_SETTINGS ""]
 if {$grade_settings ne ""} { source [file normalize $grade_settings] }

@@ -20,6 +20,12 @@ foreach inst [$block getInsts] {
   set margin [expr {$macro_halo + 1.0}]
   lappend blocked [list [expr {$x1 - $margin}] [expr {$y1 - $margin}] [expr {$x2 + $margin}] [expr {$y2 + $margin}]]
 }
+# a layout that sets spare_avoid_regions keeps the clusters out of its placement regions too
+if {[info exists spare_avoid_regions] && $spare_avoid_regions} {
+  foreach region [$block getRegions] {
+    foreach box [$region getBoundaries] { lappend blocked [box_um $box] }
+  }
+}
 proc is_blocked {x1 y1 x2 y2} {
   foreach box $::blocked {
     lassign $box bx1 by1 bx2 by2
