@@ -1,0 +1,75 @@
+# Compact derivative: each port register band follows its flit bus's pins along the edge, in
+# segments of ten rows, each as deep as the registers of the pins in it and beside it need at
+# port_band_fill. The pins, scaled from
+# release 1.0, bunch in part of each half lane (up to 80 in 5 um), where a band over the whole half
+# lane holds about 65 registers in 5 um (Aricant-FEI compact plan, Port register bands). Runs
+# after guides.tcl, on the regions that it made.
+source [file join $flow_dir compact port_trace.tcl]
+set block [ord::get_db_block]
+proc um {value} { ord::dbu_to_microns $value }
+set endcap [um [[[ord::get_db] findMaster $tap_cell] getWidth]]
+
+# pin centres along the edge for each band's group
+set extents [dict create]
+foreach bterm [$block getBTerms] {
+  if {![regexp {^[we]_(ds|us)_} [$bterm getName]]} continue
+  set inst [port_register $bterm]
+  if {$inst eq "" || [$inst getGroup] eq "NULL"} { error "port bands: [$bterm getName] has no register in a port band" }
+  set box [[lindex [$bterm getBPins] 0] getBBox]
+  dict lappend extents [[$inst getGroup] getName] [um [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+dict for {name centres} $extents {
+  set group [$block findGroup $name]
+  set region [$group getRegion]
+  set box [lindex [$region getBoundaries] 0]
+  lassign [list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]] x1 y1 x2 y2
+  set area 0.0
+  foreach inst [$group getInsts] {
+    set master [$inst getMaster]
+    set area [expr {$area + [um [$master getWidth]] * [um [$master getHeight]]}]
+  }
+  # segments of ten rows along the edge; each is as deep as the registers of its own pins and its
+  # neighbours' need at port_band_fill, and a segment with no pin in it or beside it gets no box
+  set width [expr {$area / [llength [$group getInsts]] / $row_height}]
+  set segment [expr {10 * $row_height}]
+  set counts [dict create]
+  foreach centre $centres { dict incr counts [expr {int(floor(($centre - $core_lly) / $segment))}] }
+  set first [tcl::mathfunc::min {*}[dict keys $counts]]
+  set last [tcl::mathfunc::max {*}[dict keys $counts]]
+  set boxes {}
+  set capacity 0
+  for {set k [expr {$first - 1}]} {$k <= $last + 1} {incr k} {
+    set need 0
+    foreach n [list [expr {$k - 1}] $k [expr {$k + 1}]] {
+      if {[dict exists $counts $n]} { set need [expr {max($need, [dict get $counts $n])}] }
+    }
+    if {!$need} continue
+    set low [expr {max($y1, $core_lly + $k * $segment)}]
+    set high [expr {min($y2, $core_lly + ($k + 1) * $segment)}]
+    if {$high <= $low} continue
+    set depth [expr {$endcap + double($need) / 10 * $width / $port_band_fill}]
+    set depth [expr {ceil(max($depth, $endcap + 2 * $width) / $site_width) * $site_width}]
+    lappend boxes [list $low $high $depth]
+    incr capacity [expr {int(($depth - $endcap) / $width) * 10}]
+  }
+  set west [expr {abs($x1 - $core_llx) < 1e-3}]
+  # a region's box cannot be changed, so the region and its group are made anew
+  set members [$group getInsts]
+  set region_name [$region getName]
+  odb::dbGroup_destroy $group
+  odb::dbRegion_destroy $region
+  set region [odb::dbRegion_create $block $region_name]
+  set deepest 0.0
+  foreach box $boxes {
+    lassign $box low high depth
+    set deepest [expr {max($deepest, $depth)}]
+    if {$west} { set bx1 $x1; set bx2 [expr {$x1 + $depth}] } else { set bx1 [expr {$x2 - $depth}]; set bx2 $x2 }
+    odb::dbBox_create $region [ord::microns_to_dbu $bx1] [ord::microns_to_dbu $low] [ord::microns_to_dbu $bx2] [ord::microns_to_dbu $high]
+  }
+  set group [odb::dbGroup_create $region $name]
+  foreach inst $members { $group addInst $inst }
+  puts [format "port bands: %s in %d segments from %.1f to %.1f um, up to %.1f um deep, room for about %d of %d registers (pins %.1f to %.1f um)" \
+    $name [llength $boxes] [lindex $boxes 0 0] [lindex $boxes end 1] $deepest $capacity [llength $members] \
+    [tcl::mathfunc::min {*}$centres] [tcl::mathfunc::max {*}$centres]]
+  if {$capacity < [llength $members]} { error "port bands: $name has room for $capacity of [llength $members] registers" }
+}

@@ -1,0 +1,44 @@
+# The port register of a flit port: for an input, the first flop that its net reaches through
+# buffers and at most two other gates (the valid inputs pass the reset's gate), one in a port band
+# group before any other; for an output, the flop that drives it through buffers and inverters.
+# Returns the flop's dbInst, or "" if none.
+proc port_register {bterm} {
+  set net [$bterm getNet]
+  if {$net eq "NULL"} { return "" }
+  if {[$bterm getIoType] eq "INPUT"} {
+    set front [list $net]
+    set other ""
+    for {set depth 0} {$depth < 6 && [llength $front]} {incr depth} {
+      set next {}
+      foreach net $front {
+        foreach iterm [$net getITerms] {
+          if {![$iterm isInputSignal]} continue
+          set inst [$iterm getInst]
+          set master [[$inst getMaster] getName]
+          if {[regexp {^(SDF|DFF)} $master] && [[$iterm getMTerm] getName] eq "D"} {
+            if {[$inst getGroup] ne "NULL"} { return $inst }
+            if {$other eq ""} { set other $inst }
+            continue
+          }
+          if {[regexp {^(BUF|HB)} $master] || ($depth < 2 && ![[$inst getMaster] isBlock])} {
+            foreach out [$inst getITerms] {
+              if {[$out isOutputSignal] && [$out getNet] ne "NULL"} { lappend next [$out getNet] }
+            }
+          }
+        }
+      }
+      set front $next
+    }
+    return $other
+  }
+  for {set depth 0} {$depth < 12} {incr depth} {
+    set driver ""
+    foreach iterm [$net getITerms] { if {[$iterm isOutputSignal]} { set driver [$iterm getInst] } }
+    if {$driver eq ""} { return "" }
+    set master [[$driver getMaster] getName]
+    if {[regexp {^(SDF|DFF)} $master]} { return $driver }
+    if {![regexp {^(BUF|HB|INV)} $master]} { return "" }
+    set net [[$driver findITerm A] getNet]
+  }
+  return ""
+}
