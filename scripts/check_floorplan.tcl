@@ -142,6 +142,42 @@ if {[catch {
   }
   verdict pin_sides [expr {![llength $misplaced]}] "[llength $misplaced] pins off their edge, lane or layers: [lrange $misplaced 0 2]"
 
+  # port registers beside their pins, where the settings give a reach (compact derivative)
+  if {[info exists port_register_reach]} {
+    source $port_register_trace
+    set far {}
+    set worst 0.0
+    set worst_manhattan 0.0
+    set traced 0
+    foreach bterm [$block getBTerms] {
+      if {![regexp {^[we]_(ds|us)_} [$bterm getName]]} continue
+      set inst [port_register $bterm]
+      if {$inst eq ""} { lappend far "[$bterm getName] (no register)"; continue }
+      lassign [box_um [[lindex [$bterm getBPins] 0] getBBox]] px1 py1 px2 py2
+      lassign [box_um [$inst getBBox]] rx1 ry1 rx2 ry2
+      set along [expr {abs(($ry1 + $ry2) / 2 - ($py1 + $py2) / 2)}]
+      set px [expr {($px1 + $px2) / 2}]
+      set py [expr {($py1 + $py2) / 2}]
+      set manhattan [expr {max(0, $rx1 - $px, $px - $rx2) + max(0, $ry1 - $py, $py - $ry2)}]
+      set worst [expr {max($worst, $along)}]
+      set worst_manhattan [expr {max($worst_manhattan, $manhattan)}]
+      incr traced
+      if {$along > $port_register_reach + 1e-3} { lappend far [format "%s %.2f um" [$bterm getName] $along] }
+      # across the edge the register must lie in its port band, whose depth the settings set
+      set inside 0
+      if {[$inst getGroup] ne "NULL" && [[$inst getGroup] getRegion] ne "NULL"} {
+        foreach box [[[$inst getGroup] getRegion] getBoundaries] {
+          lassign [box_um $box] bx1 by1 bx2 by2
+          if {$rx1 >= $bx1 - 1e-3 && $rx2 <= $bx2 + 1e-3 && $ry1 >= $by1 - 1e-3 && $ry2 <= $by2 + 1e-3} { set inside 1 }
+        }
+      }
+      if {!$inside} { lappend far "[$bterm getName] (register [$inst getName] outside its port band)" }
+    }
+    verdict port_registers [expr {$traced > 0 && ![llength $far]}] \
+      [format "%d flit port registers in their port bands, at most %.2f um from their pins along the edge (reach %.1f um; at most %.2f um Manhattan from pin to register); beyond: %s" \
+        $traced $worst $port_register_reach $worst_manhattan [lrange $far 0 2]]
+  }
+
   # routing layers
   set top_layer [[[ord::get_db] getTech] findLayer $max_routing_layer]
   set high {}

@@ -3,7 +3,9 @@
 cluster whole, about 1% of the placed cells, every input on its cluster's tie net and every output
 open, no spare in a macro's halo or a port register region, and every free point of the core near
 a cluster. Spares that a metal-only change has taken (--used) must have every pin on a net of the
-design instead, and are counted as used."""
+design instead, and are counted as used. With --clock PORT, each spare flop's clock pin must instead
+be on an ungated leaf of that clock: a net that reaches the port through at least one buffer or
+inverter and nothing else, with an even number of inversions and no clock gate on the way."""
 import argparse
 import re
 import sys
@@ -44,6 +46,7 @@ def main():
     parser.add_argument("--settings", required=True)
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--used", help="spares taken by a metal-only change, the third word of each line")
+    parser.add_argument("--clock", help="the clock port whose ungated leaves clock the spare flops")
     arguments = parser.parse_args()
 
     try:
@@ -116,12 +119,29 @@ def main():
     nets = re.search(r"^NETS \d+ ;(.*?)^END NETS", text, re.M | re.S).group(1)
     tied = set()
     wired = set()
+    clocked = {}
+    drivers = {}
+    inputs = {}
+    masters = {match.group(1): match.group(2) for match in re.finditer(
+        r"^\s+- (\S+) (\S+) ", re.search(r"^COMPONENTS \d+ ;(.*?)^END COMPONENTS", text, re.M | re.S).group(1), re.M)}
     for inst in used:
         if inst not in cells:
             failures.append(f"used spare {inst} is not in the layout")
     for net in re.finditer(r"^\s+- (\S+)((?:(?!^\s+- ).)*)", nets, re.M | re.S):
         for inst, pin in re.findall(r"\( (\S+) (\S+) \)", net.group(2)):
+            if inst == "PIN":
+                drivers[net.group(1)] = ("PIN", pin)
+                continue
+            if arguments.clock and inst in masters and masters[inst] in sizes:
+                direction = sizes[masters[inst]][2].get(pin, "")
+                if direction == "OUTPUT":
+                    drivers[net.group(1)] = (inst, pin)
+                elif direction == "INPUT":
+                    inputs.setdefault(inst, {})[pin] = net.group(1)
             if inst not in cells:
+                continue
+            if arguments.clock and cells[inst][0].startswith("DFF") and pin == "CLK" and inst not in used:
+                clocked[inst] = net.group(1)
                 continue
             direction = sizes[cells[inst][0]][2].get(pin, "")
             cluster = re.match(re.escape(prefix) + r"(\d+)_", inst).group(1)
@@ -139,8 +159,41 @@ def main():
             if inst in used:
                 if direction in ("INPUT", "OUTPUT") and (inst, pin) not in wired:
                     failures.append(f"used spare {inst}/{pin} is on no net of the design")
+            elif arguments.clock and master.startswith("DFF") and pin == "CLK":
+                if inst not in clocked:
+                    failures.append(f"{inst}/CLK is on no net")
             elif direction == "INPUT" and (inst, pin) not in tied:
                 failures.append(f"{inst}/{pin} is not tied")
+
+    # each spare flop's clock net back to the port, through buffers and inverters only
+    leaves = set()
+    for inst, net in sorted(clocked.items()):
+        path = net
+        cells_on_way = 0
+        inversions = 0
+        for _ in range(64):
+            driver = drivers.get(path)
+            if driver is None:
+                failures.append(f"{inst}/CLK: net {path} has no driver")
+                break
+            if driver[0] == "PIN":
+                if driver[1] != arguments.clock:
+                    failures.append(f"{inst}/CLK reaches port {driver[1]}, not {arguments.clock}")
+                elif not cells_on_way:
+                    failures.append(f"{inst}/CLK is on the port net itself, not on a leaf of the clock tree")
+                elif inversions % 2:
+                    failures.append(f"{inst}/CLK takes {arguments.clock} inverted")
+                break
+            master = masters[driver[0]]
+            if not re.match(r"(BUF|INV|CKINV|HB)", master) or "A" not in inputs.get(driver[0], {}):
+                failures.append(f"{inst}/CLK passes {driver[0]} ({master}), which is no buffer or inverter")
+                break
+            cells_on_way += 1
+            inversions += 1 if "INV" in master else 0
+            path = inputs[driver[0]]["A"]
+        else:
+            failures.append(f"{inst}/CLK: no port within 64 cells")
+        leaves.add(net)
 
     def overlaps(box, other):
         return box[0] < other[2] and box[2] > other[0] and box[1] < other[3] and box[3] > other[1]
@@ -182,6 +235,8 @@ def main():
     print(f"PASS spares: {len(clusters)} clusters, {len(cells)} cells ({share:.2f}% of {placed} placed cells), "
           f"inputs tied, outputs open, none in a macro halo or port register region, farthest free point "
           f"{farthest:.1f} um from a cluster")
+    if arguments.clock:
+        print(f"PASS spares: {len(clocked)} spare flops clocked from {len(leaves)} ungated leaf nets of {arguments.clock}")
     if used:
         free = {}
         for inst, (master, *_) in cells.items():
