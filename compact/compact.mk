@@ -21,7 +21,7 @@ compact_make = $(MAKE) --no-print-directory STAGE_DIR=$(COMPACT_DIR) HASH_DIR=$(
   ROUTE_NAME=fei_compact GRADE_INPUTS=$(COMPACT_PIN_DEF) GRADE_ENV=FLOW_PIN_DEF=$(abspath $(COMPACT_PIN_DEF))
 
 .PHONY: compact_source compact_synth compact_floorplan compact_place compact_cts compact_route compact_layout \
-        compact_equiv compact_checks compact_picture compact_views compact_spares compact_trial
+        compact_equiv compact_checks compact_picture compact_views compact_spares compact_trial compact_floorplan_check
 
 # patched sources: release 1.1 (the ECO patches), release 1.3, then the derivative's own patches
 $(eval $(call stage_inputs,compact_source,design.json scripts/eco_source.py $(COMPACT_PATCHES) $(ECO_INPUTS)))
@@ -63,14 +63,23 @@ compact_trial: compact_place
 compact_checks: compact_source
 	status=0; \
 	$(compact_make) sim_reset SIM_NETLIST=$(COMPACT_DIR)/6_final.v || status=1; \
-	for check in sim_scan check_floorplan check_vt check_route clock_report views compare_views; do \
-	  $(compact_make) $$check FLOORPLAN_DATABASE=$(COMPACT_DIR)/6_final.odb ROUTE_PENDING=/dev/null || status=1; \
+	for check in sim_scan check_vt check_route clock_report views compare_views; do \
+	  $(compact_make) $$check ROUTE_PENDING=/dev/null || status=1; \
 	done; \
+	$(MAKE) compact_floorplan_check || status=1; \
 	$(PYTHON) scripts/check_withdrawn.py $(COMPACT_DIR)/6_final.v $(COMPACT_DIR)/6_final.def || status=1; \
 	$(PYTHON) scripts/pin_list.py $(COMPACT_DIR)/6_final.def --check-order fast/release_1_0_pins.txt || status=1; \
 	$(MAKE) compact_spares || status=1; \
 	exit $$status
 
-compact_spares: $(COMPACT_DIR)/6_final.def
-	$(PYTHON) scripts/check_spares.py $< --settings $(COMPACT_SETTINGS) --clock clk_link \
+# the floorplan check on the routed layout, with its port register reach; CHECK_TAMPER spoils it
+compact_floorplan_check: compact_source
+	$(compact_make) check_floorplan FLOORPLAN_DATABASE=$(COMPACT_DIR)/6_final.odb
+
+# spare cells of the routed layout, the flops on ungated leaves of the link clock
+COMPACT_SPARES_DEF ?= $(COMPACT_DIR)/6_final.def
+COMPACT_SPARES_SETTINGS ?= $(COMPACT_SETTINGS)
+
+compact_spares: $(COMPACT_SPARES_DEF)
+	$(PYTHON) scripts/check_spares.py $< --settings $(COMPACT_SPARES_SETTINGS) --clock clk_link \
 	  --lef $(cell_lefs) $(sort $(wildcard $(RELEASE_DIR)/lef/*.lef))

@@ -47,10 +47,11 @@ dict for {name centres} $extents {
     set low [expr {max($y1, $core_lly + $k * $segment)}]
     set high [expr {min($y2, $core_lly + ($k + 1) * $segment)}]
     if {$high <= $low} continue
-    set depth [expr {$endcap + double($need) / 10 * $width / $port_band_fill}]
-    set depth [expr {ceil(max($depth, $endcap + 2 * $width) / $site_width) * $site_width}]
+    # registers a row, one more for the rounding of their widths, at port_band_fill of the depth
+    set depth [expr {$endcap + (ceil($need / 10.0) + 1) * $width / $port_band_fill}]
+    set depth [expr {ceil($depth / $site_width) * $site_width}]
     lappend boxes [list $low $high $depth]
-    incr capacity [expr {int(($depth - $endcap) / $width) * 10}]
+    incr capacity [expr {int(($depth - $endcap) * $port_band_fill / $width) * 10}]
   }
   set west [expr {abs($x1 - $core_llx) < 1e-3}]
   # a region's box cannot be changed, so the region and its group are made anew

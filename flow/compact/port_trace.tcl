@@ -1,5 +1,6 @@
 # The port register of a flit port: for an input, the first flop that its net reaches through
-# buffers and at most two other gates (the valid inputs pass the reset's gate), one in a port band
+# buffers (hold buffers too, up to 24 deep) and at most two other gates (the valid inputs pass the
+# reset gate), one in a port band
 # group before any other; for an output, the flop that drives it through buffers and inverters.
 # Returns the flop's dbInst, or "" if none.
 proc port_register {bterm} {
@@ -8,7 +9,7 @@ proc port_register {bterm} {
   if {[$bterm getIoType] eq "INPUT"} {
     set front [list $net]
     set other ""
-    for {set depth 0} {$depth < 6 && [llength $front]} {incr depth} {
+    for {set depth 0} {$depth < 24 && [llength $front]} {incr depth} {
       set next {}
       foreach net $front {
         foreach iterm [$net getITerms] {
