@@ -273,8 +273,8 @@ release_checks:
 	done; \
 	exit $$status
 
-# Release 1.0, its ECO (release 1.1), the 1.5 GHz grade and its metal revision (release 1.3) are
-# rebuilt from a clean build folder,
+# Release 1.0, its ECO (release 1.1), the 1.5 GHz grade, its metal revision (release 1.3) and the
+# compact derivative (release 1.4) are rebuilt from a clean build folder,
 # and each gets its sign-off run and the project's own checks. Every part runs even after a failure, and any
 # failure fails the target. The sign-off figures are compared with runs/signoff.csv, and
 # SIGNOFF_ARGS="--record -j 8" writes them anew.
@@ -284,11 +284,13 @@ signoff:
 	git diff --quiet HEAD || echo "note: the checkout has uncommitted changes"
 	rm -rf $(BUILD)/fei $(BUILD)/eco $(BUILD)/fast $(RELEASE_DIR) $(HASH_DIR) $(SIM_DIR) $(BUILD)/sim_eco \
 	  $(BUILD)/sim_fast $(VIEWS_DIR) $(BUILD)/views_1.0 $(BUILD)/views_fast $(EQUIV_DIR) $(BUILD)/equiv_fast \
-	  $(BUILD)/fast_eco $(BUILD)/sim_fast_eco $(BUILD)/views_fast_eco $(BUILD)/equiv_fast_eco
+	  $(BUILD)/fast_eco $(BUILD)/sim_fast_eco $(BUILD)/views_fast_eco $(BUILD)/equiv_fast_eco \
+	  $(BUILD)/compact $(BUILD)/sim_compact $(BUILD)/views_compact $(BUILD)/equiv_compact
 	$(MAKE) final
 	$(MAKE) eco_layout
 	$(MAKE) fast_layout
 	$(MAKE) fast_eco_layout fast_eco_synth
+	$(MAKE) compact_layout
 	status=0; \
 	signoff run signoff/fei.toml $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) release_checks || status=1; \
@@ -298,6 +300,8 @@ signoff:
 	$(MAKE) fast_checks || status=1; \
 	signoff run signoff/fei_fast_eco.toml $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) fast_eco_checks || status=1; \
+	signoff run signoff/fei_compact.toml $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) compact_checks || status=1; \
 	echo "make signoff: $$([ $$status -eq 0 ] && echo every part passed || echo a part failed)"; \
 	exit $$status
 

@@ -106,12 +106,15 @@ rm -f "$log_dir"/*.result
 stage eco_source
 stage fast_source
 stage fast_eco_source
+stage compact_source
 background signoff_bench signoff run signoff/fei.toml -j 2 --only lock,design,bench,coverage,mutants --out build/signoff/ci_bench
 background eco_bench signoff run signoff/fei_eco.toml -j 2 --only lock,design,bench,coverage,mutants \
   --out build/signoff/ci_eco_bench
 background fast_bench signoff run signoff/fei_fast.toml -j 2 --only lock,design,bench --out build/signoff/ci_fast_bench
 background fast_eco_bench signoff run signoff/fei_fast_eco.toml -j 2 --only lock,design,bench \
   --out build/signoff/ci_fast_eco_bench
+background compact_bench signoff run signoff/fei_compact.toml -j 2 --only lock,design,bench \
+  --out build/signoff/ci_compact_bench
 
 # own checks on their bad inputs
 refused withdrawn_case 'withdrawn macro' python3 scripts/check_withdrawn.py tests/cases/withdrawn_macro.v
@@ -132,10 +135,11 @@ stage synth
 step reset_sim "$make" sim_reset SIM_NETLIST=build/fei/1_synth.v
 stage floorplan
 stage place
+# each layout's early sign-off runs beside the next stages
 if [ -f build/fei/3_place.def ]; then
-  step early signoff run signoff/fei.toml --early build/fei/3_place.def --out build/signoff/ci_early
+  background early signoff run signoff/fei.toml --early build/fei/3_place.def --out build/signoff/ci_early
 else
-  step early signoff run signoff/fei.toml --early build/fei/1_synth.v --out build/signoff/ci_early
+  background early signoff run signoff/fei.toml --early build/fei/1_synth.v --out build/signoff/ci_early
 fi
 step check_floorplan "$make" check_floorplan
 refused check_floorplan_case '^FAIL' "$make" check_floorplan CHECK_TAMPER=tests/cases/floorplan_bad.tcl
@@ -172,7 +176,8 @@ stage fast_synth
 stage fast_floorplan
 stage fast_place
 if [ -f build/fast/3_place.def ]; then
-  step fast_early signoff run signoff/fei_fast.toml --early build/fast/3_place.def --out build/signoff/ci_fast_early
+  background fast_early signoff run signoff/fei_fast.toml --early build/fast/3_place.def \
+    --out build/signoff/ci_fast_early
 fi
 stage fast_cts
 stage fast_route
@@ -191,7 +196,7 @@ fi
 stage fast_eco_start
 stage fast_eco_final
 if [ -f build/fast_eco/6_final.odb ] && [ -z "$stopped" ]; then
-  step fast_eco_early signoff run signoff/fei_fast_eco.toml --early build/fast_eco/6_final.def \
+  background fast_eco_early signoff run signoff/fei_fast_eco.toml --early build/fast_eco/6_final.def \
     --out build/signoff/ci_fast_eco_early
   step fast_eco_route_check "$make" check_route ROUTE_SUMMARY=build/fast_eco/reports/6_final.summary.rpt \
     ROUTE_DRC=build/fast_eco/reports/2_eco_route_low_drc.rpt ROUTE_NAME=fei_fast_eco
@@ -206,8 +211,32 @@ if [ -f build/fast_eco/6_final.odb ] && [ -z "$stopped" ]; then
     --nets build/fast_eco/eco_nets.txt --out "$log_dir/spliced.def" --layers "$log_dir/spliced_layers.txt"
 fi
 
-for name in signoff_bench eco_bench fast_bench fast_eco_bench; do
-  collect $name
+# release 1.4, the compact derivative, a fresh implementation in the slot's outline, to its final database
+stage compact_synth
+stage compact_floorplan
+stage compact_place
+if [ -f build/compact/3_place.def ]; then
+  background compact_early signoff run signoff/fei_compact.toml --early build/compact/3_place.def \
+    --out build/signoff/ci_compact_early
+fi
+stage compact_layout
+if [ -f build/compact/6_final.def ] && [ -z "$stopped" ]; then
+  step compact_route_check "$make" check_route STAGE_DIR=build/compact ROUTE_NAME=fei_compact ROUTE_PENDING=/dev/null
+  step compact_floorplan_check "$make" compact_floorplan_check
+  refused compact_floorplan_case '^FAIL +port_registers' "$make" compact_floorplan_check \
+    CHECK_TAMPER=tests/cases/port_register_far.tcl
+  step compact_pins python3 scripts/pin_list.py build/compact/6_final.def --check-order fast/release_1_0_pins.txt
+  sed -e 's/^\(    - \)w_ds_flit\[5\] /\1TMP /' -e 's/^\(    - \)w_ds_flit\[6\] /\1w_ds_flit[5] /' \
+    -e 's/^\(    - \)TMP /\1w_ds_flit[6] /' build/compact/6_final.def > "$log_dir/pins_swapped.def"
+  refused compact_pins_case '^FAIL .*west edge differs' python3 scripts/pin_list.py "$log_dir/pins_swapped.def" \
+    --check-order fast/release_1_0_pins.txt
+  step compact_spares "$make" compact_spares
+  refused compact_spares_case 'FAIL spares: spare_0_11/CLK' "$make" compact_spares \
+    COMPACT_SPARES_DEF=build/fast/6_final.def COMPACT_SPARES_SETTINGS=flow/fast/settings.tcl
+fi
+
+for name in signoff_bench eco_bench fast_bench fast_eco_bench compact_bench early fast_early fast_eco_early compact_early; do
+  if [ -n "${background_pids[$name]:-}" ]; then collect $name; else report FAIL "$name" "not started"; fi
 done
 
 echo "$passed passed, $failed failed, $open open"
