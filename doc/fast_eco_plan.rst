@@ -209,12 +209,16 @@ wires with the grade's constraints, and the estimate after the change:
        wire and 60 ps of driver at SS) from a register that changes only on
        a write: setup above +250 ps
    * - ``misc_read[0]``
-     - +224.4 ps
+     - +224.4 ps, wrong: taken from a timing run whose extraction was not
+       the timing mode. The flow's extraction of the routed grade gives
+       +95.0 ps, and +28.7 ps was measured after the change (run record
+       Release 1.3, the metal revision of the grade)
      - +33.3 ps
      - ``!misc_word[0]`` through two more gates (about 45 ps), the address
        through five gates and 33 um (about 135 ps from the decode, which
-       settles ahead of ``!misc_word[0]``): setup about +175 ps. Hold is
-       set by the register's own feedback, which does not change
+       settles ahead of ``!misc_word[0]``): setup about +175 ps on the wrong
+       start above; from +95.0 ps the same estimate gives about +45 ps. Hold
+       is set by the register's own feedback, which does not change
 
 The new paths from ``!misc_word[0]`` and the address add delay to paths that
 exist, so hold at ``misc_read[0]`` cannot get worse. ``track_enable`` is a new

@@ -264,6 +264,18 @@ Not checked
 - The spare flop stays unclocked and in no chain; release 1.3 needs no
   register, so no metal-only flop was tried.
 - The M5 jog of ``net8152`` was not forced down to M4: the router took M5
-  in the pass that keeps the net's trunk, and no second pass was tried.
+  in the pass that keeps the net's trunk, and no second pass was tried. It
+  costs two masks (M5 and V4). A pass that keeps the net below M5 would need
+  the router to add only the new branch while the net's existing wiring
+  stays: the routing stage routes a net whole, within one layer range, so
+  held to M2 to M4 the router rips the trunk (M5 and M6) and changes those
+  masks instead, as the one-pass trial did. The net would have to be split
+  for that pass into its trunk, held as special shapes like the unchanged
+  nets, and a branch net from the trunk's M4 end to the inverter's input,
+  routed within M2 to M4, then joined again in the splice, with the wiring
+  check proving the joined net connected and the splice check proving the
+  trunk unchanged. Why the router stepped onto M5 for those 2.3 um, rather
+  than along M4, was not analysed; if no M4 track is free there, the branch
+  also needs another spare inverter or another entry point on the trunk.
 - Memory-based figures (paths through the macros, power, drop) are estimates
   on typical-only views, as for every release.
