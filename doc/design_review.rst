@@ -619,3 +619,214 @@ found in the gates or the loads they move.
      - low
      - Such nets are held as special nets too, and counted in the log.
      - the routing stage's log
+
+Review of the release 1.4 compact derivative
+--------------------------------------------
+
+The plan's section on release 1.4 was reviewed first; its items, with the
+low-power revision that was withdrawn before it, are 55 to 61. The derivative's
+plan (Aricant-FEI compact plan) and its scripts were then read by a reviewer
+who had not written them, after the trial and before the layout of record
+(run c6 onward), and gave items 62 to 78.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 9 31 26
+
+   * - item
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 55
+     - A low-power revision of the grade showed its saving in the memory
+       views alone: of the grade's 267.6 mW, about 180 mW is the views'
+       clock-pin energy charged on every edge, and sign-off adds the
+       specification's macro figures (52.8 mW) on top. Gating the macro
+       clocks would pass a power goal on a model artefact while the block
+       gained about 4%.
+     - high
+     - The revision was withdrawn. The integration notes give, beside the
+       sign-off power of every release, the block's power with each macro
+       counted once, at the specification's figure.
+     - integration notes, power table, from each release's sign-off figures
+   * - 56
+     - The withdrawn revision's logic gating named registers that are
+       already gated; a predictor gate on a nonzero mask would keep the
+       previous flit's record for a fixed-mode rule that hits with an
+       all-zero mask.
+     - medium
+     - No clock gating is added by name; later power work takes its
+       proposals from the instance power report, and the predictor stays
+       gated on the hit.
+     - carried as a rule for later power work; release 1.4 adds no gating
+   * - 57
+     - One more full layout fills the test run's 30 minutes (22 min 2 s at
+       release 1.3, and a layout like the grade's with its early sign-off
+       adds 342 s).
+     - low
+     - Each layout's early sign-off runs beside the next layout, as the
+       benches do.
+     - run record CI on a clean checkout, release 1.4
+   * - 58
+     - The outline first planned (a die 144.2 um wide) was off the floorplan
+       grid and gave a ratio of 1.2425 to 1.2444, under the locked 1.245.
+     - medium
+     - The outline is 646 four-site steps: die 143.856 x 179.28 um (25,791
+       um2, ratio 1.246); the slot replaces the 60% starting utilization and
+       the floorplan check takes the derivative's target (0.67).
+     - the floorplan check and sign-off's outline goals on the release 1.4
+       layout
+   * - 59
+     - The density was first taken from release 1.0's cells, while release
+       1.4 carries the release 1.1 logic and the grade's spares: at the
+       grade's 12,932 um2 the slot's free area is 79.5% full, where no layout
+       of the block had routed above 66%.
+     - high
+     - The densities are restated from the grade's area, and a placement and
+       global route of the release 1.3 netlist at the slot came before any
+       other work.
+     - trial t1's density and overflow by region in the run record, then
+       the routed layout's router violations
+   * - 60
+     - Pins scaled with the die would put about 70 downstream pins beside
+       the replay field and 30 upstream pins beside the log band, away from
+       their port registers.
+     - medium
+     - Each flit bus is scaled with its lane band about the band's lower
+       edge (0.8937) and kept in its half lane.
+     - sign-off ``frozen`` pin order, the pin order check, and the port
+       register reach in the floorplan check
+   * - 61
+     - A further full layout with its early sign-off adds 342 to 512 s to a
+       test run of 22 min 2 s, before denser routing and a fifth bench.
+     - low
+     - As item 57; the test run is timed on a clean checkout with the new
+       steps.
+     - run record CI on a clean checkout, release 1.4
+   * - 62
+     - The derivative was in neither ``make signoff`` nor the test run.
+     - high
+     - Both take it: ``make signoff`` cleans, builds, signs off and checks
+       it; the test run builds it to its final database with its early
+       sign-off, bench and checks.
+     - the closing run and the CI record
+   * - 63
+     - Trial t1 held neither the port register bands nor the registers'
+       places that the plan then gave.
+     - high
+     - Trial t2 repeats the global route with every hook, on the layout of
+       record's placement, and the run record gives both.
+     - run record, trials t1 and t2
+   * - 64
+     - The reach of 5 um was judged along the edge only, so a register
+       moved across the core at its pin's height would pass.
+     - high
+     - The check also requires the register inside its port band, whose
+       depth the band script sets from its registers, and reports the
+       largest pin-to-register distance. The reading (along the edge, with
+       the register in its band) is stated in the plan, since across the
+       edge the core's margin and the row-end cell leave room for only two
+       registers in a row within 5 um of the pin.
+     - ``tests/cases/port_register_far.tcl`` (one register 20 um along the
+       edge, one across the core) fails the check, in the test run
+   * - 65
+     - Bands filled to their full depth beside the pins leave no room for a
+       resized register, and the grade once lost 13.1 ps to a hold buffer
+       placed 37 um away in a full band.
+     - medium
+     - Rows are filled to 0.75 of the band's depth, with one register's
+       room more per row; buffers of the port paths stay outside the fenced
+       bands.
+     - run c6 (registers within 3.45 um after routing, against 8.5 um in
+       c5) and the port paths' slack in the run record
+   * - 66
+     - The pending list lets every item of the derivative stand while it
+       closes, so the route check would pass any slack or router violation.
+     - medium
+     - The derivative's route check reads an empty pending list.
+     - ``compact_checks`` and the test run's route check
+   * - 67
+     - The test run's time with a fifth layout was not planned.
+     - medium
+     - The plan gives the new steps and the aim; the test run is timed on a
+       clean checkout.
+     - run record CI on a clean checkout, release 1.4
+   * - 68
+     - Hand-off questions were open: the views' names, the pin places, the
+       drop left to the chip's grid.
+     - medium
+     - The views keep the level's names (one release per slot); the
+       integration notes give the abstract, pin places by edge, the block's
+       drop and what is left of the 3%, and the power table.
+     - integration notes, release 1.4
+   * - 69
+     - Spare clusters fell inside the port bands and were split by
+       legalization.
+     - low
+     - A setting keeps the clusters out of placement regions (off in the
+       grade, on in the derivative).
+     - the spare check (none in a port region, farthest free point within
+       25 um)
+   * - 70
+     - The south edge's end pins came within 4 um of the corners (3.948 um),
+       where release 1.0 kept 4.044 um.
+     - low
+     - The south span stops 4 um from each corner.
+     - the pin script's spans; a pin outside stops the floorplan
+   * - 71
+     - The flit pins were held to the lane, not to their half lane.
+     - low
+     - Each bus's span is its half lane.
+     - the floorplan check's pin sides and the pin script's spans
+   * - 72
+     - The scan chains are stitched before the port registers move beside
+       their pins, so their order follows the earlier places.
+     - low
+     - Not changed: the release's placement script stitches after global
+       placement, and the registers move in the hook after it; the scan
+       shift simulation and shift-mode hold judge the chains.
+     - own scan shift simulation; sign-off hold in ``shift``
+   * - 73
+     - The spare clock check passed an inverted clock and a clock pin on the
+       port net itself, and the new checks had no bad inputs.
+     - low
+     - The check counts inversions and requires at least one tree cell; the
+       test run refuses a spare flop on a tied clock, swapped pins and a
+       moved port register.
+     - the test run's ``compact_spares_case``, ``compact_pins_case`` and
+       ``compact_floorplan_case``
+   * - 74
+     - The pin order check repeats sign-off's ``frozen`` pin order.
+     - low
+     - Kept, since the derivative's own checks are to compare the pins with
+       release 1.0's edges and order; its layer comparison is its own.
+     - ``scripts/pin_list.py --check-order``
+   * - 75
+     - The rebuild of releases 1.0 to 1.3 after the flow's changes was not
+       shown to be byte for byte.
+     - low
+     - The closing run compares their netlists, DEFs and databases with the
+       a041619 run's.
+     - run record, closing run
+   * - 76
+     - Several figures of the plan were wrong: pins bunch up to 93 in 5 um,
+       a full half-lane band holds about 55 registers in 5 um, the inner
+       channels are 10.65 um, the expected density 76%, and the ratio lies
+       only 0.001 above its goal.
+     - low
+     - Corrected in the plan, with the reason for the 646-step outline.
+     - the plan
+   * - 77
+     - Editing the trial script or the settings reran every layout stage.
+     - low
+     - They are left out of the layout stages' script inputs (the settings
+       enter as settings).
+     - ``compact/compact.mk``
+   * - 78
+     - The spare flops join the link clock's sinks and could move the mean
+       arrival that the port budgets count from.
+     - low
+     - Stated in the plan; the clock report and sign-off's port skew judge
+       the result.
+     - own clock report; sign-off ``electrical`` port skew

@@ -9,6 +9,7 @@ Aricant-FEI documents
    eco_plan
    grade_plan
    fast_eco_plan
+   compact_plan
    retry_protocol
    design_review
    latency
