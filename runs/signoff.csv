@@ -20,6 +20,27 @@ fei,setup_slack_ns,0.041388
 fei,synth_cells,69777
 fei,timed_endpoints,68008
 fei,wire_length_um,739892
+fei_compact,bench_flit_latency_max_cycles,6
+fei_compact,bench_flit_latency_min_cycles,6
+fei_compact,bench_flit_rate_permille,1000
+fei_compact,bench_replay_flag_latency_max_cycles,7
+fei_compact,bench_replay_flag_latency_min_cycles,7
+fei_compact,cell_area_um2,12954.5
+fei_compact,core_area_um2,24413.2
+fei_compact,die_area_um2,25790.5
+fei_compact,die_aspect_ratio,1.24625
+fei_compact,excepted_endpoints,180
+fei_compact,exceptions,14
+fei_compact,flit_latency_spread_cycles,0
+fei_compact,hold_slack_ns,0.010383
+fei_compact,link_throughput_gbps,432.024
+fei_compact,max_delays_ns,13.2407
+fei_compact,period_ns,0.7407
+fei_compact,power_mw,240.208
+fei_compact,setup_slack_ns,0.023487
+fei_compact,synth_cells,70165
+fei_compact,timed_endpoints,68192
+fei_compact,wire_length_um,706864
 fei_eco,bench_flit_latency_max_cycles,6
 fei_eco,bench_flit_latency_min_cycles,6
 fei_eco,bench_flit_rate_permille,1000
