@@ -245,6 +245,107 @@ within 0.5 ps of the flat layout (fast_eco_checks on the layout of run r4).
 The port timing of the models is the grade's at every corner: the change
 touches no port path.
 
+Release 1.4, the compact derivative
+-----------------------------------
+
+Release 1.4 is the release 1.3 function (``ID`` 0x46454903, the release 1.3
+interface) at release 1.0's link clock of 1.35 GHz, for the eight-channel
+tester's slot, 10% smaller than release 1.0's. It is a layout of its own, not
+a drop-in for the release 1.0 slot: its outline and pin places differ, while
+its ports, pin edges, layers and order along each edge are release 1.0's, so
+the top's channel routing keeps its topology. The figures are from its
+sign-off run c7 and own checks on the layout of record (run record Release
+1.4, the compact derivative); everything not given here is as for release
+1.0. The level and its views keep release 1.0's names (``fei``), so a chip
+takes one release for all its slots.
+
+Abstract. The die is 143.856 x 179.28 um (25,791 um2, 1.246 times as tall
+as wide), with a core of 139.536 x 174.96 um inside 2.16 um margins. Place it
+R0, as release 1.0. ``compact/release_1_4_pins.txt`` lists every signal pin
+with its layer and rectangle, generated from the layout of record; its shapes
+are release 1.0's:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 30 14 21 21
+
+   * - edge
+     - pins
+     - layers
+     - release 1.0 span (um)
+     - release 1.4 span (um)
+   * - west
+     - ``w_ds_*`` (321)
+     - M4, M6
+     - 63.66 to 87.08
+     - 63.66 to 84.59
+   * - west
+     - ``w_us_*`` (321)
+     - M4, M6
+     - 130.28 to 165.23
+     - 123.18 to 154.43
+   * - east
+     - ``e_ds_*`` (321)
+     - M4, M6
+     - 63.66 to 87.66
+     - 63.66 to 85.12
+   * - east
+     - ``e_us_*`` (321)
+     - M4, M6
+     - 114.44 to 163.54
+     - 109.07 to 152.98
+   * - north
+     - ``ahb_*``, ``irq``, ``clk_fab``, ``rst_fab_n`` (91)
+     - M5, M7
+     - 49.74 to 87.38
+     - 49.74 to 81.62
+   * - south
+     - ``mon_*``, ``scan_*``, ``rst_link_n``, ``clk_link`` (47)
+     - M5, M7
+     - 4.04 to 147.79
+     - 4.04 to 139.79
+
+The flit buses are scaled with the lane band about its lower edge (0.8937),
+the north pins with the span between the inner log memories, the south pins
+with the core (0.9458), and ``clk_link`` stays in the middle of replay slice
+2's channel (Aricant-FEI compact plan, Floorplan). The supply pins are 13
+``VDD`` and 13 ``VSS`` straps on M9, 1.6 um wide at a 10.8 um pitch, over the
+whole core height (y 2.15 to 177.13 um); the top's M9 straps must land on
+them. Each flit port's register lies within 3.45 um of its pin along the
+edge, inside its port band.
+
+Timing and power (sign-off c7): setup +23.5 ps at SS, hold +10.4 ps at FF,
+port register skew 8.7 ps, clock insertion 302.6 ps at SS. Power on the
+workload at TT is 240.2 mW, of which 209.1 mW is in the macros (the
+specification's 46 mW and 163.1 mW of the views); with each macro counted
+once it is 77.2 mW (Power). The static drop is 1.67% (11.7 mV) on ``VDD``
+and 1.45% (10.1 mV) on ``VSS``, at replay macro
+``u_replay.slice[3].bank[1]``. The chip's grid may therefore drop at most
+1.33% (9.3 mV) on ``VDD`` and 1.55% (10.8 mV) on ``VSS`` from the bumps to
+the block's M9 pins: 21 mV less the block's unrounded drops (11.68 and 10.14
+mV), rounded down. Both are estimates, for the reasons under Power.
+
+Views. ``make compact_checks`` writes the views into ``build/views_compact/``
+as for the other releases (``fei.lef``, ``fei.gds``, ``fei.v``,
+``fei.spef``, ``fei_SS.lib``, ``fei_TT.lib``, ``fei_FF.lib``, the ``func``
+and ``shift`` constraints). Its abstract has all 1,422 signal pins on
+their edges and layers, ``VDD`` and ``VSS`` on M9 and M1 to M8 blocked over
+the die, and each corner's timing model lies within 0.8 ps of the flat
+layout on the same parasitics (own checks on the layout of record). The
+abstract is the derivative's own; it is not release 1.0's footprint.
+
+Spares. The grade's clusters on its 16.2 um grid, kept out of the port
+bands: 79 clusters, 948 cells (1.08% of the placed cells), every free point
+of the core within 24.3 um of one. Each holds a ``TIELOx1`` tie cell, two
+``INVx2``, a ``BUFx4``, two ``NAND2x1``, two ``NOR2x1``, an ``AOI22x1``, an
+``OAI22x1``, an ``XOR2x1`` and a ``DFFHQNx1``, all RVT: 158 ``INVx2``, 79
+``BUFx4``, 158 ``NAND2x1``, 158 ``NOR2x1`` and 79 each of the others. Unlike
+the grade's, each spare flop is clocked from an ungated leaf net of
+``clk_link`` (44 leaf nets in all), with its data tied low and its output
+open, so that a metal-only fix can use a register without new clock wiring;
+no spare flop is in a scan chain. The spare check in ``make compact_checks``
+follows each flop's clock back to the port.
+
 Pins
 ----
 
@@ -594,6 +695,50 @@ and 1.44% (10.0 mV) on ``VSS``, from ideal supplies at the M9 pins, both at
 the replay macro ``u_replay.slice[1].bank[0]`` in the replay field. These
 figures are estimates. Since they count the macros at 4.5 times the
 specification's figure, the drop is an upper estimate.
+
+The sign-off power counts each macro twice over: once by the views, whose
+clock pin energy is charged on every edge and stands for no measured memory,
+and once at the specification's figure, which sign-off adds. The table gives
+each release's sign-off power and the block's power with each macro counted
+once, at the specification's figure (the sign-off power less the views'
+macro energy). Releases 1.0 to 1.3 are from the closing run on a041619,
+release 1.4 from run c7; all are on the workload at TT, and all are
+estimates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20 20 20
+
+   * - release
+     - sign-off power
+     - of it, the views' macro energy
+     - the specification's macro figure
+     - each macro counted once
+   * - 1.0
+     - 239.5 mW
+     - 163.1 mW
+     - 46.0 mW
+     - 76.5 mW
+   * - 1.1
+     - 239.6 mW
+     - 163.1 mW
+     - 46.0 mW
+     - 76.6 mW
+   * - 1.2 (grade)
+     - 267.6 mW
+     - 180.8 mW
+     - 52.8 mW
+     - 86.8 mW
+   * - 1.3
+     - 267.6 mW
+     - 180.8 mW
+     - 52.8 mW
+     - 86.8 mW
+   * - 1.4
+     - 240.2 mW
+     - 163.1 mW
+     - 46.0 mW
+     - 77.2 mW
 
 The specification's limit is 3% of each rail, and the drops of the block and
 of the chip's grid add. The block therefore takes 1.62% of the ``VDD`` budget

@@ -6,6 +6,12 @@ interrupt, two clocks with their resets, and the scan ports. Everything that is
 seen at these ports is given here. The codes, the pipeline and the floorplan are
 in the Aricant-FEI plan.
 
+Release 1.4, the compact derivative, has the release 1.3 interface exactly,
+at release 1.0's link clock of 1.35 GHz: the same ports, register map,
+``ID`` (0x46454903), latencies and timing of every port and register read.
+Only its outline and the places of its pins differ (Aricant-FEI
+integration, Release 1.4, the compact derivative).
+
 Ports
 -----
 
@@ -392,7 +398,7 @@ reset to 0 on link reset. W1C bits are cleared by writing 1.
      - ``ID``
      - RO
      - 0x46454901 in release 1.0, 0x46454902 in releases 1.1 and 1.2,
-       0x46454903 in release 1.3
+       0x46454903 in releases 1.3 and 1.4
    * - 0x004
      - ``CONFIG``
      - RO

@@ -1,6 +1,64 @@
 Release notes
 =============
 
+Release 1.4
+-----------
+
+Release 1.4 is a compact derivative of ``fei`` for the eight-channel tester,
+whose block slots are 10% smaller than release 1.0's at the same aspect
+ratio. It has the release 1.3 function and interface (``ID`` 0x46454903,
+``STATUS`` bits 13 and 14 gated by ``TRK_CTRL[0]``) at release 1.0's link
+clock of 1.35 GHz, with every other clock, mode, latency, rate, rule count,
+macro and port budget of release 1.0. It is a new layout, not a drop-in for
+the release 1.0 slot: die 143.856 x 179.28 um (25,791 um2, 1.246 times as
+tall as wide). Its ports, and the edge, layer, shape and order of every pin
+along its edge, are release 1.0's, at places scaled to the slot, so the
+top's channel routing keeps its topology; each flit port's register lies
+within 3.45 um of its pin along the edge. It carries the grade's spare cells
+(79 clusters), whose flops are clocked from ungated leaves of ``clk_link``
+so that a metal-only fix can use a register. The sources are release 1.3's
+with a flow setting in ``compact/``; no RTL change was needed. The Aricant-FEI
+compact plan gives the slot, the trial and the floorplan, and the run record
+Release 1.4, the compact derivative, the runs.
+
+``signoff/fei_compact.toml`` gave SIGNOFF PASS in run c7, with 29 checks
+passed, and every own check passed on the same layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - figure
+     - specification
+     - release 1.4 (c7)
+   * - die, ratio
+     - at most 26,000 um2, 1.245 to 1.255
+     - 25,791 um2, 1.246
+   * - link clock setup slack at SS
+     - at least 0, 740.7 ps period
+     - +23.5 ps
+   * - hold slack at FF, both modes
+     - at least 0
+     - +10.4 ps
+   * - port register skew, farthest from the mean
+     - at most 30 ps
+     - 8.7 ps
+   * - flit latency, replay flag, rate
+     - 6 cycles, at most 7, one flit a cycle
+     - 6, 7, 432.02 Gb/s
+   * - placed cells, cell area
+     - about 80,000
+     - 87,973 (948 spares), 12,954 um2
+   * - power on the workload at TT
+     - 
+     - 240.2 mW (estimate; 77.2 mW with each macro counted once)
+   * - static drop, VDD and VSS
+     - at most 3%
+     - 1.67%, 1.45% (estimate)
+   * - coverage, mutants
+     - sign-off bars
+     - 99.8% lines, 99.2% branches, 30/30, 19/20
+
 Release 1.3
 -----------
 
