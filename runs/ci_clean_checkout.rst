@@ -1,6 +1,54 @@
 CI on a clean checkout
 ======================
 
+Release 1.4, the compact derivative
+-----------------------------------
+
+The test run of CI (``.ci/run``) was made on a clean clone of commit b90d121
+(the build inputs of release 1.4's closing run) with an empty ``HOME`` and
+an empty build folder, 8 threads for the layout stages, alone on the
+machine. It took 17 min 51 s of wall time (1,071 s) and ended with ``74
+passed, 0 failed, 0 open``, within the aim of 30 minutes.
+
+Every early sign-off now runs beside the next layout, as the benches do, and
+all nine are reported at the end. That took the four early sign-offs that ran
+in line before (about 166 s each) off the layout sequence, which more than
+paid for the derivative's layout: the sequence of layout stages and checks,
+all five releases, took about 1,010 s, against 22 min 2 s for the run of
+release 1.3 with three early sign-offs in line.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - part
+     - time
+     - what it runs
+   * - release 1.0 layout and checks
+     - 353 s
+     - synthesis 15 s, floorplan and placement 62 s, clock tree to final
+       stage 237 s, checks, clock report and equivalence 39 s; its early
+       sign-off (156 s) beside the next stages
+   * - release 1.1 synthesis, cones, ECO placement and routing, equivalence
+     - 142 s
+     -
+   * - grade synthesis to detailed routing, pin, spare and route checks
+     - 152 s
+     - early sign-off 148 s beside
+   * - release 1.3 grade final database, metal-only stage, route, pin and
+       spare checks, bad inputs
+     - 83 s
+     - early sign-off 168 s beside
+   * - release 1.4 synthesis to final database, route, floorplan, pin order
+       and spare checks, bad inputs
+     - 282 s
+     - placement 45 s, clock tree to GDS 204 s; early sign-off 158 s beside
+   * - benches, beside the layout (two jobs each)
+     - 501, 595, 93, 104, 104 s
+     - releases 1.0, 1.1, the grade, 1.3 and 1.4 (the last three without
+       coverage and mutants)
+
+
 Release 1.3, the metal revision of the grade
 --------------------------------------------
 
