@@ -2,7 +2,9 @@ Aricant-FEI integration
 =======================
 
 The tester ASIC carries four instances of ``fei``, one inline on each channel
-under test. Each instance is the same hardened block, built flat on ASAP7 with
+under test; the eight-channel tester carries eight of release 1.4, the
+compact derivative, in slots 10% smaller (Release 1.4, the compact
+derivative). Each instance is the same hardened block, built flat on ASAP7 with
 its own abstract and timing model. The host-side PHY adapter connects to its
 west edge and the device-side adapter, which sits across the die, to its east
 edge. The AHB-Lite slave and the interrupt are on the north edge, and the
@@ -19,7 +21,9 @@ at commit 30fa212 with one check open: its ECO configuration passed every check 
 on that check; the item stands in ``tb/pending`` as a fault of the check (release notes). The figures
 below come from release 1.0's closing sign-off run, a ``make signoff`` on a
 clean checkout of d3c7331, unless they name another run. Release 1.1 keeps
-them, apart from those given in its section.
+them, apart from those given in its section. Release 1.4 is signed off at
+commit 0b7ff29 (tag v1.4), with SIGNOFF PASS in its sign-off run c7 and in
+the closing ``make signoff`` on a clean checkout of that commit.
 
 Release 1.1
 -----------

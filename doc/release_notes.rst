@@ -24,6 +24,16 @@ Release 1.4, the compact derivative, the runs.
 ``signoff/fei_compact.toml`` gave SIGNOFF PASS in run c7, with 29 checks
 passed, and every own check passed on the same layout.
 
+Release 1.4 is commit 0b7ff29 (tag v1.4). Its ``make signoff``, run on a
+clean checkout with an empty build folder, rebuilt all five releases in 127
+minutes and passed every part: ``signoff/fei.toml``, ``signoff/fei_fast.toml``
+and ``signoff/fei_compact.toml`` gave SIGNOFF PASS, ``signoff/fei_eco.toml``
+and ``signoff/fei_fast_eco.toml`` SIGNOFF OPEN on their ``tool:`` items alone,
+and the project's own checks passed on all five layouts. Release 1.4's
+layout was byte for byte the layout of record, with c7's figures, and the
+databases of releases 1.0 to 1.3 byte for byte those of the a041619 closing
+run.
+
 .. list-table::
    :header-rows: 1
    :widths: 40 30 30

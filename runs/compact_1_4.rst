@@ -393,6 +393,24 @@ by 26 um2. The cells
 stand where the plan put them (about 12,900 to 13,100 um2), and the density,
 77%, routed without a violation.
 
+Closing run
+-----------
+
+``make signoff SIGNOFF_ARGS="--record -j 8"`` ran on a clean clone of commit
+0b7ff29 (the build inputs of b90d121) with an empty build folder and 8
+threads, and rebuilt all five releases in 127 minutes. Every part passed:
+``signoff/fei.toml``, ``signoff/fei_fast.toml`` and ``signoff/fei_compact.toml``
+gave SIGNOFF PASS (28, 29 and 29 checks), ``signoff/fei_eco.toml`` and
+``signoff/fei_fast_eco.toml`` SIGNOFF OPEN on their ``tool:`` items alone (13
+and 16 lane registers undecided in ``equiv``), and the project's own checks
+passed on all five layouts. ``runs/signoff.csv`` was unchanged by
+``--record``. Release 1.4's synthesized netlist, final DEF, database and final
+netlist were byte for byte those of the layout of record (run c6), and its
+sign-off figures those of c7. Releases 1.0 to 1.3's synthesized netlists,
+final DEFs, databases and final netlists were byte for byte those of the
+a041619 closing run, so the flow's new hook list, check options and spare
+setting change nothing for them.
+
 What failed on the way
 ----------------------
 
