@@ -32,7 +32,8 @@ and ``signoff/fei_fast_eco.toml`` SIGNOFF OPEN on their ``tool:`` items alone,
 and the project's own checks passed on all five layouts. Release 1.4's
 layout was byte for byte the layout of record, with c7's figures, and the
 databases of releases 1.0 to 1.3 byte for byte those of the a041619 closing
-run.
+run. Afterwards ``signoff run signoff/fei_compact.toml --release`` on the same
+build gave SIGNOFF PASS with nothing open (30 passed, record included).
 
 .. list-table::
    :header-rows: 1

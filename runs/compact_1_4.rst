@@ -411,6 +411,10 @@ final DEFs, databases and final netlists were byte for byte those of the
 a041619 closing run, so the flow's new hook list, check options and spare
 setting change nothing for them.
 
+Afterwards ``signoff run signoff/fei_compact.toml --release -j 8`` on the same
+build gave ``SIGNOFF PASS fei_compact: 30 passed`` with nothing open, the
+record compared (23 items) and the same figures, in 19 min 34 s.
+
 What failed on the way
 ----------------------
 
