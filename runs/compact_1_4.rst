@@ -435,6 +435,11 @@ What failed on the way
   region and its group anew.
 - Rows filled to their full depth (c5) let detailed placement move registers
   away from their pins after the clock tree.
+- The fresh-eyes review was to read the plan before the first full layout.
+  Full layouts ran before it ended: c1 right after trial t1, while the plan
+  was written, and c3 to c5 while it was read. The layout of record, c6, and
+  trial t2 came after the review and carry its fixes (design review items 62
+  to 78).
 - A check run by hand with make in the layout's folder during sign-off
   rewrote the synthesized netlist (the same content) while the sign-off run
   read it.
