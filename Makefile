@@ -31,7 +31,7 @@ MODELS := $(sort $(wildcard tb/models/*.sv))
 
 include tools/tools.mk
 
-.PHONY: FORCE release synth floorplan place cts route final views views_1.0 compare_views_1.0 signoff model test clock_report \
+.PHONY: FORCE release synth floorplan place cts route final views views_1.0 compare_views_1.0 signoff model test clock_report clock_census \
         sim_reset sim_scan equiv check_route check_withdrawn check_vt check_lef compare_views clean \
         eco_checks release_checks
 
@@ -85,6 +85,7 @@ include eco/eco.mk
 include fast/fast.mk
 include fast_eco/fast_eco.mk
 include compact/compact.mk
+
 
 final: $(STAGE_DIR)/6_final.checked
 
@@ -245,6 +246,15 @@ clock_report: $(CLOCK_DATABASE)
 	  grep -E '^(clock|PASS|FAIL)' $(layout_logs)/clock_report_$$corner.log || status=1; \
 	done; \
 	exit $$status
+
+# clock tree buffers of a routed layout by tree, level and sink group
+CENSUS_DATABASE ?= $(STAGE_DIR)/6_final.odb
+CENSUS_OUT ?= $(basename $(CENSUS_DATABASE))_clock_census.txt
+
+clock_census: $(CENSUS_DATABASE)
+	CENSUS_DATABASE=$(abspath $(CENSUS_DATABASE)) CENSUS_OUT=$(abspath $(CENSUS_OUT)) $(LAYOUT) scripts/clock_census.tcl \
+	  > $(basename $(CENSUS_OUT)).log 2>&1 || { tail -5 $(basename $(CENSUS_OUT)).log; exit 1; }
+	cat $(CENSUS_OUT)
 
 # threshold mix of the final layout against the specification's SLVT share
 VT_DEF ?= $(STAGE_DIR)/6_final.def

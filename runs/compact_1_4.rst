@@ -387,11 +387,64 @@ and after (the derivative):
 
 The recovery that the plan expected from dropping the grade's 20 ps setup
 margin came partly: rebuilt logic and sizing fell from 233 to 189 um2. The
-clock tree grew by 49 um2 (1,123 cells against the grade's 795; the spare
-flops add 79 sinks, and the tree was not analysed further), and hold buffers
-by 26 um2. The cells
-stand where the plan put them (about 12,900 to 13,100 um2), and the density,
-77%, routed without a violation.
+clock tree grew by 49 um2 (1,123 buffers against the grade's 795, taken apart
+below), and hold buffers by 26 um2. The cells stand where the plan put them
+(about 12,900 to 13,100 um2), and the density, 77%, routed without a
+violation.
+
+Clock tree growth
+~~~~~~~~~~~~~~~~~
+
+``scripts/clock_census.tcl`` walks each clock tree of a routed database from
+its root (the clock port, or a clock gate's output) and gives every tree
+buffer its level below that root and the sink groups that it drives through
+buffers alone. ``make clock_census CENSUS_DATABASE=build/fast/6_final.odb``
+and the same on ``build/compact/6_final.odb`` ran it on the final databases of
+the grade and of the layout of record (run c6, byte for byte the closing
+run's):
+
+.. list-table::
+   :header-rows: 1
+
+   * - tree
+     - grade
+     - release 1.4
+     - change
+   * - ``clk_link`` from the port
+     - 197
+     - 229
+     - +32
+   * - ``clk_link`` below the 78 link clock gates
+     - 581
+     - 870
+     - +289
+   * - ``clk_fab``, port and its two gates
+     - 17
+     - 24
+     - +7
+   * - total
+     - 795
+     - 1,123
+     - +328
+
+Below the gates, levels 1 to 4 hold 110, 311, 160 and 0 buffers in the grade
+and 79, 446, 331 and 14 in release 1.4. The gates and their sinks are the
+same in both (80 gates, and the same flops under each), and each gate's sinks
+spread over much the same box (the half perimeters sum to 5,735 um in the
+grade and 5,630 um in release 1.4), yet the tree builder made smaller leaf
+clusters: 915 leaf buffers against 667, with 17.2 sinks each on average
+against 23.5, and at most 41 against 53. The mask's stage-3 gate, with 960
+sinks, went from 20 buffers to 49, and the downstream lane's stage-2 and
+stage-3 gates from 27 and 19 to 46 and 40. The tree builder's log gives no reason for its
+cluster sizes, and none was looked for further.
+
+By sink group, the buffers that drive only gated port registers rose from 38
+to 50, and those that drive other gated flops from 543 to 820. On the port's
+tree the 79 spare flops add 79 sinks: 5 buffers drive spare flops alone, and
+96 drive spare flops among other sinks. Buffers that drive only macros fell
+from 54 to 45, and only clock gates from 20 to 16, as the spares joined their
+leaves. On the port's tree levels 1 to 8 hold 1, 1, 3, 8, 16, 38, 101 and 29
+buffers in the grade, and 1, 1, 2, 13, 18, 25, 75 and 94 in release 1.4.
 
 Closing run
 -----------
