@@ -85,7 +85,7 @@ include eco/eco.mk
 include fast/fast.mk
 include fast_eco/fast_eco.mk
 include compact/compact.mk
-
+include r16/r16.mk
 
 final: $(STAGE_DIR)/6_final.checked
 

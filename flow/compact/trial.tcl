@@ -2,7 +2,7 @@
 # layers and adjustments, then the cell density and the global-route overflow by region of the
 # floorplan, the setup and hold slack on the routed estimate, and a grid of density and overflow
 # for the congestion map (scripts/congestion_map.py). Writes regions.txt, bins.txt and the
-# congestion report into FLOW_REPORTS.
+# congestion report into FLOW_REPORTS, with the endpoints near the worst setup slack.
 source [file join [file dirname [info script]] .. load.tcl]
 
 read_timing
@@ -20,6 +20,23 @@ set congestion [file join $reports_dir congestion.rpt]
 global_route -congestion_report_file $congestion -allow_congestion -verbose
 estimate_parasitics -global_routing
 report_stage trial
+
+# link-clock endpoints at SS below 40 ps of slack or within 40 ps of the worst, with their start
+# points, for scripts/path_classes.py
+proc list_endpoints {name} {
+  set channel [open [file join $::reports_dir $name.endpoints] w]
+  set worst [lindex [clock_slack $::link_clock func_slow max] 0]
+  foreach path [find_timing_paths -path_group $::link_clock -path_delay max -scene func_slow \
+    -group_path_count 200000 -endpoint_path_count 1 -slack_max [expr {max(40.0, $worst + 40.0)}]] {
+    puts $channel [format "func_slow %.1f %s %s" [get_property $path slack] \
+      [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+  }
+  close $channel
+  report_checks -path_group $::link_clock -path_delay max -scene func_slow -group_path_count 20 -endpoint_path_count 1 \
+    -digits 1 -fields {fanout cap slew} -format full_clock_expanded > [file join $::reports_dir $name.rpt]
+}
+list_endpoints paths
+
 
 proc um {value} { ord::dbu_to_microns $value }
 proc box_um {box} { list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]] }
@@ -141,3 +158,16 @@ for {set r 0} {$r < $rows} {incr r} {
 }
 close $out
 puts "trial: $markers overflow markers; regions in [file join $reports_dir regions.txt]"
+
+# TRIAL_REPAIR: the flow's repair after global route follows, with the slack after it; the
+# regions and bins above stand for the global route before it
+if {[setting TRIAL_REPAIR 0]} {
+  global_route -start_incremental
+  repair_design
+  repair_timing -setup -setup_margin $setup_margin
+  detailed_placement
+  global_route -end_incremental
+  estimate_parasitics -global_routing
+  report_stage trial_repair
+  list_endpoints paths_repair
+}
