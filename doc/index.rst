@@ -10,6 +10,7 @@ Aricant-FEI documents
    grade_plan
    fast_eco_plan
    compact_plan
+   r16_plan
    retry_protocol
    design_review
    latency

@@ -37,6 +37,22 @@ proc list_endpoints {name} {
 }
 list_endpoints paths
 
+# worst setup slack at SS into each register group that trial_stages names (label, pattern of
+# the registers' data pins), for a plan's stage budgets
+proc stage_slacks {name} {
+  if {![info exists ::trial_stages]} return
+  set channel [open [file join $::reports_dir $name.txt] w]
+  foreach {label pattern} $::trial_stages {
+    set pins [get_pins -quiet $pattern]
+    if {![llength $pins]} { error "trial: no pin matches $pattern for $label" }
+    set path [lindex [find_timing_paths -to $pins -path_delay max -scene func_slow -group_path_count 1] 0]
+    puts $channel [format "%-28s %8.1f ps  %5d endpoints  %s -> %s" $label [get_property $path slack] [llength $pins] \
+      [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+  }
+  close $channel
+}
+stage_slacks stages
+
 
 proc um {value} { ord::dbu_to_microns $value }
 proc box_um {box} { list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]] }
@@ -162,6 +178,7 @@ puts "trial: $markers overflow markers; regions in [file join $reports_dir regio
 # TRIAL_REPAIR: the flow's repair after global route follows, with the slack after it; the
 # regions and bins above stand for the global route before it
 if {[setting TRIAL_REPAIR 0]} {
+  file copy -force $congestion [file join $reports_dir congestion_before_repair.rpt]
   global_route -start_incremental
   repair_design
   repair_timing -setup -setup_margin $setup_margin
@@ -170,4 +187,5 @@ if {[setting TRIAL_REPAIR 0]} {
   estimate_parasitics -global_routing
   report_stage trial_repair
   list_endpoints paths_repair
+  stage_slacks stages_repair
 }

@@ -34,5 +34,15 @@ set spare_pitch 16.2
 set spare_avoid_regions 1
 lappend place_hooks [file join $flow_dir fast spares.tcl] [file join $flow_dir compact spare_clocks.tcl]
 
+# lane stages whose slack the trial gives, for the mask OR's budget (Aricant-FEI 16-rule plan, Trial)
+set trial_stages {
+  "S2 arrival syndrome"        {u_*s.s2_clean*/D}
+  "S2 rule hits"               {u_*s.s2_hit*/D}
+  "S2 hit descriptors"         {u_*s.s2_pointers*/D}
+  "S3 decode, OR in groups"    {u_*s.u_mask.s3_partial*/D}
+  "S4 OR of groups"            {u_*s.u_mask.s4_mask*/D}
+  "S5 CRC of the mask"         {u_*s.s5_lm*/D}
+}
+
 # placement density, set by the trial placement and global route (Aricant-FEI 16-rule plan, Trial)
 set place_density [setting FLOW_PLACE_DENSITY 0.66]
