@@ -107,6 +107,7 @@ stage eco_source
 stage fast_source
 stage fast_eco_source
 stage compact_source
+stage r16_source
 background signoff_bench signoff run signoff/fei.toml -j 2 --only lock,design,bench,coverage,mutants --out build/signoff/ci_bench
 background eco_bench signoff run signoff/fei_eco.toml -j 2 --only lock,design,bench,coverage,mutants \
   --out build/signoff/ci_eco_bench
@@ -115,6 +116,13 @@ background fast_eco_bench signoff run signoff/fei_fast_eco.toml -j 2 --only lock
   --out build/signoff/ci_fast_eco_bench
 background compact_bench signoff run signoff/fei_compact.toml -j 2 --only lock,design,bench \
   --out build/signoff/ci_compact_bench
+background r16_bench signoff run signoff/fei_r16.toml -j 2 --only lock,design,bench --out build/signoff/ci_r16_bench
+
+# the reference model at 16 rules, and its rule-15 test on the 10-rule model of release 1.3
+step r16_model "$make" r16_model_test
+mkdir -p "$log_dir/model_10"
+cp build/fast_eco/src/model/*.py "$log_dir/model_10/" && cp build/r16/src/model/test_model.py "$log_dir/model_10/"
+refused r16_model_case 'FAIL test_lane_arms_and_hits_rule_15' env FEI_CASES=tests/cases python3 "$log_dir/model_10/test_model.py"
 
 # own checks on their bad inputs
 refused withdrawn_case 'withdrawn macro' python3 scripts/check_withdrawn.py tests/cases/withdrawn_macro.v
@@ -235,7 +243,7 @@ if [ -f build/compact/6_final.def ] && [ -z "$stopped" ]; then
     COMPACT_SPARES_DEF=build/fast/6_final.def COMPACT_SPARES_SETTINGS=flow/fast/settings.tcl
 fi
 
-for name in signoff_bench eco_bench fast_bench fast_eco_bench compact_bench early fast_early fast_eco_early compact_early; do
+for name in signoff_bench eco_bench fast_bench fast_eco_bench compact_bench r16_bench early fast_early fast_eco_early compact_early; do
   if [ -n "${background_pids[$name]:-}" ]; then collect $name; else report FAIL "$name" "not started"; fi
 done
 
