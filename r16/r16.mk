@@ -69,7 +69,7 @@ r16_checks: r16_source
 	status=0; \
 	$(r16_make) sim_reset SIM_NETLIST=$(R16_DIR)/6_final.v || status=1; \
 	for check in sim_scan check_vt check_route clock_report views compare_views; do \
-	  $(r16_make) $$check || status=1; \
+	  $(r16_make) $$check ROUTE_PENDING=/dev/null || status=1; \
 	done; \
 	$(MAKE) r16_floorplan_check || status=1; \
 	$(PYTHON) scripts/check_withdrawn.py $(R16_DIR)/6_final.v $(R16_DIR)/6_final.def || status=1; \

@@ -38,6 +38,7 @@ lappend place_hooks [file join $flow_dir fast spares.tcl] [file join $flow_dir c
 set trial_stages {
   "S2 arrival syndrome"        {u_*s.s2_clean*/D}
   "S2 rule hits"               {u_*s.s2_hit*/D}
+  "S1 to S2 rule counters"     {u_*s.g_rule*.u_rule.*count*/D u_*s.g_rule*.u_rule.skip*/D}
   "S2 hit descriptors"         {u_*s.s2_pointers*/D}
   "S3 decode, OR in groups"    {u_*s.u_mask.s3_partial*/D}
   "S4 OR of groups"            {u_*s.u_mask.s4_mask*/D}
