@@ -830,3 +830,206 @@ who had not written them, after the trial and before the layout of record
      - Stated in the plan; the clock report and sign-off's port skew judge
        the result.
      - own clock report; sign-off ``electrical`` port skew
+
+Review of the release 1.5 16-rule derivative
+--------------------------------------------
+
+A derivative of release 1.4 on single-port replay memories was planned first
+and withdrawn at its review; its items are 79 to 82. The 16-rule plan's
+section was then reviewed and gave items 83 to 86. The derivative's plan
+(Aricant-FEI 16-rule plan), its patches and scripts and the trial's results
+were read by a reviewer who had not written them, after the trial and before
+the first full layout, and gave items 87 onward.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 9 31 26
+
+   * - item
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 79
+     - Release 1.4's pin script scales release 1.0's pins by the lane band's
+       height above the replay band; with 42 um replay macros the lanes would
+       start at 45.24 um instead of 63.64 um, and 1,239 of 1,284 flit pins of
+       a drop-in part would land 0.1 to 2.3 um from release 1.4's while the
+       order check and ``frozen`` still passed.
+     - high
+     - Withdrawn with the single-port derivative. A drop-in part takes its
+       pins from the released layout and is compared by place, layer and
+       shape, not by order alone. The 16-rule derivative is no drop-in part:
+       its outline is its own, its macros and replay band are release 1.0's,
+       and its pins are scaled and checked by order.
+     - carried as a rule; for release 1.5, ``frozen`` (ports, pin order) and
+       ``scripts/pin_list.py --check-order``
+   * - 80
+     - The single-port replay macro had no power figure in the
+       specification, whose replay store is two-port; the plan's 4.0 mW was
+       not conservative by its own argument (up to 160 mW for the field).
+     - high
+     - The derivative was withdrawn. Release 1.5 keeps the specification's
+       two macros and their figures.
+     - none
+   * - 81
+     - New memory views in the shared memory release would have changed the
+       inputs of every release, since synthesis reads every Liberty file in
+       it and its manifest stamps synthesis, floorplan and GDS.
+     - medium
+     - Withdrawn with the derivative; a derivative with other memories
+       derives its views into a folder of its own. Release 1.5 uses the
+       memory release unchanged.
+     - carried as a rule; the rebuild of releases 1.0 to 1.4 byte for byte
+       (run record Release 1.5, the 16-rule derivative)
+   * - 82
+     - A single-port macro takes a cycle that asks for a read and a write as a
+       write, and the kit's behavioural view ORs writes into the old word, so
+       no model could report the clash.
+     - low
+     - Withdrawn with the derivative; such a check would be an assertion in
+       the wrapper.
+     - none
+   * - 83
+     - The locked area goal, a ceiling of 36,000 um2, passes release 1.0's
+       die (70.9% starting utilization) as well as a 36,000 um2 die (56.5%),
+       and breaks a correct 60% outline for more than 14,459 um2 of cells.
+     - medium
+     - The derivative is synthesized and placed first, and its outline joins
+       the locked limits as a narrow window afterwards; until then the
+       floorplan check holds the starting utilization at 60% (59.9% for
+       13,170 um2 of cells).
+     - floorplan check on the trial's floorplan; sign-off outline goals on
+       the first full layout
+   * - 84
+     - Release 1.0's rounding (width up to 0.216 um, height up to 2.16 um)
+       gives a die ratio of about 1.2435 at one width step in eight, under the
+       locked 1.245.
+     - medium
+     - The floorplan takes the next width step wherever the ratio comes out
+       under 1.245. At 13,170 um2 the width of 743 steps gives 1.2451, so no
+       extra step is taken; the plan gives the arithmetic.
+     - the plan's outline table; sign-off ``goals`` (die ratio) on the first
+       full layout
+   * - 85
+     - The reference model's rule count was a constant of 10, so arming rule
+       12 in it failed with an index error.
+     - low
+     - ``r16/model.patch``: the model's lane takes the rule count as a
+       parameter, 16 by default in the derivative, as the RTL does.
+     - ``make r16_model_test`` (a test that arms rules 12 and 15 and checks
+       their hits); the test run's ``r16_model`` and ``r16_model_case`` (the
+       same test fails on release 1.3's 10-rule model)
+   * - 86
+     - The bench's rule test takes about 267,000 link cycles at 10 rules,
+       near its watchdog of 400,000 at an estimated 355,000 at 16.
+     - low
+     - The locked bench was run first at 16 rules. The rule test took
+       358,377 cycles and its miscorrect search ran out of draws (it needs
+       515 of its 400), so ``r16/tb.patch`` raises that one bound to 2,000.
+     - sign-off ``bench`` on the derivative's sources (runs r16_bench and
+       r16_bench2 in the run record); the test run's ``r16_bench``
+   * - 87
+     - The derivative's own route check read the pending list, whose row
+       ``fei_r16:*`` would let every negative slack and router violation pass
+       as pending.
+     - medium
+     - ``make r16_checks`` runs the route check against an empty pending
+       list, as release 1.4's does.
+     - ``make r16_checks`` on the first full layout
+   * - 88
+     - The derivative's layout, early sign-off and own checks are in neither
+       the test run nor ``make signoff``.
+     - medium
+     - They join both in the part that closes and releases the derivative;
+       in this part the test run covers its sources, model and bench. The
+       early sign-off on the trial's placement was run by hand.
+     - run record, early sign-off r16_early; the next part's CI record
+   * - 89
+     - The bench that runs at 16 rules comes from ``r16/tb.patch``, which the
+       locked files do not hold, so the lock check does not guard it; the
+       patch and the RTL patch come from the same hand.
+     - medium
+     - The plan no longer calls the patched bench the locked bench. The
+       patch changes one line, the search bound, and the run record gives
+       the line and the run that showed the need.
+     - run record, bench at 16 rules (the diff of the patched bench against
+       release 1.3's)
+   * - 90
+     - The reason given for the bench patch was wrong (the search runs
+       before the random sweep; the extra draws come from the rule register
+       check), and a bound of 2,000 still fails on 0.3% of random streams; the
+       locked bound of 400 fails on about half of them, so the 10-rule bench
+       passes at its default seed by chance.
+     - low
+     - The bound is 10,000, and the plan gives the cause and the odds. The
+       locked bench's rule test on release 1.4's sources fails at 11 of seeds
+       1 to 20; sign-off runs its default seed. This stands as a weakness of
+       the locked bench for every release.
+     - the rule test at 16 rules at seeds 1 to 20 (all pass), and on release
+       1.4's sources (11 fail), in the run record
+   * - 91
+     - The "no RTL change" decision rested on ideal clocks and on the slack
+       after the placement's repair, while before it the placement read
+       -43.8 ps and the global route -54.8 ps, outside 5% of the period.
+     - medium
+     - The plan states the decision as provisional, names the timing-only
+       fallback (duplicated drivers into the arrival check and into
+       ``L(m)``), and judges it on the first full layout at global route
+       with the clock tree in.
+     - first full layout f1: global route, global repair and final slack in
+       the run record
+   * - 92
+     - The stage table left out the rule counters, which limited release
+       1.4 and were the worst path before the placement's repair.
+     - low
+     - ``trial_stages`` gains the rule counters; the plan gives +9.1 ps
+       before repair and +65.3 ps after.
+     - ``build/r16/trial/stages.txt`` of trial t1
+   * - 93
+     - The plan gave no hold figure, though the trial fails hold at FF
+       (-18.5 ps on 76 endpoints, the replay macros' write data).
+     - low
+     - The plan gives hold at placement, at global route and after the
+       setup repair, and the route stage's hold repair is to clear it.
+     - hold at FF in the first full layout's reports and sign-off
+   * - 94
+     - Figures of the plan differed from the files: eleven bench runs, not
+       fifteen; the worst path's XOR tree begins at 313 ps, not 393; four of
+       the overflow markers lie in the upstream lanes and the log band; the
+       model test checks rule 12's hit alone.
+     - low
+     - Corrected in the plan.
+     - the plan
+   * - 95
+     - The runs the plan rests on had no run record; the 515-draw figure
+       came from an instrumented copy of the bench.
+     - low
+     - The run record Release 1.5, the 16-rule derivative gives the bench
+       runs, the draw count and how it was found, the trial and the model
+       test.
+     - the run record
+   * - 96
+     - The IR statement gave no figure and left the chip's share of the drop
+       at release 1.0's.
+     - low
+     - The plan gives the expected rise in power density; sign-off's ``ir``
+       on the first full layout gives the figure, and the integration notes
+       follow it when the derivative is released.
+     - sign-off ``ir`` on f1
+   * - 97
+     - Sign-off's kit DRC samples windows of the die. The first full layout's
+       draw found ``M4.S.2`` between signal pins of the ``fakeram7_128x64``
+       abstract and its own M4 supply stripes (24 nm apart), and ``M4.W.5``
+       on the 24 nm unread ``rdata_out[48:63]`` pins of a
+       ``fakeregfile_64x64``. Other draws find the same two rules in release
+       1.0's GDS (seeds 2 and 3), whose sign-off passed on its default draw;
+       every release carries the same memories and unread pins.
+     - high
+     - Listed for the derivative in the pending list and for every release
+       in the README; in the part that closes the derivative, the unread pins
+       take an M4 stub in the layout, and the pin beside its own stripe is
+       fixed or taken up as a fault of the check.
+     - sign-off ``drc`` of run s1, and ``--only drc --seed 2`` and ``--seed
+       3`` on release 1.0's GDS (run record Release 1.5, the 16-rule
+       derivative)

@@ -27,8 +27,8 @@ limits file, ``signoff/fei_r16.limits.toml``):
   outline joins the locked limits;
 - function: release 1.3 with 16 rules, from ``rtl/`` with the ``eco/`` and
   ``fast_eco/`` patches and the derivative's own in ``r16/``; the locked bench
-  runs at 16 rules, and the reference model takes the rule count as the RTL
-  does;
+  runs at 16 rules with one limit changed (below), and the reference model
+  takes the rule count as the RTL does;
 - pins: release 1.0's edges, layers and order along each edge, each flit bus
   scaled with its lane band, and the port registers in bands beside their
   pins as in release 1.4;
@@ -55,24 +55,34 @@ The derivative's patches in ``r16/`` apply after ``eco/`` and ``fast_eco/``:
    * - ``model.patch``
      - the reference model's rule count from 10 to 16, and a lane of the model
        that takes its rule count as a parameter, as the RTL does; a model test
-       arms rules 12 and 15 and checks their hits, mask and log word
+       arms rules 12 and 15, checks rule 15's hit, mask and log word and rule
+       12's hit
    * - ``tb.patch``
      - one limit of the bench, the number of random draws in the search for
-       miscorrecting masks, from 400 to 2,000 (below)
+       miscorrecting masks, from 400 to 10,000 (below)
    * - ``design.patch``
      - the flow setting, ``flow/r16/settings.tcl``
 
-The locked bench was run first, every test, on the RTL at 16 rules. Fourteen
-of its fifteen runs passed. The rule test failed with "no miscorrecting masks
+The locked bench was run first, every test, on the RTL at 16 rules. Ten of
+its eleven runs passed. The rule test failed with "no miscorrecting masks
 found": its search draws random fixed masks and keeps the first two that the
-bench's own decoder finds to miscorrect under each code, within 400 draws. At
-16 rules the rule test draws more random numbers before the search (six more
-rules in every random sweep), so the search starts elsewhere in the sequence,
-and it needs 515 draws; after 400 it had one of the two SEC-DED masks. The
-search bound is raised to 2,000 in ``r16/tb.patch``, and nothing else in the
-bench changes. With it every run passes. The rule test takes 358,377 link
-cycles at 16 rules (267,454 at 10), 90% of its watchdog of 400,000 cycles; all
-fifteen runs take about 13 s of simulation together.
+bench's own decoder finds to miscorrect under each code, within 400 draws. A
+draw finds a SEC-DED mask with a probability of about 0.004, so two need
+about 506 draws on average, and the bound of 400 fails on about half of all
+random streams; the 10-rule bench passes at its default seed by chance. At
+16 rules the rule register check before the search reads six more rules in
+each direction, 96 more random draws, so the search starts elsewhere in the
+sequence; it needed 515 draws. The bound is raised to 10,000 in
+``r16/tb.patch``, at which the chance of a failing stream is about 1e-16, and
+nothing else in the bench changes. A draw that finds nothing costs no
+simulated time.
+
+With the patch every run passes. The rule test takes 358,377 link cycles at
+16 rules (267,454 at 10), 90% of its watchdog of 400,000 cycles, and it
+passes at seeds 1 to 20 in at most 358,502 cycles. All eleven runs take about
+15 s of simulation together. On release 1.4's sources the locked bench's rule
+test fails at 11 of seeds 1 to 20, all in the search; sign-off runs its
+default seed, which passes.
 
 Synthesis
 ---------
@@ -206,9 +216,12 @@ chain takes them.
 
 Power grid. Release 1.0's grid at the same pitch, supply pins on M9 over the
 whole core height. The block draws more current (12 more rules, about 3,800
-more flops) over a 17% larger area, so the static drop is expected near
-release 1.0's (1.62% VDD at sign-off), within 3% per rail; sign-off's ``ir``
-judges it.
+more flops, 29% more synthesized cells) over an 18% larger core, so the
+logic's power density rises by about a tenth and the static drop is expected
+somewhat above release 1.0's (1.62% VDD at sign-off), within 3% per rail;
+sign-off's ``ir`` on the first full layout gives the figure, and the
+integration notes' share for the chip's grid follows it once the derivative
+is released.
 
 Trial t1
 --------
@@ -249,6 +262,10 @@ The lane stages, worst slack into each register group:
    * - S2 rule hits
      - +69.3 ps
      - +116.1 ps
+   * - S1 to S2 rule counters (``match_count``, ``injection_count``,
+       ``skip``)
+     - +9.1 ps
+     - +65.3 ps
    * - S2 hit descriptors (rule match)
      - +5.6 ps
      - +52.9 ps
@@ -269,7 +286,7 @@ predictor (+36.6 ps), the mask's CRC (+36.9 ps) and the replay compare (+44.4
 ps). The worst path before repair runs from a downstream input register
 (``s1_flit[35]``) in the west band to the arrival check: the register's x1
 output drives 10.4 fF with a 137 ps slew into an x1 inverter pair with a 196
-ps slew, 393 ps before the XOR tree begins; the repair sizes these, and the
+ps slew, 313 ps before the XOR tree begins; the repair sizes these, and the
 path ends at +55.4 ps. No failing path before repair is logic depth.
 
 The mask OR's budget at 16 rules. The plan's risk was the OR of the rule
@@ -336,15 +353,28 @@ trees are, and only until the repair sizes their inputs' drivers.
 Density is the placed cell area over the area free of macros and halos, and
 overflow counts the global route's congestion markers, before repair. The map
 (``runs/r16_trial_t1.png``, north up, 2.16 um bins) shows 14 of the 28 at the
-foot of the west band, where the downstream input pins bunch, and the rest in
-the replay channels and the gap between the replay rows. Release 1.4's trial
+foot of the west band, where the downstream input pins bunch, 10 in the
+replay channels and the gap between the replay rows, and 4 in the upstream
+lanes and the log band. Release 1.4's trial
 t1 had 121 markers at 71.7% density.
+
+Hold at FF, with ideal clocks: -19.7 ps at placement and -18.5 ps at global
+route (76 endpoints), -6.2 ps (58) after the setup repair; the trial runs no
+hold repair. The worst are lane registers into the replay macros' write
+data, the macro hold case of release 1.0 that the route stage's hold repair
+clears.
 
 What the trial decided:
 
-- no RTL change: placed timing is within 1 ps of zero, inside 5% of the period
-  (37 ps), and the trial's worst paths are sized by the flow's repair after
-  global route;
+- no RTL change: placed timing after the placement's repair is within 1 ps of
+  zero, inside 5% of the period (37 ps). Before that repair the placement
+  read -43.8 ps (a rule counter) and the global route -54.8 ps, 5.9% and 7.4%
+  of the period, on paths whose drivers the flow's repairs size. This
+  decision rests on ideal clocks and on repairs that the trial only
+  approximates, so it was taken as provisional, to be judged on the first
+  full layout's timing at global route with the clock tree in; the
+  fallback, timing-only, is to duplicate the drivers of ``s1_flit`` into the
+  arrival check and of ``s4_mask`` into ``L(m)``;
 - release 1.0's placement density of 0.66 stands: 63% density with 28 markers
   is a quarter of release 1.4's trial overflow;
 - the rule count of 16 stands, so no smaller count was tried.
@@ -369,9 +399,11 @@ Sources and build
 CI
 --
 
-The test run adds the derivative's sources, the model's tests at 16 rules and
-the bench at 16 rules beside the layout. The derivative's layout joins CI
-once it closes.
+The test run adds the derivative's sources, the model's tests at 16 rules
+(with the rule-15 test refused on release 1.3's 10-rule model) and the bench
+at 16 rules beside the layout. The derivative's layout, its early sign-off
+and its own checks join CI and ``make signoff`` in the part that closes and
+releases it.
 
 Risks
 -----
@@ -380,6 +412,8 @@ Risks
   need the repair after global route; the first full layout shows whether the
   clock tree's skew leaves them their margin.
 - The rule test uses 90% of its watchdog at 16 rules.
+- ``r16/tb.patch`` lies outside the locked files, so the lock check does not
+  guard it; the one changed line is given above and in the design review.
 - The die ratio lies 0.0001 above its lower goal; any change to the cell area
   that moves the width by a step needs the ratio computed again.
 - The overflow at the foot of the west band, where the downstream input pins

@@ -128,6 +128,24 @@ global route. Area is the standard-cell area at the last stage, without fill.
      - not read
      - 0
      - 12,932 of cells by sign-off
+   * - 16-rule derivative t1: trial placement and global route (release 1.5)
+     - 90,835
+     - global route, with the repair after it
+     - -54.8 before repair, 36.6 after (ideal clocks)
+     - -443.3 before repair, 0 after
+     - -6.2 (no hold repair)
+     - 28 markers before repair
+     - not run
+     - not measured
+   * - 16-rule derivative f1: first full layout (release 1.5)
+     - 90,835
+     - final
+     - 23.1
+     - 0
+     - 10.8
+     - 84
+     - 0
+     - 16,701
 
 The records below give the cause and fix behind each change between rows.
 
