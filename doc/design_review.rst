@@ -1023,13 +1023,14 @@ the first full layout, and gave items 87 onward.
        abstract and its own M4 supply stripes (24 nm apart), and ``M4.W.5``
        on the 24 nm unread ``rdata_out[48:63]`` pins of a
        ``fakeregfile_64x64``. Other draws find the same two rules in release
-       1.0's GDS (seeds 2 and 3), whose sign-off passed on its default draw;
-       every release carries the same memories and unread pins.
+       1.0's GDS (seeds 2 and 3) and release 1.4's (seed 3), whose sign-off
+       passed on its default draw; every release carries the same memories
+       and unread pins.
      - high
      - Listed for the derivative in the pending list and for every release
        in the README; in the part that closes the derivative, the unread pins
        take an M4 stub in the layout, and the pin beside its own stripe is
        fixed or taken up as a fault of the check.
      - sign-off ``drc`` of run s1, and ``--only drc --seed 2`` and ``--seed
-       3`` on release 1.0's GDS (run record Release 1.5, the 16-rule
-       derivative)
+       3`` on release 1.0's GDS and ``--seed 3`` on release 1.4's (run record
+       Release 1.5, the 16-rule derivative)

@@ -257,8 +257,8 @@ Neither comes from the derivative. ``signoff run signoff/fei.toml --only drc
 --seed N`` on release 1.0's final GDS (byte for byte the f2ba940 closing
 run's) drew other windows and found the same two rules at seeds 2 (18 and 32
 markers) and 3 (60 and 34) and none at seed 4; its closing run's default draw
-found none. Every release carries the same memories with the same unread
-pins.
+found none. The same at seed 3 on release 1.4's GDS found 44 and 34 markers.
+Every release carries the same memories with the same unread pins.
 
 Rebuild of releases 1.0 to 1.4
 ------------------------------
