@@ -270,6 +270,9 @@ build folder and 8 threads took 17 min 35 s. The synthesized netlists, final
 DEFs, databases, netlists and parasitics of all five layouts are byte for byte
 those of the f2ba940 closing run (the 0b7ff29 build); their GDS files differ
 only in the dates that a GDS file records, and are equal with those zeroed.
+The same clone, brought to commit cdb3381 and made again with the same
+targets, reran no synthesis, layout or GDS step, since no input of those
+stages had changed in content.
 
 What failed on the way
 ----------------------
