@@ -1,6 +1,23 @@
 CI on a clean checkout
 ======================
 
+Release 1.5, first part
+-----------------------
+
+The test run of CI (``.ci/run``) was made on a clean clone of commit cdb3381
+with an empty ``HOME`` and an empty build folder, 8 threads for the layout
+stages, alone on the machine but for a 19 s make of another clone that ran no
+tool. It took 17 min 3 s of wall time (1,023 s) and ended with ``78 passed, 0
+failed, 0 open``, within the aim of 30 minutes.
+
+The four new steps are the derivative's sources (0 s), the reference model's
+tests at 16 rules (7 s), the same rule-15 test refused on release 1.3's
+10-rule model, and the bench at 16 rules, which ran beside the layout in 91 s
+(two jobs). The derivative's layout is not in this run; it joins CI in the
+part that closes the derivative. The benches of releases 1.0 and 1.1, with
+coverage and mutants, took 441 and 545 s beside the layout, and the four
+early sign-offs 138 to 162 s.
+
 Release 1.4, the compact derivative
 -----------------------------------
 
