@@ -307,3 +307,7 @@ Open
 - The ``EVENTS`` saturation mutant survives, as in every release.
 - Figures that rest on the memories' typical views (power, IR drop, macro
   paths) are estimates.
+- The ``equiv`` rows of releases 1.1 and 1.3 stand as faults of the check:
+  ``signoff run --only equiv`` on each, tried again in this part, left the
+  same 13 and 16 ``u_ds.s5_lm`` registers undecided. The derivative's own
+  ``equiv`` passed in s1.
