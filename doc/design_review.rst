@@ -839,7 +839,8 @@ and withdrawn at its review; its items are 79 to 82. The 16-rule plan's
 section was then reviewed and gave items 83 to 86. The derivative's plan
 (Aricant-FEI 16-rule plan), its patches and scripts and the trial's results
 were read by a reviewer who had not written them, after the trial and before
-the first full layout, and gave items 87 onward.
+the first full layout, and gave items 87 to 96. Item 97 came from the first
+full layout's sign-off run.
 
 .. list-table::
    :header-rows: 1

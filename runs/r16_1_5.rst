@@ -119,8 +119,7 @@ written them, after t1 and before f1; the findings are design review items
 87 to 96, with items 79 to 86 from the plan's own review. Before f1 the
 search bound went from 2,000 to 10,000, the own route check took an empty
 pending list, the trial's stage list gained the rule counters, and the plan
-took the corrections. The reviewer's brief named the files that hold the
-specification's style and tools paragraphs instead of quoting them.
+took the corrections.
 
 First full layout f1
 --------------------
