@@ -943,7 +943,7 @@ full layout's sign-off run.
        the test run nor ``make signoff``.
      - medium
      - They join both in the part that closes and releases the derivative;
-       in this part the test run covers its sources, model and bench. The
+       until then the test run covers its sources, model and bench. The
        early sign-off on the trial's placement was run by hand.
      - run record, early sign-off r16_early; the next part's CI record
    * - 89

@@ -156,8 +156,9 @@ under the locked 1.245, the width takes the next step.
 
 The ratio lies 0.0001 above the locked lower goal, so no extra width step is
 needed; 744 steps would give 1.2435 and would need the next one. The die is
-17% larger than release 1.0's (28,863 um2) and 6% under the ceiling. Once
-this part lands, the outline joins the locked limits as a narrow window.
+17% larger than release 1.0's (28,863 um2) and 6% under the ceiling. The
+outline, once fixed by the first full layout, joins the locked limits as a
+narrow window.
 
 Floorplan
 ---------

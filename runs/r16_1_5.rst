@@ -264,7 +264,8 @@ Rebuild of releases 1.0 to 1.4
 
 ``make final eco_layout fast_layout fast_eco_layout fast_eco_synth
 compact_layout`` on a clean clone of commit ea9f94b (the derivative's flow in,
-the same release inputs as every later commit of this part) with an empty
+the same release inputs as every later commit up to the first full layout's
+records) with an empty
 build folder and 8 threads took 17 min 35 s. The synthesized netlists, final
 DEFs, databases, netlists and parasitics of all five layouts are byte for byte
 those of the f2ba940 closing run (the 0b7ff29 build); their GDS files differ
@@ -296,8 +297,7 @@ Open
   part that closes the derivative. The same markers stand unseen in every
   release's GDS.
 - ``fei_r16:record``: no recorded row yet; the closing run records it.
-- The outline joins the locked limits as a narrow window once this part has
-  landed.
+- The outline is to join the locked limits as a narrow window.
 - The derivative's layout, early sign-off and own checks join the test run
   and ``make signoff`` in the part that closes it.
 - ``r16/tb.patch`` is not among the locked files.
@@ -307,6 +307,6 @@ Open
 - Figures that rest on the memories' typical views (power, IR drop, macro
   paths) are estimates.
 - The ``equiv`` rows of releases 1.1 and 1.3 stand as faults of the check:
-  ``signoff run --only equiv`` on each, tried again in this part, left the
+  ``signoff run --only equiv`` on each, tried again after s1, left the
   same 13 and 16 ``u_ds.s5_lm`` registers undecided. The derivative's own
   ``equiv`` passed in s1.
