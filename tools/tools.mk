@@ -15,6 +15,7 @@ LAYOUT = laypnr -exit -no_init -threads $(THREADS)
 
 # four-state simulation without timing
 SIM = poppy sim -nospecify
+SIM_UNIT = poppy sim -nospecify --top $(UNIT_TOP)
 SIM_PASS = XCHECK PASS|SCAN PASS
 
 # equivalence of a netlist with the RTL; layout may add RVT cells
