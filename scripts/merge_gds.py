@@ -11,6 +11,9 @@ tech_file = globals()["tech_file"]
 lef_files = globals()["lef_files"].split()
 gds_files = globals()["gds_files"].split()
 black_boxes = globals().get("black_boxes", "").split()
+# black boxes whose cells are written empty, for the chip's merge to fill from the memory's own
+# layout; the others keep the abstract's pins and outline
+empty_cells = globals().get("empty_cells", "").split()
 
 tech = pya.Technology()
 tech.load(tech_file)
@@ -44,9 +47,21 @@ for index in top_cell.each_child_cell():
         continue
     missing.append(name)
 
+emptied = []
+for index in top_cell.each_child_cell():
+    cell = top.cell(index)
+    if any(fnmatch.fnmatch(cell.name, pattern) for pattern in empty_cells):
+        if not any(fnmatch.fnmatch(cell.name, pattern) for pattern in black_boxes):
+            print("merge: %s has drawn layout and is not a black box" % cell.name)
+            sys.exit(1)
+        cell.clear()
+        emptied.append(cell.name)
+
 if missing:
     print("merge: no drawn layout for %s" % ", ".join(sorted(set(missing))[:20]))
     sys.exit(1)
 
 top.write(out_file)
 print("merge: wrote %s with %d drawn cells" % (out_file, len(drawn)))
+if emptied:
+    print("merge: black boxes written empty: %s" % ", ".join(sorted(emptied)))

@@ -95,11 +95,12 @@ max = 7
 figure = "link_throughput_gbps"
 value = "bench_flit_rate_permille * 0.32 / period_clk_link_ns"
 
-# 1.25 times as tall as wide at 60% starting utilization, from the derivative's own synthesis:
-# about 34,100 um2
+# outline frozen from the derivative's own synthesis: die 164.808 x 205.2 um, 1.25 times as tall
+# as wide, 60% starting utilization
 [[goal]]
 figure = "die_area_um2"
-max = 36000
+min = 33750
+max = 33900
 
 [[goal]]
 figure = "die_aspect_ratio"
