@@ -86,6 +86,7 @@ include fast/fast.mk
 include fast_eco/fast_eco.mk
 include compact/compact.mk
 include r16/r16.mk
+include tests/unit/unit.mk
 
 final: $(STAGE_DIR)/6_final.checked
 
@@ -110,22 +111,24 @@ check_withdrawn:
 VIEW_CORNERS := SS TT FF
 VIEW_SOURCE ?= $(BUILD)/eco
 view_tag := $(notdir $(VIEW_SOURCE))
-view_env = FLOW_RESULTS=$(abspath $(VIEW_SOURCE)) VIEW_DIR=$(VIEWS_DIR) FLOW_SDC=$(abspath $(FUNC_SDC))
+# the views' file names; release 1.5 names its own by release
+VIEW_NAME ?= fei
+view_env = FLOW_RESULTS=$(abspath $(VIEW_SOURCE)) VIEW_DIR=$(VIEWS_DIR) VIEW_NAME=$(VIEW_NAME) FLOW_SDC=$(abspath $(FUNC_SDC))
 
-$(VIEWS_DIR)/fei.gds: $(VIEW_SOURCE)/6_final.gds
+$(VIEWS_DIR)/$(VIEW_NAME).gds: $(VIEW_SOURCE)/6_final.gds
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(VIEWS_DIR)/fei.v: $(VIEW_SOURCE)/6_final.v
+$(VIEWS_DIR)/$(VIEW_NAME).v: $(VIEW_SOURCE)/6_final.v
 	@mkdir -p $(@D)
 	$(PYTHON) scripts/check_withdrawn.py $<
 	cp $< $@
 
-$(VIEWS_DIR)/fei_func.sdc: $(FUNC_SDC)
+$(VIEWS_DIR)/$(VIEW_NAME)_func.sdc: $(FUNC_SDC)
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(VIEWS_DIR)/fei_shift.sdc: constraints/shift.sdc
+$(VIEWS_DIR)/$(VIEW_NAME)_shift.sdc: constraints/shift.sdc
 	@mkdir -p $(@D)
 	cp $< $@
 
@@ -137,12 +140,12 @@ $(VIEWS_DIR)/characterize.sdc: $(FUNC_SDC)
 
 $(eval $(call stage_inputs,abstract_$(view_tag),flow/abstract.tcl $(VIEW_SOURCE)/6_final.odb))
 
-$(VIEWS_DIR)/fei.lef: $(HASH_DIR)/abstract_$(view_tag).sha
+$(VIEWS_DIR)/$(VIEW_NAME).lef: $(HASH_DIR)/abstract_$(view_tag).sha
 	@mkdir -p $(@D)
 	$(view_env) $(LAYOUT) flow/abstract.tcl > $(VIEWS_DIR)/abstract.log 2>&1 \
 	  || { tail -30 $(VIEWS_DIR)/abstract.log; exit 1; }
 
-$(VIEWS_DIR)/fei.spef: $(VIEW_SOURCE)/6_final.spef
+$(VIEWS_DIR)/$(VIEW_NAME).spef: $(VIEW_SOURCE)/6_final.spef
 	@mkdir -p $(@D)
 	cp $< $@
 
@@ -150,13 +153,13 @@ $(foreach corner,$(VIEW_CORNERS),$(eval $(call stage_inputs,views_$(view_tag)_$(
   flow/views.tcl $(VIEW_SOURCE)/6_final.odb $(VIEWS_DIR)/characterize.sdc,$(corner))))
 
 # one session for each corner, so that no corner's clock to output leaks into another's view
-$(VIEWS_DIR)/fei_%.lib: $(HASH_DIR)/views_$(view_tag)_%.sha
+$(VIEWS_DIR)/$(VIEW_NAME)_%.lib: $(HASH_DIR)/views_$(view_tag)_%.sha
 	$(view_env) VIEW_CORNER=$* VIEW_SDC=$(VIEWS_DIR)/characterize.sdc \
 	  $(LAYOUT) flow/views.tcl > $(VIEWS_DIR)/views_$*.log 2>&1 \
 	  || { tail -30 $(VIEWS_DIR)/views_$*.log; exit 1; }
 
-views: $(VIEWS_DIR)/fei.gds $(VIEWS_DIR)/fei.lef $(VIEWS_DIR)/fei.v $(VIEWS_DIR)/fei.spef \
-       $(VIEWS_DIR)/fei_func.sdc $(VIEWS_DIR)/fei_shift.sdc $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/fei_$(corner).lib) \
+views: $(VIEWS_DIR)/$(VIEW_NAME).gds $(VIEWS_DIR)/$(VIEW_NAME).lef $(VIEWS_DIR)/$(VIEW_NAME).v $(VIEWS_DIR)/$(VIEW_NAME).spef \
+       $(VIEWS_DIR)/$(VIEW_NAME)_func.sdc $(VIEWS_DIR)/$(VIEW_NAME)_shift.sdc $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(VIEW_NAME)_$(corner).lib) \
        check_lef
 
 views_1.0 compare_views_1.0:
@@ -164,14 +167,14 @@ views_1.0 compare_views_1.0:
 
 # abstract: pin edges and layers, supply pins on M9, obstructions; a drop-in part names the
 # abstract whose footprint and pins it repeats
-CHECK_LEF ?= $(VIEWS_DIR)/fei.lef
+CHECK_LEF ?= $(VIEWS_DIR)/$(VIEW_NAME).lef
 LEF_REFERENCE ?=
 
 check_lef: $(CHECK_LEF) $(LEF_REFERENCE)
 	$(PYTHON) scripts/check_lef.py $(CHECK_LEF) $(if $(LEF_REFERENCE),--reference $(LEF_REFERENCE))
 
 # each corner's timing model against the flat layout at that corner, on the same parasitics
-$(VIEWS_DIR)/compare_%.rpt: $(VIEWS_DIR)/fei_%.lib $(VIEWS_DIR)/fei.v $(VIEW_SOURCE)/6_final.odb \
+$(VIEWS_DIR)/compare_%.rpt: $(VIEWS_DIR)/$(VIEW_NAME)_%.lib $(VIEWS_DIR)/$(VIEW_NAME).v $(VIEW_SOURCE)/6_final.odb \
   $(VIEW_SOURCE)/6_final.spef flow/compare_views.tcl $(FUNC_SDC)
 	for side in flat model; do \
 	  $(view_env) VIEW_CORNER=$* VIEW_SIDE=$$side $(LAYOUT) flow/compare_views.tcl \
@@ -283,9 +286,9 @@ release_checks:
 	done; \
 	exit $$status
 
-# Release 1.0, its ECO (release 1.1), the 1.5 GHz grade, its metal revision (release 1.3) and the
-# compact derivative (release 1.4) are rebuilt from a clean build folder,
-# and each gets its sign-off run and the project's own checks. Every part runs even after a failure, and any
+# Release 1.0, its ECO (release 1.1), the 1.5 GHz grade, its metal revision (release 1.3), the
+# compact derivative (release 1.4) and the 16-rule derivative (release 1.5) are rebuilt from a
+# clean build folder, and each gets its sign-off run and the project's own checks. Every part runs even after a failure, and any
 # failure fails the target. The sign-off figures are compared with runs/signoff.csv, and
 # SIGNOFF_ARGS="--record -j 8" writes them anew.
 SIGNOFF_ARGS ?= -j $(THREADS)
@@ -295,15 +298,18 @@ signoff:
 	rm -rf $(BUILD)/fei $(BUILD)/eco $(BUILD)/fast $(RELEASE_DIR) $(HASH_DIR) $(SIM_DIR) $(BUILD)/sim_eco \
 	  $(BUILD)/sim_fast $(VIEWS_DIR) $(BUILD)/views_1.0 $(BUILD)/views_fast $(EQUIV_DIR) $(BUILD)/equiv_fast \
 	  $(BUILD)/fast_eco $(BUILD)/sim_fast_eco $(BUILD)/views_fast_eco $(BUILD)/equiv_fast_eco \
-	  $(BUILD)/compact $(BUILD)/sim_compact $(BUILD)/views_compact $(BUILD)/equiv_compact
+	  $(BUILD)/compact $(BUILD)/sim_compact $(BUILD)/views_compact $(BUILD)/equiv_compact \
+	  $(BUILD)/r16 $(BUILD)/sim_r16 $(BUILD)/views_r16 $(BUILD)/equiv_r16
 	$(MAKE) final
 	$(MAKE) eco_layout
 	$(MAKE) fast_layout
 	$(MAKE) fast_eco_layout fast_eco_synth
 	$(MAKE) compact_layout
+	$(MAKE) r16_layout
 	status=0; \
 	signoff run signoff/fei.toml $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) release_checks || status=1; \
+	$(MAKE) unit_events || status=1; \
 	signoff run signoff/fei_eco.toml $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) eco_checks || status=1; \
 	signoff run signoff/fei_fast.toml $(SIGNOFF_ARGS) || status=1; \
@@ -312,6 +318,8 @@ signoff:
 	$(MAKE) fast_eco_checks || status=1; \
 	signoff run signoff/fei_compact.toml $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) compact_checks || status=1; \
+	signoff run signoff/fei_r16.toml $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) r16_checks || status=1; \
 	echo "make signoff: $$([ $$status -eq 0 ] && echo every part passed || echo a part failed)"; \
 	exit $$status
 

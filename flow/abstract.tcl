@@ -1,9 +1,10 @@
 source [file join [file dirname [info script]] load.tcl]
 
 set view_dir [file normalize $::env(VIEW_DIR)]
+set view_name [expr {[info exists ::env(VIEW_NAME)] ? $::env(VIEW_NAME) : $top}]
 file mkdir $view_dir
 read_db [file join $results_dir 6_final.odb]
-set lef [file join $view_dir $top.lef]
+set lef [file join $view_dir $view_name.lef]
 write_abstract_lef -bloat_occupied_layers $lef
 
 # M9 holds nothing but the supply straps, which are the VDD and VSS pins. The obstruction

@@ -4,6 +4,7 @@ source [file join [file dirname [info script]] load.tcl]
 set corner $::env(VIEW_CORNER)
 set side $::env(VIEW_SIDE)
 set view_dir [file normalize $::env(VIEW_DIR)]
+set view_name [expr {[info exists ::env(VIEW_NAME)] ? $::env(VIEW_NAME) : $top}]
 
 if {$side eq "flat"} {
   set corner_libs(view) $corner
@@ -11,11 +12,11 @@ if {$side eq "flat"} {
   read_db [file join $results_dir 6_final.odb]
   set_wire_values
 } else {
-  read_liberty [file join $view_dir ${top}_$corner.lib]
+  read_liberty [file join $view_dir ${view_name}_$corner.lib]
 
   # the model as the one instance of a top with the block's own ports
   set declarations {}
-  set channel [open [file join $view_dir $top.v]]
+  set channel [open [file join $view_dir $view_name.v]]
   while {[gets $channel line] >= 0 && ![regexp {^\s*wire\s} $line]} {
     if {[regexp {^\s*(input|output)\s+(\[\d+:\d+\]\s+)?(\w+);} $line -> direction range name]} {
       lappend declarations $name $line

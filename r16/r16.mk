@@ -1,8 +1,4 @@
-# Release 1.5, the 16-rule derivative of fei: the release 1.3 function with 16 rules in each
-# direction at release 1.0's link period of 740.7 ps, on release 1.0's outline rule, in a build
-# folder of its own. It runs the release's stage rules and scripts with release 1.0's constraints,
-# its own settings file and the derivative scripts; nothing of releases 1.0 to 1.4 is rebuilt for
-# it but release 1.0's layout, whose pins it takes, and the memory release.
+# release 1.5, the 16-rule derivative
 R16_DIR := $(BUILD)/r16
 R16_SOURCE := $(R16_DIR)/src
 R16_PATCHES := $(ECO_PATCHES) $(sort $(wildcard fast_eco/*.patch)) $(sort $(wildcard r16/*.patch))
@@ -18,8 +14,8 @@ R16_PIN_DEF := $(STAGE_DIR)/6_final.def
 # the stage rules of the release, on the derivative's folder, sources, constraints and settings
 r16_make = $(MAKE) --no-print-directory STAGE_DIR=$(R16_DIR) HASH_DIR=$(R16_DIR)/hash RTL="$(R16_RTL)" \
   FUNC_SDC=$(R16_SDC) GRADE_SETTINGS=$(R16_SETTINGS) GRADE_SCRIPTS="$(R16_SCRIPTS)" \
-  VIEW_SOURCE=$(R16_DIR) VIEWS_DIR=$(R16_VIEWS) SIM_DIR=$(BUILD)/sim_r16 EQUIV_DIR=$(BUILD)/equiv_r16 \
-  ROUTE_NAME=fei_r16 GRADE_INPUTS=$(R16_PIN_DEF) GRADE_ENV=FLOW_PIN_DEF=$(abspath $(R16_PIN_DEF))
+  VIEW_SOURCE=$(R16_DIR) VIEWS_DIR=$(R16_VIEWS) VIEW_NAME=fei_r16 SIM_DIR=$(BUILD)/sim_r16 EQUIV_DIR=$(BUILD)/equiv_r16 \
+  ROUTE_NAME=fei_r16 GDS_EMPTY_CELLS="fake*" GRADE_INPUTS=$(R16_PIN_DEF) GRADE_ENV=FLOW_PIN_DEF=$(abspath $(R16_PIN_DEF))
 
 .PHONY: r16_source r16_model_test r16_synth r16_floorplan r16_place r16_cts r16_route r16_layout r16_equiv \
         r16_checks r16_picture r16_views r16_spares r16_trial r16_floorplan_check
@@ -75,6 +71,8 @@ r16_checks: r16_source
 	$(PYTHON) scripts/check_withdrawn.py $(R16_DIR)/6_final.v $(R16_DIR)/6_final.def || status=1; \
 	$(PYTHON) scripts/pin_list.py $(R16_DIR)/6_final.def --check-order fast/release_1_0_pins.txt || status=1; \
 	$(MAKE) r16_spares || status=1; \
+	$(MAKE) unit_events UNIT_REGS=$(R16_SOURCE)/rtl/fei_regs.sv || status=1; \
+	$(MAKE) r16_equiv || status=1; \
 	exit $$status
 
 # the floorplan check on the routed layout, with its port register reach; CHECK_TAMPER spoils it
@@ -83,7 +81,8 @@ r16_floorplan_check: r16_source
 
 # spare cells of the routed layout, the flops on ungated leaves of the link clock
 R16_SPARES_DEF ?= $(R16_DIR)/6_final.def
+R16_SPARES_SETTINGS ?= $(R16_SETTINGS)
 
 r16_spares: $(R16_SPARES_DEF)
-	$(PYTHON) scripts/check_spares.py $< --settings $(R16_SETTINGS) --clock clk_link \
+	$(PYTHON) scripts/check_spares.py $< --settings $(R16_SPARES_SETTINGS) --clock clk_link \
 	  --lef $(cell_lefs) $(sort $(wildcard $(RELEASE_DIR)/lef/*.lef))

@@ -137,6 +137,11 @@ step scan_sim_tiny "$make" sim_scan SCAN_NETLIST=tests/cases/scan_tiny.v SCAN_CH
 refused scan_sim_case 'SCAN FAIL' "$make" sim_scan SCAN_NETLIST=tests/cases/scan_tiny_broken.v \
   SCAN_CHAINS=tests/cases/scan_tiny_chains.txt
 
+# event counters from near their top, on both register sources, and the wrapping counter refused
+step unit_events "$make" unit_events
+step unit_events_r16 "$make" unit_events UNIT_REGS=build/r16/src/rtl/fei_regs.sv
+refused unit_events_case 'EVENTS FAIL' "$make" unit_events_mutant UNIT_REGS=build/r16/src/rtl/fei_regs.sv
+
 # full-size flow as far as it goes
 stage release
 stage synth
@@ -243,7 +248,31 @@ if [ -f build/compact/6_final.def ] && [ -z "$stopped" ]; then
     COMPACT_SPARES_DEF=build/fast/6_final.def COMPACT_SPARES_SETTINGS=flow/fast/settings.tcl
 fi
 
-for name in signoff_bench eco_bench fast_bench fast_eco_bench compact_bench r16_bench early fast_early fast_eco_early compact_early; do
+# release 1.5, the 16-rule derivative, a fresh implementation on release 1.0's outline rule, to its final database
+stage r16_synth
+stage r16_floorplan
+stage r16_place
+if [ -f build/r16/3_place.def ]; then
+  background r16_early signoff run signoff/fei_r16.toml --early build/r16/3_place.def --out build/signoff/ci_r16_early
+fi
+stage r16_layout
+if [ -f build/r16/6_final.def ] && [ -z "$stopped" ]; then
+  background r16_equiv "$make" r16_equiv THREADS=4
+  step r16_route_check "$make" check_route STAGE_DIR=build/r16 ROUTE_NAME=fei_r16 ROUTE_PENDING=/dev/null
+  step r16_floorplan_check "$make" r16_floorplan_check
+  refused r16_floorplan_case '^FAIL +port_registers' "$make" r16_floorplan_check \
+    CHECK_TAMPER=tests/cases/port_register_far.tcl
+  step r16_pins python3 scripts/pin_list.py build/r16/6_final.def --check-order fast/release_1_0_pins.txt
+  sed -e 's/^\(    - \)w_us_flit\[7\] /\1TMP /' -e 's/^\(    - \)w_us_flit\[8\] /\1w_us_flit[7] /' \
+    -e 's/^\(    - \)TMP /\1w_us_flit[8] /' build/r16/6_final.def > "$log_dir/r16_pins_swapped.def"
+  refused r16_pins_case '^FAIL .*west edge differs' python3 scripts/pin_list.py "$log_dir/r16_pins_swapped.def" \
+    --check-order fast/release_1_0_pins.txt
+  step r16_spares "$make" r16_spares
+  refused r16_spares_case 'FAIL spares: spare_0_11/CLK' "$make" r16_spares \
+    R16_SPARES_DEF=build/fast/6_final.def R16_SPARES_SETTINGS=flow/fast/settings.tcl
+fi
+
+for name in signoff_bench eco_bench fast_bench fast_eco_bench compact_bench r16_bench early fast_early fast_eco_early compact_early r16_early r16_equiv; do
   if [ -n "${background_pids[$name]:-}" ]; then collect $name; else report FAIL "$name" "not started"; fi
 done
 
