@@ -1,8 +1,4 @@
-# Release 1.4, the compact derivative of fei: a fresh implementation of the release 1.3 function
-# at release 1.0's link period of 740.7 ps, in a slot 10% smaller, in a build folder of its own.
-# It runs the release's stage rules and scripts with release 1.0's constraints, its own settings
-# file and its own scripts; nothing of releases 1.0 to 1.3 is rebuilt for it but release 1.0's
-# layout, whose pins it takes, and the memory release.
+# release 1.4, the compact derivative
 COMPACT_DIR := $(BUILD)/compact
 COMPACT_SOURCE := $(COMPACT_DIR)/src
 COMPACT_PATCHES := $(ECO_PATCHES) $(sort $(wildcard fast_eco/*.patch)) $(sort $(wildcard compact/*.patch))

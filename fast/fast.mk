@@ -1,7 +1,4 @@
-# 1.5 GHz grade of fei: a fresh implementation of the release 1.1 sources at a link period of
-# 666.7 ps, in a build folder of its own. It runs the release's stage rules and scripts with
-# the grade's constraints, its own settings file and its own scripts; nothing of release 1.0 or
-# release 1.1 is rebuilt for it but the memory release.
+# the 1.5 GHz grade
 FAST_DIR := $(BUILD)/fast
 FAST_SOURCE := $(FAST_DIR)/src
 FAST_PATCHES := $(ECO_PATCHES) $(sort $(wildcard fast/*.patch))

@@ -1,6 +1,4 @@
-# Release 1.3: a metal-only revision of the 1.5 GHz grade, on the spare cells of its routed layout.
-# The grade's layout is the start and stays as the grade's build leaves it; the stage below adds,
-# removes, moves and resizes no cell, and reroutes only the nets whose pins change.
+# release 1.3, metal-only revision of the grade
 include tools/fast_eco.mk
 
 FAST_ECO_DIR := $(BUILD)/fast_eco

@@ -1,6 +1,4 @@
-# Port registers are held within a band along their own edge and lane, so that the flit
-# ports see short, even wires. The placer keeps other cells out of a region, so each band
-# is only as deep as its registers need at the band's density.
+# port register bands
 set block [ord::get_db_block]
 foreach group_setting $port_register_groups {
   lassign $group_setting pattern edge lane

@@ -1,5 +1,4 @@
-# Each D flop becomes the scan flop of the same drive and threshold. The scan flops
-# have QN only, as the D flops that synthesis may use do, so every connection carries over.
+# D flops to scan flops of the same drive and threshold
 set block [ord::get_db_block]
 set db [ord::get_db]
 set scan_enable [[$block findBTerm $scan_enable_port] getNet]

@@ -1,21 +1,5 @@
 #!/usr/bin/env python3
-"""Area tables of one layout, for sizing a floorplan from it.
-
-Reads the synthesized netlist (flat Verilog) and the final DEF of a layout, and the LEF files of
-the standard cells and macros for their sizes and pin directions. Prints three plain-text tables,
-and with --out writes them to a file as well:
-
-1. placed standard-cell area by unit, with the cells that the layout added grouped by cause
-2. placed standard-cell area, free area and density by horizontal band (--band NAME:Y1:Y2, in um)
-3. the growth in cell area from synthesis to the final layout, by cause
-
-Cell area leaves out macros and fill and decap cells, which are reported apart. The unit of an
-instance is its name up to the first dot. Synthesis leaves most logic cells without a hierarchical
-name, and each of those takes the unit of the nearest named cell or macro in its fanout, or
-where it has none, in its fanin.
-
-Exits non-zero when an input is missing, truncated or names a cell that no LEF file defines.
-"""
+"""Area tables of one layout, for sizing a floorplan from it."""
 
 import argparse
 import collections

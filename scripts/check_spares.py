@@ -1,11 +1,5 @@
 #!/usr/bin/env python3
-"""Checks the spare cells of a placed or routed layout (DEF) against the grade's settings: every
-cluster whole, about 1% of the placed cells, every input on its cluster's tie net and every output
-open, no spare in a macro's halo or a port register region, and every free point of the core near
-a cluster. Spares that a metal-only change has taken (--used) must have every pin on a net of the
-design instead, and are counted as used. With --clock PORT, each spare flop's clock pin must instead
-be on an ungated leaf of that clock: a net that reaches the port through at least one buffer or
-inverter and nothing else, with an even number of inversions and no clock gate on the way."""
+"""Spare cell check of a placed or routed DEF."""
 import argparse
 import re
 import sys

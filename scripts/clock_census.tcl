@@ -1,6 +1,3 @@
-# Census of the clock tree buffers of a routed layout: each buffer by clock, by tree (a port's tree
-# or a clock gate's), by its level below the tree's root and by the sinks that it drives through
-# buffers alone. CENSUS_DATABASE names the database and CENSUS_OUT the table.
 set database $::env(CENSUS_DATABASE)
 read_db $database
 set block [ord::get_db_block]

@@ -1,7 +1,3 @@
-# Clock report of a routed layout at one corner (CLOCK_CORNER slow or fast): insertion delay and
-# skew of each clock at its registers and macros, and the port registers' distance from the mean
-# arrival of the link clock's registers, which must stay within port_skew_limit. A clock or group
-# with no sinks, or a database that cannot be read, fails.
 source [file join [file dirname [file dirname [info script]]] flow load.tcl]
 
 set corner [setting CLOCK_CORNER slow]

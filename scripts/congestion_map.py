@@ -1,11 +1,5 @@
 #!/usr/bin/env python3
-"""Congestion map of a trial placement and global route (flow/compact/trial.tcl's bins.txt).
-
-Each bin of the core is drawn as a square: black where macros and halos leave no free area, a
-grey level for the placed cell density (white is empty, dark grey is full), and red where the
-global route's congestion report puts an overflow marker, brighter for more markers. North is up.
-Writes a PNG with no library beyond the standard one, and fails on a bin line it cannot read.
-"""
+"""Congestion map of a trial placement and global route."""
 import argparse
 import struct
 import sys

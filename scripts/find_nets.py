@@ -1,10 +1,5 @@
 #!/usr/bin/env python3
-"""Finds the nets of a mapped netlist that carry a product of register outputs, for a metal-only
-patch. The netlist's combinational logic is simulated on random words, with every register
-output and input port a free variable, and the registers named by --bias held at 0 in half of the words, so that products of many of them
-still come true. Each net whose values equal a product (AND) of up to --width of the named registers'
-values or their complements (all of one sense beyond two), or the complement of such a product, is listed with its driver and
-load count. A match is evidence, not proof: the patched netlist is proved by equivalence."""
+"""Nets of a mapped netlist that carry a product of register outputs."""
 import argparse
 import glob
 import gzip

@@ -1,11 +1,5 @@
 #!/usr/bin/env python3
-"""Groups the endpoints that flow/fast/time_paths.tcl lists by path class, for the grade plan.
-
-Each line of the input is: scene slack start end. The classes are those of the grade plan:
-arrival CRC check, rule match, mask build, predictor, replay compare and bank mux, log, tracker,
-register block, port paths and macro paths, with clock gate enables apart from the macro paths. A line that does not parse, or a path that fits no
-class, stops the script.
-"""
+"""Endpoints by path class."""
 import argparse
 import re
 import sys

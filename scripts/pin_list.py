@@ -1,8 +1,5 @@
 #!/usr/bin/env python3
-"""Lists the die and every signal pin of a DEF (name, layer, rectangle in DEF units), sorted, and
-writes the list or compares a DEF with a written one. A drop-in part must give the same list
-(--check); a part for another outline must give every pin the same edge and layer, and the same
-order along each edge by the pin's centre (--check-order)."""
+"""Die and signal pins of a DEF, written or compared."""
 import argparse
 import re
 import sys

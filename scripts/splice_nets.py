@@ -1,8 +1,5 @@
 #!/usr/bin/env python3
-"""Puts the routed wiring of the changed nets into the rewired layout, and checks that nothing
-else differs from the start layout: every section but the nets, every unchanged net, and the
-pins of each changed net. Lists the wires and vias that the change removed and added on each
-metal and via layer."""
+"""Routed wiring of the changed nets spliced into the rewired layout."""
 import argparse
 import re
 import sys

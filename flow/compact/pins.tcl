@@ -1,16 +1,4 @@
-# Compact derivative: every signal pin keeps the edge, layer, shape and order along its edge that
-# it has in the release 1.0 layout (read from that layout's DEF, which FLOW_PIN_DEF names), at a
-# place scaled to the smaller outline (Aricant-FEI compact plan, Pins):
-#   west and east: each flit bus is scaled with the lane band about the band's lower edge, so
-#     that it stays over its own half lane (downstream below, upstream above) and beside its
-#     port registers;
-#   north: the span between the inner log macros is mapped onto the new span, over the register file;
-#   south: scaled with the core about its lower left corner, and kept corner_keepout from the
-#     corners as release 1.0's pins are; clk_link stays in the middle of the channel of replay
-#     slice 2, as in release 1.0.
-# Places are then snapped to the nearest track of the pin layer and pushed apart, forward and then
-# back from the span's ends, in release 1.0's order along each edge by the pin's centre: two tracks
-# apart on a layer, a strictly rising centre across layers, and every pin inside its span.
+# release 1.0 pin places scaled to the derivative outline
 # A port that the DEF lacks, a pin that the DEF does not give placed, or a pin that leaves its
 # span stops the floorplan.
 if {$frozen_pin_def eq "" || ![file readable $frozen_pin_def]} {

@@ -1,9 +1,6 @@
-# Compact derivative: each port register band follows its flit bus's pins along the edge, in
-# segments of ten rows, each as deep as the registers of the pins in it and beside it need at
-# port_band_fill. The pins, scaled from
-# release 1.0, bunch in part of each half lane (up to 80 in 5 um), where a band over the whole half
-# lane holds about 65 registers in 5 um (Aricant-FEI compact plan, Port register bands). Runs
-# after guides.tcl, on the regions that it made.
+# port register bands in segments of ten rows
+# The scaled pins bunch up to 80 in 5 um, more than a band over the whole half lane holds, so
+# each segment is as deep as the registers of its own pins need.
 source [file join $flow_dir compact port_trace.tcl]
 set block [ord::get_db_block]
 proc um {value} { ord::dbu_to_microns $value }

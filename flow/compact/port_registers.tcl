@@ -1,9 +1,4 @@
-# Compact derivative: each flit port's register goes beside its pin, so that it lies within
-# port_register_reach of the pin along the edge (Aricant-FEI compact plan, Pins). After global
-# placement, the registers of each port band are taken in the order of their pins along the edge
-# and put, one by one, in the row nearest the pin that still has room in the band, filling each
-# row from the edge inwards to port_band_fill of its depth, so that detailed placement can make
-# room for a resized register without moving the others far.
+# port registers beside their pins
 source [file join $flow_dir compact port_trace.tcl]
 set block [ord::get_db_block]
 set db [ord::get_db]

@@ -1,8 +1,5 @@
-# The port register of a flit port: for an input, the first flop that its net reaches through
-# buffers (hold buffers too, up to 24 deep) and at most two other gates (the valid inputs pass the
-# reset gate), one in a port band
-# group before any other; for an output, the flop that drives it through buffers and inverters.
-# Returns the flop's dbInst, or "" if none.
+# port register of a flit port
+# Hold buffers up to 24 deep and the reset gate on the valid inputs lie between pin and register.
 proc port_register {bterm} {
   set net [$bterm getNet]
   if {$net eq "NULL"} { return "" }

@@ -1,6 +1,3 @@
-# Compact derivative (release 1.4): settings read after the release's (flow/settings.tcl). Only
-# what the derivative changes stands here, each with its reason (Aricant-FEI compact plan).
-
 # The slot: die 143.856 x 179.28 um, core 139.536 x 174.96 um, on release 1.0's grid (646
 # four-site steps wide, 81 macro-grid steps tall), 1.246 times as tall as wide.
 set core_width 139.536

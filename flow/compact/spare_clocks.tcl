@@ -1,8 +1,6 @@
-# Compact derivative: the spare flops take the link clock, so that a later metal-only fix can use
-# a register without new clock wiring (Aricant-FEI compact plan, Spare cells). Each spare flop's
-# clock pin leaves its cluster's tie net for the net of the clk_link port, ahead of the clock tree,
-# which then hangs it on an ungated leaf of clk_link. Data stays tied low, and no spare flop joins
-# a scan chain, since the chains are stitched before the spares are placed.
+# spare flops on the link clock
+# The clock pin moves to the clk_link net ahead of the tree, which then hangs it on an ungated
+# leaf. The chains are stitched before the spares are placed, so no spare joins a chain.
 set block [ord::get_db_block]
 set clock_port [$block findBTerm $link_clock]
 if {$clock_port eq "NULL" || [$clock_port getNet] eq "NULL"} { error "spare clocks: no net on port $link_clock" }

@@ -1,8 +1,3 @@
-# Trial of the compact slot: global route of a placed database (TRIAL_DATABASE) with the release's
-# layers and adjustments, then the cell density and the global-route overflow by region of the
-# floorplan, the setup and hold slack on the routed estimate, and a grid of density and overflow
-# for the congestion map (scripts/congestion_map.py). Writes regions.txt, bins.txt and the
-# congestion report into FLOW_REPORTS, with the endpoints near the worst setup slack.
 source [file join [file dirname [info script]] .. load.tcl]
 
 read_timing

@@ -1,6 +1,4 @@
-# Gives every signal pin the shape, layer and place that it has in the release 1.0 layout, read
-# from that layout's DEF. A port that the DEF lacks, a pin that it does not give placed, or a DEF
-# that cannot be read stops the floorplan.
+# pins from the release 1.0 layout
 if {$frozen_pin_def eq "" || ![file readable $frozen_pin_def]} {
   error "frozen pins: no release 1.0 layout to take the pins from ('$frozen_pin_def')"
 }

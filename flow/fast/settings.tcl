@@ -1,6 +1,3 @@
-# 1.5 GHz grade: settings read after the release's (flow/settings.tcl). Only what the grade
-# changes stands here, each with its reason.
-
 # Setup repair aims 20 ps beyond the period at every repair step, since 266 endpoints lay within
 # 40 ps of a routed worst of +6 ps with the release's 0 ps (Aricant-FEI grade plan, Causes and fixes).
 set setup_margin 20

@@ -1,8 +1,5 @@
-# Spare cells: one cluster at each point of a square grid over the core, or at the nearest place
-# within half a pitch that is clear of the macros and their halos. A cluster's tie cell drives every input of its gates and its flop, whose
-# outputs stay open. The gates are kept from repair; the flop is left free, since a kept flop
-# stops the clock tree builder. Writes spares.txt with the clusters and the farthest distance
-# from a free site of the core to the nearest cluster.
+# spare cell clusters on a square grid
+# The flop is left free of dont_touch, since a kept flop stops the clock tree builder.
 set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDefUnits]

@@ -1,7 +1,3 @@
-# Times a database against the constraints that FLOW_SDC names and lists every link-clock endpoint
-# at the slow corner that fails or lies within 40 ps of the worst, with its start point, for the
-# grade plan's grouping of paths.
-# TIME_DATABASE: the database; TIME_WIRES: extract (routed) or placement (estimate from placement)
 source [file join [file dirname [file dirname [info script]]] load.tcl]
 
 set database [setting TIME_DATABASE ""]

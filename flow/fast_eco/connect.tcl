@@ -1,8 +1,4 @@
-# Maps each gate of the metal-only patch onto a free spare cell of its kind, the nearest to the
-# gate's anchor cell, and rewires it: its inputs leave the cluster's tie net for the patch's nets,
-# its output gets a net of its own, and the listed loads move onto that net. No cell is added,
-# removed, moved or resized. Writes the rewired database and DEF, the spare each gate took, and
-# every net whose pins changed.
+# patch gates onto spare cells
 source [file join [file dirname [file dirname [info script]]] load.tcl]
 
 set patch [setting ECO_GATES ""]

@@ -1,5 +1,3 @@
-# The spliced layout as the final database, with the grade's reports, a check of the wiring, and
-# the timing of the paths through every rewired spare and every changed net at each corner.
 source [file join [file dirname [file dirname [info script]]] load.tcl]
 
 read_timing

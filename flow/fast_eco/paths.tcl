@@ -1,7 +1,3 @@
-# Worst path through each rewired spare and each changed net of the grade, setup and hold, in
-# each scene, into 6_final.eco_paths.rpt. Every one must have a path, and none may fail, since no
-# repair may run. With ECO_PATHS_BEFORE set, the grade's layout is loaded and timed through the
-# same nets alone, into 6_final.eco_paths_before.rpt, for comparison.
 if {![info exists results_dir]} { source [file join [file dirname [file dirname [info script]]] load.tcl] }
 
 set before [setting ECO_PATHS_BEFORE ""]

@@ -1,12 +1,7 @@
-# Routes some of the nets whose pins changed, in a scratch session read from a DEF. Every other
-# net is made special first, its wires and vias copied into special shapes, so that the router
-# sees it as fixed and moves none of it; on a routed database it would move neighbours and clock
-# trunks to make way. The changed nets keep their wiring: the router adds what new pins need and
-# cuts back what still ends on a pin that is now another net's.
-#
-# Two passes keep the upper masks. The high pass routes the changed nets that already have wiring
-# above ECO_NET_LAYERS, within every signal layer, since a net bound below its own wiring is
-# routed anew. The low pass then routes all other changed nets within ECO_NET_LAYERS alone.
+# Every net but the changed ones is made special, so that the router sees it as fixed. On a
+# routed database it would move neighbours and clock trunks to make way. Nets that already have
+# wiring above ECO_NET_LAYERS are routed in a pass of their own over every signal layer, since a
+# net bound below its own wiring is routed anew.
 source [file join [file dirname [file dirname [info script]]] load.tcl]
 
 set pass [setting ECO_PASS ""]

@@ -1,9 +1,3 @@
-# 16-rule derivative: the scan chains are stitched again once the port registers stand beside
-# their pins, so that the chain order follows the places they keep (Aricant-FEI 16-rule plan,
-# Scan). The chains of the first stitch are taken apart (scan inputs, the nets that stitching
-# made, the lockup latch and the scan-out buffers), and the release's stitch runs again over the
-# same flops. The scan wire length, from each scan input pin through its flops to the scan-out
-# pin, is reported before and after.
 set block [ord::get_db_block]
 set chain_file [file join $results_dir scan_chains.txt]
 

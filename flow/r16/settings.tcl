@@ -1,6 +1,3 @@
-# 16-rule derivative (release 1.5): settings read after the release's (flow/settings.tcl). Only
-# what the derivative changes stands here, each with its reason (Aricant-FEI 16-rule plan).
-
 # Release 1.0's outline rule on the derivative's own synthesis: core 160.488 x 200.88 um (743
 # four-site steps wide, 93 macro-grid steps tall), die 164.808 x 205.2 um, 1.245 times as tall
 # as wide, 59.9% starting utilization (Aricant-FEI 16-rule plan, Outline).

@@ -1,6 +1,4 @@
-# Turns one replay bank away from its channel, moves a west flit pin to the east edge and
-# drives a scan output from the wrong flop.
-# The floorplan check must fail on all three.
+# bad input for the floorplan check
 set block [ord::get_db_block]
 foreach inst [$block getInsts] {
   if {[string match {u_replay*} [$inst getName]] && [[$inst getMaster] isBlock]} {

@@ -1,6 +1,4 @@
-# Moves one flit port register of the compact derivative 20 um along its edge, out of reach of
-# its pin, and another one across the core out of its port band. The floorplan check must fail
-# on both.
+# bad input for the port register reach
 set block [ord::get_db_block]
 set moved 0
 foreach inst [$block getInsts] {
