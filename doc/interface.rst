@@ -12,6 +12,14 @@ at release 1.0's link clock of 1.35 GHz: the same ports, register map,
 Only its outline and the places of its pins differ (Aricant-FEI
 integration, Release 1.4, the compact derivative).
 
+Release 1.5, the 16-rule derivative, has the release 1.3 interface with 16
+rules in each direction. ``CONFIG`` reads 16 and ``ID`` reads 0x46454903, as in
+release 1.3. The rule slots 10 to 15, which read 0 and ignore writes in
+releases 1.0 to 1.4, hold live rules (Rule slots of release 1.5, below). Ports,
+latencies and port timing are those of release 1.0, at 1.35 GHz, and only the
+outline and the places of the pins differ (Aricant-FEI integration, Release
+1.5, the 16-rule derivative).
+
 Ports
 -----
 
@@ -151,7 +159,8 @@ being byte ``2 + 18k + i``.
 Injection
 ---------
 
-Each direction has RULES rules (10 in this release, register space for 16).
+Each direction has RULES rules (10 up to release 1.4 and 16 in release 1.5,
+with register space for 16 in every release).
 A rule is written only while it is disarmed, and is armed by a write of its
 control word. From the first flit that starts its entry into the block at least
 two link cycles after the arming write takes effect, the rule examines every
@@ -398,11 +407,11 @@ reset to 0 on link reset. W1C bits are cleared by writing 1.
      - ``ID``
      - RO
      - 0x46454901 in release 1.0, 0x46454902 in releases 1.1 and 1.2,
-       0x46454903 in releases 1.3 and 1.4
+       0x46454903 in releases 1.3, 1.4 and 1.5
    * - 0x004
      - ``CONFIG``
      - RO
-     - [4:0] RULES
+     - [4:0] RULES, 10 up to release 1.4 and 16 in release 1.5
    * - 0x008
      - ``STATUS``
      - W1C
@@ -471,6 +480,38 @@ reset to 0 on link reset. W1C bits are cleared by writing 1.
 
 Direction ``d`` is 0 for downstream and 1 for upstream. Rule registers of a
 rule number at or above RULES read 0 and ignore writes.
+
+Rule slots of release 1.5
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The six rules that release 1.5 adds in each direction start at these byte
+addresses. Each has the eight words given under Rule words, below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - rule
+     - downstream (d = 0)
+     - upstream (d = 1)
+   * - 10
+     - 0x540
+     - 0x740
+   * - 11
+     - 0x560
+     - 0x760
+   * - 12
+     - 0x580
+     - 0x780
+   * - 13
+     - 0x5A0
+     - 0x7A0
+   * - 14
+     - 0x5C0
+     - 0x7C0
+   * - 15
+     - 0x5E0
+     - 0x7E0
 
 ``STATUS`` bits: [7:0] monitor event of each code, [8] downstream log full,
 [9] upstream log full, [10] downstream log drop, [11] upstream log drop,
