@@ -1,6 +1,80 @@
 Release notes
 =============
 
+Release 1.5 (not yet released)
+------------------------------
+
+Release 1.5 is a 16-rule derivative of ``fei``. It has the release 1.3
+function with 16 rules in each direction (``CONFIG`` reads 16) at release
+1.0's link clock. Release 1.0's outline rule, applied to the derivative's own
+synthesis, gives a die of 164.808 x 205.2 um (33,819 um2, 1.2451 times as tall
+as wide, 59.9% starting utilization). It keeps release 1.0's pins in their
+order, holds each flit port's register beside its pin, carries the grade's
+spare cells, and stitches its scan chains again once the port registers
+stand. It is built in ``build/r16`` from the release 1.3 sources with the
+patches in ``r16/`` (the rule count, the reference model's rule count, and
+one search bound of the bench) and the settings in ``flow/r16/``. No RTL
+change was needed for timing. The Aricant-FEI 16-rule plan gives the design,
+and the run record Release 1.5, the 16-rule derivative, the runs.
+
+The release is not signed off. The figures below are those of its first
+sign-off run, s1, and the closing run's figures will be added when that run
+is made. The first full layout (f1) routed with no router violation at
++23.1 ps, and its sign-off run s1 passed 28 checks. ``drc`` found 54 markers
+of two M4 rules at two memories, and ``record`` has no row yet. Both stand in
+``tb/pending`` with their figures. Every own check passed on f1.
+
+The two DRC rules are broken by the memories' abstracts themselves (a pin 24
+nm from the memory's own M4 supply stripe, and unread 24 nm output pins). As
+Known limits describes, the same rules are broken in the GDS of earlier
+releases at other draws of sign-off's DRC windows. The part that closes
+release 1.5 takes them up, puts its layout into CI and ``make signoff``, and
+records its row.
+
+The bench's search for miscorrecting masks has a bound of 400 draws in the
+locked bench, and release 1.5 raises it. CI's test run, with release 1.5's
+sources, model tests and bench, passed 78 of 78 on a clean checkout of
+cdb3381 in 17 minutes, within the aim of 30 (run record CI on a clean
+checkout).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - figure
+     - specification
+     - release 1.5 (s1)
+   * - die, ratio, starting utilization
+     - release 1.0's rule
+     - 33,819 um2, 1.2451, 59.9%
+   * - link clock setup slack at SS
+     - at least 0, 740.7 ps period
+     - +36.0 ps
+   * - hold slack at FF
+     - at least 0
+     - +10.5 ps
+   * - port register skew
+     - at most 30 ps
+     - 8.0 ps
+   * - flit latency, replay flag, rate
+     - 6 cycles, at most 7, one flit a cycle
+     - 6, 7, 432.02 Gb/s
+   * - placed cells, cell area
+     - about 80,000
+     - 112,066, 16,541 um2
+   * - power on the workload at TT
+     -
+     - 240.7 mW (estimate)
+   * - static drop, VDD and VSS
+     - at most 3%
+     - 1.62%, 1.53% (estimate)
+   * - router DRC, kit DRC, LVS
+     - clean
+     - clean, 54 markers in two M4 rules, clean
+   * - coverage, mutants
+     - sign-off bars
+     - 99.8% lines, 99.2% branches, 30/30, 19/20
+
 Release 1.4
 -----------
 
@@ -13,16 +87,19 @@ macro and port budget of release 1.0. It is a new layout, not a drop-in for
 the release 1.0 slot: die 143.856 x 179.28 um (25,791 um2, 1.246 times as
 tall as wide). Its ports, and the edge, layer, shape and order of every pin
 along its edge, are release 1.0's, at places scaled to the slot, so the
-top's channel routing keeps its topology; each flit port's register lies
-within 3.45 um of its pin along the edge. It carries the grade's spare cells
-(79 clusters), whose flops are clocked from ungated leaves of ``clk_link``
-so that a metal-only fix can use a register. The sources are release 1.3's
-with a flow setting in ``compact/``; no RTL change was needed. The Aricant-FEI
-compact plan gives the slot, the trial and the floorplan, and the run record
-Release 1.4, the compact derivative, the runs.
+top's channel routing keeps its topology. Each flit port's register lies
+beside its pin, within 3.45 um of it along the edge. It carries the grade's
+spare cells (79 clusters), whose flops are clocked from ungated leaves of
+``clk_link`` so that a metal-only fix can use a register. It is built in
+``build/compact`` from the release 1.3 sources with release 1.0's
+constraints and its own settings and scripts (``compact/``,
+``flow/compact/``), and no RTL change was needed. The Aricant-FEI compact
+plan gives the slot, the trial and the floorplan, and the run record Release
+1.4, the compact derivative, the trials and runs.
 
-``signoff/fei_compact.toml`` gave SIGNOFF PASS in run c7, with 29 checks
-passed, and every own check passed on the same layout.
+``signoff/fei_compact.toml`` gave SIGNOFF PASS in run c7 on the layout of
+record (run c6), with 29 checks passed, and every own check passed on the same
+layout (compact_checks).
 
 Release 1.4 is commit 0b7ff29 (tag v1.4). Its ``make signoff``, run on a
 clean checkout with an empty build folder, rebuilt all five releases in 127
@@ -53,22 +130,40 @@ build gave SIGNOFF PASS with nothing open (30 passed, record included).
      - +10.4 ps
    * - port register skew, farthest from the mean
      - at most 30 ps
-     - 8.7 ps
+     - 8.7 ps, and 9.3 ps at SS (compact_checks)
    * - flit latency, replay flag, rate
      - 6 cycles, at most 7, one flit a cycle
      - 6, 7, 432.02 Gb/s
+   * - pins
+     - release 1.0's edges, layers and order
+     - ``frozen`` pin order, and the pin order check (compact_checks)
+   * - port registers
+     - within 5 um of their pins
+     - within 3.45 um along the edge, in their bands (compact_checks)
    * - placed cells, cell area
      - about 80,000
      - 87,973 (948 spares), 12,954 um2
+   * - SLVT share
+     - at most 28%
+     - 7.2% (compact_checks)
    * - power on the workload at TT
      - 
-     - 240.2 mW (estimate; 77.2 mW with each macro counted once)
+     - 240.2 mW (estimate, 77.2 mW with each macro counted once)
    * - static drop, VDD and VSS
      - at most 3%
      - 1.67%, 1.45% (estimate)
+   * - router DRC, kit DRC, LVS
+     - clean
+     - clean
+   * - scan, four-state reset
+     - 16 chains, no unknown control output
+     - 16 chains of 984 to 985 flops, reset clean (compact_checks)
    * - coverage, mutants
      - sign-off bars
      - 99.8% lines, 99.2% branches, 30/30, 19/20
+   * - ``equiv``, ``rtl``
+     - proof against its synthesis and the 1.3 sources
+     - passed
 
 Release 1.3
 -----------
@@ -84,31 +179,34 @@ the tracker enable). With the tracker off, an arrival error on a flit that no
 rule hits leaves no trace: firmware that must see every arrival error keeps
 the tracker on.
 
-The change is made on the grade's spare cells in metal only. Nine spare
-gates (two inverters, three NAND2, three NOR2 and a buffer, in clusters 74,
-56 and 79) are rewired, and the 21 nets whose pins change are routed again
+The change is made on the grade's spare cells in metal only, on the grade's
+routed layout in ``build/fast_eco``, from the patches in ``fast_eco/``. Nine
+spare gates (two inverters, three NAND2, three NOR2 and a buffer, in clusters
+74, 56 and 79) are rewired, and the 21 nets whose pins change are routed again
 with every other net held. No cell is added, removed, moved or resized, and
 the fill and the clock tree stay. Masks M1 to M5 and V1 to V4 change, and
 M6 to M9 and V5 to V8 are held. The Release 1.3 ECO plan gives the logic and
 the choice of spares, and the run record Release 1.3, the metal revision of
 the grade, the runs.
 
-``signoff/fei_fast_eco.toml`` passed 28 checks in run fe_full1. ``equiv``
-left 16 registers of the downstream lane's mask CRC undecided against the
-resynthesis of the 1.3 sources, which builds the lane differently, as for
-release 1.1; the change touches nothing in the lane, ``rtl`` passes, and
-``make fast_eco_equiv`` proves the ECO netlist equal to the 1.3 RTL. The
-item stands in ``tb/pending`` as a fault of the check, so release 1.3, like
-release 1.1, is released with SIGNOFF OPEN on ``equiv`` alone.
+``signoff/fei_fast_eco.toml`` passed 28 checks in run fe_full1, and every own
+check passed (fast_eco_checks). ``equiv`` left 16 registers of the downstream
+lane's mask CRC undecided against the resynthesis of the 1.3 sources, which
+builds the lane differently, as for release 1.1. The change touches nothing
+in the lane, ``rtl`` passes, and ``make fast_eco_equiv`` proves the ECO
+netlist equal to the 1.3 RTL. The item stands in ``tb/pending`` as a fault of
+the check, so release 1.3, like release 1.1, is released with SIGNOFF OPEN on
+``equiv`` alone and is not signed off on that check.
 
 Release 1.3 is commit a041619 (tag v1.3). Later commits change only records,
 documents and the order of the test run, and add the net search script. Its
 ``make signoff``, run on a clean checkout with an empty build folder, rebuilt
 all four releases in 136 minutes and passed every part: ``signoff/fei.toml``
 and ``signoff/fei_fast.toml`` gave SIGNOFF PASS, ``signoff/fei_eco.toml`` and
-``signoff/fei_fast_eco.toml`` SIGNOFF OPEN on their ``tool:`` items alone, with
-the release 1.3 figures of fe_full1 below, and the project's own checks
-passed on all four layouts. Release 1.0's, 1.1's and 1.2's databases were
+``signoff/fei_fast_eco.toml`` SIGNOFF OPEN on their ``tool:`` items alone, and
+the project's own checks passed on all four layouts. Release 1.3 was rebuilt
+byte for byte, with the figures of fe_full1 below, and got its first recorded
+row in ``runs/signoff.csv``. Release 1.0's, 1.1's and 1.2's databases were
 byte for byte those of the 031bb47 closing run.
 
 .. list-table::
@@ -120,13 +218,13 @@ byte for byte those of the 031bb47 closing run.
      - release 1.3 (fe_full1)
    * - link clock setup slack at SS
      - at least 0, 666.7 ps period
-     - +38.3 ps
+     - +38.3 ps, the grade's own worst path
    * - hold slack at FF, both modes
      - at least 0
      - +10.9 ps
    * - port register skew, farthest from the mean
      - at most 30 ps
-     - 12.8 ps at SS
+     - 12.8 ps at SS, and 12.9 ps at SS (fast_eco_checks)
    * - flit latency, replay flag, throughput
      - 6 cycles, at most 7, at least 475 Gb/s
      - 6, 7, 479.98 Gb/s
@@ -136,15 +234,35 @@ byte for byte those of the 031bb47 closing run.
    * - nets rerouted
      - at most 21
      - 21
+   * - masks
+     - base layers and unneeded layers held
+     - M1 to M5 and V1 to V4 changed, M6 to M9 and V5 to V8 held (frozen
+       check)
+   * - outline and pins
+     - release 1.0's
+     - frozen check 0 changes, and pin list equal (fast_eco_checks)
+   * - spare cells left
+     - 
+     - 1,023 of 1,032 (nine used)
    * - power on the workload at TT
      - 
      - 267.6 mW (estimate)
    * - static drop, VDD and VSS
      - at most 3%
      - 1.81%, 1.61% (estimate)
+   * - router DRC, kit DRC, LVS
+     - clean
+     - clean
+   * - scan, four-state reset
+     - 16 chains, no unknown control output
+     - 16 chains of 984 to 985 flops, reset clean (fast_eco_checks)
    * - coverage, mutants
      - sign-off bars
      - 99.8% lines, 99.2% branches, 30/30, 19/20
+   * - ``equiv``
+     - proof against the resynthesis
+     - 16 lane registers undecided, a ``tool:`` item, and the project's proof
+       passes (fast_eco_checks)
 
 Release 1.2
 -----------
@@ -152,24 +270,29 @@ Release 1.2
 Release 1.2 is the 1.5 GHz grade of ``fei``, for a 16-lane, 28 Gb/s channel:
 the release 1.1 function, register map and ``ID`` (0x46454902) at a link
 clock of 666.7 ps, 480 Gb/s per direction. It is a fresh implementation of
-the release 1.1 sources, not an ECO, in its own build folder, and it drops
-into the release 1.0 slots: its outline, pins, pin shapes and pin order are
-those of release 1.0, and sign-off's frozen check holds them to the release
-1.0 layout. The macro places are the release's, and the core is laid out
-afresh. The RTL is release 1.1's with no change for the grade, and the
-locked release 1.1 bench passes on it at the grade's period. The grade adds
-1,032 spare cells for metal-only fixes (integration notes, Release 1.2).
-The Aricant-FEI 1.5 GHz grade plan gives the causes and fixes, and the run
-record Release 1.2, the 1.5 GHz grade, the runs.
+the release 1.1 sources, not an ECO, in its own build folder
+(``build/fast``), and it drops into the release 1.0 slots: its outline, pins,
+pin shapes and pin order are those of release 1.0, and sign-off's frozen check
+holds them to the release 1.0 layout. The macro places are the release's, and
+the core is laid out afresh. The RTL is release 1.1's with no change for the
+grade, and the locked release 1.1 bench passes on it at the grade's period.
+The grade adds 1,032 spare cells for metal-only fixes (integration notes,
+Release 1.2). The Aricant-FEI 1.5 GHz grade plan gives its build, settings,
+checks, causes and fixes, and the run record Release 1.2, the 1.5 GHz grade,
+the runs.
+
+``signoff/fei_fast.toml`` gave SIGNOFF PASS in the grade's sign-off run
+fast_full3, and every own check of the grade passed on the same layout
+(fast_checks). Both ran on the build inputs of commit 031bb47.
 
 Release 1.2 is commit 031bb47 (tag v1.2). Later commits change only records and
 add the ``make fast_views`` shortcut.
 Its ``make signoff``, run on a clean checkout with an empty build folder,
 rebuilt release 1.0, release 1.1 and the grade in 84 minutes and passed every
-part. ``signoff/fei_fast.toml`` gave SIGNOFF PASS (29 checks passed), with
-the figures below, which equal those of the grade's earlier sign-off run
-fast_full3 on a byte-identical layout. ``signoff/fei.toml`` gave SIGNOFF PASS
-and ``signoff/fei_eco.toml`` SIGNOFF OPEN on its one ``tool:`` item, as in
+part. It rebuilt the grade byte for byte, and ``signoff/fei_fast.toml`` gave
+SIGNOFF PASS (29 checks passed), with the figures below, which equal those of
+fast_full3. ``signoff/fei.toml`` gave SIGNOFF PASS and
+``signoff/fei_eco.toml`` SIGNOFF OPEN on its one ``tool:`` item, as in
 release 1.1, and release 1.0's and 1.1's databases were byte for byte those
 of the 30fa212 closing run. The project's own checks passed on all three
 layouts. ``signoff run signoff/fei_fast.toml --release`` on the same build
@@ -181,14 +304,17 @@ them).
    :widths: 40 30 30
 
    * - figure
-     - specification
-     - release 1.2
+     - grade specification
+     - release 1.2 (fast_full3)
    * - link clock setup slack at SS
-     - at least 0, 666.7 ps period
+     - at least 0, 666.7 ps period, 22 ps uncertainty
      - +38.2 ps
    * - hold slack at FF, both modes
-     - at least 0
+     - at least 0, 8 ps uncertainty
      - +10.9 ps
+   * - port budgets (west, east, AHB)
+     - 266.7, 333.4, 1375 ps
+     - within
    * - port register skew, farthest from the mean
      - at most 30 ps
      - 12.8 ps at SS
@@ -198,23 +324,35 @@ them).
    * - throughput
      - at least 475 Gb/s
      - 479.98 Gb/s (1,000 flits per 1,000 cycles)
+   * - outline and pins
+     - release 1.0's
+     - frozen check 0 changes, and pin list and LEF equal (fast_checks)
    * - placed cells
      - about 80,000
-     - 87,502, of them 1,032 spare cells
+     - 87,502, of them 1,032 spare cells (fast_checks)
+   * - spare cells
+     - about 1%, spread, inputs tied
+     - 1.18%, every free point within 23.4 um (fast_checks)
    * - SLVT share
      - at most 28%
-     - 9.5%
+     - 9.5% (fast_checks)
    * - static IR drop
      - at most 3% per rail
      - 1.81% on VDD, 1.61% on VSS (estimate)
    * - power on the workload at 1.5 GHz
      -
      - 267.6 mW at TT (estimate)
+   * - router DRC, kit DRC, LVS
+     - clean
+     - clean
+   * - scan, four-state reset
+     - 16 chains, no unknown control output
+     - 16 chains of 984 to 985 flops, reset clean (fast_checks)
    * - coverage
-     -
+     - sign-off bars
      - 99.8% of lines, 99.2% of branches
    * - mutants caught
-     -
+     - sign-off bars
      - 30 of 30, 19 of 20 in control logic
 
 Release 1.1
@@ -224,7 +362,7 @@ Release 1.1 of ``fei`` is released at commit 30fa212 (tag v1.1). It adds log
 draining (Aricant-FEI interface, Draining the log) as an ECO on the routed
 release 1.0 database: ``LOG_CONSUME``, ``LOG_OLDEST``, a fill threshold with
 its ``STATUS`` and ``IRQ_ENABLE`` bits, and ``ID`` 0x46454902. The release 1.0
-RTL, bench, model and layout scripts are unchanged; the 1.1 changes are the
+RTL, bench, model and layout scripts are unchanged, and the 1.1 changes are the
 patches in ``eco/``. Its ``make signoff``, run on a clean checkout with an
 empty build folder, rebuilt release 1.0 and the ECO. ``signoff/fei.toml``
 gave SIGNOFF PASS. ``signoff/fei_eco.toml`` gave SIGNOFF OPEN: it passed 28
@@ -233,11 +371,20 @@ checks, and ``equiv`` left 13 registers of the downstream lane
 patched RTL. The ECO changes nothing in the lane, the ``rtl`` check passes,
 and the project's own proof (``make eco_equiv``) passes. The item stands in
 ``tb/pending`` as a fault of the check. Release 1.1 is released with that one
-check open: the sign-off command gives SIGNOFF OPEN for it, so release 1.1 is
+check open. The sign-off command gives SIGNOFF OPEN for it, so release 1.1 is
 not signed off on ``equiv``, and the project's own equivalence proof stands in
 for that check alone. The project's own checks passed on both
 layouts (run record Release 1.1 ECO on the release 1.0 layout). The first
 candidate, 0459c1c, gave the same figures with an older release 1.1 bench.
+
+The table gives the figures of the 30fa212 closing run. The rows that it does
+not give (the other clocks, ports, outline, threshold mix, deck checks, scan,
+reset and withdrawn macro) are those of the 0b7ff29 closing run, which gave
+the same figures where both give one.
+
+The release 1.1 bench leaves a few cases of the drain text untested, which
+are listed in the bench's notes. Its random run passes at seeds 1 to 24, and
+sign-off runs seed 1.
 
 .. list-table::
    :header-rows: 1
@@ -258,18 +405,42 @@ candidate, 0459c1c, gave the same figures with an older release 1.1 bench.
    * - hold slack at FF, both modes
      - at least +5 ps
      - +10.2 ps
+   * - fabric clock, scan shift
+     - 2.5 ns, 10 ns
+     - met at SS, TT and FF
+   * - port budgets (west, east, AHB)
+     - 296, 370, 1375 ps
+     - within, port register skew 7.8 ps
    * - flit latency, replay flag, throughput
      - as release 1.0
-     - 6 cycles, 7 cycles, 432 Gb/s
+     - 6 cycles, 7 cycles, 432 Gb/s (1,000 flits per 1,000 cycles)
    * - placed cells
      - about 80,000
      - 86,586
+   * - outline
+     - release 1.0's
+     - die 151.848 x 190.08 um (1.252), start 59.5%
+   * - SLVT share
+     - at most 28%
+     - 10.0% (``make check_vt``)
    * - static IR drop
      - at most 3% per rail
      - 1.62% on the worse rail (estimate)
    * - power on the workload
      -
      - 239.6 mW at TT (estimate)
+   * - router DRC, kit DRC, LVS
+     - clean
+     - router 0, kit DRC and LVS pass
+   * - scan
+     - 16 chains, full scan
+     - 16 chains of 983 to 985 flops, shift simulated whole
+   * - four-state reset
+     - no unknown control output
+     - none for 200 cycles after both resets
+   * - netlist
+     - no ``fakeregfile_128x64``
+     - none (``make check_withdrawn``)
    * - coverage
      -
      - 99.8% lines, 99.2% branches
@@ -285,13 +456,18 @@ clean checkout with an empty build folder, gave SIGNOFF PASS (29 checks
 passed, 5 not applicable) with every own check passing, and
 ``signoff run signoff/fei.toml --release`` on the same build gave
 SIGNOFF PASS with nothing open. The run record Closing sign-off run
-gives the reports' lines.
+gives the reports' lines. The a041619 and 0b7ff29 closing runs rebuilt it and
+gave the same figures.
 
 The block is Aricant-FEI at 10 rules per direction on ASAP7, with 20
 ``fakeregfile_64x64`` macros for the replay buffer and 4 ``fakeram7_128x64``
 macros for the event logs, from the memory release that the build derives
 from the installed ASAP7 memories without the withdrawn
 ``fakeregfile_128x64``.
+
+The release 1.0 bench fails the random run at seeds 4, 9 and 18, where a
+retry timer expiry falls inside a register read that it checks, as the
+bench's notes describe.
 
 .. list-table::
    :header-rows: 1
@@ -306,6 +482,9 @@ from the installed ASAP7 memories without the withdrawn
    * - hold slack at FF, both modes
      - at least 0
      - +10.8 ps
+   * - port register skew, farthest from the mean
+     - at most 30 ps
+     - 8.3 ps
    * - flit latency
      - 6 cycles for every flit
      - 6 cycles, minimum and maximum
@@ -314,10 +493,10 @@ from the installed ASAP7 memories without the withdrawn
      - 7 cycles
    * - throughput
      - one flit per cycle per direction
-     - 432 Gb/s
-   * - placed cells
+     - 432.02 Gb/s
+   * - placed cells, cell area
      - about 80,000
-     - 85,155
+     - 85,155, 12,737 um2
    * - die
      - frozen, 28,800 to 28,900 um2, ratio 1.245 to 1.255
      - 151.848 x 190.08 um, 28,863 um2, 1.252
@@ -330,6 +509,12 @@ from the installed ASAP7 memories without the withdrawn
    * - power on the workload
      - 
      - 239.5 mW at TT (estimate)
+   * - router DRC, kit DRC, LVS
+     - clean
+     - clean
+   * - scan, four-state reset
+     - 16 chains, no unknown control output
+     - 16 chains, clean
    * - coverage
      - 
      - 99.8% of lines, 99.2% of branches
@@ -363,3 +548,11 @@ Known limits
   which would take 2^32 events, so one mutant of the control logic survives.
 * ASAP7 has no LVS deck. Sign-off traced the GDS's metal and vias to the
   cells' pins and extracted no devices.
+* Sign-off's DRC samples windows of the die. At other draws (``--seed 2`` and
+  ``--seed 3``), the GDS files of release 1.0 and release 1.4 break the two M4
+  rules that run s1 of release 1.5 found, though their sign-off passed on the
+  default draw. Every release carries the same memories, so this stands open
+  for every release.
+* The locked bench's rule test fails at 11 of seeds 1 to 20 on release 1.4's
+  sources, in its search for miscorrecting masks, whose bound of 400 draws
+  lies under the mean need. Sign-off runs its default seed, which passes.
