@@ -1028,10 +1028,39 @@ full layout's sign-off run.
        passed on its default draw; every release carries the same memories
        and unread pins.
      - high
-     - Listed for the derivative in the pending list and for every release
-       in the README; in the part that closes the derivative, the unread pins
-       take an M4 stub in the layout, and the pin beside its own stripe is
-       fixed or taken up as a fault of the check.
-     - sign-off ``drc`` of run s1, and ``--only drc --seed 2`` and ``--seed
-       3`` on release 1.0's GDS and ``--seed 3`` on release 1.4's (run record
-       Release 1.5, the 16-rule derivative)
+     - Cause: the GDS merge reads the memories with their LEF geometry always
+       produced, so the cells of the memories that have no drawn layout carry
+       the abstracts' pins and outline as metal, and sign-off judges them as
+       drawn layout. With those cells written empty, sign-off takes the
+       memories as black boxes and notes so. Release 1.5's GDS writes them
+       empty, as a chip's merge fills them from the memory's own layout. The
+       planned M4 stubs would have served no function and were dropped.
+       Releases 1.0 to 1.4 keep their released GDS, and the release notes say
+       what other draws find in it.
+     - sign-off ``drc`` of run s1 (54 markers), and ``--only drc --seed 2``
+       and ``--seed 3`` on release 1.0's GDS and ``--seed 3`` on release 1.4's;
+       on the derivative's GDS with empty memory cells, ``--only drc,lvs`` at
+       the default draw and ``--only drc`` at seeds 2 and 3 pass, as do seeds 2
+       and 3 on a scratch stream of release 1.0's final database with empty
+       memory cells (run record Release 1.5 closing runs)
+   * - 98
+     - The derivative's hand-off views were written under release 1.0's file
+       names (``fei.lef``, ``fei_SS.lib`` and so on), so that a view copied
+       out of its folder could be taken for release 1.0's.
+     - medium
+     - The view rules take the file name from ``VIEW_NAME``, which is ``fei``
+       for releases 1.0 to 1.4 and ``fei_r16`` for release 1.5, filed in
+       ``build/views_r16``. The cell inside every view is still ``fei``, so a
+       chip that places two releases must rename one (Aricant-FEI integration,
+       Release 1.5, the 16-rule derivative).
+     - ``make r16_views`` and the view checks in ``make r16_checks``
+   * - 99
+     - The ``EVENTS`` saturation mutant survives sign-off's mutation test in
+       every release, because the full-chip testbench cannot reach 2^32 events.
+     - medium
+     - A unit test of the register block loads the counters near and at their
+       top, counts across it and reads them over the bus. The locked bench and
+       the design are unchanged, and sign-off's mutant figure stays 19 of 20.
+     - ``make unit_events`` on the release 1.0 and release 1.5 register
+       sources passes, and ``make unit_events_mutant`` (the same mutation)
+       fails with ``EVENTS FAIL``; both run in CI and ``make signoff``

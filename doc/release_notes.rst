@@ -545,14 +545,24 @@ Known limits
   top of the specification's 46 mW (Aricant-FEI plan, Power and the drop
   figure).
 * The bench does not test the saturation of the 32-bit ``EVENTS`` counters,
-  which would take 2^32 events, so one mutant of the control logic survives.
+  which would take 2^32 events, so one mutant of the control logic survives
+  sign-off's mutation test in every release (19 of 20). The unit test ``make
+  unit_events`` loads the counters near their top and fails on that mutant.
 * ASAP7 has no LVS deck. Sign-off traced the GDS's metal and vias to the
   cells' pins and extracted no devices.
-* Sign-off's DRC samples windows of the die. At other draws (``--seed 2`` and
-  ``--seed 3``), the GDS files of release 1.0 and release 1.4 break the two M4
-  rules that run s1 of release 1.5 found, though their sign-off passed on the
-  default draw. Every release carries the same memories, so this stands open
-  for every release.
+* The GDS files of releases 1.0 to 1.4 hold the abstracts' pins and outlines
+  in the memory cells, because the GDS merge produced the LEF geometry of
+  every macro, and sign-off judges those pins as drawn metal. Its DRC samples
+  windows of the die, and draws other than the default find two M4 rules among
+  the abstracts' own shapes: a ``fakeram7_128x64`` signal pin 24 nm from the
+  memory's own supply stripe (``M4.S.2``) and the unread 24 nm
+  ``rdata_out[48:63]`` pins of a ``fakeregfile_64x64`` (``M4.W.5``). Release
+  1.0's GDS has 18 and 32 markers at ``--seed 2`` and 60 and 34 at ``--seed
+  3``, and release 1.4's 44 and 34 at ``--seed 3``. Their sign-off passed on
+  the default draw, and the released GDS files are kept. A chip's merge must
+  replace those cells with the memories' own layout, which removes the
+  markers: a scratch stream of release 1.0's final database with empty memory
+  cells passes both draws. Release 1.5's GDS writes the memory cells empty.
 * The locked bench's rule test fails at 11 of seeds 1 to 20 on release 1.4's
   sources, in its search for miscorrecting masks, whose bound of 400 draws
   lies under the mean need. Sign-off runs its default seed, which passes.

@@ -1,0 +1,136 @@
+Release 1.5 closing runs
+========================
+
+These runs close the 16-rule derivative on the frozen outline of 164.808 x
+205.2 um. The layout is f1's: the closing run rebuilt it from a clean build
+folder byte for byte, and only its GDS changed. Run record Release 1.5, the
+16-rule derivative, gives f1 and its first sign-off run s1.
+
+Kit DRC markers
+---------------
+
+Cause. The GDS merge (``scripts/merge_gds.py``) reads the DEF with the LEF
+geometry of every macro always produced (KLayout's macro resolution mode 1),
+and then replaces the standard cells with their drawn layout. The memories
+have no drawn layout in the kit, so their cells in the GDS kept the abstracts'
+pins (M4, datatype 2) and outline:
+
+.. code-block:: text
+
+   fakeregfile_64x64 (0,0;33440,112000) {'235/0': 1, '40/251': 245, '40/2': 210}
+   fakeram7_128x64 (0,0;66880,86400) {'235/0': 1, '40/251': 194, '40/2': 140}
+
+Sign-off then judged those pins as drawn metal. In s1 its drc notes named no
+black box, and the two M4 rules fired among the abstracts' own shapes: a
+``fakeram7_128x64`` signal pin 24 nm from its own M4 supply stripe
+(``M4.S.2``), and the unread 24 nm ``rdata_out[48:63]`` pins of a
+``fakeregfile_64x64`` (``M4.W.5``).
+
+Fix. The merge now writes the cells named in ``GDS_EMPTY_CELLS`` empty, under
+their own names and placed as in the DEF, for a chip's merge to fill from the
+memory's own layout. Release 1.5 names ``fake*``; releases 1.0 to 1.4 name
+none and keep their released GDS, whose content the closing run rebuilt
+unchanged. With the cells empty, sign-off's drc and lvs notes read "black
+boxes with no layout, taken as their LEF pins: fakeram7_128x64,
+fakeregfile_64x64". The M4 stubs planned on the unread pins were dropped: with
+the memories as black boxes they would serve no function.
+
+Each run below had its own ``--out``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - GDS
+     - draw
+     - memory cells with the abstract
+     - memory cells empty
+   * - release 1.5 (f1)
+     - default
+     - ``M4.S.2`` 22, ``M4.W.5`` 32 (s1)
+     - pass, 0 (``--only drc,lvs``, LVS 7 of 7)
+   * - release 1.5 (f1)
+     - seed 2
+     - not run
+     - pass, 0
+   * - release 1.5 (f1)
+     - seed 3
+     - not run
+     - pass, 0
+   * - release 1.0 (final database)
+     - seed 2
+     - 18, 32
+     - pass, 0
+   * - release 1.0 (final database)
+     - seed 3
+     - 60, 34
+     - pass, 0
+   * - release 1.4 (final database)
+     - seed 3
+     - 44, 34
+     - not run
+
+The release 1.0 runs with empty cells are on a scratch stream of its final
+database (``build/scratch/fei10_empty.gds``, the merge with ``empty_cells``
+set, checked under a copy of ``signoff/fei.toml`` that names it), so the
+released GDS stays as it is. Each drew the same 64 of 320 windows as the run on
+the released GDS at that seed. From the release 1.5 runs:
+
+.. code-block:: text
+
+   PASS  lvs          7 of 7 items passed, 152 s
+           note: black boxes with no layout, taken as their LEF pins: fakeram7_128x64, fakeregfile_64x64
+   FAIL  drc          3 of 4 items passed, 590 s
+           fail pending/*: nothing fails under the pending row fei_r16:drc: remove the row
+           note: the deck ran on 72 of the die's 357 windows; --seed draws others
+   PASS  drc          3 of 3 items passed, 578 s        (--seed 2)
+   PASS  drc          3 of 3 items passed, 593 s        (--seed 3)
+
+The default-draw run failed only on the pending row, which was then taken
+out.
+
+Clock census
+------------
+
+``make clock_census`` on the final databases of release 1.0 (the f2ba940
+closing build), release 1.4 (c6) and release 1.5 (f1) gives the clock tree
+buffers by tree:
+
+.. list-table::
+   :header-rows: 1
+
+   * - tree
+     - release 1.0
+     - release 1.4
+     - release 1.5
+   * - ``clk_link`` port tree
+     - 160
+     - 229
+     - 180
+   * - trees below the link clock's gates
+     - 577
+     - 870
+     - 1,148
+   * - ``clk_fab`` port tree and its gates
+     - 25
+     - 24
+     - 35
+   * - clock gates with a tree, sinks below them
+     - 80, 14,545
+     - 80, 14,545
+     - 104, 18,258
+
+By level below the link clock's gates, release 1.0 has 102, 355, 120 and 0
+buffers at levels 1 to 4, release 1.4 has 79, 446, 331 and 14, and release 1.5
+has 102, 666, 303 and 77. By sink group, the gated trees' buffers drive other
+flops alone (537, 820, 1,095) or port registers alone (40, 50, 53). On the
+``clk_link`` port tree, buffers that drive macros alone stay at 44, 45 and 45,
+those that drive clock gates alone fall from 29 to 16 and 8, and those that
+drive other flops alone are 46, 60 and 41. Of release 1.5's port tree, 4
+buffers drive spare flops alone and 82 drive them mixed with other sinks (5
+and 101 in release 1.4). The 24 gates that release 1.5 adds (six rule states
+and six rule register groups in each direction) bring 3,713 sinks and their
+trees, and the mask's S3 stage and S2 register hold 320 and 180 more flops in
+each direction. Per thousand sinks below the gates, the gated trees hold 40.2
+buffers in release 1.0, 60.3 in release 1.4 and 63.4 in release 1.5, so
+release 1.5's tree follows release 1.4's smaller leaf clusters (run record
+Release 1.4, the compact derivative, Clock tree growth) and adds buffers in proportion to its sinks.
