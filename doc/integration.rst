@@ -350,6 +350,102 @@ open, so that a metal-only fix can use a register without new clock wiring;
 no spare flop is in a scan chain. The spare check in ``make compact_checks``
 follows each flop's clock back to the port.
 
+Release 1.5, the 16-rule derivative
+-----------------------------------
+
+Release 1.5 is the release 1.3 function with 16 rules in each direction
+(``CONFIG`` 16, ``ID`` 0x46454903) at release 1.0's link clock of 1.35 GHz.
+It is a layout of its own, larger than release 1.0's, with release 1.0's
+ports, pin edges, layers and order along each edge. The figures are from its
+sign-off in the closing run (``make signoff`` on a clean checkout of 9bca328)
+and its own checks there. Everything not given here is as for release 1.0.
+
+Abstract. The die is 164.808 x 205.2 um (33,819 um2, 1.245 times as tall as
+wide), with a core of 160.488 x 200.88 um inside 2.16 um margins. Place it
+R0. The pin shapes are release 1.0's, and the spans of the pin centres are:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 30 14 21 21
+
+   * - edge
+     - pins
+     - layers
+     - release 1.0 span (um)
+     - release 1.5 span (um)
+   * - west
+     - ``w_ds_*`` (321)
+     - M4, M6
+     - 63.66 to 87.08
+     - 63.66 to 90.59
+   * - west
+     - ``w_us_*`` (321)
+     - M4, M6
+     - 130.28 to 165.23
+     - 140.22 to 180.35
+   * - east
+     - ``e_ds_*`` (321)
+     - M4, M6
+     - 63.66 to 87.66
+     - 63.66 to 91.26
+   * - east
+     - ``e_us_*`` (321)
+     - M4, M6
+     - 114.44 to 163.54
+     - 122.03 to 178.38
+   * - north
+     - ``ahb_*``, ``irq``, ``clk_fab``, ``rst_fab_n`` (91)
+     - M5, M7
+     - 49.74 to 87.38
+     - 51.08 to 96.08
+   * - south
+     - ``mon_*``, ``scan_*``, ``rst_link_n``, ``clk_link`` (47)
+     - M5, M7
+     - 4.04 to 147.79
+     - 4.19 to 160.66
+
+The flit buses are scaled with the lane band (1.1488), the north pins with the
+span between the inner log memories (1.1954) and the south pins with the core
+(1.0878), as the Aricant-FEI 16-rule plan derives. ``clk_link`` is at x 82.4
+um, ``clk_fab`` at x 88.3 um. The supply pins are 15 ``VDD`` and 15 ``VSS``
+straps on M9, 1.6 um wide at a 10.8 um pitch, over y 2.15 to 203.05 um; the
+top's M9 straps must land on them.
+
+Memory cells in the GDS. The 24 memory instances (20 ``fakeregfile_64x64``
+and 4 ``fakeram7_128x64``) have no drawn layout in the kit. Release 1.5's GDS
+holds their cells empty, under the memories' own names, placed as in the
+DEF. The chip's merge must fill them from each memory's own layout. Releases
+1.0 to 1.4 hold the abstracts' pins and outline in those cells instead, which
+a chip's merge must replace as well (release notes, Known limits).
+
+Timing and power (closing run): setup +36.0 ps at SS, hold +10.5 ps at FF,
+port register skew 8.0 ps, clock insertion 316 ps at SS, 236 ps at TT and
+190 ps at FF. Power on the workload at TT is 240.7 mW, of which 209.1 mW is in
+the macros; with each macro counted once it is 77.7 mW (Power). The static
+drop is 1.62% (11.3 mV) on ``VDD`` at replay macro
+``u_replay.slice[0].bank[0]`` and 1.53% (10.7 mV) on ``VSS`` at
+``u_replay.slice[4].bank[1]``. The chip's grid may therefore drop at most
+1.38% (9.6 mV) on ``VDD`` and 1.46% (10.2 mV) on ``VSS`` from the bumps to the
+block's M9 pins. Both are estimates, for the reasons under Power.
+
+Views. ``make r16_views`` writes the views into ``build/views_r16/`` under the
+release's own file names: ``fei_r16.lef``, ``fei_r16.gds``, ``fei_r16.v``,
+``fei_r16.spef``, ``fei_r16_SS.lib``, ``fei_r16_TT.lib``, ``fei_r16_FF.lib``,
+``fei_r16_func.sdc`` and ``fei_r16_shift.sdc``. The cell inside each view is
+still ``fei``, so a chip that places release 1.5 beside another release must
+rename one of them on its merge. The view checks of ``make r16_checks`` find
+all 1,422 signal pins of the abstract on their edges and layers, ``VDD`` and
+``VSS`` on M9 and M1 to M8 blocked over the die, and compare each corner's
+timing model with the flat layout on the same parasitics.
+
+Spares. The grade's clusters on a 16.2 um grid, kept out of the port bands:
+116 clusters, 1,392 cells (1.24% of the placed cells), every free point of the
+core within 21.7 um of one. Each holds a ``TIELOx1`` tie cell, two ``INVx2``,
+a ``BUFx4``, two ``NAND2x1``, two ``NOR2x1``, an ``AOI22x1``, an ``OAI22x1``,
+an ``XOR2x1`` and a ``DFFHQNx1``. As in release 1.4, each spare flop is
+clocked from an ungated leaf net of ``clk_link`` (49 leaf nets), with its data
+tied low and its output open, and no spare flop is in a scan chain.
+
 Pins
 ----
 
@@ -706,8 +802,8 @@ and once at the specification's figure, which sign-off adds. The table gives
 each release's sign-off power and the block's power with each macro counted
 once, at the specification's figure (the sign-off power less the views'
 macro energy). Releases 1.0 to 1.3 are from the closing run on a041619,
-release 1.4 from run c7; all are on the workload at TT, and all are
-estimates.
+release 1.4 from run c7, release 1.5 from the closing run on 9bca328; all
+are on the workload at TT, and all are estimates.
 
 .. list-table::
    :header-rows: 1
@@ -743,6 +839,11 @@ estimates.
      - 163.1 mW
      - 46.0 mW
      - 77.2 mW
+   * - 1.5
+     - 240.7 mW
+     - 163.1 mW
+     - 46.0 mW
+     - 77.7 mW
 
 The specification's limit is 3% of each rail, and the drops of the block and
 of the chip's grid add. The block therefore takes 1.62% of the ``VDD`` budget

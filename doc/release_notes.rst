@@ -1,41 +1,43 @@
 Release notes
 =============
 
-Release 1.5 (not yet released)
-------------------------------
+Release 1.5
+-----------
 
 Release 1.5 is a 16-rule derivative of ``fei``. It has the release 1.3
-function with 16 rules in each direction (``CONFIG`` reads 16) at release
-1.0's link clock. Release 1.0's outline rule, applied to the derivative's own
-synthesis, gives a die of 164.808 x 205.2 um (33,819 um2, 1.2451 times as tall
-as wide, 59.9% starting utilization). It keeps release 1.0's pins in their
-order, holds each flit port's register beside its pin, carries the grade's
-spare cells, and stitches its scan chains again once the port registers
-stand. It is built in ``build/r16`` from the release 1.3 sources with the
-patches in ``r16/`` (the rule count, the reference model's rule count, and
-one search bound of the bench) and the settings in ``flow/r16/``. No RTL
-change was needed for timing. The Aricant-FEI 16-rule plan gives the design,
-and the run record Release 1.5, the 16-rule derivative, the runs.
+function with 16 rules in each direction at release 1.0's link clock of 1.35
+GHz: ``CONFIG`` reads 16, ``ID`` reads 0x46454903, and rule slots 10 to 15
+hold live rules (Aricant-FEI interface, Rule slots of release 1.5). Release
+1.0's outline rule, applied to the derivative's own synthesis, gives a die of
+164.808 x 205.2 um (33,819 um2, 1.2451 times as tall as wide, 59.9% starting
+utilization), which the locked limits hold between 33,750 and 33,900 um2. It
+keeps release 1.0's pins in their order, holds each flit port's register
+beside its pin, carries the grade's spare cells with their flops on the link
+clock, and stitches its scan chains again once the port registers stand. It
+is built in ``build/r16`` from the release 1.3 sources with the patches in
+``r16/`` (the rule count, the reference model's rule count, and one search
+bound of the bench) and the settings in ``flow/r16/``. No RTL change was
+needed for timing. The Aricant-FEI 16-rule plan gives the design, and the run
+records Release 1.5, the 16-rule derivative, and Release 1.5 closing runs,
+the runs.
 
-The release is not signed off. The figures below are those of its first
-sign-off run, s1, and the closing run's figures will be added when that run
-is made. The first full layout (f1) routed with no router violation at
-+23.1 ps, and its sign-off run s1 passed 28 checks. ``drc`` found 54 markers
-of two M4 rules at two memories, and ``record`` has no row yet. Both stand in
-``tb/pending`` with their figures. Every own check passed on f1.
+Its GDS writes the cells of the 24 memories empty, for a chip's merge to fill
+from the memories' own layout, and sign-off takes them as black boxes. In
+releases 1.0 to 1.4 those cells carry the abstracts' pins (Known limits).
 
-The two DRC rules are broken by the memories' abstracts themselves (a pin 24
-nm from the memory's own M4 supply stripe, and unread 24 nm output pins). As
-Known limits describes, the same rules are broken in the GDS of earlier
-releases at other draws of sign-off's DRC windows. The part that closes
-release 1.5 takes them up, puts its layout into CI and ``make signoff``, and
-records its row.
-
-The bench's search for miscorrecting masks has a bound of 400 draws in the
-locked bench, and release 1.5 raises it. CI's test run, with release 1.5's
-sources, model tests and bench, passed 78 of 78 on a clean checkout of
-cdb3381 in 17 minutes, within the aim of 30 (run record CI on a clean
-checkout).
+Release 1.5 is commit c7083da (tag v1.5). Later commits change only records
+and documents. Its ``make signoff``, run on a clean checkout of 9bca328 (the
+same build inputs) with an empty build folder, rebuilt all six releases in
+172 minutes. ``signoff/fei.toml``, ``signoff/fei_fast.toml`` and
+``signoff/fei_compact.toml`` gave SIGNOFF PASS, ``signoff/fei_eco.toml`` and
+``signoff/fei_fast_eco.toml`` SIGNOFF OPEN on their ``tool:`` items alone, and
+every own check passed on all six layouts. ``signoff/fei_r16.toml`` passed 29
+checks and recorded its row, and then failed ``record`` alone, because the
+pending row that had waited for that row now excused nothing. With the row
+taken out, ``signoff run signoff/fei_r16.toml --release`` on the same build
+gave SIGNOFF PASS with nothing open (30 passed, record included). Releases 1.0 to 1.4 were rebuilt byte for byte as
+in the f2ba940 closing run (GDS apart from its dates), and release 1.5 byte
+for byte as its first layout f1, with its GDS the only change.
 
 .. list-table::
    :header-rows: 1
@@ -43,14 +45,14 @@ checkout).
 
    * - figure
      - specification
-     - release 1.5 (s1)
+     - release 1.5 (closing run)
    * - die, ratio, starting utilization
-     - release 1.0's rule
+     - 33,750 to 33,900 um2, 1.245 to 1.255
      - 33,819 um2, 1.2451, 59.9%
    * - link clock setup slack at SS
      - at least 0, 740.7 ps period
      - +36.0 ps
-   * - hold slack at FF
+   * - hold slack at FF, both modes
      - at least 0
      - +10.5 ps
    * - port register skew
@@ -59,21 +61,39 @@ checkout).
    * - flit latency, replay flag, rate
      - 6 cycles, at most 7, one flit a cycle
      - 6, 7, 432.02 Gb/s
+   * - pins
+     - release 1.0's edges, layers and order
+     - ``frozen`` pin order, and the pin order check (r16_checks)
+   * - port registers
+     - beside their pins
+     - within 2.72 um along the edge, in their bands (r16_checks)
    * - placed cells, cell area
      - about 80,000
-     - 112,066, 16,541 um2
+     - 112,066 (1,392 spares), 16,541 um2
    * - power on the workload at TT
      -
-     - 240.7 mW (estimate)
+     - 240.7 mW (estimate, 77.7 mW with each macro counted once)
    * - static drop, VDD and VSS
      - at most 3%
      - 1.62%, 1.53% (estimate)
    * - router DRC, kit DRC, LVS
      - clean
-     - clean, 54 markers in two M4 rules, clean
+     - clean
+   * - scan, four-state reset
+     - 16 chains, no unknown control output
+     - 16 chains of 1,221 to 1,222 flops, reset clean (r16_checks)
    * - coverage, mutants
      - sign-off bars
      - 99.8% lines, 99.2% branches, 30/30, 19/20
+   * - ``equiv``, ``rtl``
+     - proof against its synthesis and the 1.5 sources
+     - passed
+
+What stays open for release 1.5: ``r16/tb.patch`` raises the bench's search
+bound outside the locked bench; the ``EVENTS`` saturation mutant survives
+sign-off's mutation test (the unit test ``make unit_events`` kills it); the
+memory views are typical only, so power, IR drop and the macro paths are
+estimates; and the cell inside the views is ``fei``, as in every release.
 
 Release 1.4
 -----------

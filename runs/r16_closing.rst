@@ -134,3 +134,117 @@ each direction. Per thousand sinks below the gates, the gated trees hold 40.2
 buffers in release 1.0, 60.3 in release 1.4 and 63.4 in release 1.5, so
 release 1.5's tree follows release 1.4's smaller leaf clusters (run record
 Release 1.4, the compact derivative, Clock tree growth) and adds buffers in proportion to its sinks.
+
+Closing sign-off
+----------------
+
+``make signoff THREADS=8 SIGNOFF_ARGS="--record -j 8"`` ran on a clean
+checkout of 9bca328 with an empty build folder and an empty ``HOME``, in 171
+min 55 s. It rebuilt all six releases, ran each sign-off configuration and
+every own check. Release 1.5's layout came out byte for byte f1's (netlists,
+DEFs, database, SPEF), and its GDS byte for byte the stream with empty memory
+cells made before the run. ``signoff/fei_r16.toml`` took 1,963 s:
+
+.. code-block:: text
+
+   PASS  lvs          7 of 7 items passed, 464 s
+   PASS  drc          3 of 3 items passed, 1325 s
+   PASS  mutants      2 of 2 items passed, 1501 s
+           note: survivor 109 (control): ...fei_regs.sv:405: 'events[c] != COUNT_MAX' stuck at 1, in the logic of u_regs.events
+   FAIL  record       0 of 1 items passed, 0 s
+           fail pending/*: nothing fails under the pending row fei_r16:record: remove the row
+   SIGNOFF FAIL fei_r16 (not signed off): 29 passed; failed: record; not applicable: antenna, rebuilt, levels, faults
+
+The run wrote the derivative's 21 rows into ``runs/signoff.csv``, and the
+pending row that had excused the missing row then excused nothing, so
+``record`` failed and the target ended with "a part failed". No other part
+failed. The rows were committed and the pending row taken out (c7083da),
+which leaves the derivative's pending list empty.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - s1 (f1, abstract pins in the memory cells)
+     - closing run (f1, memory cells empty)
+   * - setup at SS, hold at FF
+     - +36.0 ps, +10.5 ps
+     - +36.0 ps, +10.5 ps
+   * - port register skew
+     - 8.0 ps
+     - 8.0 ps
+   * - power at TT, IR drop VDD and VSS
+     - 240.7 mW, 1.62%, 1.53%
+     - 240.7 mW, 1.62%, 1.53%
+   * - kit DRC
+     - ``M4.S.2`` 22, ``M4.W.5`` 32
+     - 0 (memories taken as black boxes)
+   * - LVS
+     - 7 of 7
+     - 7 of 7
+   * - ``record``
+     - no row
+     - row recorded; failed on the stale pending row
+   * - checks passed
+     - 28
+     - 29
+
+Every configuration of the run, in order, with the project's own checks after
+each:
+
+.. code-block:: text
+
+   SIGNOFF PASS fei: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF OPEN fei_eco (not signed off): 28 passed; open: equiv; not applicable: antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS fei_fast: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   SIGNOFF OPEN fei_fast_eco (not signed off): 28 passed; open: equiv; not applicable: antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS fei_compact: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   SIGNOFF FAIL fei_r16 (not signed off): 29 passed; failed: record; not applicable: antenna, rebuilt, levels, faults
+   EVENTS PASS: 72 reads                  (release 1.0 and release 1.5 register sources)
+   PASS SLVT share 10.0% is within 28%    (release 1.5)
+   SCAN PASS: 16 chains shift whole       (release 1.5, chains of 1,221 and 1,222 flops)
+   make signoff: a part failed
+
+Own checks passed on all six layouts, and the equivalence of release 1.5's
+final netlist with its RTL passed (``make r16_equiv``, 19 s). The 61 netlists,
+DEFs, databases, SPEF and GDS files of releases 1.0 to 1.4 in the build folder
+are byte for byte those of the f2ba940 closing run, the GDS files apart from
+their dates. ``--record`` left the rows of releases 1.0 to 1.4 in
+``runs/signoff.csv`` unchanged, so their figures are the ones that the README
+gives.
+
+Worst paths. At SS the worst setup path (+36.0 ps) runs from the downstream
+lane's stage 2 flit register ``u_ds.s2_flit[0]`` to the tracker's
+``u_track.replay_next[5]``. At FF the worst hold path (+10.5 ps) is a scan
+path inside the downstream lane's first stage, ``u_ds.s1_flit[52]`` to the
+scan input of ``u_ds.s1_flit[95]``, which the functional mode times as well.
+The worst functional-only input setup at FF is 224.4 ps, from
+``e_us_flit[73]``.
+
+What the flow's repair changed, from the stage logs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - setup repair
+     - hold repair
+     - slack after
+   * - clock tree
+     - 40 endpoints: 966 buffers removed, 542 inserted, 12,105 cells resized
+       (10,272 of them in threshold only), pins swapped on 26
+     - 4,927 hold buffers (4,826 in the main pass), 12 cells resized
+     - +27.2 ps, hold +10.0 ps
+   * - global route
+     - 8,214 cells resized (4,127 in threshold only), 7 buffers in 6 nets
+       for slew, pins swapped on 55
+     - 1,819 hold buffers, 1,189 cells resized
+     - +12.6 ps, hold +10.2 ps
+   * - after detailed route
+     - none needed
+     - 1,799 hold buffers, 395 cells resized, for 2 endpoints under the
+       margin
+     - final +23.1 ps, hold +10.8 ps
+
+Hold repair adds the most cells, because it works to the flow's hold margin on
+every path near it; the setup repair mostly swaps thresholds.
