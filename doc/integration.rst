@@ -24,6 +24,9 @@ clean checkout of d3c7331, unless they name another run. Release 1.1 keeps
 them, apart from those given in its section. Release 1.4 is signed off at
 commit 0b7ff29 (tag v1.4), with SIGNOFF PASS in its sign-off run c7 and in
 the closing ``make signoff`` on a clean checkout of that commit.
+Release 1.5 is signed off at commit c7083da (tag v1.5), with SIGNOFF PASS in
+its ``--release`` run on the build of the closing ``make signoff`` (Release
+1.5, the 16-rule derivative).
 
 Release 1.1
 -----------
@@ -357,8 +360,8 @@ Release 1.5 is the release 1.3 function with 16 rules in each direction
 (``CONFIG`` 16, ``ID`` 0x46454903) at release 1.0's link clock of 1.35 GHz.
 It is a layout of its own, larger than release 1.0's, with release 1.0's
 ports, pin edges, layers and order along each edge. The figures are from its
-sign-off in the closing run (``make signoff`` on a clean checkout of 9bca328)
-and its own checks there. Everything not given here is as for release 1.0.
+sign-off in the closing run (``make signoff`` on a clean checkout of 9bca328),
+its ``--release`` run on the same build, and its own checks there. Everything not given here is as for release 1.0.
 
 Abstract. The die is 164.808 x 205.2 um (33,819 um2, 1.245 times as tall as
 wide), with a core of 160.488 x 200.88 um inside 2.16 um margins. Place it
@@ -969,9 +972,10 @@ the closing sign-off run (commit d3c7331).
    * - GDS
      - ``fei.gds``
      - ``views``, from ``final``
-     - the merged layout, top cell ``fei``. The memory macros are black-box
-       cells referenced by name, and their layout comes from the chip's
-       memory release
+     - the merged layout, top cell ``fei``. The memory cells are referenced by
+       name and hold no drawn layout. In releases 1.0 to 1.4 they carry the
+       abstracts' pins and outline, in release 1.5 they are empty, and in
+       both the chip's merge must replace them from its memory release
    * - LEF abstract
      - ``fei.lef``
      - ``views``, ``check_lef``
@@ -1003,5 +1007,13 @@ the closing sign-off run (commit d3c7331).
 ::
 
    PASS build/views/fei.lef: 1422 signal pins on their edges and layers, VDD, VSS on M9, M1, M2, M3, M4, M5, M6, M7, M8 blocked over the die
+
+Each release's views have their own folder and make target:
+``build/views_1.0/`` (``make views_1.0``), ``build/views/`` (release 1.1),
+``build/views_fast/``, ``build/views_fast_eco/``, ``build/views_compact/``,
+and ``build/views_r16/`` (``make r16_views``). Release 1.5's files carry the
+release's name, ``fei_r16.gds``, ``fei_r16.lef``, ``fei_r16_SS.lib`` and so
+on, while those of releases 1.0 to 1.4 are named ``fei.*`` and are told apart
+by their folder. The cell inside every view is ``fei``.
 
 None of the views is kept in the repository.

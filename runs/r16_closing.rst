@@ -213,7 +213,30 @@ their dates. ``--record`` left the rows of releases 1.0 to 1.4 in
 ``runs/signoff.csv`` unchanged, so their figures are the ones that the README
 gives.
 
-Worst paths. At SS the worst setup path (+36.0 ps) runs from the downstream
+Release run
+-----------
+
+With the rows committed and the pending row gone (c7083da), ``signoff run
+signoff/fei_r16.toml --release -j 8`` ran on the same build in 27 min 13 s:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 1371 s
+           note: black boxes with no layout, taken as their LEF pins: fakeram7_128x64, fakeregfile_64x64
+           note: the deck ran on 72 of the die's 357 windows; --seed draws others
+   PASS  mutants      2 of 2 items passed, 1555 s
+   PASS  record       23 of 23 items passed, 0 s
+   SIGNOFF PASS fei_r16: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Its figures equal the recorded ones: setup +36.049 ps at SS, hold +10.455 ps
+at FF, 240.74 mW, die 33,819 um2 at 1.2451. This run emptied the closing
+run's report folder, so the lines above and the worst paths below are from
+the release run, whose figures are the same.
+
+Worst paths and repair
+----------------------
+
+At SS the worst setup path (+36.0 ps) runs from the downstream
 lane's stage 2 flit register ``u_ds.s2_flit[0]`` to the tracker's
 ``u_track.replay_next[5]``. At FF the worst hold path (+10.5 ps) is a scan
 path inside the downstream lane's first stage, ``u_ds.s1_flit[52]`` to the
@@ -248,3 +271,32 @@ What the flow's repair changed, from the stage logs:
 
 Hold repair adds the most cells, because it works to the flow's hold margin on
 every path near it; the setup repair mostly swaps thresholds.
+
+What failed on the way
+----------------------
+
+* The closing run's sign-off of release 1.5 failed ``record`` on its own
+  pending row, which it had just made stale by recording the row. The row was
+  taken out and the ``--release`` run made on the same build.
+* The first start of the closing run had the environment cleared as well as
+  ``HOME``. It was stopped after a minute, before any sign-off, and started
+  again with only ``HOME`` emptied.
+* The unit test's make include was named in the Makefile a few minutes before
+  the file was written, and a make call in that gap stopped at once. The
+  first ``make r16_equiv`` was lost to it and made again (19 s, equivalent).
+* The first rebuild of release 1.5 after the scripts lost their opening
+  summaries also rebuilt release 1.0, whose pins it takes, because the tools'
+  make include (with the new simulator command) and the floorplan scripts are
+  inputs of every layout stage. Both came out byte for byte as before.
+
+Open
+----
+
+* ``r16/tb.patch`` raises the bench's search bound outside the locked bench.
+* The ``EVENTS`` saturation mutant survives sign-off's mutation test (19 of 20);
+  ``make unit_events_mutant`` shows that the unit test kills it.
+* The memory views are typical only, so power, IR drop and the macro paths
+  are estimates.
+* The GDS files of releases 1.0 to 1.4 keep the abstracts' pins in the memory
+  cells, and other draws of sign-off's DRC find the two M4 rules there.
+* The cell inside every release's views is ``fei``.
