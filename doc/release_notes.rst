@@ -89,6 +89,11 @@ for byte as its first layout f1, with its GDS the only change.
      - proof against its synthesis and the 1.5 sources
      - passed
 
+CI's test run, with release 1.5's layout, its checks and their bad inputs,
+its early sign-off and equivalence, and the event counter unit test, passed 94
+of 94 on a clean checkout of 5f446ce in 25 min 31 s, within the aim of 30
+(run record CI on a clean checkout).
+
 What stays open for release 1.5: ``r16/tb.patch`` raises the bench's search
 bound outside the locked bench; the ``EVENTS`` saturation mutant survives
 sign-off's mutation test (the unit test ``make unit_events`` kills it); the

@@ -1,6 +1,58 @@
 CI on a clean checkout
 ======================
 
+Release 1.5, closing part
+-------------------------
+
+The test run of CI (``.ci/run``) was made on a clean clone of commit 5f446ce
+(build inputs of 9bca328, the closing run's) with an empty ``HOME`` and an
+empty build folder, 8 threads for the layout stages, alone on the machine. It
+took 25 min 31 s of wall time (1,531 s) and ended with ``94 passed, 0 failed,
+0 open``, within the aim of 30 minutes.
+
+The new steps are release 1.5's layout to its final database and GDS, with
+its route, floorplan, pin order and spare checks and their bad inputs, its
+early sign-off on the placed layout and the equivalence of its final netlist
+with its RTL beside the next steps, and the event counter unit test on both
+register sources with its wrapping-counter bad input. The release 1.5 part
+adds 368 s in line: synthesis 18 s, floorplan and placement 73 s, clock tree
+to GDS 255 s and checks 22 s. Its early sign-off took 214 s and its
+equivalence 21 s beside it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - part
+     - time
+     - what it runs
+   * - sources, model tests, unit tests, bad inputs
+     - 12 s
+     -
+   * - release 1.0 layout and checks
+     - 363 s
+     - synthesis and reset simulation 16 s, floorplan and placement 74 s,
+       clock tree to final stage 234 s, checks, clock report and
+       equivalence 39 s
+   * - release 1.1 ECO and equivalence
+     - 152 s
+     -
+   * - grade synthesis to detailed routing and checks
+     - 164 s
+     -
+   * - release 1.3 metal-only stage and checks
+     - 90 s
+     -
+   * - release 1.4 synthesis to final database and checks
+     - 301 s
+     -
+   * - release 1.5 synthesis to final database and checks
+     - 368 s
+     - early sign-off 214 s and equivalence 21 s beside
+   * - benches, beside the layout (two jobs each)
+     - 96 to 612 s
+     - six benches
+
 Release 1.5, first part
 -----------------------
 

@@ -291,6 +291,9 @@ What failed on the way
 Open
 ----
 
+The first five items were closed in the closing runs, and the M4 stubs were
+dropped once the cause was found (run record Release 1.5 closing runs).
+
 - ``fei_r16:drc``: the 54 markers above. The unread pins can take a short M4
   stub each in the layout; the pin beside its own stripe can't be moved by
   the layout, and is to be fixed or taken up as a fault of the check in the
