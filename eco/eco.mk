@@ -110,15 +110,10 @@ $(ECO_DIR)/6_final.odb $(ECO_DIR)/6_final.def $(ECO_DIR)/6_final.v $(ECO_DIR)/6_
 	$(call run_eco,flow/eco_final.tcl,6_final)
 
 $(eval $(call stage_inputs,eco_gds,$(ECO_DIR)/6_final.odb $(ECO_DIR)/6_final.def scripts/merge_gds.py \
-  $(RELEASE_DIR)/manifest.txt))
+  $(RELEASE_DIR)/manifest.txt,$(gds_settings)))
 
 $(ECO_DIR)/6_final.gds: $(HASH_DIR)/eco_gds.sha
-	@mkdir -p $(eco_logs)
-	cd $(ECO_DIR) && $(KLAYOUT) -zz -rd def_file=6_final.def -rd out_file=6_final.gds \
-	  -rd tech_file=$(kit)/KLayout/asap7.lyt \
-	  -rd lef_files="$(cell_lefs) $(abspath $(wildcard $(RELEASE_DIR)/lef/*.lef))" \
-	  -rd gds_files="$(cell_gds)" -rd black_boxes="fake*" \
-	  -r $(abspath scripts/merge_gds.py) > logs/6_gds.log 2>&1 || { tail -5 logs/6_gds.log; exit 1; }
+	$(call stream_gds,$(ECO_DIR))
 
 eco_place: $(ECO_DIR)/2_eco_place.odb
 eco_route: $(ECO_DIR)/3_eco_route.odb

@@ -55,7 +55,8 @@ $(eval $(call stage_inputs,fast_eco_splice,$(FAST_DIR)/6_final.def $(FAST_ECO_DI
   $(FAST_ECO_DIR)/2_route_high.def $(FAST_ECO_DIR)/2_route_low.def $(FAST_ECO_DIR)/eco_nets.txt scripts/splice_nets.py))
 $(eval $(call stage_inputs,fast_eco_final,$(FAST_ECO_DIR)/6_final.def $(FAST_ECO_DIR)/eco_spares.txt \
   $(FAST_ECO_DIR)/eco_nets.txt flow/fast_eco/final.tcl flow/fast_eco/paths.tcl $(WIRING_CHECK) $(fast_eco_common)))
-$(eval $(call stage_inputs,fast_eco_gds,$(FAST_ECO_DIR)/6_final.def scripts/merge_gds.py $(RELEASE_DIR)/manifest.txt))
+$(eval $(call stage_inputs,fast_eco_gds,$(FAST_ECO_DIR)/6_final.def scripts/merge_gds.py $(RELEASE_DIR)/manifest.txt,\
+  $(gds_settings)))
 
 # no flop is added, so the grade's chains stand
 $(FAST_ECO_DIR)/1_connect.def $(FAST_ECO_DIR)/eco_nets.txt $(FAST_ECO_DIR)/eco_spares.txt \
@@ -85,12 +86,7 @@ $(FAST_ECO_DIR)/6_final.odb $(FAST_ECO_DIR)/6_final.v $(FAST_ECO_DIR)/6_final.sp
 	$(call run_fast_eco,flow/fast_eco/final.tcl,6_final)
 
 $(FAST_ECO_DIR)/6_final.gds: $(HASH_DIR)/fast_eco_gds.sha
-	@mkdir -p $(fast_eco_logs)
-	cd $(FAST_ECO_DIR) && $(KLAYOUT) -zz -rd def_file=6_final.def -rd out_file=6_final.gds \
-	  -rd tech_file=$(kit)/KLayout/asap7.lyt \
-	  -rd lef_files="$(cell_lefs) $(abspath $(wildcard $(RELEASE_DIR)/lef/*.lef))" \
-	  -rd gds_files="$(cell_gds)" -rd black_boxes="fake*" \
-	  -r $(abspath scripts/merge_gds.py) > logs/6_gds.log 2>&1 || { tail -5 logs/6_gds.log; exit 1; }
+	$(call stream_gds,$(FAST_ECO_DIR))
 
 # the grade's final database first, through the grade's own rules
 fast_eco_start: fast_source

@@ -42,22 +42,29 @@ $(STAGE_DIR)/5_eco.odb: $(HASH_DIR)/eco.sha
 $(STAGE_DIR)/6_final.odb $(STAGE_DIR)/6_final.def $(STAGE_DIR)/6_final.v $(STAGE_DIR)/6_final.spef &: $(HASH_DIR)/final.sha
 	$(call run_layout,flow/final.tcl,6_final)
 
-# Macros without a drawn layout are black boxes in the merged GDS. Releases 1.0 to 1.4 keep the
-# abstract's pins and outline in their cells; a release that names them in GDS_EMPTY_CELLS writes
-# them empty, for the chip's merge to fill from the memory's own layout. The GDS is streamed again
-# whenever the final database or its DEF changes in content.
-GDS_EMPTY_CELLS ?=
-$(eval $(call stage_inputs,gds,$(STAGE_DIR)/6_final.odb $(STAGE_DIR)/6_final.def scripts/merge_gds.py \
-  $(RELEASE_DIR)/manifest.txt,$(if $(GDS_EMPTY_CELLS),GDS_EMPTY_CELLS=$(GDS_EMPTY_CELLS))))
+# Macros without a drawn layout are black boxes in the merged GDS. The cells named in
+# GDS_EMPTY_CELLS, every memory, are written empty, for the chip's merge to fill from the memory's
+# own layout. Release 1.6 streams every release this way; the GDS of the commits of releases 1.0
+# to 1.4 kept the abstract's pins and outline in those cells. A GDS is streamed again whenever its
+# database's DEF, the merge or this setting changes in content.
+GDS_EMPTY_CELLS ?= fake*
+gds_settings = GDS_EMPTY_CELLS=$(GDS_EMPTY_CELLS)
 
-$(STAGE_DIR)/6_final.gds: $(HASH_DIR)/gds.sha
-	@mkdir -p $(layout_logs)
-	cd $(STAGE_DIR) && $(KLAYOUT) -zz -rd def_file=6_final.def -rd out_file=6_final.gds \
+# $(call stream_gds,FOLDER): the folder's 6_final.def merged with the cells' layout into 6_final.gds
+define stream_gds
+	@mkdir -p $(1)/logs
+	cd $(1) && $(KLAYOUT) -zz -rd def_file=6_final.def -rd out_file=6_final.gds \
 	  -rd tech_file=$(kit)/KLayout/asap7.lyt \
 	  -rd lef_files="$(cell_lefs) $(abspath $(wildcard $(RELEASE_DIR)/lef/*.lef))" \
-	  -rd gds_files="$(cell_gds)" -rd black_boxes="fake*" \
-	  $(if $(GDS_EMPTY_CELLS),-rd empty_cells="$(GDS_EMPTY_CELLS)") \
+	  -rd gds_files="$(cell_gds)" -rd black_boxes="fake*" -rd empty_cells="$(GDS_EMPTY_CELLS)" \
 	  -r $(abspath scripts/merge_gds.py) > logs/6_gds.log 2>&1 || { tail -5 logs/6_gds.log; exit 1; }
+endef
+
+$(eval $(call stage_inputs,gds,$(STAGE_DIR)/6_final.odb $(STAGE_DIR)/6_final.def scripts/merge_gds.py \
+  $(RELEASE_DIR)/manifest.txt,$(gds_settings)))
+
+$(STAGE_DIR)/6_final.gds: $(HASH_DIR)/gds.sha
+	$(call stream_gds,$(STAGE_DIR))
 
 $(STAGE_DIR)/%.png: $(STAGE_DIR)/%.def scripts/layout_picture.tcl
 	@mkdir -p $(layout_logs)

@@ -15,7 +15,7 @@ R16_PIN_DEF := $(STAGE_DIR)/6_final.def
 r16_make = $(MAKE) --no-print-directory STAGE_DIR=$(R16_DIR) HASH_DIR=$(R16_DIR)/hash RTL="$(R16_RTL)" \
   FUNC_SDC=$(R16_SDC) GRADE_SETTINGS=$(R16_SETTINGS) GRADE_SCRIPTS="$(R16_SCRIPTS)" \
   VIEW_SOURCE=$(R16_DIR) VIEWS_DIR=$(R16_VIEWS) VIEW_NAME=fei_r16 SIM_DIR=$(BUILD)/sim_r16 EQUIV_DIR=$(BUILD)/equiv_r16 \
-  ROUTE_NAME=fei_r16 GDS_EMPTY_CELLS="fake*" GRADE_INPUTS=$(R16_PIN_DEF) GRADE_ENV=FLOW_PIN_DEF=$(abspath $(R16_PIN_DEF))
+  ROUTE_NAME=fei_r16 GRADE_INPUTS=$(R16_PIN_DEF) GRADE_ENV=FLOW_PIN_DEF=$(abspath $(R16_PIN_DEF))
 
 .PHONY: r16_source r16_model_test r16_synth r16_floorplan r16_place r16_cts r16_route r16_layout r16_equiv \
         r16_checks r16_picture r16_views r16_spares r16_trial r16_floorplan_check
