@@ -31,7 +31,7 @@ MODELS := $(sort $(wildcard tb/models/*.sv))
 
 include tools/tools.mk
 
-.PHONY: FORCE release synth floorplan place cts route final views views_1.0 compare_views_1.0 signoff model test clock_report clock_census \
+.PHONY: FORCE release synth floorplan place cts route final views views_1.0 compare_views_1.0 signoff model test clock_report clock_census compare_gds \
         sim_reset sim_scan equiv check_route check_withdrawn check_vt check_lef compare_views clean \
         eco_checks release_checks
 
@@ -161,6 +161,8 @@ $(VIEWS_DIR)/$(VIEW_NAME)_%.lib: $(HASH_DIR)/views_$(view_tag)_%.sha
 views: $(VIEWS_DIR)/$(VIEW_NAME).gds $(VIEWS_DIR)/$(VIEW_NAME).lef $(VIEWS_DIR)/$(VIEW_NAME).v $(VIEWS_DIR)/$(VIEW_NAME).spef \
        $(VIEWS_DIR)/$(VIEW_NAME)_func.sdc $(VIEWS_DIR)/$(VIEW_NAME)_shift.sdc $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(VIEW_NAME)_$(corner).lib) \
        check_lef
+	$(MAKE) --no-print-directory compare_gds GDS_NEW=$(VIEWS_DIR)/$(VIEW_NAME).gds GDS_REFERENCE= \
+	  GDS_REPORT=$(VIEWS_DIR)/gds_cells.txt
 
 views_1.0 compare_views_1.0:
 	$(MAKE) $(@:_1.0=) VIEW_SOURCE=$(STAGE_DIR) VIEWS_DIR=$(BUILD)/views_1.0
@@ -172,6 +174,20 @@ LEF_REFERENCE ?=
 
 check_lef: $(CHECK_LEF) $(LEF_REFERENCE)
 	$(PYTHON) scripts/check_lef.py $(CHECK_LEF) $(if $(LEF_REFERENCE),--reference $(LEF_REFERENCE))
+
+# GDS_NEW against GDS_REFERENCE cell by cell: only cells of GDS_MAY_DIFFER may differ, the layers
+# of GDS_EQUAL_LAYERS must match once flattened, and the memory cells must be placed and empty.
+# Without a reference only the memory cells are checked.
+GDS_NEW ?= $(STAGE_DIR)/6_final.gds
+GDS_REFERENCE ?=
+GDS_MAY_DIFFER ?=
+GDS_EQUAL_LAYERS ?=
+GDS_REPORT ?=
+
+compare_gds:
+	$(KLAYOUT) -zz -rd new=$(GDS_NEW) -rd reference=$(GDS_REFERENCE) -rd may_differ="$(GDS_MAY_DIFFER)" \
+	  -rd equal_layers="$(GDS_EQUAL_LAYERS)" -rd empty="$(GDS_EMPTY_CELLS)" -rd report=$(GDS_REPORT) \
+	  -rd layer_names="$(kit)/KLayout/asap7.lyp $(kit)/KLayout/asap7.lyt" -r scripts/compare_gds.py
 
 # each corner's timing model against the flat layout at that corner, on the same parasitics
 $(VIEWS_DIR)/compare_%.rpt: $(VIEWS_DIR)/$(VIEW_NAME)_%.lib $(VIEWS_DIR)/$(VIEW_NAME).v $(VIEW_SOURCE)/6_final.odb \

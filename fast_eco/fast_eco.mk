@@ -17,7 +17,8 @@ fast_eco_make = $(MAKE) --no-print-directory STAGE_DIR=$(FAST_ECO_DIR) HASH_DIR=
   RTL="$(FAST_ECO_RTL)" FUNC_SDC=$(FAST_SDC)
 
 .PHONY: fast_eco_source fast_eco_synth fast_eco_start fast_eco_connect fast_eco_route fast_eco_final fast_eco_layout fast_eco_equiv \
-        fast_eco_checks fast_eco_floorplan_check fast_eco_spares fast_eco_clock_report fast_eco_paths_before fast_eco_picture
+        fast_eco_checks fast_eco_floorplan_check fast_eco_spares fast_eco_clock_report fast_eco_paths_before fast_eco_picture \
+        fast_eco_gds_compare
 
 # patched sources: release 1.1, the grade, then release 1.3
 $(eval $(call stage_inputs,fast_eco_source,design.json scripts/eco_source.py $(FAST_ECO_PATCHES) $(ECO_INPUTS)))
@@ -171,7 +172,22 @@ fast_eco_checks: fast_eco_source
 	$(PYTHON) scripts/pin_list.py $(FAST_ECO_DIR)/6_final.def --check fast/release_1_0_pins.txt || status=1; \
 	$(MAKE) fast_eco_spares || status=1; \
 	$(MAKE) fast_eco_equiv || status=1; \
+	$(MAKE) fast_eco_gds_compare || status=1; \
+	$(MAKE) fast_eco_gds_compare FAST_ECO_GDS=$(ECO_DIR)/6_final.gds FAST_ECO_GDS_REPORT=$(FAST_ECO_REPORTS)/gds_case.txt \
+	  > $(fast_eco_logs)/gds_case.log 2>&1 && { echo "FAIL metal-only GDS check took release 1.1 for a metal revision"; status=1; }; \
+	grep -q "^equal layer base differs" $(fast_eco_logs)/gds_case.log \
+	  && echo "metal-only GDS check refused release 1.1's GDS" || { echo "FAIL metal-only GDS check gave no verdict"; status=1; }; \
 	exit $$status
+
+# release 1.3's GDS against the grade's: only the top cell may differ, and only on M1 to M5 and V1 to V4
+FAST_ECO_GDS ?= $(FAST_ECO_DIR)/6_final.gds
+FAST_ECO_GDS_REPORT ?= $(FAST_ECO_REPORTS)/gds_compare.txt
+FAST_ECO_HELD_LAYERS := base M6 M7 M8 M9 V5 V6 V7 V8
+
+fast_eco_gds_compare: $(FAST_ECO_GDS) $(FAST_DIR)/6_final.gds
+	@mkdir -p $(fast_eco_logs)
+	$(MAKE) --no-print-directory compare_gds GDS_NEW=$(FAST_ECO_GDS) GDS_REFERENCE=$(FAST_DIR)/6_final.gds \
+	  GDS_MAY_DIFFER=$(TOP) GDS_EQUAL_LAYERS="$(FAST_ECO_HELD_LAYERS)" GDS_REPORT=$(FAST_ECO_GDS_REPORT)
 
 # the changed area with the used spares and the changed nets highlighted
 FAST_ECO_AREA ?= 25 110 135 170
