@@ -132,6 +132,10 @@ refused vt_mix_case 'FAIL SLVT share' "$make" check_vt VT_DEF=tests/cases/vt_mix
 refused lef_case 'FAIL .*not on the east' "$make" check_lef CHECK_LEF=tests/cases/lef_bad.lef
 refused lef_drop_in_case 'differs in shape or layer from the reference' "$make" check_lef \
   CHECK_LEF=tests/cases/lef_drop_in_bad.lef LEF_REFERENCE=tests/cases/lef_bad.lef
+step gds_pair klayout -zz -rd out_dir="$log_dir" -r tests/cases/gds_pair.py
+refused gds_compare_case '^equal layer M6 differs' "$make" compare_gds GDS_NEW="$log_dir/moved_wire.gds" \
+  GDS_REFERENCE="$log_dir/memory_pins.gds" GDS_MAY_DIFFER='fake*' GDS_EQUAL_LAYERS='base M6'
+refused gds_cells_case '^empty cell fakeram7_128x64: holds' "$make" compare_gds GDS_NEW="$log_dir/memory_pins.gds"
 refused reset_sim_case 'XCHECK FAIL' "$make" sim_reset SIM_NETLIST=tests/cases/unreset_control.v
 step scan_sim_tiny "$make" sim_scan SCAN_NETLIST=tests/cases/scan_tiny.v SCAN_CHAINS=tests/cases/scan_tiny_chains.txt
 refused scan_sim_case 'SCAN FAIL' "$make" sim_scan SCAN_NETLIST=tests/cases/scan_tiny_broken.v \
@@ -244,6 +248,7 @@ if [ -f build/compact/6_final.def ] && [ -z "$stopped" ]; then
   refused compact_pins_case '^FAIL .*west edge differs' python3 scripts/pin_list.py "$log_dir/pins_swapped.def" \
     --check-order fast/release_1_0_pins.txt
   step compact_spares "$make" compact_spares
+  step compact_gds_cells "$make" compare_gds GDS_NEW=build/compact/6_final.gds
   refused compact_spares_case 'FAIL spares: spare_0_11/CLK' "$make" compact_spares \
     COMPACT_SPARES_DEF=build/fast/6_final.def COMPACT_SPARES_SETTINGS=flow/fast/settings.tcl
 fi
@@ -268,6 +273,7 @@ if [ -f build/r16/6_final.def ] && [ -z "$stopped" ]; then
   refused r16_pins_case '^FAIL .*west edge differs' python3 scripts/pin_list.py "$log_dir/r16_pins_swapped.def" \
     --check-order fast/release_1_0_pins.txt
   step r16_spares "$make" r16_spares
+  step r16_gds_cells "$make" compare_gds GDS_NEW=build/r16/6_final.gds
   refused r16_spares_case 'FAIL spares: spare_0_11/CLK' "$make" r16_spares \
     R16_SPARES_DEF=build/fast/6_final.def R16_SPARES_SETTINGS=flow/fast/settings.tcl
 fi
