@@ -1035,8 +1035,8 @@ full layout's sign-off run.
        memories as black boxes and notes so. Release 1.5's GDS writes them
        empty, as a chip's merge fills them from the memory's own layout. The
        planned M4 stubs would have served no function and were dropped.
-       Releases 1.0 to 1.4 keep their released GDS, and the release notes say
-       what other draws find in it.
+       Releases 1.0 to 1.4 kept their released GDS until release 1.6
+       (item 100).
      - sign-off ``drc`` of run s1 (54 markers), and ``--only drc --seed 2``
        and ``--seed 3`` on release 1.0's GDS and ``--seed 3`` on release 1.4's;
        on the derivative's GDS with empty memory cells, ``--only drc,lvs`` at
@@ -1064,3 +1064,22 @@ full layout's sign-off run.
      - ``make unit_events`` on the release 1.0 and release 1.5 register
        sources passes, and ``make unit_events_mutant`` (the same mutation)
        fails with ``EVENTS FAIL``; both run in CI and ``make signoff``
+   * - 100
+     - Release 1.6. The GDS of releases 1.0 to 1.4 kept the memory cells with
+       the abstracts' pins and outline (item 97). Sign-off's kit DRC found
+       ``M4.S.2`` and ``M4.W.5`` among them in release 1.0's GDS at seeds 2
+       and 3 (18 and 32, 60 and 34 markers) and in release 1.4's at seed 3
+       (44 and 34), though each had passed on its default draw.
+     - high
+     - Every release streams its final database with the memory cells empty
+       (``GDS_EMPTY_CELLS``, ``fake*`` by default), and release 1.6 issues
+       the GDS of releases 1.0 to 1.4 again. The netlists, DEFs, databases,
+       SPEF, LEF and Liberty are unchanged. ``make compare_gds`` checks the
+       memory cells of every view set's GDS placed and empty, and release
+       1.3's GDS against release 1.2's with the base layers, M6 to M9 and V5
+       to V8 held.
+     - ``make compare_gds`` of each new GDS against the released one (only
+       the two memory cells differ); the clean-checkout ``make signoff`` of
+       3178c20 (sign-off's ``drc`` and ``lvs`` pass on all six GDS with
+       the memories taken as black boxes); ``--only drc`` at seeds 2 to 6 on
+       all six GDS, every draw passing (run record Release 1.6)

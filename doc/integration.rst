@@ -27,6 +27,9 @@ the closing ``make signoff`` on a clean checkout of that commit.
 Release 1.5 is signed off at commit c7083da (tag v1.5), with SIGNOFF PASS in
 its ``--release`` run on the build of the closing ``make signoff`` (Release
 1.5, the 16-rule derivative).
+Release 1.6 issues the GDS of releases 1.0 to 1.4 again with the memory cells
+empty, and the GDS of their release commits is superseded by release 1.6's
+(Memory cells in the GDS). Nothing else of theirs changes.
 
 Release 1.1
 -----------
@@ -414,12 +417,8 @@ um, ``clk_fab`` at x 88.3 um. The supply pins are 15 ``VDD`` and 15 ``VSS``
 straps on M9, 1.6 um wide at a 10.8 um pitch, over y 2.15 to 203.05 um; the
 top's M9 straps must land on them.
 
-Memory cells in the GDS. The 24 memory instances (20 ``fakeregfile_64x64``
-and 4 ``fakeram7_128x64``) have no drawn layout in the kit. Release 1.5's GDS
-holds their cells empty, under the memories' own names, placed as in the
-DEF. The chip's merge must fill them from each memory's own layout. Releases
-1.0 to 1.4 hold the abstracts' pins and outline in those cells instead, which
-a chip's merge must replace as well (release notes, Known limits).
+Release 1.5's GDS holds the memory cells empty, as every release's does
+(Memory cells in the GDS).
 
 Timing and power (closing run): setup +36.0 ps at SS, hold +10.5 ps at FF,
 port register skew 8.0 ps, clock insertion 316 ps at SS, 236 ps at TT and
@@ -953,13 +952,45 @@ a copy of ``build/fei/6_final.v``.
 
 The chip must take its memories from the same release.
 
+Memory cells in the GDS
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The memories have no drawn layout in the kit. In the GDS of every release the
+memory instances (20 ``fakeregfile_64x64`` and 4 ``fakeram7_128x64`` in
+``fei``, the same in every release) are placed as in the DEF, under the
+memories' own cell names, and those two cells are empty. The chip's merge must
+fill them from each memory's own layout, by name. Sign-off's DRC and LVS take
+them as black boxes with their LEF pins.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 30 56
+
+   * - release
+     - GDS to use
+     - superseded
+   * - 1.0 to 1.4
+     - the stream of release 1.6
+     - the GDS of commits d3c7331, 30fa212, 031bb47, a041619 and 0b7ff29,
+       whose memory cells hold the abstracts' M4 pins and outline
+   * - 1.5
+     - the stream of c7083da, which release 1.6 rebuilds unchanged
+     - none
+
+Release 1.6 changes only the GDS and the GDS in the views. The netlists,
+DEFs, LEF abstracts, Liberty, SPEF and SDC of releases 1.0 to 1.5 are those
+of their release commits. ``make compare_gds`` shows where two streams
+differ and checks that the memory cells are placed and empty. It runs on the
+GDS of every view set.
+
 Hand-off views
 --------------
 
 ``make views`` writes the views of the final layout (``build/fei/6_final.odb``
 and the files written with it) into ``build/views/``, and checks the
 abstract. The views listed here were written from the signed-off layout in
-the closing sign-off run (commit d3c7331).
+the closing sign-off run (commit d3c7331), apart from the GDS, which is
+release 1.6's stream of the same database.
 
 .. list-table::
    :header-rows: 1
@@ -972,10 +1003,9 @@ the closing sign-off run (commit d3c7331).
    * - GDS
      - ``fei.gds``
      - ``views``, from ``final``
-     - the merged layout, top cell ``fei``. The memory cells are referenced by
-       name and hold no drawn layout. In releases 1.0 to 1.4 they carry the
-       abstracts' pins and outline, in release 1.5 they are empty, and in
-       both the chip's merge must replace them from its memory release
+     - the merged layout, top cell ``fei``. The memory cells are placed by
+       name and empty, and the chip's merge must fill them from its memory
+       release (Memory cells in the GDS)
    * - LEF abstract
      - ``fei.lef``
      - ``views``, ``check_lef``

@@ -1,6 +1,86 @@
 Release notes
 =============
 
+Release 1.6
+-----------
+
+Release 1.6 issues the GDS of releases 1.0 to 1.4 again, streamed from their
+final databases with the memory cells empty, as release 1.5's GDS already
+was. Until then the GDS of those releases held each memory's abstract pins and
+outline as M4 metal in the memory cells, because the GDS merge produced the
+LEF geometry of every macro. Sign-off's kit DRC checks a fifth of the die's
+10 um windows, and draws other than the default found ``M4.S.2`` and
+``M4.W.5`` among those shapes in releases 1.0 and 1.4: a ``fakeram7_128x64``
+signal pin 24 nm from the memory's own supply stripe, and the unread 24 nm
+``rdata_out[48:63]`` pins of a ``fakeregfile_64x64`` (design review item
+97). Every one of these releases carries the same shapes, so a check over
+the whole die would find them in each. The layouts themselves are unchanged, and so is every function,
+figure and pin.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - files
+     - release 1.6
+   * - changed
+     - ``6_final.gds`` of releases 1.0 to 1.4 (``build/fei``, ``build/eco``,
+       ``build/fast``, ``build/fast_eco``, ``build/compact``), and the GDS of
+       their views (``build/views_1.0/fei.gds``, ``build/views/fei.gds``,
+       ``build/views_fast/fei.gds``, ``build/views_fast_eco/fei.gds``,
+       ``build/views_compact/fei.gds``)
+   * - unchanged
+     - the netlists, DEFs, databases and SPEF of all six layouts, every LEF
+       abstract, Liberty view and SDC, and release 1.5's GDS
+   * - superseded
+     - the GDS of commits d3c7331, 30fa212, 031bb47, a041619 and 0b7ff29
+
+``make compare_gds`` compared each new GDS, cell by cell and layer by layer,
+with the GDS of the release 1.5 closing build, which equals the released GDS
+apart from its dates. In each of the five only the two memory cells
+differ: ``fakeram7_128x64`` loses 194 M4 pin shapes, 140 M4 labels and its
+outline, and ``fakeregfile_64x64`` 245 pin shapes, 210 labels and its
+outline. The top cell, every standard cell and every via cell are equal, and
+both memory cells are placed and empty. Release 1.3's new GDS against release
+1.2's differs only in the top cell, on M1 to M5 and V1 to V4, and is equal on
+the base layers, M6 to M9 and V5 to V8, as the metal revision requires. That
+comparison now runs in ``make fast_eco_checks``, which also shows it
+refusing release 1.1's GDS.
+
+Sign-off ran whole on every configuration at its default draw in the
+clean-checkout ``make signoff`` of 3178c20 (189 minutes, empty build folder
+and ``HOME``),
+and each kept its released verdict: SIGNOFF PASS for ``signoff/fei.toml``,
+``signoff/fei_fast.toml``, ``signoff/fei_compact.toml`` and
+``signoff/fei_r16.toml``, and SIGNOFF OPEN on ``equiv`` alone for
+``signoff/fei_eco.toml`` and ``signoff/fei_fast_eco.toml``, whose ``tool:``
+rows stand with the same 13 and 16 undecided registers. ``drc`` and ``lvs``
+passed on all six GDS, and their notes name the memories as black boxes
+taken as their LEF pins. No recorded figure changed, and every own check
+passed. Apart from the GDS, all 133 build products of the six layouts and
+their views were byte for byte those of the release 1.5 closing build.
+
+The kit DRC ran at seeds 2 to 6 on each of the six GDS (release 1.5 at 4 to
+6, as seeds 2 and 3 had passed in its closing runs), each run with its own
+``--out``. Every draw passed with no marker in a judged rule, on 64 of 320
+windows (release 1.4: 54 of 270, release 1.5: 72 of 357). No marker was
+traced to the stream, the merge or a release's routed metal, so no layout
+defect is listed. The run record Release 1.6 gives each draw.
+
+Release 1.6 is commit 3178c20 (tag v1.6), on which the clean-checkout run
+was made. Later commits change only records and documents.
+CI's test run, which now checks the memory cells of the release 1.4 and 1.5
+streams and the comparison on two generated streams, passed 99 of 99 on a
+clean checkout of e0f69ec in 26 min 35 s, within the aim of 30 minutes (run
+record CI on a clean checkout). The run record Release 1.6 gives the
+comparisons, the sign-off runs and the draws.
+
+What stays open is what stood at release 1.5: the ``equiv`` ``tool:`` rows of
+releases 1.1 and 1.3, the ``EVENTS`` saturation mutant in sign-off's mutation
+test, the typical-only memory views, the cell name ``fei`` in every release's
+views, ``r16/tb.patch`` outside the locked bench and that bench's seed-fragile
+rule test.
+
 Release 1.5
 -----------
 
@@ -22,8 +102,8 @@ records Release 1.5, the 16-rule derivative, and Release 1.5 closing runs,
 the runs.
 
 Its GDS writes the cells of the 24 memories empty, for a chip's merge to fill
-from the memories' own layout, and sign-off takes them as black boxes. In
-releases 1.0 to 1.4 those cells carry the abstracts' pins (Known limits).
+from the memories' own layout, and sign-off takes them as black boxes.
+Release 1.6 streams releases 1.0 to 1.4 the same way.
 
 Release 1.5 is commit c7083da (tag v1.5). Later commits change only records
 and documents. Its ``make signoff``, run on a clean checkout of 9bca328 (the
@@ -575,19 +655,6 @@ Known limits
   unit_events`` loads the counters near their top and fails on that mutant.
 * ASAP7 has no LVS deck. Sign-off traced the GDS's metal and vias to the
   cells' pins and extracted no devices.
-* The GDS files of releases 1.0 to 1.4 hold the abstracts' pins and outlines
-  in the memory cells, because the GDS merge produced the LEF geometry of
-  every macro, and sign-off judges those pins as drawn metal. Its DRC samples
-  windows of the die, and draws other than the default find two M4 rules among
-  the abstracts' own shapes: a ``fakeram7_128x64`` signal pin 24 nm from the
-  memory's own supply stripe (``M4.S.2``) and the unread 24 nm
-  ``rdata_out[48:63]`` pins of a ``fakeregfile_64x64`` (``M4.W.5``). Release
-  1.0's GDS has 18 and 32 markers at ``--seed 2`` and 60 and 34 at ``--seed
-  3``, and release 1.4's 44 and 34 at ``--seed 3``. Their sign-off passed on
-  the default draw, and the released GDS files are kept. A chip's merge must
-  replace those cells with the memories' own layout, which removes the
-  markers: a scratch stream of release 1.0's final database with empty memory
-  cells passes both draws. Release 1.5's GDS writes the memory cells empty.
 * The locked bench's rule test fails at 11 of seeds 1 to 20 on release 1.4's
   sources, in its search for miscorrecting masks, whose bound of 400 draws
   lies under the mean need. Sign-off runs its default seed, which passes.
