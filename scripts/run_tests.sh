@@ -169,6 +169,7 @@ if [ -f build/fei/6_final.v ] && [ -z "$stopped" ]; then
   step vt_mix "$make" check_vt
   step scan_sim "$make" sim_scan
   step clock_report "$make" clock_report
+  step gds_cells "$make" compare_gds GDS_NEW=build/fei/6_final.gds
   step release_pins python3 scripts/pin_list.py build/fei/6_final.def --check fast/release_1_0_pins.txt
   sed 's/^pin ahb_haddr\[0\] M5 84000 /pin ahb_haddr[0] M5 84054 /' fast/release_1_0_pins.txt > "$log_dir/pins_moved.txt"
   refused release_pins_case "^FAIL .*lacks 'pin ahb_haddr\[0\]" python3 scripts/pin_list.py build/fei/6_final.def \
