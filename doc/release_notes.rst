@@ -69,9 +69,9 @@ defect is listed. The run record Release 1.6 gives each draw.
 
 Release 1.6 is commit 3178c20 (tag v1.6), on which the clean-checkout run
 was made. Later commits change only records and documents.
-CI's test run, which now checks the memory cells of the release 1.4 and 1.5
-streams and the comparison on two generated streams, passed 99 of 99 on a
-clean checkout of e0f69ec in 26 min 35 s, within the aim of 30 minutes (run
+CI's test run, which now checks the memory cells of the release 1.0, 1.4 and
+1.5 streams and the comparison on two generated streams, passed 100 of 100 on
+a clean checkout of f6606b1 in 28 min 45 s, within the aim of 30 minutes (run
 record CI on a clean checkout). The run record Release 1.6 gives the
 comparisons, the sign-off runs and the draws.
 

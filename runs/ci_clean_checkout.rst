@@ -4,20 +4,23 @@ CI on a clean checkout
 Release 1.6
 -----------
 
-The test run of CI (``.ci/run``) was made on a clean clone of commit e0f69ec
+The test run of CI (``.ci/run``) was made on a clean clone of commit f6606b1
 (build inputs of 3178c20, release 1.6) with an empty ``HOME`` and an empty
 build folder, 8 threads for the layout stages, alone on the machine. It took
-26 min 35 s of wall time (1,595 s) and ended with ``99 passed, 0 failed, 0
-open``, within the aim of 30 minutes.
+28 min 45 s of wall time (1,725 s) and ended with ``100 passed, 0 failed, 0
+open``, within the aim of 30 minutes. A run on e0f69ec, before the check of
+release 1.0's stream was added, passed 99 of 99 in 26 min 35 s.
 
 Releases 1.0, 1.4 and 1.5 are streamed to GDS with the memory cells empty, as
-every release now is (``final`` 89 s, ``compact_layout`` 231 s and
-``r16_layout`` 248 s, each with its GDS). The five new steps check the memory
-cells of the release 1.4 and 1.5 streams placed and empty (5 s and 6 s), and
-write two small generated streams (2 s), on which the GDS comparison refuses
-a moved M6 wire and the memory cell check refuses a memory cell that holds a
-pin. Release 1.0's stream is not checked in CI. The run took 64 s more than
-release 1.5's closing run, of which the new steps account for about 15 s.
+every release now is (``final`` 97 s, ``compact_layout`` 250 s and
+``r16_layout`` 274 s, each with its GDS). The six new steps check the memory
+cells of the three streams placed and empty (5 to 6 s each), and write two
+small generated streams (2 s), on which the GDS comparison refuses a moved M6
+wire and the memory cell check refuses a memory cell that holds a pin. The
+run took 194 s more than release 1.5's closing run, of which the new steps
+account for about 20 s. The layout stages ran slower than in the e0f69ec run
+on the same inputs (release 1.4 250 s against 231, release 1.5 274 s against
+248), and the rest of the difference was not traced.
 
 Release 1.5, closing part
 -------------------------

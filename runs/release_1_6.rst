@@ -118,7 +118,7 @@ with release 1.1's GDS in place of release 1.3's failed, as it must, with
 ``equal layer base differs`` and 39 cells that differ; the target prints
 ``metal-only GDS check refused release 1.1's GDS``. The test run checks the
 comparison on two generated streams (a moved M6 wire and a memory cell with a
-pin) and the memory cells of the release 1.4 and 1.5 streams.
+pin) and the memory cells of the release 1.0, 1.4 and 1.5 streams.
 
 Sign-off at the default draw
 ----------------------------
@@ -271,8 +271,10 @@ CI
 
 CI's test run passed 99 of 99 on a clean clone of e0f69ec (build inputs of
 3178c20) in 26 min 35 s, alone on the machine, within the aim of 30 minutes.
-It streams releases 1.0, 1.4 and 1.5 with empty memory cells and checks those
-of 1.4 and 1.5 (run record CI on a clean checkout).
+It streamed releases 1.0, 1.4 and 1.5 with empty memory cells and checked
+those of 1.4 and 1.5. With the check of release 1.0's stream added, it passed
+100 of 100 on a clean clone of f6606b1 in 28 min 45 s (run record CI on a
+clean checkout).
 
 What failed or went unchecked
 -----------------------------
@@ -292,5 +294,4 @@ What failed or went unchecked
   which the run record Release 1.5 closing runs shows equal, apart from the
   dates, to the GDS of the earlier closing runs of releases 1.0 to 1.4.
 * The metal-only comparison and its bad input run in ``make fast_eco_checks``
-  and ``make signoff``, not in CI, which does not stream the grade. CI streams
-  release 1.0's GDS but does not check its memory cells.
+  and ``make signoff``, not in CI, which does not stream the grade.
