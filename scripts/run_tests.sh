@@ -100,6 +100,10 @@ stage() {
   step "$name" "$make" "$name" || stopped=$name
 }
 
+# free space on the disk that holds build/; a full run of the test writes about 9 GB there
+free_space() { df -Pk "$log_dir" | awk 'NR == 2 { printf "%.1f GB", $4 / 1048576 }'; }
+echo "free space for build/: $(free_space) at the start, about 9 GB needed"
+
 # sign-off configuration, and the bench of each release, which runs beside the layout stages
 step lock signoff lock
 rm -f "$log_dir"/*.result
@@ -283,5 +287,6 @@ for name in signoff_bench eco_bench fast_bench fast_eco_bench compact_bench r16_
   if [ -n "${background_pids[$name]:-}" ]; then collect $name; else report FAIL "$name" "not started"; fi
 done
 
+echo "free space for build/: $(free_space) at the end"
 echo "$passed passed, $failed failed, $open open"
 [ "$failed" -eq 0 ]
