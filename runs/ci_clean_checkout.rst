@@ -4,6 +4,19 @@ CI on a clean checkout
 Release 1.6
 -----------
 
+The CI run on record for commit 09cf48a stopped after 737 s with ``54
+passed, 21 failed, 0 open``: the ECO's final stage (``eco_equiv``) and the
+release 1.2 synthesis (``fast_synth``) could not write their files, "No space
+left on device", and every later layout step was skipped. Build folders kept
+for earlier runs had filled the disk, on which 2.6 GB was free. They were
+deleted (96 GB free after), and the test run now prints the free space for
+``build/`` at its start and end.
+
+A clean clone of 15fe301, which adds only that print, then passed 100 of 100
+in 26 min 26 s with an empty ``HOME`` and an empty build folder, alone on the
+machine. It began with 95.3 GB free and ended with 86.7 GB, so it wrote
+8.6 GB.
+
 The test run of CI (``.ci/run``) was made on a clean clone of commit f6606b1
 (build inputs of 3178c20, release 1.6) with an empty ``HOME`` and an empty
 build folder, 8 threads for the layout stages, alone on the machine. It took

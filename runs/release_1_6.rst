@@ -274,7 +274,9 @@ CI's test run passed 99 of 99 on a clean clone of e0f69ec (build inputs of
 It streamed releases 1.0, 1.4 and 1.5 with empty memory cells and checked
 those of 1.4 and 1.5. With the check of release 1.0's stream added, it passed
 100 of 100 on a clean clone of f6606b1 in 28 min 45 s (run record CI on a
-clean checkout).
+clean checkout). The CI run on record for 09cf48a failed when the disk
+filled; after old build folders were deleted, a clean clone of 15fe301 passed
+100 of 100 in 26 min 26 s (same record).
 
 What failed or went unchecked
 -----------------------------
