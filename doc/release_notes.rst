@@ -59,6 +59,9 @@ passed on all six GDS, and their notes name the memories as black boxes
 taken as their LEF pins. No recorded figure changed, and every own check
 passed. Apart from the GDS, all 133 build products of the six layouts and
 their views were byte for byte those of the release 1.5 closing build.
+After the tag, ``signoff run --release`` on the same build gave SIGNOFF PASS
+for ``signoff/fei.toml`` (29 passed), ``signoff/fei_fast.toml`` and
+``signoff/fei_compact.toml`` (30 passed each), the recorded figures included.
 
 The kit DRC ran at seeds 2 to 6 on each of the six GDS (release 1.5 at 4 to
 6, as seeds 2 and 3 had passed in its closing runs), each run with its own
@@ -68,10 +71,11 @@ traced to the stream, the merge or a release's routed metal, so no layout
 defect is listed. The run record Release 1.6 gives each draw.
 
 Release 1.6 is commit 3178c20 (tag v1.6), on which the clean-checkout run
-was made. Later commits change only records and documents.
+was made. Later commits change only records, documents and the test run's print of
+free disk space.
 CI's test run, which now checks the memory cells of the release 1.0, 1.4 and
 1.5 streams and the comparison on two generated streams, passed 100 of 100 on
-a clean checkout of f6606b1 in 28 min 45 s, within the aim of 30 minutes (run
+a clean checkout of 15fe301 in 26 min 26 s, within the aim of 30 minutes (run
 record CI on a clean checkout). The run record Release 1.6 gives the
 comparisons, the sign-off runs and the draws.
 

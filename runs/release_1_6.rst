@@ -178,6 +178,45 @@ recorded figure moved. No GDS figure is recorded.
    SIGNOFF PASS fei_r16: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
    make signoff: every part passed
 
+Release bars
+------------
+
+After the release was tagged, ``signoff run signoff/NAME.toml --release -j 8``
+ran on the same clean-checkout build of 3178c20, one configuration at a time
+and alone on the machine, for the three releases whose GDS changed and whose
+sign-off passes: 1.0, 1.2 and 1.4. Release 1.5's GDS did not change, and it
+keeps its ``--release`` pass (run record Release 1.5 closing runs). Releases
+1.1 and 1.3 stay open on ``equiv`` and cannot pass the release bars.
+
+.. list-table::
+   :header-rows: 1
+
+   * - configuration
+     - verdict
+     - time
+   * - ``fei``
+     - SIGNOFF PASS, 29 passed
+     - 22 min 25 s
+   * - ``fei_fast``
+     - SIGNOFF PASS, 30 passed
+     - 23 min 31 s
+   * - ``fei_compact``
+     - SIGNOFF PASS, 30 passed
+     - 21 min 24 s
+
+Each run passed one check more than the ``make signoff`` run, ``record``,
+which compares the figures with ``runs/signoff.csv`` (23 of 23 items
+passed) and was not applicable in the ``make signoff`` run. Every other check kept its verdict, and of all figures only
+the RTL simulation's run time differed.
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 1161 s
+   PASS  record       23 of 23 items passed, 0 s
+   SIGNOFF PASS fei: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS fei_fast: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS fei_compact: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
 Kit DRC at other draws
 ----------------------
 
@@ -286,9 +325,8 @@ What failed or went unchecked
   so it would never have started. It was stopped, and the queues were
   restarted with lock folders so that two could share the list. No draw was
   lost or run twice.
-* ``--release`` was not run for any configuration in this release. Releases
-  1.0, 1.2 and 1.4 give their SIGNOFF PASS from the clean-checkout run, and
-  release 1.5 keeps its ``--release`` pass on the same GDS.
+* ``--release`` was run after the tag, on releases 1.0, 1.2 and 1.4 (section
+  Release bars), and not on release 1.5, which keeps its pass on the same GDS.
 * Each seed draws its own windows, and the windows that the draws share were not
   counted, so the share of each die that the six draws checked together is
   not known. No draw checks the whole die.
