@@ -26,3 +26,6 @@ EQUIV = EQUIV_LIBS="$(EQUIV_LIBS)" THREADS=$(THREADS) tools/equiv.sh
 # open tools: GDS merge and layout pictures
 KLAYOUT = klayout
 VIEWER = openroad -no_init -no_splash -exit
+
+# memory budgets: the timer and extractor that sign-off's timing uses, one thread a session
+TIMER = openroad -no_init -no_splash -exit -threads 1
