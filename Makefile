@@ -87,6 +87,7 @@ include fast_eco/fast_eco.mk
 include compact/compact.mk
 include r16/r16.mk
 include tests/unit/unit.mk
+include flow/memory_budgets.mk
 
 final: $(STAGE_DIR)/6_final.checked
 
@@ -315,7 +316,7 @@ signoff:
 	  $(BUILD)/sim_fast $(VIEWS_DIR) $(BUILD)/views_1.0 $(BUILD)/views_fast $(EQUIV_DIR) $(BUILD)/equiv_fast \
 	  $(BUILD)/fast_eco $(BUILD)/sim_fast_eco $(BUILD)/views_fast_eco $(BUILD)/equiv_fast_eco \
 	  $(BUILD)/compact $(BUILD)/sim_compact $(BUILD)/views_compact $(BUILD)/equiv_compact \
-	  $(BUILD)/r16 $(BUILD)/sim_r16 $(BUILD)/views_r16 $(BUILD)/equiv_r16
+	  $(BUILD)/r16 $(BUILD)/sim_r16 $(BUILD)/views_r16 $(BUILD)/equiv_r16 $(BUILD)/memory_budgets
 	$(MAKE) final
 	$(MAKE) eco_layout
 	$(MAKE) fast_layout
@@ -336,6 +337,7 @@ signoff:
 	$(MAKE) compact_checks || status=1; \
 	signoff run signoff/fei_r16.toml $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) r16_checks || status=1; \
+	$(MAKE) memory_budgets || status=1; \
 	echo "make signoff: $$([ $$status -eq 0 ] && echo every part passed || echo a part failed)"; \
 	exit $$status
 
