@@ -35,7 +35,7 @@ def release_rows(folder):
             budgets = []
             for key in ("budget_5pct_ps", "budget_10pct_ps"):
                 value = float(entry[key])
-                budgets.append("none" if lower and value <= 0 else f"{value:.1f}")
+                budgets.append("none" if lower and value <= 0 else f"{value:.2f}")
             rows.append([f"``{entry['cell']}``", f"``{entry['port']}``", ARCS[entry["arc"]], entry["corner"],
                          f"{float(entry['view_ps']):.0f}", *budgets,
                          f"``{entry['start']}`` to ``{entry['end']}`` ({entry['mode']})", entry["slews"],
