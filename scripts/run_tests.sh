@@ -152,6 +152,10 @@ refused unit_events_case 'EVENTS FAIL' "$make" unit_events_mutant UNIT_REGS=buil
 
 # full-size flow as far as it goes
 stage release
+step kit_spread python3 scripts/kit_spread.py --points tests/cases/kit_spread_points.tsv --out "$log_dir/kit_spread.tsv"
+refused kit_spread_case '^FAIL cell SDFHx9_ASAP7_75t_R is not in' python3 scripts/kit_spread.py \
+  --points tests/cases/kit_spread_bad.tsv --out "$log_dir/kit_spread_bad.tsv"
+refused memory_budgets_case 'FAIL view fakeram7_128x64: .*no setup arc' "$make" memory_budgets_case
 stage synth
 step reset_sim "$make" sim_reset SIM_NETLIST=build/fei/1_synth.v
 stage floorplan
@@ -179,6 +183,10 @@ if [ -f build/fei/6_final.v ] && [ -z "$stopped" ]; then
   refused release_pins_case "^FAIL .*lacks 'pin ahb_haddr\[0\]" python3 scripts/pin_list.py build/fei/6_final.def \
     --check "$log_dir/pins_moved.txt"
   refused clock_report_case '^FAIL port registers' "$make" clock_report CHECK_TAMPER=tests/cases/clock_late_port.tcl
+fi
+# memory timing budgets on release 1.0's final layout, beside the later stages
+if [ -f build/fei/6_final.def ] && [ -z "$stopped" ]; then
+  background memory_budgets "$make" memory_budgets_ci MEMORY_BUDGET_JOBS=3
 fi
 step equiv "$make" equiv
 
@@ -283,7 +291,7 @@ if [ -f build/r16/6_final.def ] && [ -z "$stopped" ]; then
     R16_SPARES_DEF=build/fast/6_final.def R16_SPARES_SETTINGS=flow/fast/settings.tcl
 fi
 
-for name in signoff_bench eco_bench fast_bench fast_eco_bench compact_bench r16_bench early fast_early fast_eco_early compact_early r16_early r16_equiv; do
+for name in signoff_bench eco_bench fast_bench fast_eco_bench compact_bench r16_bench early fast_early fast_eco_early compact_early r16_early r16_equiv memory_budgets; do
   if [ -n "${background_pids[$name]:-}" ]; then collect $name; else report FAIL "$name" "not started"; fi
 done
 

@@ -1,0 +1,74 @@
+# written by make memory_budgets (scripts/memory_budgets.py --record) from sign-off's report.json
+release,mode,corner,check,slack_ns
+fei,func,FF,hold,0.010784
+fei,func,FF,setup,0.201861
+fei,func,SS,hold,0.029098
+fei,func,SS,setup,0.041388
+fei,func,TT,hold,0.017428
+fei,func,TT,setup,0.151587
+fei,shift,FF,hold,0.010784
+fei,shift,FF,setup,4.882493
+fei,shift,SS,hold,0.029098
+fei,shift,SS,setup,4.856229
+fei,shift,TT,hold,0.017428
+fei,shift,TT,setup,4.871581
+fei_compact,func,FF,hold,0.010383
+fei_compact,func,FF,setup,0.227885
+fei_compact,func,SS,hold,0.029880
+fei_compact,func,SS,setup,0.023487
+fei_compact,func,TT,hold,0.018044
+fei_compact,func,TT,setup,0.183599
+fei_compact,shift,FF,hold,0.010383
+fei_compact,shift,FF,setup,4.862201
+fei_compact,shift,SS,hold,0.029880
+fei_compact,shift,SS,setup,4.813995
+fei_compact,shift,TT,hold,0.018044
+fei_compact,shift,TT,setup,4.843904
+fei_eco,func,FF,hold,0.010197
+fei_eco,func,FF,setup,0.201938
+fei_eco,func,SS,hold,0.021436
+fei_eco,func,SS,setup,0.041384
+fei_eco,func,TT,hold,0.015097
+fei_eco,func,TT,setup,0.151375
+fei_eco,shift,FF,hold,0.010197
+fei_eco,shift,FF,setup,4.882493
+fei_eco,shift,SS,hold,0.021436
+fei_eco,shift,SS,setup,4.856229
+fei_eco,shift,TT,hold,0.015097
+fei_eco,shift,TT,setup,4.871581
+fei_fast,func,FF,hold,0.010921
+fei_fast,func,FF,setup,0.179383
+fei_fast,func,SS,hold,0.027998
+fei_fast,func,SS,setup,0.038214
+fei_fast,func,TT,hold,0.017165
+fei_fast,func,TT,setup,0.132778
+fei_fast,shift,FF,hold,0.010921
+fei_fast,shift,FF,setup,4.880467
+fei_fast,shift,SS,hold,0.027998
+fei_fast,shift,SS,setup,4.848693
+fei_fast,shift,TT,hold,0.017165
+fei_fast,shift,TT,setup,4.867956
+fei_fast_eco,func,FF,hold,0.010921
+fei_fast_eco,func,FF,setup,0.180046
+fei_fast_eco,func,SS,hold,0.027996
+fei_fast_eco,func,SS,setup,0.038309
+fei_fast_eco,func,TT,hold,0.017165
+fei_fast_eco,func,TT,setup,0.132303
+fei_fast_eco,shift,FF,hold,0.010921
+fei_fast_eco,shift,FF,setup,4.880467
+fei_fast_eco,shift,SS,hold,0.027996
+fei_fast_eco,shift,SS,setup,4.848693
+fei_fast_eco,shift,TT,hold,0.017165
+fei_fast_eco,shift,TT,setup,4.867956
+fei_r16,func,FF,hold,0.010455
+fei_r16,func,FF,setup,0.224441
+fei_r16,func,SS,hold,0.028275
+fei_r16,func,SS,setup,0.036049
+fei_r16,func,TT,hold,0.017120
+fei_r16,func,TT,setup,0.178448
+fei_r16,shift,FF,hold,0.010455
+fei_r16,shift,FF,setup,4.873706
+fei_r16,shift,SS,hold,0.028275
+fei_r16,shift,SS,setup,4.831378
+fei_r16,shift,TT,hold,0.017120
+fei_r16,shift,TT,setup,4.857884
