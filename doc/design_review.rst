@@ -1083,3 +1083,84 @@ full layout's sign-off run.
        3178c20 (sign-off's ``drc`` and ``lvs`` pass on all six GDS with
        the memories taken as black boxes); ``--only drc`` at seeds 2 to 6 on
        all six GDS, every draw passing (run record Release 1.6)
+
+Review of the release 1.7 memory budgets
+----------------------------------------
+
+Release 1.7 changes no design file. Its item is 101. The method of the
+memory timing budgets (Aricant-FEI integration, Memory timing budgets) was
+read against the constraints, the memory views and sign-off's timing by a
+reviewer who had not written it, before the budget runs, and its findings are
+item 102.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 9 31 26
+
+   * - item
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 101
+     - Release 1.7. Every release was signed off with the memories' typical
+       views (clock to output 218 ps, setup and hold 50 ps, flat), with a
+       10% derate on their delays and checks. The chip will time the
+       memories with characterized views at SS and FF, and nothing stated
+       how far those arcs may move before a release fails timing, or whether
+       the kit's own corner spread moves them that far.
+     - medium
+     - ``make memory_budgets`` times each release's final DEF with
+       sign-off's constraints, corners and parasitics, states every memory
+       arc's budget at 5% and 10%, shows each by two runs, and times each
+       release at both ends of the kit's SS/TT and FF/TT delay ratios. No
+       design, layout, stream or view file changes.
+     - run mb1 (run record Release 1.7), ``make memory_budgets_ci`` and
+       ``make memory_budgets_case`` in CI
+   * - 102
+     - Review of the method, nine findings:
+
+       a. A class that pooled both memory types and both ports of the
+          two-port memory took one slack for arcs that different derates
+          move (release 1.0, read data hold at SS: a pooled bound of
+          49.1 ps for the two-port memory against its own 11.2 ps).
+       b. The text expected no read data path in ``shift`` mode. The kit's
+          scan flops keep an unconditioned data check, so sign-off times 256
+          to 559 such endpoints in that mode, while the enables ``ce_in``,
+          ``ren_in`` and ``wen_in``, which the wrappers gate with
+          ``scan_en``, have none.
+       c. Comparing only the endpoints whose saved worst path touches a
+          memory would compare no two-port read data at SS setup, because
+          303 of its 320 endpoints have a worse path from elsewhere.
+       d. A lower bound at or below zero would be shown by a negative derate,
+          which the timer accepts (a clock to output of -21.8 ps in a small
+          test).
+       e. A path from one memory to another moves with two arcs, so no
+          single budget holds for it.
+       f. The paths from ``scan_en`` to the enables are timed in neither mode.
+       g. Releases 1.2 and 1.3 read ``constraints/fast/func.sdc``, not the
+          release 1.0 file.
+       h. The spread section scaled the memory's checks by a delay ratio
+          while saying that checks are not taken as ratios, and the read
+          data paths alone hold no register stage for a ratio.
+       i. A derate on the memory cell replaces the constraints' 10% rather
+          than adding to it, ``unset_timing_derate`` would clear the cells'
+          5% too, and the two-port memory's ports share one check derate.
+     - medium
+     - a. One class per memory type, port and arc. b. The stage expects
+       paths at every pin group that is neither constant nor unloaded in the
+       mode, and fails either way. c. The worst slack at every endpoint that a
+       class reaches is compared, from any startpoint. d. A bound at or below
+       zero is given as none and shown by one run at zero, and the stage
+       refuses a derate below zero. e. That class must be empty, and is.
+       f. The method states that those paths are unchecked. g. Each release's
+       DEF and SDC are taken from its sign-off configuration. h. The scaling
+       of the checks is stated as the method's own choice, and the ratios are
+       read over every class's worst paths, clock paths included. i. The
+       derates are given as :math:`k X / V`, none is unset, and each
+       two-port memory's ports are moved in runs of their own.
+     - run mb1 (run record Release 1.7): the per-port budgets and their
+       pairs, the ``shift`` pin groups, the endpoint comparison, the empty
+       third class and the fast grade's base run equal to sign-off's. No
+       lower bound fell at or below zero, so the run at zero (d) was needed
+       in no release.

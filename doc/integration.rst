@@ -983,6 +983,166 @@ of their release commits. ``make compare_gds`` shows where two streams
 differ and checks that the memory cells are placed and empty. It runs on the
 GDS of every view set.
 
+Memory timing budgets
+---------------------
+
+Every release was signed off with the memories' typical views. Each view has
+one flat value per arc at TT, 0.7 V and 25 C (``fakeram7_128x64`` and
+``fakeregfile_64x64``: clock to output 218 ps, setup and hold 50 ps), and the
+constraints give the two cells a 10% derate on their delays and their checks,
+twice the cells' 5%. The chip will be timed with the memory release's
+characterized views at SS and FF. ``make memory_budgets`` states, for every
+release, how far each memory arc may move before the release fails timing, and
+whether the kit's own corner spread moves it that far. The tables at the end
+of this section are written by that stage.
+
+Method
+~~~~~~
+
+The stage times each release's final DEF in OpenROAD sessions of its own, one
+for each mode and corner, with the DEF, memory views and SDC files that the
+release's sign-off configuration names (``constraints/fast/func.sdc`` for
+releases 1.2 and 1.3). Parasitics are extracted once with the kit's RC rules
+and via resistances and read at every corner, as sign-off does. The SDC is
+read from the project's root with the clock tree taken as built, and the
+clocks are propagated. The kit's clock gates carry a ``when`` condition on
+their clock arc, which would drop the clock behind a gate that case analysis
+holds closed, so the stage reads copies of the kit's sequential Liberty
+without that condition, as sign-off's timing does.
+
+A class is one arc of one port of one memory type. The port is named by its
+clock pin (``clk`` of ``fakeram7_128x64``, ``rclk`` and ``wclk`` of
+``fakeregfile_64x64``), and each pin belongs to the port of its arcs'
+``related_pin`` in the view.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 44 38
+
+   * - class
+     - paths
+     - checks
+   * - read data
+     - from a memory's clock, through its data output, to a register
+     - setup at SS, hold at FF and SS
+   * - memory inputs
+     - from a register or port to a memory's address, write data or enable
+     - setup at SS, hold at FF and SS, against the memory's own setup and hold
+   * - memory to memory or port
+     - from a memory's clock to another memory's input or to an output port
+     - none exist, and any such path fails the stage
+
+Each pin group of a memory port (``addr_in``, ``we_in`` and so on) is expected
+to have paths in a mode unless all its pins are held constant there or drive
+nothing. The check is made by group, not pin by pin. In ``shift`` mode the enables ``ce_in``,
+``ren_in`` and ``wen_in`` are held low, since the wrappers gate them with
+``scan_en``. The read data paths stay timed in both modes, because the kit's
+scan flops keep their unconditioned data checks. ``wmask_in`` is tied high,
+and 68 of the 1,280 ``rdata_out`` pins drive nothing. A pin group with paths
+where none are expected, or none where some are, fails the stage, as does a
+path through a memory pin that fits no class or a line that can't be parsed.
+The paths from ``scan_en`` to the enables are timed in neither mode, because
+each mode holds ``scan_en`` constant.
+
+The base run keeps the views and the constraints as they are. Its worst setup
+and hold slack of the whole block in each mode and corner must equal
+sign-off's within 1 ps, and so must the worst slack at every endpoint that a
+class reaches, whatever its worst path starts from.
+
+Budgets
+~~~~~~~
+
+The views' tables are flat, and a memory arc's output slew does not depend on
+its delay, so an arc adds the same amount to every path of its class. The
+worst path of the class stays the worst while the arc moves, and its slack
+moves one for one with the arc's derated value. With the base slack :math:`S`
+of a class and the view's value :math:`V`:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - budget
+     - characterized view, 5%
+     - typical-only view, 10%
+   * - largest clock to output (read data setup)
+     - :math:`(S + 1.10 V) / 1.05`
+     - :math:`(S + 1.10 V) / 1.10`
+   * - smallest clock to output (read data hold)
+     - :math:`(0.90 V - S) / 0.95`
+     - :math:`(0.90 V - S) / 0.90`
+   * - largest setup time (memory inputs setup)
+     - :math:`S + 1.10 V`
+     - :math:`(S + 1.10 V) / 1.10`
+   * - largest hold time (memory inputs hold)
+     - :math:`S + 1.10 V`
+     - :math:`(S + 1.10 V) / 1.10`
+
+A characterized view is timed as the kit's cells are, with a 5% late and early
+derate on its delays and none on its checks, which the constraints derate for
+no cell. A typical-only view keeps the constraints' 10% on delays and checks.
+Setup budgets are taken at SS and hold budgets at FF and at SS, each from the
+worse of the two modes. The clock to output has an upper bound from read data
+setup and a lower bound from read data hold at each corner. A lower bound at
+or below zero is given as none.
+
+Every budget is shown by two runs. With the arc at the budget, the class's
+worst slack is at least 0 and under 1 ps, and with the arc 5 ps past it the
+slack is negative. A lower bound of none is shown by one run with the clock to
+output at zero. The runs move the arc by ``set_timing_derate`` on the memory's
+library cell after the constraints, which replaces the constraints' derate on
+that cell. For an arc value :math:`X` the derate is :math:`k X / V`, where
+:math:`k` is the scheme's factor (1.05 or 1.10 late, 0.95 or 0.90 early on
+delays, 1.00 or 1.10 on checks). The late delay derate reaches only read data
+setup, the early one only read data hold, the late check derate only setup
+checks and the early one only hold checks. The two ports of
+``fakeregfile_64x64`` share the cell's check derate, so their inputs are moved
+in two runs. No derate below zero is set, and no derate is unset.
+
+The kit's corner spread
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``scripts/kit_spread.py`` reads the kit's Liberty at SS (0.63 V, 100 C), TT
+(0.7 V, 25 C) and FF (0.77 V, 0 C). It takes the registers' clock to output
+and the buffers' delays on the worst paths of every class of the release at
+TT, clock paths included, at the table points that bracket those stages'
+slews and loads, and gives the least and greatest ratio of SS and of FF to TT.
+The kit's setup and hold checks are not taken as ratios, since its hold checks
+cross zero between corners.
+
+Each release is then timed at both ends of that spread with the memory arcs as
+a characterized view would have them (5% on delays, no check derate). At SS,
+the clock to output and the setup and hold times are the view's values times
+the SS ratio. Scaling the memory's checks with the kit's delays is a choice of
+this method, not something the kit's own checks show. At FF, the clock to
+output is the view's value times the FF ratio, and the setup and hold times
+keep the view's values. Each end is run at the least and at the greatest
+ratio, and a class's slack there is the worse of the two runs and the two
+modes. A class's zero-slack ratio is its 5% budget over the view's value. A
+class that fails at either end is a risk of that release.
+
+Budgets by release
+~~~~~~~~~~~~~~~~~~
+
+Each table gives, for one release, every arc of every memory port with the
+view's value, the budget at 5% and at 10%, the binding path and its slews at
+the memory, and the worst slack of that arc's class at the SS and FF ends of
+the kit's spread. A lower bound of none means that no clock to output fails
+hold. The figures are from ``make memory_budgets`` on the release 1.6 closing
+build (run record Release 1.7, run mb1), and every figure rests on the
+typical-only views, so the budgets are estimates of the view a chip will
+read, not of the memory itself.
+
+No class of any release fails at either end of the kit's spread, so no
+release is at risk there. The least slack at the spread is 18.22 ps (the
+two-port write hold at FF of releases 1.0 and 1.1). The binding setup paths
+of the two-port enables reach ``wen_in`` with up to 324 ps at SS and
+``ren_in`` with 253 ps, beyond the views' last slew index and their 227 ps
+``default_max_transition``, so a characterized view is read there by
+extrapolation, and its own transition limit may flag those pins.
+
+.. include:: memory_budgets.inc
+
 Hand-off views
 --------------
 

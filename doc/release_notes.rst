@@ -1,6 +1,73 @@
 Release notes
 =============
 
+Release 1.7
+-----------
+
+Release 1.7 states, for each of releases 1.0 to 1.5, the timing that the
+release needs of its memories. Every release was signed off with the
+memories' typical views, which the constraints derate by 10%, and the chip
+will read the memory release's characterized views at SS and FF.
+``make memory_budgets`` times each release's final DEF with sign-off's
+constraints, corners and parasitics and gives, for every memory type, port
+and arc, the largest clock to output, setup time and hold time at SS and the
+smallest clock to output and largest hold time at FF at which the release
+keeps zero slack or more. Each budget is given for a characterized view timed
+with the cells' 5% derate and for a typical-only view at 10%, with the slews
+at which it holds, and each is shown by one run at the budget and one 5 ps
+past it. Each release is then timed at both ends of the kit's own corner
+spread (SS/TT 1.23 to 1.56, FF/TT 0.69 to 0.83 on these paths) with the
+memory arcs scaled by it. The tables are in Aricant-FEI integration, Memory
+timing budgets, and the runs in the run record Release 1.7.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - files
+     - release 1.7
+   * - added
+     - ``make memory_budgets`` (``flow/memory_budgets.mk``,
+       ``scripts/memory_budgets.py``, ``scripts/memory_paths.tcl``,
+       ``scripts/memory_extract.tcl``, ``scripts/kit_spread.py``,
+       ``scripts/memory_budget_tables.py``), which ``make signoff`` runs after
+       the sign-off runs, its part in the test run, the recorded slack by
+       mode and corner (``runs/memory_budgets/signoff_slack.csv``) and the
+       budget tables (``doc/memory_budgets.inc``)
+   * - unchanged
+     - every netlist, DEF, database, SPEF, GDS, LEF, Liberty and SDC of the
+       six layouts and their views, every verdict and every recorded figure
+
+The stage read the release 1.6 closing build in place. Its base run equals
+sign-off's worst setup and hold slack in every mode and corner of every
+release within 0.0005 ps, and sign-off's saved slack at 28,668 endpoints a
+release within 0.001 ps. Every one of the 180 budgets (15 arcs and corners
+at 5% and at 10% in six releases) is shown by its runs. No class of
+any release fails at either end of the kit's spread, so no release is at
+risk there. The smallest slack at the spread is 18.22 ps, the two-port write
+hold at FF of releases 1.0 and 1.1, and the tightest budget against the
+spread is the two-port read data setup of releases 1.2 and 1.3, which holds
+up to 2.04 times the view's clock to output against an SS ratio of 1.52.
+
+The binding setup paths of the two-port memory's enables reach ``wen_in``
+with up to 324 ps at SS (releases 1.0 and 1.1), beyond the views' last slew
+index and their 227 ps ``default_max_transition``. A characterized view
+would be read there by extrapolation, and its own transition limit may flag
+the pin. No design change is made in this release. A later release can
+buffer the enable nets of the replay field.
+
+Release 1.5's four patches (``r16/design.patch``, ``model.patch``,
+``rtl.patch`` and ``tb.patch``) are now locked beside the other releases'
+patches, and ``signoff lock`` passes on the project as it stands (42 locked
+files).
+
+Release 1.7 is tagged v1.7. Still open: the ``equiv``
+``tool:`` rows of releases 1.1 and 1.3, the ``EVENTS`` mutant in sign-off's
+own test, the typical-only memory views, the cell name ``fei`` in every
+release's views, the locked bench's seed fragility on release 1.4's sources,
+the memory enables' slew above the views' range, and the paths from
+``scan_en`` to the memory enables, which neither mode times.
+
 Release 1.6
 -----------
 
