@@ -1034,9 +1034,9 @@ clock pin (``clk`` of ``fakeram7_128x64``, ``rclk`` and ``wclk`` of
 
 Each pin group of a memory port (``addr_in``, ``we_in`` and so on) is expected
 to have paths in a mode unless all its pins are held constant there or drive
-nothing. The check is made by group, not pin by pin. In ``shift`` mode the enables ``ce_in``,
-``ren_in`` and ``wen_in`` are held low, since the wrappers gate them with
-``scan_en``. The read data paths stay timed in both modes, because the kit's
+nothing. The check is made by group, not pin by pin. In ``shift`` mode the
+enables ``ce_in``, ``ren_in`` and ``wen_in`` are held low, since the wrappers
+gate them with ``scan_en``. The read data paths stay timed in both modes, because the kit's
 scan flops keep their unconditioned data checks. ``wmask_in`` is tied high,
 and 68 of the 1,280 ``rdata_out`` pins drive nothing. A pin group with paths
 where none are expected, or none where some are, fails the stage, as does a

@@ -1,6 +1,29 @@
 CI on a clean checkout
 ======================
 
+Release 1.7
+-----------
+
+The test run of CI (``.ci/run``) was made on a clean clone of commit f21fbc2
+(the build inputs and test run of release 1.7, tag v1.7 at 3ac0f64, whose
+later changes are documents) with an empty ``HOME`` and an empty build folder,
+8 threads for the layout stages, alone on the machine. It took 28 min 42 s of
+wall time (1,722 s) and ended with ``104 passed, 0 failed, 0 open``, within
+the aim of 30 minutes. It began with 86.6 GB free for ``build/`` and ended
+with 77.8 GB.
+
+The four new steps are the kit spread script on its points file (under 1 s)
+and on a file that names a missing cell, the memory budget stage on a copy of
+the views whose ``we_in`` has no setup arc, which it refuses before any
+timing session, and ``make memory_budgets_ci`` on release 1.0's final layout
+with three one-thread sessions at a time. That step started after release
+1.0's final stage and ran 520 s beside the later layout stages: extraction,
+the base run in both modes at SS, TT and FF against
+``runs/memory_budgets/signoff_slack.csv``, and the pair of both memories'
+largest clock to output at 5%. The layout stages took about what they took in
+release 1.6's run (release 1.4 239 s against 250, release 1.5 262 s against
+274).
+
 Release 1.6
 -----------
 

@@ -179,9 +179,13 @@ item names no memory pin. The item is listed in the README's open items.
 Test run
 --------
 
-``make memory_budgets_ci`` on the same build, with three sessions at a time
-and the machine otherwise loaded by run mb1, passed in 9 min 24 s: the base
-run against ``runs/memory_budgets/signoff_slack.csv`` and the pair of both
+On a clean checkout of f21fbc2 the whole test run passed 104 of 104 in
+28 min 42 s, with ``make memory_budgets_ci`` taking 520 s beside the layout
+stages (run record CI on a clean checkout).
+
+Before that, ``make memory_budgets_ci`` on the closing build, with three
+sessions at a time and the machine otherwise loaded by run mb1, passed in
+9 min 24 s: the base run against ``runs/memory_budgets/signoff_slack.csv`` and the pair of both
 memories' largest clock to output at 5% (484.82 and 607.83 ps, slack 0.00 ps
 at the budget and -5.25 ps past it). ``make memory_budgets_case`` refused its
 view copy:
