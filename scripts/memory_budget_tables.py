@@ -17,9 +17,9 @@ def cell(text):
 
 
 def table(rows):
-    lines = [".. list-table::", "   :header-rows: 1", "   :widths: 13 6 13 6 6 8 8 22 12 7 7", ""]
-    header = ["memory", "port", "arc", "corner", "view (ps)", "5% (ps)", "10% (ps)", "binding path", "slews",
-              "SS end (ps)", "FF end (ps)"]
+    lines = [".. list-table::", "   :header-rows: 1", "   :widths: 12 6 12 6 6 8 8 6 20 10 7 7", ""]
+    header = ["memory", "port", "arc", "corner", "view (ps)", "5% (ps)", "10% (ps)", "ratio at 5%", "binding path",
+              "slews", "SS end (ps)", "FF end (ps)"]
     for row in [header] + rows:
         lines.append(f"   * - {row[0]}")
         lines += [cell(value) for value in row[1:]]
@@ -30,14 +30,15 @@ def release_rows(folder):
     path = os.path.join(folder, "summary.tsv")
     rows = []
     with open(path) as summary:
-        for entry in csv.DictReader(summary, delimiter="\t"):
+        for entry in csv.DictReader((line for line in summary if not line.startswith("#")), delimiter="\t"):
             lower = entry["arc"] == "c2q_min"
             budgets = []
             for key in ("budget_5pct_ps", "budget_10pct_ps"):
                 value = float(entry[key])
                 budgets.append("none" if lower and value <= 0 else f"{value:.2f}")
+            ratio = float(entry["budget_5pct_ps"]) / float(entry["view_ps"])
             rows.append([f"``{entry['cell']}``", f"``{entry['port']}``", ARCS[entry["arc"]], entry["corner"],
-                         f"{float(entry['view_ps']):.0f}", *budgets,
+                         f"{float(entry['view_ps']):.0f}", *budgets, "" if lower and ratio <= 0 else f"{ratio:.3f}",
                          f"``{entry['start']}`` to ``{entry['end']}`` ({entry['mode']})", entry["slews"],
                          entry["spread_SS_ps"], entry["spread_FF_ps"]])
     if not rows:
@@ -56,7 +57,7 @@ def ratios(folder):
 def risks(folder):
     found = []
     with open(os.path.join(folder, "spread_classes.tsv")) as spread:
-        for entry in csv.DictReader(spread, delimiter="\t"):
+        for entry in csv.DictReader((line for line in spread if not line.startswith("#")), delimiter="\t"):
             if entry["risk"]:
                 found.append(f"``{entry['cell']}`` ``{entry['port']}`` {entry['class']} {entry['check']} at the {entry['corner']} "
                              f"end, {entry['slack_ps']} ps (``{entry['start']}`` to ``{entry['end']}``, {entry['mode']})")

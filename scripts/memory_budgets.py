@@ -26,6 +26,8 @@ TYPICAL = {"delay_early": 0.90, "delay_late": 1.10, "check": 1.10}
 CHARACTERIZED = {"delay_early": 0.95, "delay_late": 1.05, "check": 1.00}
 SCHEMES = {"5%": CHARACTERIZED, "10%": TYPICAL}
 
+HEADER = "# written by make memory_budgets (scripts/memory_budgets.py)\n"
+
 failures = []
 
 
@@ -368,15 +370,42 @@ def check_endpoints(results, arguments):
             fail(f"{mode} {corner}: no endpoint compared")
 
 
-def base_table(classes, out):
+def path_clocks(path, kind):
+    """Clock arrival at the start's and the end's clock pin, and the slews at the memory."""
+    check = path_report(path)[0]
+    launch = check["source_clock_path"][-1]["arrival"] - check["source_clock_path"][0]["arrival"]
+    capture = check["target_clock_path"][-1]["arrival"] - check["target_clock_path"][0]["arrival"]
+    if kind == "input":
+        slews = (f"data {check['source_path'][-1]['slew'] * 1e12:.1f} ps, "
+                 f"clock {check['target_clock_path'][-1]['slew'] * 1e12:.1f} ps")
+    else:
+        slews = (f"clock {check['source_clock_path'][-1]['slew'] * 1e12:.1f} ps, "
+                 f"output {check['source_path'][0]['slew'] * 1e12:.1f} ps")
+    return launch * 1e12, capture * 1e12, slews
+
+
+def base_table(results, classes, out):
+    details = {}
+    for (mode, corner), rows in results.items():
+        for row in rows:
+            if row[0] == "detail" and row[1] == "base":
+                details[(mode, corner) + tuple(row[2:6])] = row[6]
     with open(os.path.join(out, "classes.tsv"), "w") as table:
-        table.write("mode\tcorner\tcell\tport\tclass\tcheck\tpaths\tslack_ps\tstart\tend\n")
+        table.write(HEADER)
+        table.write("mode\tcorner\tcell\tport\tclass\tcheck\tpaths\tslack_ps\tstart\tend\t"
+                    "launch_clock_ps\tcapture_clock_ps\tslews\n")
         for (run, mode, corner, cell, port, kind, delay), row in sorted(classes.items()):
             if run != "base":
                 continue
             check = "setup" if delay == "max" else "hold"
-            slack = "" if row["slack"] is None else f"{row['slack']:.2f}"
-            table.write(f"{mode}\t{corner}\t{cell}\t{port}\t{kind}\t{check}\t{row['count']}\t{slack}\t{row['start']}\t{row['end']}\n")
+            if row["slack"] is None:
+                table.write(f"{mode}\t{corner}\t{cell}\t{port}\t{kind}\t{check}\t0\t\t\t\t\t\t\n")
+                continue
+            launch, capture, slews = path_clocks(details[(mode, corner, cell, port, kind, delay)], kind)
+            table.write(f"{mode}\t{corner}\t{cell}\t{port}\t{kind}\t{check}\t{row['count']}\t{row['slack']:.2f}\t"
+                        f"{row['start']}\t{row['end']}\t{launch:.1f}\t{capture:.1f}\t{slews}\n")
+            note(f"class {mode} {corner} {cell} {port} {kind} {check}: {row['count']} paths, worst {row['slack']:.2f} ps, "
+                 f"{row['start']} to {row['end']}, clock {launch:.1f} ps at the start and {capture:.1f} ps at the end, {slews}")
 
 
 # budgets
@@ -433,6 +462,7 @@ def derive_budgets(classes, views):
 
 def budget_table(budgets, out):
     with open(os.path.join(out, "budgets.tsv"), "w") as table:
+        table.write(HEADER)
         table.write("cell\tport\tarc\tcorner\tview_ps\tbase_slack_ps\tbudget_5pct_ps\tbudget_10pct_ps\tmode\tstart\tend\n")
         for entry in budgets:
             table.write("\t".join([entry["cell"], entry["port"], entry["arc"], entry["corner"], f"{entry['view']:.1f}",
@@ -594,6 +624,7 @@ def kit_spread(arguments, points, out):
 def spread_table(results, budgets, views, ratios, out):
     classes = parse_classes(results)
     with open(os.path.join(out, "spread_classes.tsv"), "w") as table:
+        table.write(HEADER)
         table.write("cell\tport\tclass\tcheck\tcorner\tslack_ps\tmode\trun\tstart\tend\tzero_slack_ratio\trisk\n")
         for cell, (pins, arcs) in views.items():
             for port in sorted({port for direction, port in pins.values() if direction != "clock"}):
@@ -653,6 +684,7 @@ def summary_table(budgets, classes, out):
             key = (cell, port, kind, delay, corner)
             ends[key] = min(ends.get(key, row["slack"]), row["slack"])
     with open(os.path.join(out, "summary.tsv"), "w") as table:
+        table.write(HEADER)
         table.write("cell\tport\tarc\tcorner\tview_ps\tbudget_5pct_ps\tbudget_10pct_ps\tmode\tstart\tend\tslews\t"
                     "runs_5pct\truns_10pct\tspread_SS_ps\tspread_FF_ps\n")
         for entry in budgets:
@@ -784,7 +816,7 @@ def main():
     check_whole(base, arguments, modes)
     if arguments.scope == "full":
         check_endpoints(base, arguments)
-    base_table(classes, out)
+    base_table(base, classes, out)
 
     # budgets from the base run
     budgets = derive_budgets(classes, views)
