@@ -1115,7 +1115,7 @@ item 102.
        arc's budget at 5% and 10%, shows each by two runs, and times each
        release at both ends of the kit's SS/TT and FF/TT delay ratios. No
        design, layout, stream or view file changes.
-     - run mb1 (run record Release 1.7), ``make memory_budgets_ci`` and
+     - runs mb1 and mb2 (run record Release 1.7), ``make memory_budgets_ci`` and
        ``make memory_budgets_case`` in CI
    * - 102
      - Review of the method, nine findings:
@@ -1159,7 +1159,7 @@ item 102.
        read over every class's worst paths, clock paths included. i. The
        derates are given as :math:`k X / V`, none is unset, and each
        two-port memory's ports are moved in runs of their own.
-     - run mb1 (run record Release 1.7): the per-port budgets and their
+     - runs mb1 and mb2 (run record Release 1.7): the per-port budgets and their
        pairs, the ``shift`` pin groups, the endpoint comparison, the empty
        third class and the fast grade's base run equal to sign-off's. No
        lower bound fell at or below zero, so the run at zero (d) was needed

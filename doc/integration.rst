@@ -1125,11 +1125,12 @@ Budgets by release
 ~~~~~~~~~~~~~~~~~~
 
 Each table gives, for one release, every arc of every memory port with the
-view's value, the budget at 5% and at 10%, the binding path and its slews at
-the memory, and the worst slack of that arc's class at the SS and FF ends of
-the kit's spread. A lower bound of none means that no clock to output fails
+view's value, the budget at 5% and at 10%, the budget at 5% over the view's
+value (the class's zero-slack ratio), the binding path and its slews at the
+memory, and the worst slack of that arc's class at the SS and FF ends of the
+kit's spread. A lower bound of none means that no clock to output fails
 hold. The figures are from ``make memory_budgets`` on the release 1.6 closing
-build (run record Release 1.7, run mb1), and every figure rests on the
+build (run record Release 1.7, run mb2), and every figure rests on the
 typical-only views, so the budgets are estimates of the view a chip will
 read, not of the memory itself.
 

@@ -5,9 +5,9 @@ Release 1.7
 -----------
 
 The test run of CI (``.ci/run``) was made on a clean clone of commit f21fbc2
-(the build inputs and test run of release 1.7, tag v1.7 at 3ac0f64, whose
-later changes are documents) with an empty ``HOME`` and an empty build folder,
-8 threads for the layout stages, alone on the machine. It took 28 min 42 s of
+(the build inputs and test run of release 1.7, before the stage's class table
+gained its clock arrivals and slews) with an empty ``HOME`` and an empty build
+folder, 8 threads for the layout stages, alone on the machine. It took 28 min 42 s of
 wall time (1,722 s) and ended with ``104 passed, 0 failed, 0 open``, within
 the aim of 30 minutes. It began with 86.6 GB free for ``build/`` and ended
 with 77.8 GB.

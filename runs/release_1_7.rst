@@ -47,12 +47,23 @@ registers behind them. Copies of the kit's sequential Liberty without that
 condition, which equal the copies that sign-off's timing reads, brought the
 mode to 29.10 ps and gave the read data paths back.
 
-Run mb1
--------
+Runs mb1 and mb2
+----------------
 
 ``make memory_budgets`` with two releases at a time and six one-thread
-sessions each took 28 min 58 s. Every release passed
-(``runs/memory_budgets/NAME.log``):
+sessions each took 28 min 58 s in run mb1, and 23 min 11 s in run mb2, which
+kept mb1's parasitics. Run mb1 used the stage of commit 04be743 except for
+two lines added while it ran, which change no figure (the header line of the
+recorded figures table, and make's ``-k``, which lets the other releases go
+on after a failure). Run mb2 repeated it on the stage of commit e693ad2,
+whose class table adds each worst path's clock arrivals and slews, and whose
+tables carry their generator's name. Apart from those class lines and a note
+that a SPEF was kept, the two runs' logs are equal line for line, and the
+tables in Aricant-FEI integration are from run mb2. Every release passed in
+both. ``runs/memory_budgets/`` holds mb2's log (``NAME.log``), class table
+(``NAME_classes.tsv``) and kit spread summary (``NAME_spread.log``, with the
+corners' operating conditions, the cells and flavours read, the number of
+table entries and the entries that give the least and greatest ratios):
 
 ::
 
@@ -63,12 +74,6 @@ sessions each took 28 min 58 s. Every release passed
    PASS memory budgets of fei_compact: 0 failures
    PASS memory budgets of fei_r16: 0 failures
 
-The run used the stage of commit 04be743 except for two lines added while it
-ran, which change no figure: the header line of the recorded figures table,
-and make's ``-k``, which would let the other releases go on after a failure.
-The tables of Aricant-FEI integration were then written from its outputs by
-the generator of commit dac6fbd, which gives the budgets to 0.01 ps.
-
 **Base run.** In each release, mode and corner, the stage's worst setup and
 hold slack of the whole block equal sign-off's figures within 0.0005 ps. At
 28,668 endpoints per release (the memory inputs and the registers that the
@@ -78,6 +83,9 @@ log:
 
 ::
 
+   class func SS fakeregfile_64x64 wclk input setup: 1420 paths, worst 120.03 ps, u_ds.s2_valid$_SDFF_PP0_/QN
+     to u_replay.slice[4].bank[3].u_sram.u_macro/wen_in, clock 323.6 ps at the start and 286.5 ps at the end,
+     data 324.4 ps, clock 28.0 ps
    whole block setup func SS: 41.39 ps, sign-off 41.39 ps, equal
    whole block hold func FF: 10.78 ps, sign-off 10.78 ps, equal
    endpoints func SS: 4822 compared with sign-off's saved timing, largest difference 0.001 ps
@@ -200,6 +208,7 @@ Nothing else moved
 The SHA-256 of the 150 netlists, DEFs, databases, SPEF, GDS, LEF, Liberty and
 SDC files of the six layouts, their views and the memory release in the
 closing build were taken before run mb1 and again after it, and are equal.
+Run mb2 read the same files.
 Every one of these files was last written by the closing build, before
 08:00 on the day of these runs. ``runs/signoff.csv`` is unchanged, and no
 sign-off run was made, so no verdict moved.
