@@ -61,9 +61,9 @@ Release 1.5's four patches (``r16/design.patch``, ``model.patch``,
 patches, and ``signoff lock`` passes on the project as it stands (42 locked
 files).
 
-Release 1.7 is tagged v1.7. Its test run passed 104 of 104 in 28 min 42 s
-on a clean checkout of f21fbc2, which has the same build inputs and test run
-apart from the stage's reports. Still open: the ``equiv`` ``tool:`` rows of releases 1.1 and 1.3, the
+Release 1.7 is commit 299c237 (tag v1.7). Later commits change only records.
+Its test run passed 104 of 104 in 29 min 12 s on a clean checkout. Still
+open: the ``equiv`` ``tool:`` rows of releases 1.1 and 1.3, the
 ``EVENTS`` mutant in sign-off's own test, the typical-only memory views, the
 cell name ``fei`` in every release's views, the locked bench's seed fragility
 on release 1.4's sources, the memory enables' slew above the views' range,

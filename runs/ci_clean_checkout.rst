@@ -4,7 +4,16 @@ CI on a clean checkout
 Release 1.7
 -----------
 
-The test run of CI (``.ci/run``) was made on a clean clone of commit f21fbc2
+The release commit, 299c237 (tag v1.7), passed the test run of CI on a clean
+clone with an empty ``HOME`` and an empty build folder, alone on the machine,
+in 29 min 12 s of wall time (1,752 s), with ``104 passed, 0 failed, 0 open``.
+Release 1.0's memory budgets took 517 s beside the layout stages, and the
+run began with 86.6 GB free and ended with 77.8 GB. That is within the aim
+of 30 minutes, with 48 s to spare, so a further step in line will need time
+found elsewhere.
+
+The first run, before the stage's class table gained its clock arrivals and
+slews, is the one below. The test run of CI (``.ci/run``) was made on a clean clone of commit f21fbc2
 (the build inputs and test run of release 1.7, before the stage's class table
 gained its clock arrivals and slews) with an empty ``HOME`` and an empty build
 folder, 8 threads for the layout stages, alone on the machine. It took 28 min 42 s of

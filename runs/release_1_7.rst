@@ -61,9 +61,11 @@ tables carry their generator's name. Apart from those class lines and a note
 that a SPEF was kept, the two runs' logs are equal line for line, and the
 tables in Aricant-FEI integration are from run mb2. Every release passed in
 both. ``runs/memory_budgets/`` holds mb2's log (``NAME.log``), class table
-(``NAME_classes.tsv``) and kit spread summary (``NAME_spread.log``, with the
+(``NAME_classes.tsv``), kit spread summary (``NAME_spread.log``, with the
 corners' operating conditions, the cells and flavours read, the number of
-table entries and the entries that give the least and greatest ratios):
+table entries and the entries that give the least and greatest ratios) and
+every table entry that ``scripts/kit_spread.py`` read (``NAME_spread.tsv``,
+written by that script in the stage):
 
 ::
 
@@ -187,9 +189,10 @@ item names no memory pin. The item is listed in the README's open items.
 Test run
 --------
 
-On a clean checkout of f21fbc2 the whole test run passed 104 of 104 in
-28 min 42 s, with ``make memory_budgets_ci`` taking 520 s beside the layout
-stages (run record CI on a clean checkout).
+On a clean checkout of the release commit, 299c237, the whole test run
+passed 104 of 104 in 29 min 12 s, with ``make memory_budgets_ci`` taking
+517 s beside the layout stages. An earlier run on f21fbc2 passed 104 of 104
+in 28 min 42 s (run record CI on a clean checkout).
 
 Before that, ``make memory_budgets_ci`` on the closing build, with three
 sessions at a time and the machine otherwise loaded by run mb1, passed in
@@ -225,8 +228,13 @@ What failed or went unchecked
 * The first pair check on release 1.0 read the write port's classes in the
   run that moved the read port's checks, and failed six budgets. The check
   now reads each port's classes in the run of its own port only.
+* ``make signoff`` was not rerun whole in this release. Its new last step,
+  ``make memory_budgets``, ran alone on the release 1.6 closing build (runs
+  mb1 and mb2), whose sign-off outputs it reads.
 * The endpoint comparison needs sign-off's saved timing, so the test run
   compares the whole block only, against the recorded figures.
+* Pin groups are checked by group, so a single pin of a free group with no
+  path would not be found.
 * The paths from ``scan_en`` to the memory enables are timed in neither mode.
 * The budgets rest on the typical-only views, and the SS and FF memory arcs
   at the kit's spread are scaled from them, so every figure here is an
