@@ -177,15 +177,19 @@ module fei_track (
   assign running_after_ack = running_after_flit & ~(taken & replay_moved & run_ends);
 
   // retry timer; an expiry never meets a taken ack, so A is unchanged there
-  logic       restart;
-  logic       timer_hits;
-  logic       expiry;
-  logic       timeout_event;
-  logic       idle_expiry;
-  logic [7:0] rollback;
+  logic        restart;
+  logic [24:0] timer_count;
+  logic        timer_hits;
+  logic        expiry;
+  logic        timeout_event;
+  logic        idle_expiry;
+  logic [7:0]  rollback;
 
   assign restart = taken | (original & (outstanding == 8'd0));
-  assign timer_hits = ((timer + 24'd1) == timeout) & (timeout != 24'd0);
+  assign timer_count = {1'b0, timer} + 25'd1;
+
+  // a count already past a newly written timeout expires at once
+  assign timer_hits = (timer_count >= {1'b0, timeout}) & (timeout != 24'd0);
   assign expiry = ~restart & timer_hits;
   assign timeout_event = expiry & ((expected_moves ? (distance != 8'd0) : (outstanding != 8'd0)) | damaged_after_flit);
   assign idle_expiry = expiry & ~timeout_event;
@@ -207,10 +211,10 @@ module fei_track (
       allowed <= (allowed | nak_taken | timeout_event) & ~idle_expiry;
       running <= running_after_ack & ~idle_expiry;
       damaged <= damaged_after_flit;
-      if (restart || expiry || timeout == 24'd0) begin
+      if (restart || expiry) begin
         timer <= 24'd0;
-      end else begin
-        timer <= timer + 24'd1;
+      end else if (!timer_count[24]) begin
+        timer <= timer_count[23:0];
       end
     end
   end
