@@ -739,11 +739,13 @@ class Tracker:
     # retry timer
 
     def run_timer(self):
-        if self.timeout == 0 or self.restarted:
+        if self.restarted:
             self.timer = 0
             return []
-        self.timer = (self.timer + 1) & 0xFFFFFF
-        if self.timer != self.timeout:
+        self.timer = min(self.timer + 1, 0xFFFFFF)
+
+        # a count already past a newly written timeout expires at once
+        if self.timeout == 0 or self.timer < self.timeout:
             return []
         self.timer = 0
         return self.expire()

@@ -330,14 +330,18 @@ def through_rule(flit, byte_index, vector, fixup):
     return lane.pass_flit(flit).flit
 
 
-def run_traffic(tracker, downstream=None, upstream=None, last=0):
+def run_traffic(tracker, downstream=None, upstream=None, last=0, timeouts=None):
     """Tracker cycles numbered as the flit's cycle on w_ds_flit or w_us_flit,
-    since both are 2 cycles ahead of the tracker. Returns (cycle, event)."""
+    since both are 2 cycles ahead of the tracker. timeouts maps the first tracker
+    cycle that uses a written TRK_TIMEOUT to its value. Returns (cycle, event)."""
     downstream = downstream or {}
     upstream = upstream or {}
+    timeouts = timeouts or {}
     first = min([0] + list(downstream) + list(upstream))
     seen = []
     for cycle in range(first, last + 1):
+        if cycle in timeouts:
+            tracker.timeout = timeouts[cycle]
         result = tracker.cycle(downstream.get(cycle), upstream.get(cycle))
         seen += [(cycle, event) for event in result.events]
     return seen
@@ -451,7 +455,7 @@ def test_timer_off_keeps_licence():
     tracker.cycle(upstream=nak(0))
     for _ in range(1000):
         tracker.cycle()
-    assert tracker.allowed and tracker.timer == 0
+    assert tracker.allowed and tracker.timer == 1000
 
 
 def test_disabled_tracker_follows_traffic():
@@ -631,6 +635,40 @@ def test_ack_across_timeout_replay_bounds():
     # at 961 the ack restarts the timer in the cycle of its expiry
     tracker, seen = ack_across_timeout(961, 981)
     assert seen == [(1021 + n - 16, (fei.EVENT_UNASKED_REPLAY, n)) for n in range(16, 21)]
+
+
+# TRK_TIMEOUT written while the timer runs, with the host as above but timing out after 1500
+
+def timeout_replay(timeout, write_cycle, written):
+    tracker = fei.Tracker(timeout=timeout)
+    downstream = {0: original(0), 1500: replayed(0)}
+    seen = run_traffic(tracker, downstream, last=1600, timeouts={write_cycle: written})
+    return tracker, seen
+
+
+def test_timeout_written_below_the_count():
+    tracker, seen = timeout_replay(1000, 500, 200)
+    assert seen == [(cycle, (fei.EVENT_TIMEOUT, 0)) for cycle in range(500, 1600, 200)]
+    assert tracker.replays == 1 and tracker.replay_next == 1 and tracker.allowed
+
+
+def test_timeout_written_from_zero():
+    # the count runs from the restart in cycle 0, not from the write
+    tracker, seen = timeout_replay(0, 950, 1000)
+    assert seen == [(1000, (fei.EVENT_TIMEOUT, 0))]
+    assert tracker.replays == 1 and tracker.replay_next == 1 and tracker.allowed
+
+
+def test_timer_saturates():
+    tracker = fei.Tracker()
+    tracker.cycle(original(0))
+    tracker.timer = 0xFFFFFD
+    assert run_traffic(tracker, last=4) == []
+    assert tracker.timer == 0xFFFFFF
+
+    tracker.timeout = 0xFFFFFF
+    assert tracker.cycle().events == [(fei.EVENT_TIMEOUT, 0)]
+    assert tracker.timer == 0
 
 
 # vector files
