@@ -598,8 +598,9 @@ either order. The derivation of the length is in Aricant-FEI plan, Resets.
      - what it does alone
    * - ``rst_link_n``
      - 20 ns
-     - both flit outputs have valid low, input flits are neither forwarded,
-       stored nor checked, the monitor port is idle, and every register,
+     - from the second cycle of the reset both flit outputs have valid low and
+       the monitor port is idle, input flits are neither forwarded, stored nor
+       checked, and every register,
        rule, log pointer, tracker state and copy flag is reset. The memory
        contents are kept, but no copy counts as present. AHB transfers are
        answered with ERROR until about 3 fabric and 3 link cycles after the

@@ -162,9 +162,9 @@ Injection
 Each direction has RULES rules (10 up to release 1.4 and 16 in release 1.5,
 with register space for 16 in every release).
 A rule is written only while it is disarmed, and is armed by a write of its
-control word. From the first flit that starts its entry into the block at least
-two link cycles after the arming write takes effect, the rule examines every
-valid flit of its direction.
+control word. A rule armed by a write whose access cycle has ``TIME`` ``A``
+examines every valid flit of its direction that enters the block at ``TIME``
+``A + 1`` or later (log word 3), and no earlier one.
 
 A rule matches a flit when
 
@@ -349,9 +349,13 @@ events are not counted in ``MON_DROPS`` (a flit with both a data and a poison
 mismatch counts both events and shows code 0). Code 5 or 6 meeting a downstream
 event in one tracker cycle, or code 6 meeting code 5, is dropped from the port
 and counted in ``MON_DROPS``, which can therefore rise by 2 in one cycle.
-Every event sets its status bit and counts in its counter, whether or not it
-reaches the port. While ``mon_valid`` is low, ``mon_code`` and ``mon_seq``
-hold their last values (0 after link reset).
+Every event, whether or not it reaches the port, is counted in ``EVENTS`` and
+sets its ``STATUS`` bit at the end of the cycle in which it is on the port or
+would be, and a dropped event is counted in ``MON_DROPS`` in that cycle. A read
+whose access cycle is 6 cycles after the tracker cycle therefore sees the
+event, while ``REPLAYS`` counts a compare at the end of the cycle 3 cycles
+after the tracker cycle. While ``mon_valid`` is low, ``mon_code`` and
+``mon_seq`` hold their last values (0 after link reset).
 The retry protocol and these events are defined in the document Retry
 protocol and tracker.
 
@@ -369,17 +373,23 @@ transfer is answered with the two-cycle ERROR response when:
   waiting for the link half then also ends with ERROR);
 * it writes a rule word other than ``CTRL`` while that rule is armed.
 
-Otherwise the slave holds ``ahb_hreadyout`` low until the link half has made
-the access, then ends the transfer with OKAY and, for a read, the data. Reads
-of reserved bits give 0 and writes to them are ignored. Writes to read-only
-registers and log words, and any access to a rule slot at or above RULES,
-end with OKAY and change nothing. A register access takes about 3 link cycles
-(5 for log word 0) plus two crossings of the bridge, 5 to 6 fabric cycles in
-all.
+An access outside the register map waits for the link half as any other, so
+a fabric reset that finds it waiting ends it with OKAY.
+
+For any other transfer the slave holds ``ahb_hreadyout`` low until the link
+half has made the access, then ends the transfer with OKAY and, for a read,
+the data. Reads of reserved bits give 0 and writes to them are ignored. Writes
+to read-only registers and log words, and any access to a rule slot at or
+above RULES, end with OKAY and change nothing. The access takes about 3 link
+cycles (5 for a read of log word 0) and two crossings of the bridge. With the
+clocks at 1.35 GHz and 400 MHz, a register transfer lasts 7 to 8 fabric
+cycles from its address phase to the end of its data phase, with
+``ahb_hreadyout`` low for 5 to 6 of them, and a read of log word 0 lasts 8.
 
 The link half makes each register or rule word access in one link cycle, its
-access cycle. A write takes effect at the end of its access cycle, and a read
-returns what the word holds during its access cycle. A read therefore returns
+access cycle. A write takes effect at the end of its access cycle, except that
+a log clear and a consume take effect in the cycle after it. A read returns
+what the word holds during its access cycle. A read therefore returns
 the value of the last write to that word that has been answered, from the
 next transfer on. A read of ``TIME`` returns the number of its own access
 cycle. The access cycle follows the address phase by a number of link cycles
@@ -423,7 +433,8 @@ reset to 0 on link reset. W1C bits are cleared by writing 1.
    * - 0x010
      - ``TIME``
      - RO
-     - link cycles since link reset, 32 bits, wrapping
+     - link cycles since link reset, 0 in the first cycle after it ends,
+       32 bits, wrapping
    * - 0x014
      - ``MON_DROPS``
      - RO
@@ -439,7 +450,7 @@ reset to 0 on link reset. W1C bits are cleared by writing 1.
    * - 0x104
      - ``TRK_TIMEOUT``
      - RW
-     - [23:0] retry timeout in link cycles, where 0 turns the timer off
+     - [23:0] retry timeout in link cycles, 0 for no expiry
    * - 0x108
      - ``TRK_STATE``
      - RO
@@ -459,8 +470,8 @@ reset to 0 on link reset. W1C bits are cleared by writing 1.
    * - 0x184 + 0x20d
      - ``LOG_STATE``
      - RO
-     - [7:0] records held (0 to 128), [14:8] next entry, [15] full,
-       [31:16] records dropped, saturating
+     - [7:0] records held (0 to 128), [14:8] next entry, [15] full (128
+       records held), [31:16] records dropped, saturating
    * - 0x188 + 0x20d
      - ``LOG_CONSUME``
      - WO
@@ -517,7 +528,8 @@ addresses. Each has the eight words given under Rule words, below.
 [9] upstream log full, [10] downstream log drop, [11] upstream log drop,
 [12] monitor drop, [13] downstream arrival CRC error, [14] upstream arrival
 CRC error, and in release 1.1 [15] downstream log fill level and [16]
-upstream log fill level. Up to release 1.2, bits 13 and 14 are set by any
+upstream log fill level. A set of any bit wins over a W1C write of it in
+the same cycle. Up to release 1.2, bits 13 and 14 are set by any
 valid flit with a nonzero arrival syndrome, whatever ``TRK_CTRL``. In release
 1.3 they are set by such a flit only while the tracker is enabled (Arrival
 errors and the tracker enable, below). In release 1.0, bits 15 and
@@ -615,6 +627,9 @@ log word 3 gives it, and no later flit. A write of ``CTRL`` while
 the rule is armed changes only the arm bit, so a write with the arm bit set
 changes nothing, and ``CTRL`` bit 0 reads whether the rule is armed. A write
 of any other word while it is armed is answered with ERROR and changes nothing.
+A write of the read-only ``COUNTS`` or ``GEN`` changes nothing either, and is
+answered with ERROR while the rule is armed and with OKAY while it is
+disarmed.
 
 Log record
 ~~~~~~~~~~
@@ -646,11 +661,14 @@ Records fill entries 0, 1, 2 and so on. When the log holds 128 records it
 either stops, dropping and counting new records, or wraps, overwriting the
 oldest. ``LOG_STATE`` gives the next entry, which is the oldest while the log
 holds 128 records (in release 1.1 ``LOG_OLDEST`` gives the oldest at any
-time). The full status bit is set when the 128th record is written.
-Clearing empties the log, its one-entry buffer and the drop count, returns
-the next entry to 0, and a
-record that arrives in the cycle of the clear is lost without being counted.
-With ``LOG_CTRL`` bit 0 clear, records are discarded and not counted.
+time). The full bit of ``STATUS`` is set at the end of the cycle after the
+write of the 128th record, and the drop bit at the end of the cycle after a
+record is dropped. A clear empties the log, its one-entry buffer and the drop
+count, and returns the next entry to 0, at the end of the cycle after its
+access cycle. A record that reaches the log in that cycle is lost without
+being counted. A record is discarded, and not counted, when ``LOG_CTRL`` bit 0
+is clear in the cycle in which it reaches the log. A record already in the
+one-entry buffer is written.
 
 A read of word 0 of an entry reads that whole record from the log memory into
 a holding register and returns word 0. A read of word 1, 2 or 3 of any entry
@@ -682,8 +700,8 @@ The next entry, the drop count and the entries' contents do not change.
 ``LOG_OLDEST`` is the next entry minus the records held, modulo 128, and is
 read with the same timing as ``LOG_STATE``.
 
-A write of ``n`` to ``LOG_CONSUME`` takes effect in the cycle after its access
-cycle, the consume cycle. The count ``n`` runs from the oldest record at the
+The cycle in which a write of ``n`` to ``LOG_CONSUME`` takes effect is its
+consume cycle. The count ``n`` runs from the oldest record at the
 mark, which is the last read of ``LOG_OLDEST``, the last consume or the last
 clear or link reset, whichever came last. In wrap mode a full log overwrites
 its oldest record with each new one, so ``m`` records written into a full log
@@ -715,10 +733,9 @@ software that reads an entry after it was overwritten gets the newer record
 there, which it reads again on its next pass. The ``TIME`` in word 3 tells
 the two apart.
 
-The full status bit is set when a record is written into a log that holds
-exactly 127 records after the cycle's release. In release 1.0, which has no
-release, that is the write of the 128th record, and an overwrite of a full
-log does not set it.
+In release 1.1 the full bit is set at the end of the cycle after a record is
+written into a log that holds exactly 127 records after the cycle's release,
+so an overwrite of a full log does not set it.
 
 ``LOG_CTRL`` [15:8] is the fill threshold, 0 turning it off. The fill-level bit
 of ``STATUS`` is set at the end of every cycle in which the threshold is
@@ -735,8 +752,9 @@ Software drains a log in this order::
     for i in 0 .. held-1: read entry (oldest + i) mod 128, word 0 first
     LOG_CONSUME = held
 
-Software that must not lose records uses stop mode, where the drop count
-gives every record that found the log full.
+In stop mode the drop count gives every record lost because the log or the
+one-entry buffer was full. Word-0 reads while records arrive in every cycle
+drop records in either mode.
 
 Resets
 ------
@@ -748,11 +766,13 @@ second rising edge at which it is sampled high. The first cycle after that edge
 is the first cycle after the reset ends. A reset must be held low for at least
 the minimum length given in the plan.
 
-While the link domain is in reset, both flit outputs have valid low, the input
-flits are neither forwarded, stored nor checked, the monitor port is idle, and
-every register, rule, log pointer, tracker state and stored-copy flag returns
-to its reset value. The contents of the memories are kept but no copy is
-considered present. AHB transfers are answered with ERROR.
+While the link domain is in reset, the input flits are neither forwarded,
+stored nor checked, and every register, rule, log pointer, tracker state and
+stored-copy flag returns to its reset value. The contents of the memories are
+kept but no copy is considered present. AHB transfers are answered with
+ERROR. In the first cycle of a link reset the flit outputs and the monitor
+port may still carry what was due in that cycle. From the next cycle they are
+idle, with ``e_ds_valid``, ``w_us_valid`` and ``mon_valid`` low.
 
 While the fabric domain is in reset, ``irq`` is low and every transfer whose
 address phase falls in a cycle of the reset is answered with the two-cycle

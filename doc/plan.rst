@@ -330,10 +330,10 @@ request toggle, and keeps ``ahb_hreadyout`` low. The link half
 request, makes the access in the register file (``u_regs``), holds the read
 data and an error bit, and flips its response toggle. The fabric half then
 ends the transfer with OKAY or the two-cycle ERROR response. Size, alignment
-and reset errors are answered by the fabric half alone. An access takes
-about six fabric cycles with both clocks running. A read of word 0 of a log
-record takes a few link cycles more, because it reads both macros into the
-holding register.
+and reset errors are answered by the fabric half alone. A read of word 0 of
+a log record takes a few link cycles more than other accesses, because it
+reads both macros into the holding register. The length of a transfer is
+given in Aricant-FEI interface, AHB-Lite slave.
 
 The interrupt is the OR of ``STATUS & IRQ_ENABLE``, formed in the link domain
 and passed to the fabric domain through ``fei_sync``, which the fabric reset
@@ -387,9 +387,9 @@ Each domain has an active-low asynchronous reset input (``rst_link_n``,
 ``rst_fab_n``), synchronized by ``fei_reset_sync`` in its own domain. Flops
 have synchronous resets only, since no ASAP7 scan flop has an asynchronous
 one. Only control state is reset, and wide data registers follow their valid
-bits. Every ``fei_clock_gate`` enable includes its domain's synchronized reset,
-so that gated flops see clock edges throughout reset. Both clocks must run
-during either reset.
+bits. Every ``fei_clock_gate`` that clocks a register with a reset includes
+its domain's synchronized reset in its enable, so that those flops see clock
+edges throughout reset. Both clocks must run during either reset.
 
 What each reset does at the ports is given in Aricant-FEI interface, Resets.
 The bridge is built so that neither edge of either reset creates a request or

@@ -53,7 +53,7 @@ State
      - the replay memory holds a copy of this sequence number
    * - timer
      - 0
-     - link cycles since the last progress
+     - tracker cycles since the last restart or expiry, up to 2^24 - 1
 
 The flits outstanding are ``O = (E - A - 1) mod 256``, the numbers from
 ``A + 1`` up to ``E - 1``. A number ``N`` lies in the window when
@@ -126,26 +126,29 @@ by the host and ignored by the tracker. Its number ``N`` is flit bits 23:16.
 * A nak also sets ``allowed``, whatever ``E`` is, since the host replays flits
   that the tracker may not yet have seen.
 
-``R`` is not moved by a nak. The host's answer starts at ``A + 1``, which is
-always in order, and flits of the run that the nak interrupted may still
-arrive before it.
+``R`` lies from ``A + 1`` up to ``E`` when ``(R - A) mod 256`` is from 1 to
+``(E - A) mod 256``, or is not 0 when ``E`` equals ``A``. A nak moves ``R``
+only as an ack does. The host's answer starts at ``A + 1``, which is always in
+order, and flits of the run that the nak interrupted may still arrive before
+it.
 
 Retry timer
 -----------
 
-The timer stands for the host's retry timer. With ``TRK_TIMEOUT`` nonzero it
-counts every tracker cycle. It restarts on every ack or nak that is taken
-(any but code 5), and on
-an original data flit that arrives with ``O == 0``. In each tracker cycle,
-after the flit and the ack or nak of that cycle, it counts up by one unless it
-restarted, and when it then equals ``TRK_TIMEOUT`` it returns to 0 and:
+The timer stands for the host's retry timer. It counts the tracker cycles
+since its last restart or expiry, whatever ``TRK_TIMEOUT`` holds, up to
+2^24 - 1, where it stays. It restarts on every ack or nak that is taken (any
+but code 5), and on an original data flit that arrives with ``O == 0``. In
+each tracker cycle, after the flit and the ack or nak of that cycle, it counts
+up by one unless it restarted. When ``TRK_TIMEOUT`` is nonzero and the count
+then equals or exceeds it, the timer expires, returns to 0 and:
 
 * when ``O > 0`` or ``damaged`` is set, reports code 6 and sets ``allowed``;
 * otherwise clears ``allowed`` and ``running``, with no event.
 
 The second case ends the licence of a nak or an expiry once every flit is
 acknowledged and a round trip has passed. With ``TRK_TIMEOUT`` zero the timer
-stays at 0, and ``allowed``, once set, stays set until link reset.
+never expires, and ``allowed``, once set, stays set until link reset.
 
 The round trip is counted from an ack or nak leaving on ``w_us_flit`` to the
 first flit that the host sends after taking it arriving on ``w_ds_flit``.
@@ -167,6 +170,12 @@ the timer expires with code 6 (on the monitor port in cycle 987) before the ack
 restarts it, the replays of 10 to 15 are ignored and those of 16 to 20 are in
 order. At 961 an ack that leaves in cycle 981 restarts the timer in the tracker
 cycle of its expiry, and the replays of 16 to 20 report code 2.
+
+The timer uses a ``TRK_TIMEOUT`` write from the cycle after the write's access
+cycle. A timeout written at or below the running count therefore expires the
+timer in that cycle, unless the timer restarts in it, and a timeout written
+while ``TRK_TIMEOUT`` is 0 is measured from the last restart or expiry, not
+from the write.
 
 Pipeline
 --------
@@ -382,9 +391,10 @@ the round trip.
      - ``o0`` in cycle 0 with a CRC error on arrival. Nak 255 leaves with its
        CRC broken by a rule without fix-up, and the host drops it. The host
        times out and sends ``r0``.
-     - arrival CRC error status, then code 6 after ``T`` cycles. ``r0`` is
-       stored as the copy of 0 and ``E`` becomes 1 (the first rules kept the
-       timer at 0 and gave code 2 on ``r0``)
+     - arrival CRC error status, then code 6 at the next expiry, at most
+       ``T`` cycles after ``o0``. ``r0`` is taken in place of 0, its copy flag is
+       cleared, and ``E`` becomes 1 (the first rules kept the timer at 0 and
+       gave code 2 on ``r0``)
    * - nak just behind a damaged original
      - ``o0`` in cycle 0, ``o1`` in cycle 1 with a CRC error on arrival. Nak 0
        leaves in cycle 20. ``r1`` arrives in cycle 30, ``o2`` in cycle 31.
