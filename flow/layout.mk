@@ -3,15 +3,20 @@ ROUTED ?= 5_eco
 layout_logs := $(STAGE_DIR)/logs
 layout_env = FLOW_RESULTS=$(abspath $(STAGE_DIR)) FLOW_NETLIST=$(abspath $(STAGE_DIR))/1_synth.v \
   FLOW_SDC=$(abspath $(FUNC_SDC)) MEMORY_VIEWS=$(abspath $(RELEASE_DIR)) FLOW_ROUTED=$(ROUTED) \
-  THREADS=$(THREADS) FLOW_GRADE_SETTINGS=$(if $(GRADE_SETTINGS),$(abspath $(GRADE_SETTINGS))) $(GRADE_ENV)
+  THREADS=$(THREADS) FLOW_GRADE_SETTINGS=$(if $(GRADE_SETTINGS),$(abspath $(GRADE_SETTINGS))) \
+  FLOW_PIN_LIST=$(if $(GRADE_SETTINGS),,$(abspath $(RELEASE_PINS))) $(GRADE_ENV)
 layout_common := flow/settings.tcl flow/load.tcl $(FUNC_SDC) tools/tools.mk $(GRADE_SETTINGS) $(GRADE_SCRIPTS) \
   $(GRADE_INPUTS)
 kit := $(FLOW_HOME)/platforms/asap7
 cell_gds := $(foreach vt,L R SL,$(kit)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 cell_lefs := $(kit)/lef/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(kit)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 
+# release 1.0's pins, as handed to chip integration; a grade takes its pins by its own settings
+RELEASE_PINS := fast/release_1_0_pins.txt
+
 $(eval $(call stage_inputs,floorplan,$(STAGE_DIR)/1_synth.v $(RELEASE_DIR)/manifest.txt $(layout_common) \
-  flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/pdn.tcl flow/scan_swap.tcl flow/guides.tcl))
+  flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/release_pins.tcl $(RELEASE_PINS) flow/pdn.tcl \
+  flow/scan_swap.tcl flow/guides.tcl,PINS=$(if $(GRADE_SETTINGS),grade,release)))
 $(eval $(call stage_inputs,place,$(STAGE_DIR)/2_floorplan.odb $(layout_common) flow/place.tcl flow/scan_stitch.tcl))
 $(eval $(call stage_inputs,cts,$(STAGE_DIR)/3_place.odb $(layout_common) flow/cts.tcl))
 $(eval $(call stage_inputs,route,$(STAGE_DIR)/4_cts.odb $(layout_common) flow/route.tcl))

@@ -6,6 +6,12 @@ proc port_names {patterns} {
   return $names
 }
 
+set release_pin_list [setting FLOW_PIN_LIST ""]
+if {$release_pin_list ne ""} {
+  source [file join $flow_dir release_pins.tcl]
+  return
+}
+
 # flit buses beside their own lanes
 set_io_pin_constraint -pin_names [port_names {w_ds_valid w_ds_flit*}] -region left:$lane_bottom-$lane_middle
 set_io_pin_constraint -pin_names [port_names {w_us_valid w_us_flit*}] -region left:$lane_middle-$lane_top
