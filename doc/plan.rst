@@ -646,7 +646,9 @@ Split over two layers that is one pin every 0.31 um on each, about one in six
 M4 tracks (48 nm pitch) and one in five M6 tracks (64 nm pitch). The
 ``clk_link`` pin is placed on M5 at the middle of the replay field's channel.
 The other edge pins, ``clk_fab`` among them, take M5 or M7 as the pin placer
-assigns them.
+assigned them in release 1.0's first layout. Those pins went to chip
+integration, so every later layout of release 1.0 places each pin from the
+release 1.0 pin list (``fast/release_1_0_pins.txt``) and not by the placer.
 
 Power grid
 ~~~~~~~~~~
