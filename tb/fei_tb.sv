@@ -601,6 +601,26 @@ module fei_tb;
     return STRICT;
   endfunction
 
+  // link domain reset as the interface gives it, from the edges that sample rst_link_n
+  longint link_low_from = 0;
+  longint time_zero = -1;
+  int link_high_edges = 2;
+
+  always @(posedge clk_link) begin
+    if (rst_link_n !== 1'b1) begin
+      if (link_high_edges != 0) link_low_from = cyc;
+      link_high_edges = 0;
+    end else if (link_high_edges < 2) begin
+      link_high_edges++;
+      if (link_high_edges == 2) time_zero = cyc + 1;
+    end
+  end
+
+  // TIME is 0 in cycle time_zero, the first cycle after the reset
+  function automatic bit link_domain_held(longint n);
+    return n >= link_low_from && (time_zero <= link_low_from || n < time_zero);
+  endfunction
+
   // stimulus queues and history
 
   flit_t direct_flit [2][$];
@@ -1097,6 +1117,10 @@ module fei_tb;
 
   longint model_events [8];
 
+  // a TRK_TIMEOUT write whose access cycle the bench knows
+  bit [23:0] timeout_planned_value = 0;
+  longint timeout_planned_access = -1;
+
   function automatic void status_set(int bit_index);
     if (!status[bit_index]) status_changed = cyc;
     status[bit_index] = 1'b1;
@@ -1116,6 +1140,7 @@ module fei_tb;
     for (int c = 0; c < 8; c++) event_count[c] = 0;
     mon_drops = 0;
     replay_count = 0;
+    timeout_planned_access = -1;
     status = 0;
     irq_enable = 0;
     status_changed = cyc;
@@ -1239,11 +1264,17 @@ module fei_tb;
       end
     end
 
-    if (trk_timeout == 0 || restart) begin
+    // a write acts on the timer from the cycle after its access cycle
+    if (timeout_planned_access >= 0 && port_cycle - 5 > timeout_planned_access) begin
+      trk_timeout = timeout_planned_value;
+      timeout_planned_access = -1;
+    end
+
+    if (restart || link_domain_held(port_cycle - 5)) begin
       trk_timer = 0;
     end else begin
-      trk_timer++;
-      if (trk_timer == trk_timeout) begin
+      if (trk_timer != 24'hFF_FFFF) trk_timer++;
+      if (trk_timeout != 0 && trk_timer >= trk_timeout) begin
         trk_timer = 0;
         if (trk_outstanding() > 0 || trk_damaged) begin
           trk_allowed = 1'b1;
@@ -1425,6 +1456,16 @@ module fei_tb;
   longint replay_seen [$];
   longint replay_cycle_of [$];
 
+  typedef struct {
+    longint cycle;
+    bit [2:0] code;
+    bit [7:0] seq;
+  } monitor_event_t;
+
+  bit monitor_record = 1'b0;
+  monitor_event_t monitor_seen [$];
+  monitor_event_t monitor_expected [$];
+
   function automatic void check_monitor();
     int slot = int'(cyc % RING);
     int strictness = output_strictness(cyc);
@@ -1472,6 +1513,10 @@ module fei_tb;
           break;
         end
       end
+    end
+    if (monitor_record) begin
+      if (expect_valid) monitor_expected.push_back('{cyc, expect_mon_code[slot], expect_mon_seq[slot]});
+      if (mon_valid === 1'b1) monitor_seen.push_back('{cyc, mon_code, mon_seq});
     end
     expect_mon_valid[slot] = 1'b0;
   endfunction
@@ -1786,7 +1831,7 @@ module fei_tb;
         status_changed = cyc;
       end
       14'h100: trk_enable = data[0];
-      14'h104: trk_timeout = data[23:0];
+      14'h104: if (timeout_planned_access < 0) trk_timeout = data[23:0];
       14'h180, 14'h1A0: begin
         d = a == 14'h180 ? DS : US;
         log_enable[d] = data[0];
@@ -2192,8 +2237,49 @@ module fei_tb;
   endtask
 
   task automatic enable_tracking(bit [23:0] timeout);
-    reg_write(14'h104, {8'd0, timeout});
+    timeout_write({8'd0, timeout});
     reg_write(14'h100, 1);
+  endtask
+
+  // TRK_TIMEOUT is written at a phase of the two clocks at which a TIME read has just given the access
+  // cycle, because an expiry can follow from that cycle on and the model must change the timeout there.
+  longint timeout_written_access = -1;
+
+  task automatic timeout_write(bit [31:0] data);
+    ahb_result_t probe;
+    real reference;
+    longint distance;
+    int waited = 0;
+    timeout_written_access = -1;
+    if (!checks_on || time_zero < 0) begin
+      reg_write(14'h104, data);
+      return;
+    end
+    wait_fab(2);
+    while (start_margin() < 0.06) @(negedge clk_fab);
+    reference = link_phase($realtime + fab_period);
+    read_at_phase(14'h010, reference, probe);
+    distance = longint'(probe.data) + time_zero - probe.issue_cycle;
+    if (time_base_known && time_base != time_zero)
+      fail_now($sformatf("TIME is 0 in link cycle %0d by the log records and in cycle %0d by the reset", time_base, time_zero));
+    while (start_offset(reference) > 0.02) begin
+      @(negedge clk_fab);
+      waited++;
+      if (waited > 400) begin
+        fail_now($sformatf("no fabric edge at %.3f ns into the link cycle within 400 fabric cycles", reference));
+        break;
+      end
+    end
+    fork
+      reg_write(14'h104, data);
+      begin
+        wait (ahb_busy);
+        timeout_written_access = cyc + distance;
+        timeout_planned_value = data[23:0];
+        timeout_planned_access = timeout_written_access;
+      end
+    join
+    while (timeout_planned_access >= 0) @(negedge clk_link);
   endtask
 
   task automatic enable_logs(bit wrap);
@@ -2790,9 +2876,9 @@ module fei_tb;
   // with nothing outstanding, let the timer run out once so that no replay is allowed
   task automatic clear_allowed();
     acknowledge_all();
-    reg_write(14'h104, 32'd40);
+    timeout_write(32'd40);
     wait_link(80);
-    reg_write(14'h104, 32'd0);
+    timeout_write(32'd0);
     if (trk_allowed) fail_now("replay still allowed after an idle timeout");
   endtask
 
@@ -2948,7 +3034,7 @@ module fei_tb;
 
     // retry timer, started by an original with nothing outstanding
     acknowledge_all();
-    reg_write(14'h104, 32'd80);
+    timeout_write(32'd80);
     e = trk_expected;
     send_originals(e, 5);
     quiet(150);
@@ -2956,7 +3042,7 @@ module fei_tb;
     send_replays(trk_acked + 8'd1, 5);
     quiet(30);
     acknowledge_all();
-    reg_write(14'h104, 32'd0);
+    timeout_write(32'd0);
     check_counters();
 
     // ack outside the window
@@ -2981,7 +3067,7 @@ module fei_tb;
     acknowledge_all();
 
     // timer expiry meeting an out-of-window ack
-    reg_write(14'h104, 32'd40);
+    timeout_write(32'd40);
     e = trk_expected;
     at = cyc + 10;
     send_at(DS, at, host_data(e));
@@ -2989,7 +3075,7 @@ module fei_tb;
     for (int k = 28; k < 36; k++) send_at(US, at + k, make_control(TYPE_ACK, e + 8'd100));
     send_at(US, at + 45, make_control(TYPE_ACK, e + 8'd1));
     while (cyc < at + 48) @(negedge clk_link);
-    reg_write(14'h104, 32'd0);
+    timeout_write(32'd0);
     quiet(30);
     if (model_drops < 2) fail_now("timer expiry did not meet the out-of-window ack");
     check_counters();
@@ -3469,14 +3555,14 @@ module fei_tb;
       reg_check(14'h00C);
       reg_write(14'h100, random32() & 32'hFFFF_FFFE);
       reg_check(14'h100);
-      reg_write(14'h104, random32());
+      timeout_write(random32());
       reg_check(14'h104);
       reg_write(14'h180, random32() & 32'hFFFF_FFFA);
       reg_check(14'h180);
       reg_write(14'h1A0, random32() & 32'hFFFF_FFFA);
       reg_check(14'h1A0);
     end
-    reg_write(14'h104, 0);
+    timeout_write(0);
     for (int d = 0; d < 2; d++) begin
       for (int r = 0; r < 16; r++) begin
         bit [31:0] pattern [8];
@@ -3812,6 +3898,64 @@ module fei_tb;
              model_events[2] - case_events[2], model_events[6] - case_events[6]);
   endtask
 
+  // A host 20 cycles away each way with a retry timeout of 1500 cycles sends o0 in cycle 0, with nothing
+  // outstanding, and replays it in cycle 1500. TRK_TIMEOUT changes while the timer counts from o0.
+  task automatic timeout_change_case(string name, bit [23:0] first_timeout, int write_cycle, bit [23:0] timeout, bit at_once);
+    longint restart;
+    longint access;
+    longint expiry;
+    longint ack_cycle;
+    longint expected [$];
+    case_start(first_timeout);
+    ds_at(0, o(0));
+    ds_at(1500, r(0));
+    us_at(1530, make_control(TYPE_ACK, 8'd0));
+    restart = case_base + 2;
+    ack_cycle = case_base + 1532;
+    monitor_seen.delete();
+    monitor_expected.delete();
+    monitor_record = 1'b1;
+
+    while (cyc < case_base + write_cycle) @(negedge clk_link);
+    timeout_write({8'd0, timeout});
+    access = timeout_written_access;
+    if (access < 0 || (first_timeout != 0 && restart + first_timeout <= access) || (access + 1 >= restart + timeout) != at_once)
+      fail_now($sformatf("case %s: TRK_TIMEOUT written in cycle %0d, which does not give the case", name, access - case_base));
+
+    // the count runs from the restart, and the new timeout acts from the cycle after the access cycle
+    expiry = restart + timeout > access + 1 ? restart + timeout : access + 1;
+    for (longint t = expiry; t < ack_cycle; t += timeout) expected.push_back(t + 5);
+
+    // first expiry, on the port with mon_seq 0
+    while (cyc <= expiry + 5) @(negedge clk_link);
+    if (monitor_expected.size() != 1 || monitor_expected[0].cycle != expiry + 5)
+      fail_now($sformatf("case %s: the model gives %0d events up to cycle %0d, the first in cycle %0d, and the rule code 6 in cycle %0d",
+                         name, monitor_expected.size(), expiry + 5 - case_base,
+                         monitor_expected.size() != 0 ? monitor_expected[0].cycle - case_base : -1, expiry + 5 - case_base));
+    if (monitor_seen.size() != 1 || monitor_seen[0].cycle != expiry + 5 || monitor_seen[0].code != 6 || monitor_seen[0].seq != 0)
+      fail_now($sformatf("case %s: %0d events on the monitor port up to cycle %0d, expected code 6 with mon_seq 0 in that cycle",
+                         name, monitor_seen.size(), expiry + 5 - case_base));
+    reg_check(14'h108);
+
+    while (cyc < case_last + 30) @(negedge clk_link);
+    monitor_record = 1'b0;
+    if (monitor_expected.size() != expected.size())
+      fail_now($sformatf("case %s: the model gives %0d events, the rule %0d expiries", name, monitor_expected.size(), expected.size()));
+    if (monitor_seen.size() != expected.size())
+      fail_now($sformatf("case %s: %0d events on the monitor port, the rule gives %0d expiries", name, monitor_seen.size(), expected.size()));
+    foreach (monitor_seen[i]) begin
+      if (monitor_seen[i].code != 6 || monitor_seen[i].seq != 0 || i >= expected.size() || monitor_seen[i].cycle != expected[i])
+        fail_now($sformatf("case %s: code %0d with mon_seq %0d in cycle %0d, where the rule gives only code 6 with mon_seq 0",
+                           name, monitor_seen[i].code, monitor_seen[i].seq, monitor_seen[i].cycle - case_base));
+    end
+    foreach (monitor_expected[i])
+      if (i >= expected.size() || monitor_expected[i].cycle != expected[i])
+        fail_now($sformatf("case %s: the model gives an event in cycle %0d, apart from the rule's expiries", name, monitor_expected[i].cycle - case_base));
+    case_finish(name, 0, 0, 0, 0, 0, 0, expected.size(), 0);
+    $display("case %s: TRK_TIMEOUT %0d from access cycle %0d, code 6 in cycle %0d, %0d expiries before the ack", name, timeout,
+             access - case_base, expiry + 5 - case_base, expected.size());
+  endtask
+
   task automatic test_protocol();
     flit_t f;
     start_after_reset();
@@ -3975,6 +4119,10 @@ module fei_tb;
     ack_across_timeout("ack across a timeout replay, last cycle", 24'd960, 981, 0, 1);
     ack_across_timeout("ack across a timeout replay, shortest timer", 24'd41, 990, 0, 24);
     ack_across_timeout("ack across a timeout replay, timer above the range", 24'd961, 981, 5, 0);
+
+    // TRK_TIMEOUT written below the running count, and written from 0 with a flit outstanding
+    timeout_change_case("timeout lowered below the count", 24'd1000, 440, 24'd200, 1'b1);
+    timeout_change_case("timer turned on with a flit outstanding", 24'd0, 740, 24'd1000, 1'b0);
 
     $display("protocol: %0d cases from the protocol models", cases_run);
   endtask
