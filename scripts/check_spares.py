@@ -211,14 +211,18 @@ def main():
         x = core[0]
         while x <= core[2]:
             if not any(b[0] < x < b[2] and b[1] < y < b[3] for b in blocked):
-                farthest = max(farthest, min(abs(cx - x) + abs(cy - y) for cx, cy in centres))
+                nearest = min(abs(cx - x) + abs(cy - y) for cx, cy in centres)
+                if nearest > farthest:
+                    farthest = nearest
+                    farthest_point = (x, y)
             x += 1.0
         y += 1.0
     share = 100.0 * len(cells) / placed
     if not SHARE_PERCENT[0] <= share <= SHARE_PERCENT[1]:
         failures.append(f"spares are {share:.2f}% of the placed cells, outside {SHARE_PERCENT[0]} to {SHARE_PERCENT[1]}%")
     if farthest > FARTHEST_UM:
-        failures.append(f"a free point of the core lies {farthest:.1f} um from the nearest cluster (limit {FARTHEST_UM})")
+        failures.append(f"a free point of the core ({farthest_point[0]:.0f}, {farthest_point[1]:.0f} um) lies "
+                        f"{farthest:.1f} um from the nearest cluster (limit {FARTHEST_UM})")
 
     for failure in failures[:15]:
         print(f"FAIL spares: {failure}")

@@ -30,7 +30,8 @@ set spare_tie TIELOx1
 set spare_pitch 16.2
 # the clusters stay out of the port bands, which are fenced for their registers
 set spare_avoid_regions 1
-lappend place_hooks [file join $flow_dir fast spares.tcl] [file join $flow_dir compact spare_clocks.tcl]
+lappend place_hooks [file join $flow_dir fast spares.tcl] [file join $flow_dir compact spare_clocks.tcl] \
+  [file join $flow_dir compact spare_hold.tcl]
 
 # placement density, set by the trial placement and global route (Aricant-FEI compact plan,
 # Utilization and density)
