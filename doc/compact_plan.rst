@@ -257,8 +257,11 @@ and what is left of the 3% for the chip's grid up to the block's M9 pins.
 
 Spare cells. The grade's clusters (a tie cell, two INVx2, a BUFx4, two
 NAND2x1, two NOR2x1, an AOI22x1, an OAI22x1, an XOR2x1 and a DFFHQNx1, all
-RVT) on its 16.2 um grid, kept out of the port bands: about 80 clusters in the
-slot (86 in the grade), each free point of the core within 25 um of one. Each
+RVT) on its 16.2 um grid, kept out of the port bands: 88 clusters in the
+slot (86 in the grade), each free point of the core within 25 um of one. A
+grid point inside a port band, which is 11 um wide, finds no clear place
+within half a pitch, so its cluster may move up to 10.8 um (``spare_reach``)
+and lands at the band's inner edge. Each
 spare flop's clock pin is moved from its tie net to the net of ``clk_link``
 ahead of the clock tree (``flow/compact/spare_clocks.tcl``), so that the tree
 hangs it on an ungated leaf; its data stays tied low, and it joins no chain,

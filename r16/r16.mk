@@ -6,8 +6,7 @@ R16_RTL := $(patsubst rtl/%,$(R16_SOURCE)/rtl/%,$(RTL))
 R16_SDC := constraints/func.sdc
 R16_SETTINGS := flow/r16/settings.tcl
 R16_SCRIPTS := $(filter-out $(R16_SETTINGS) flow/r16/trial.tcl,$(sort $(wildcard flow/r16/*.tcl))) \
-  $(filter-out flow/compact/settings.tcl flow/compact/trial.tcl flow/compact/spare_hold.tcl,$(sort $(wildcard flow/compact/*.tcl))) \
-  flow/fast/spares.tcl
+  $(filter-out flow/compact/settings.tcl flow/compact/trial.tcl,$(sort $(wildcard flow/compact/*.tcl))) flow/fast/spares.tcl
 R16_VIEWS := $(BUILD)/views_r16
 # the pins take release 1.0's edges, layers, shapes and order from its final layout
 R16_PIN_DEF := $(STAGE_DIR)/6_final.def

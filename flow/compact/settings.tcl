@@ -30,8 +30,9 @@ set spare_tie TIELOx1
 set spare_pitch 16.2
 # the clusters stay out of the port bands, which are fenced for their registers
 set spare_avoid_regions 1
-lappend place_hooks [file join $flow_dir fast spares.tcl] [file join $flow_dir compact spare_clocks.tcl] \
-  [file join $flow_dir compact spare_hold.tcl]
+# the port bands are 11 um wide, so a cluster that a band displaces may move two thirds of a pitch
+set spare_reach 10.8
+lappend place_hooks [file join $flow_dir fast spares.tcl] [file join $flow_dir compact spare_clocks.tcl]
 
 # placement density, set by the trial placement and global route (Aricant-FEI compact plan,
 # Utilization and density)

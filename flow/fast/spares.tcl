@@ -41,9 +41,10 @@ set clusters {}
 set cells 0
 set index 0
 # a grid point under a macro or its halo moves to the nearest clear place within half a pitch,
-# so that the channels between the macros get clusters too
+# so that the channels between the macros get clusters too; a layout whose port bands are wider
+# than that sets spare_reach, so that the clusters of a band move to its inner edge
 set offsets {}
-set reach [expr {$spare_pitch / 2}]
+set reach [expr {[info exists spare_reach] ? $spare_reach : $spare_pitch / 2}]
 for {set dy [expr {-$reach}]} {$dy <= $reach} {set dy [expr {$dy + 2 * $row_height}]} {
   for {set dx [expr {-$reach}]} {$dx <= $reach} {set dx [expr {$dx + 1.08}]} {
     lappend offsets [list [expr {abs($dx) + abs($dy)}] $dx $dy]
