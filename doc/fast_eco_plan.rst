@@ -50,8 +50,9 @@ Logic in the grade's netlist
 The grade's final netlist was searched for the nets of each function with
 ``scripts/find_nets.py``, which simulates its logic on 1,024 random words,
 with the address registers at 0 in half of them, and compares each net's
-values with every product of up to 12 address bits and their complements. The flip-flops have only an inverted output (``QN``), so many
-wanted signals exist in both senses.
+values with every product of up to 12 address bits and their complements. The
+flip-flops have only an inverted output (``QN``), so many wanted signals exist
+in both senses.
 
 .. list-table::
    :header-rows: 1
@@ -60,46 +61,42 @@ wanted signals exist in both senses.
    * - net
      - function
      - role
-   * - ``net8152``
+   * - ``_037110_``
      - downstream ``s2_valid & !s2_clean``
      - arrival error, read by ``STATUS[13]`` (pins A1 and B1 of
-       ``_124550_``, an OA331) and by the tracker (``_107208_``)
-   * - ``_025501_``
+       ``_122091_``, an OA331) and by the tracker (``_105130_``)
+   * - ``_032339_``
      - upstream ``s2_valid``
-     - with ``!s2_clean`` forms the arrival error in ``_123053_`` (an AO32,
+     - with ``!s2_clean`` forms the arrival error in ``_123405_`` (an AO32,
        pin A2) for ``STATUS[14]``, and feeds the lane's own logic
    * - ``_015580_``, ``_015651_``
      - ``!track_enable``, upstream ``!s2_valid``
      - ``QN`` of the registers
-   * - ``_070139_``
-     - ``!misc_word[0]``
-     - pin B1 of ``_124907_``, the OAI22 that loads ``misc_read[0]`` when
-       ``decode_valid`` is high
-   * - ``_041327_``
+   * - ``_067282_``
+     - one factor of ``!misc_word[0]``
+     - pin C of ``_125355_``, the AND4 whose output is ``!misc_word[0]``
+       at pin B1 of ``_125356_``, the OAI22 that loads ``misc_read[0]``
+       when ``decode_valid`` is high
+   * - ``_051322_``
      - address bits 13 to 8 all 0
      - an AND3 of the address decode
-   * - ``_005668_``
-     - address bit 6 is 0
-     - ``QN`` of the address register
-   * - ``_042035_``
-     - address bits 4 to 2 not all 0
-     - an OR2 of the address decode
-   * - ``_052859_``
-     - address bits 8, 7, 5 and 4 all 0
-     - an AND3 of the address decode
+   * - ``_054655_``
+     - address bits 8 to 2 not all 0
+     - an OR3 of the address decode
 
 Synthesis folded the ``ID`` constant into the read mux, so bit 0 has no gate
 that could change. The change is a new term: ``misc_word[0]`` becomes
-``misc_word[0] | (address == 0)``, which at pin B1 of ``_124907_`` is
-``!misc_word[0] & !(address == 0)``. No net decodes address 0 alone. The
-select of bit 1 also matches ``CONFIG`` (``RULES`` is 10, so bit 1 is set in
-both words) and is not used. Four partial decodes above, each a net of at
-most five loads near the decode logic, give address 0 as
-``_041327_ & _005668_ & !_042035_ & _052859_`` (bits 13 to 8, bit 6, bits 4
-to 2, and bits 8, 7, 5, 4). The functions above come from the simulation;
-the proof that the patched netlist is what the 1.3 RTL asks for is the
-equivalence of the whole ECO netlist with the resynthesis of the patched
-RTL (below).
+``misc_word[0] | (address == 0)``, so ``!misc_word[0]`` gains the factor
+``!(address == 0)``. The factor is folded into pin C of ``_125355_``, which
+then reads ``_067282_ & !(address == 0)``. Of the four inputs of the AND4,
+pin C has the most setup slack at SS in the grade's layout (+163.1 ps,
+against +83.1 ps at pin A, which carries the grade's worst path into
+``misc_read[0]``), so the two added gates stay off that path. No net decodes
+address 0 alone. Two nets of the address decode, with one and two loads, give
+it as ``_051322_ & !_054655_``. The functions above come from the simulation.
+The proof that the patched netlist is what the 1.3 RTL asks for is the
+equivalence of the whole ECO netlist with the resynthesis of the patched RTL
+(below).
 
 Gates and spares
 ----------------
@@ -108,7 +105,7 @@ The patch is ``fast_eco/spare_gates.txt``: nine gates, each with the cell
 that anchors it, its inputs, its output net and the pins that move onto that
 net. The ECO stage maps each gate, in file order, onto the free spare of its
 kind nearest to the anchor (by the distance between cell origins), as queried
-from the database. The query gave:
+from the database. The query gave (run n4):
 
 .. list-table::
    :header-rows: 1
@@ -121,115 +118,115 @@ from the database. The query gave:
      - distance from anchor
    * - status_ds_inverse
      - INVx2
-     - ``!net8152``
-     - spare_74_2
-     - 2.9 um from ``_124550_``
+     - ``!_037110_``
+     - spare_65_2
+     - 7.9 um from ``_122091_``
    * - status_ds_gate
      - NOR2x1
-     - downstream error and enable, to A1 and B1 of ``_124550_``
-     - spare_74_6
-     - 3.0 um
+     - downstream error and enable, to A1 and B1 of ``_122091_``
+     - spare_65_6
+     - 6.7 um
    * - status_enable
      - BUFx4
      - ``!track_enable`` for the upstream gate
-     - spare_74_3
-     - 11.7 um from the enable register
+     - spare_65_3
+     - 11.4 um from the enable register
    * - status_us_gate
      - NOR2x1
-     - upstream ``s2_valid`` and enable, to A2 of ``_123053_``
-     - spare_79_6
-     - 7.8 um from ``_123053_``
-   * - id_address_high
-     - NAND2x1
-     - ``!(_041327_ & _005668_)``
-     - spare_56_5
-     - 12.1 um from ``_105976_``
+     - upstream ``s2_valid`` and enable, to A2 of ``_123405_``
+     - spare_78_6
+     - 4.1 um from ``_123405_``
    * - id_address_low
-     - NOR2x1
-     - bits 13 to 8, 6 and 4 to 2 all 0
-     - spare_56_7
-     - 11.1 um
+     - INVx2
+     - address bits 8 to 2 all 0
+     - spare_49_2
+     - 5.0 um from ``_109641_``
    * - id_address
      - NAND2x1
      - ``!(address == 0)``
-     - spare_56_4
-     - 12.2 um
+     - spare_49_4
+     - 7.3 um from ``_106471_``
+   * - id_address_buffer
+     - BUFx4
+     - ``!(address == 0)`` for the read mux
+     - spare_49_3
+     - 7.2 um
    * - id_word
      - NAND2x1
-     - ``!(!misc_word[0] & !(address == 0))``
-     - spare_74_4
-     - 9.5 um from ``_124907_``
+     - ``!(_067282_ & !(address == 0))``
+     - spare_74_5
+     - 12.9 um from ``_125355_``
    * - id_word_inverse
      - INVx2
-     - to B1 of ``_124907_``
-     - spare_74_1
-     - 9.2 um
+     - to C of ``_125355_``
+     - spare_74_2
+     - 14.2 um
 
-Three clusters are used: 74 (five gates, beside the status and read
-registers), 56 (three gates, beside the address decode) and 79 (one gate,
-beside the upstream status logic). The buffer was added after the first
-sign-off run of the ECO layout, in which the enable register's output,
-driving about 94 um of new wire to spare_79_6 unbuffered, reached a slew of
-409 ps at SS against the limit of 320 ps. It drives the long connection, and
-the register keeps only its own short loads. No register is needed, so the spare flops
-stay as they are. The tie cells stay, with the loads that are left.
+Four clusters are used: 65 (three gates, beside the status and enable
+registers), 49 (three gates, beside the address decode), 74 (two gates,
+beside the read mux) and 78 (one gate, beside the upstream status logic).
+Two connections are long, and a spare ``BUFx4`` drives each of them, so that
+no register or 1x gate drives the wire: the buffered ``!track_enable`` from
+cluster 65 (x 40 um, y 140 um) to spare_78_6 (x 106 um, y 156 um), 87 um of
+M2 to M4, and the buffered address decode from cluster 49 (x 73 um, y 107
+um) to spare_74_5 (x 41 um, y 156 um), 85 um. Both reach 108 ps of slew at
+the far pin in the flow's timing of run n4, against the limit of 320 ps. The
+NAND2 alone would drive the decode's connection at 281 ps (run n1). The
+enable register keeps only its own short loads. No register is needed, so
+the spare flops stay as they are. The tie cells stay, with the loads that
+are left.
 
-Nets whose pins change: the nine new nets, the nine existing nets
-``net8152``, ``_025501_``, ``_070139_`` (each loses pins), ``_015580_``,
-``_015651_``, ``_041327_``, ``_005668_``, ``_042035_``, ``_052859_`` (each
-gains pins), and the tie nets of the three clusters, 21 nets in all (20 before the
-buffer). No other net is rerouted. Two new connections are long: the buffered
-``!track_enable`` from cluster 74 (x 40 um) to spare_79_6 (x 122 um), about
-85 um, and the address decode from cluster 56 to cluster 74, about 33 um.
+Nets whose pins change: the nine new nets, the seven existing nets
+``_037110_``, ``_032339_``, ``_067282_`` (each loses pins), ``_015580_``,
+``_015651_``, ``_051322_``, ``_054655_`` (each gains pins), and the tie nets
+of the four clusters, 20 nets in all. No other net is rerouted.
 
 Timing
 ------
 
-The slack of the three endpoints in the grade's layout, timed on extracted
-wires with the grade's constraints, and the estimate after the change:
+The slack of the three endpoints in the grade's layout and after the change,
+timed by the flow on extracted wires with the grade's constraints (run n4):
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 15 15 48
+   :widths: 22 17 17 44
 
    * - endpoint
-     - setup at SS
-     - hold at FF
-     - new paths and estimate
+     - release 1.2, setup at SS and hold at FF
+     - release 1.3
+     - new paths
    * - ``STATUS[13]``
-     - +294.3 ps
-     - +43.1 ps
-     - the arrival error through two gates on 3 um of wire (about 40 ps),
-       and the enable through one: setup about +250 ps, hold no worse
+     - +160.4 ps, +64.9 ps
+     - +147.2 ps, +63.6 ps
+     - the arrival error through two gates beside the register, and the
+       enable through one. The worst setup path is the grade's clear decode,
+       which the added load on ``_051322_`` slows by 13 ps
    * - ``STATUS[14]``
-     - +312.4 ps
-     - +40.9 ps
-     - ``s2_valid`` through a NOR2 in place of an inverter (about 15 ps);
-       the enable over 90 um of M2 and M3 (3.7 kOhm, 15 fF, about 30 ps of
-       wire and 60 ps of driver at SS) from a register that changes only on
-       a write: setup above +250 ps
+     - +136.9 ps, +57.6 ps
+     - +123.9 ps, +62.0 ps
+     - ``s2_valid`` through a NOR2 in place of an inverter, and the enable
+       over the buffered 87 um connection from a register that changes only
+       on a write (+260.5 ps)
    * - ``misc_read[0]``
-     - +224.4 ps, wrong: taken from a timing run whose extraction was not
-       the timing mode. The flow's extraction of the routed grade gives
-       +95.0 ps, and +28.7 ps was measured after the change (run record
-       Release 1.3, the metal revision of the grade)
-     - +33.3 ps
-     - ``!misc_word[0]`` through two more gates (about 45 ps), the address
-       through five gates and 33 um (about 135 ps from the decode, which
-       settles ahead of ``!misc_word[0]``): setup about +175 ps on the wrong
-       start above; from +95.0 ps the same estimate gives about +45 ps. Hold
-       is set by the register's own feedback, which does not change
+     - +83.1 ps, +43.1 ps
+     - +69.8 ps, +43.1 ps
+     - the address through the decode gates and the buffered 85 um
+       connection (+140.7 ps), and pin C's factor through two more gates
+       (+77.7 ps). The worst path is the grade's own through pin A, 13 ps
+       slower for the load on ``_051322_``. Hold is set by the register's
+       own feedback, which does not change
 
-The new paths from ``!misc_word[0]`` and the address add delay to paths that
+The new paths from pin C's factor and the address add delay to paths that
 exist, so hold at ``misc_read[0]`` cannot get worse. ``track_enable`` is a new
-start point into ``STATUS[13]`` and ``STATUS[14]``, and its register gains
-a buffer that drives about 85 um of new wire. The existing paths through every net that gains or loses
-a pin change too: the enable's read path into ``misc_read[0]``, the upstream
-``s2_valid`` into the stage 3 clock gate's enable, and the decode nets into
-the rule and register reads. The final stage therefore times the worst setup
-and hold path through every used spare and every changed net of the grade, at
-SS and FF, and fails on a negative slack or a missing path. No repair runs: if
-a path failed, the change would not be metal-only (below).
+start point into ``STATUS[13]`` and ``STATUS[14]``, and its register gains a
+buffer that drives the long connection. The existing paths through every net
+that gains or loses a pin change too: the enable's read path into
+``misc_read[0]``, the upstream ``s2_valid`` into the stage 3 clock gate's
+enable, and the decode nets into the rule and register reads. The final stage
+therefore times the worst setup and hold path through every used spare and
+every changed net of the grade, at SS and FF, and fails on a negative slack or
+a missing path. No repair runs: if a path failed, the change would not be
+metal-only (below).
 
 Masks
 -----
@@ -241,27 +238,35 @@ none of them, and its new wiring is put into the layout. Every changed net
 keeps its wiring: the router adds what new pins need and cuts back what
 still ends on a pin that is now another net's. The new wiring is held to M2
 to M4. A net bound below its own wiring would be routed anew, so the changed
-nets that already run above M4 (``net8152``, M2 to M6) are routed first,
-within every signal layer, with the others held. The rest are then routed
-within M2 to M4, with those held. The antenna cure uses metal alone, so the
-router adds no cell. The splice of the routed nets into the layout checks
-that every other net and every section but the nets are as in the grade's
-layout, and counts the wires and vias removed and added on each layer.
+nets that already run above M4 (``_037110_``, M2 to M7, and ``_032339_``, M2
+to M6) are routed first, within every signal layer, with the others held.
+The rest are then routed within M2 to M4, with those held. The antenna cure
+uses metal alone, so the router adds no cell. The splice of the routed nets
+into the layout checks that every other net and every section but the nets
+are as in the grade's layout, and counts the wires and vias removed and
+added on each layer.
+
+``_037110_`` rises on M7 from the downstream lane and reaches ``_122091_``
+over an M6 wire (x 32 to 43.7 um, y 144.6 um) that serves pins A1 and B1
+alone. Both pins leave the net, so the router cuts that wire back to the new
+inverter's drop, which changes M6 and V5. No free spare has an input on the
+M5 track of the wire's end (x 43.69 um): a spare to the west shortens the
+wire, and one to the east adds M6 wire (12.2 um for cluster 66, run n2).
 
 .. list-table::
    :header-rows: 1
    :widths: 30 70
 
    * - layers
-     - expected
-   * - M1, V1, M2, V2, M3
-     - change: the spares' pins, the short connections in each cluster and
-       the cut ends
-   * - V3, M4
-     - change if the router takes the two long connections up a layer
-   * - V4 to V8, M5 to M9
-     - held, if ``net8152`` (M2 to M6) keeps its trunk. If the router has to
-       route it anew, M5, M6, V4 and V5 change as well
+     - change (run n4)
+   * - M1, V1, M2, V2, M3, V3, M4
+     - the spares' pins, the connections in each cluster, the two long
+       connections and the cut ends
+   * - V4, M5, V5, M6
+     - the drop of ``_037110_`` to spare_65_2: its M6 wire ends at x 39.95
+       um instead of 43.69 um, and its V5 via and M5 drop move with the end
+   * - V6 to V8, M7 to M9
+     - held
 
 The run record names the masks that changed, and ``[frozen] layers`` lists
 every layer that the run held.
@@ -284,7 +289,7 @@ Sign-off and checks
 grade's modes, crossings, inserted scan and allow lists. Its ``[frozen]``
 table starts from the grade's final layout and keeps the ports, pins, pin
 order, outline, base layers and clock tree. Its goals: cells added, removed,
-moved and resized 0, and nets rerouted 21 at most (20 before the buffer). ``equiv`` runs against the
+moved and resized 0, and nets rerouted 21 at most. ``equiv`` runs against the
 resynthesis of the 1.3 sources with the grade's constraints. A netlist edited
 from the grade's is no reference for it. If ``equiv`` leaves lane registers
 undecided, as it did for release 1.1 (any resynthesis builds the lanes' CRC

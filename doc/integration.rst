@@ -200,10 +200,10 @@ figure of the release 1.2 section that the table below does not give again.
      - 0x46454903
    * - masks that change
      - 
-     - M1, V1, M2, V2, M3, V3, M4, V4, M5
+     - M1, V1, M2, V2, M3, V3, M4, V4, M5, V5, M6
    * - masks held
      - 
-     - M6, V5, M7, V6, M8, V7, M9; every base layer
+     - M7, V6, M8, V7, M9; every base layer
    * - setup at SS, hold at FF (sign-off)
      - +38.2 ps, +10.9 ps
      - +38.3 ps, +10.9 ps (fe_full1)
@@ -214,16 +214,17 @@ figure of the release 1.2 section that the table below does not give again.
      - 1.81%, 1.61%
      - 1.81% (12.7 mV), 1.61% (11.3 mV) (fe_full1)
 
-The M5 and V4 shapes that change are a 2.3 um jog of one net beside the
-status registers (x 40 um, y 154 to 156 um). Every other change lies on M1
-to M4.
+The shapes that change on V4 to M6 are the end of one net's M6 wire (the
+downstream arrival error), cut back by 3.7 um to its new reader beside the
+status registers, with the via stack under its end. Every other change lies
+on M1 to M4.
 
-Nine spares are used, all in clusters 74 (x 40 um, y 156 um), 56 (x 41 um,
-y 123 um) and 79 (x 122 um, y 156 um): ``spare_74_1``, ``spare_74_2``
-(``INVx2``), ``spare_74_3`` (``BUFx4``), ``spare_74_4``, ``spare_56_4``,
-``spare_56_5`` (``NAND2x1``), ``spare_74_6``, ``spare_56_7``, ``spare_79_6``
-(``NOR2x1``). Their tie cells stay, with the loads that are left. The spares
-left for a later fix:
+Nine spares are used, in clusters 65 (x 40 um, y 140 um), 49 (x 73 um, y
+107 um), 74 (x 40 um, y 156 um) and 78 (x 106 um, y 156 um): ``spare_65_2``,
+``spare_49_2``, ``spare_74_2`` (``INVx2``), ``spare_65_3``, ``spare_49_3``
+(``BUFx4``), ``spare_49_4``, ``spare_74_5`` (``NAND2x1``), ``spare_65_6``,
+``spare_78_6`` (``NOR2x1``). Their tie cells stay, with the loads that are
+left. The spares left for a later fix:
 
 .. list-table::
    :header-rows: 1
@@ -234,16 +235,16 @@ left for a later fix:
      - release 1.3
    * - ``INVx2``
      - 172
-     - 170
+     - 169
    * - ``BUFx4``
      - 86
-     - 85
+     - 84
    * - ``NAND2x1``
      - 172
-     - 169
+     - 170
    * - ``NOR2x1``
      - 172
-     - 169
+     - 170
    * - ``AOI22x1``, ``OAI22x1``, ``XOR2x1``, ``DFFHQNx1``
      - 86 each
      - 86 each

@@ -179,10 +179,10 @@ fast_eco_checks: fast_eco_source
 	  && echo "metal-only GDS check refused release 1.1's GDS" || { echo "FAIL metal-only GDS check gave no verdict"; status=1; }; \
 	exit $$status
 
-# release 1.3's GDS against the grade's: only the top cell may differ, and only on M1 to M5 and V1 to V4
+# release 1.3's GDS against the grade's: only the top cell may differ, and only on M1 to M6 and V1 to V5
 FAST_ECO_GDS ?= $(FAST_ECO_DIR)/6_final.gds
 FAST_ECO_GDS_REPORT ?= $(FAST_ECO_REPORTS)/gds_compare.txt
-FAST_ECO_HELD_LAYERS := base M6 M7 M8 M9 V5 V6 V7 V8
+FAST_ECO_HELD_LAYERS := base M7 M8 M9 V6 V7 V8
 
 fast_eco_gds_compare: $(FAST_ECO_GDS) $(FAST_DIR)/6_final.gds
 	@mkdir -p $(fast_eco_logs)

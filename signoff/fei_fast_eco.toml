@@ -116,8 +116,8 @@ reason = "response held from before the response toggle changes until the next r
 [frozen]
 start = "build/fast/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "base_layers", "clock_tree"]
-layers = ["M6", "M7", "M8", "M9", "V5", "V6", "V7", "V8"]
-reason = "metal-only revision of the grade on its spare cells: the grade's base layers, clock tree and release 1.0 pins stand, and the layers held carry no wire of a changed net"
+layers = ["M7", "M8", "M9", "V6", "V7", "V8"]
+reason = "metal-only revision of the grade on its spare cells: the grade's base layers, clock tree and release 1.0 pins stand, and M7 to M9 and V6 to V8 carry no change; M6 and V5 change where one changed net's M6 wire is cut back to its new reader"
 
 # goals set in the release 1.3 ECO plan before the first run; the nets rerouted rose from 20 to 21
 # with the enable's buffer, added after the first sign-off run found its slew over the limit
