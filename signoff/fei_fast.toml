@@ -108,8 +108,8 @@ reason = "request held from before the request toggle changes until the response
 [[crossing]]
 scheme = "qualified"
 from = ["u_ahb.u_link.response_error", "u_ahb.u_link.response_data"]
-to = ["u_ahb.ahb_hreadyout", "u_ahb.ahb_hresp", "u_ahb.ahb_hrdata", "u_ahb.pending"]
-reason = "response held from before the response toggle changes until the next request, and sampled in the fabric half only when the synchronized toggle changes; either response clears pending, but synthesis may still draw the error into its next-state logic"
+to = ["u_ahb.ahb_hreadyout", "u_ahb.ahb_hresp", "u_ahb.ahb_hrdata"]
+reason = "response held from before the response toggle changes until the next request, and sampled in the fabric half only when the synchronized toggle changes"
 
 # the grade drops into the release 1.0 slots: its ports, pin shapes, pin order and outline are
 # release 1.0's, while macro places and everything inside the core may change

@@ -107,8 +107,8 @@ reason = "request held from before the request toggle changes until the response
 [[crossing]]
 scheme = "qualified"
 from = ["u_ahb.u_link.response_error", "u_ahb.u_link.response_data"]
-to = ["u_ahb.ahb_hreadyout", "u_ahb.ahb_hresp", "u_ahb.ahb_hrdata", "u_ahb.pending"]
-reason = "response held from before the response toggle changes until the next request, and sampled in the fabric half only when the synchronized toggle changes; either response clears pending, but synthesis may still draw the error into its next-state logic"
+to = ["u_ahb.ahb_hreadyout", "u_ahb.ahb_hresp", "u_ahb.ahb_hrdata"]
+reason = "response held from before the response toggle changes until the next request, and sampled in the fabric half only when the synchronized toggle changes"
 
 # Release 1.3 changes metal only: every cell of the grade keeps its master, place and orientation,
 # fill and clock tree included, and only the nets whose pins change are routed again, with every
