@@ -99,4 +99,4 @@ reason = "request held from before the request toggle changes until the response
 scheme = "qualified"
 from = ["u_ahb.u_link.response_error", "u_ahb.u_link.response_data"]
 to = ["u_ahb.ahb_hreadyout", "u_ahb.ahb_hresp", "u_ahb.ahb_hrdata", "u_ahb.pending"]
-reason = "response held from before the response toggle changes until the next request, and sampled in the fabric half only when the synchronized toggle changes; either response clears pending, but the synthesis of releases 1.0 and 1.1 draws the error into its next-state logic"
+reason = "response held from before the response toggle changes until the next request, and sampled in the fabric half only when the synchronized toggle changes; either response clears pending, but synthesis may still draw the error into its next-state logic"
