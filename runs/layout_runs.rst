@@ -146,6 +146,51 @@ global route. Area is the standard-cell area at the last stage, without fill.
      - 84
      - 0
      - 16,701
+   * - release 1.8, release 1.0 r1: mended tracker, pins by the placer
+     - 69,814
+     - final
+     - 16.2
+     - 0
+     - 11.8
+     - 146
+     - 0
+     - not measured
+   * - release 1.8, release 1.0 r2: pins from the release 1.0 list
+     - 69,814
+     - final
+     - 19.7
+     - 0
+     - 11.8
+     - 146
+     - 0
+     - 12,758
+   * - release 1.8, release 1.2: the grade
+     - 70,427
+     - final
+     - 24.1
+     - 0
+     - 11.1
+     - 121
+     - 0
+     - not measured
+   * - release 1.8, release 1.4 c3: spare reach 10.8 um
+     - 70,092
+     - final
+     - 19.3
+     - 0
+     - 10.0
+     - 89
+     - 0
+     - not measured
+   * - release 1.8, release 1.5
+     - 90,636
+     - final
+     - 12.8
+     - 0
+     - 10.0
+     - 59
+     - 0
+     - not measured
 
 The records below give the cause and fix behind each change between rows.
 

@@ -46,22 +46,22 @@ fei_eco,bench_flit_latency_min_cycles,6
 fei_eco,bench_flit_rate_permille,1000
 fei_eco,bench_replay_flag_latency_max_cycles,7
 fei_eco,bench_replay_flag_latency_min_cycles,7
-fei_eco,cell_area_um2,12885.3
+fei_eco,cell_area_um2,12907.2
 fei_eco,core_area_um2,27404.8
 fei_eco,die_area_um2,28863.3
 fei_eco,die_aspect_ratio,1.25178
-fei_eco,excepted_endpoints,180
+fei_eco,excepted_endpoints,182
 fei_eco,exceptions,14
 fei_eco,flit_latency_spread_cycles,0
-fei_eco,hold_slack_ns,0.010197
+fei_eco,hold_slack_ns,0.010855
 fei_eco,link_throughput_gbps,432.024
 fei_eco,max_delays_ns,13.2407
 fei_eco,period_ns,0.7407
-fei_eco,power_mw,239.606
-fei_eco,setup_slack_ns,0.041384
-fei_eco,synth_cells,70133
+fei_eco,power_mw,239.828
+fei_eco,setup_slack_ns,0.031281
+fei_eco,synth_cells,70257
 fei_eco,timed_endpoints,68192
-fei_eco,wire_length_um,759443
+fei_eco,wire_length_um,755398
 fei_fast,bench_flit_latency_max_cycles,6
 fei_fast,bench_flit_latency_min_cycles,6
 fei_fast,bench_flit_rate_permille,1000

@@ -1,17 +1,17 @@
 # written by make memory_budgets (scripts/memory_budgets.py --record) from sign-off's report.json
 release,mode,corner,check,slack_ns
-fei,func,FF,hold,0.010784
-fei,func,FF,setup,0.201861
-fei,func,SS,hold,0.029098
-fei,func,SS,setup,0.041388
-fei,func,TT,hold,0.017428
-fei,func,TT,setup,0.151587
-fei,shift,FF,hold,0.010784
-fei,shift,FF,setup,4.882493
-fei,shift,SS,hold,0.029098
-fei,shift,SS,setup,4.856229
-fei,shift,TT,hold,0.017428
-fei,shift,TT,setup,4.871581
+fei,func,FF,hold,0.011522
+fei,func,FF,setup,0.193421
+fei,func,SS,hold,0.029317
+fei,func,SS,setup,0.031282
+fei,func,TT,hold,0.016795
+fei,func,TT,setup,0.138084
+fei,shift,FF,hold,0.011522
+fei,shift,FF,setup,4.879741
+fei,shift,SS,hold,0.029317
+fei,shift,SS,setup,4.847805
+fei,shift,TT,hold,0.016795
+fei,shift,TT,setup,4.867212
 fei_compact,func,FF,hold,0.010383
 fei_compact,func,FF,setup,0.227885
 fei_compact,func,SS,hold,0.029880
