@@ -384,7 +384,8 @@ above RULES, end with OKAY and change nothing. The access takes about 3 link
 cycles (5 for a read of log word 0) and two crossings of the bridge. With the
 clocks at 1.35 GHz and 400 MHz, a register transfer lasts 7 to 8 fabric
 cycles from its address phase to the end of its data phase, with
-``ahb_hreadyout`` low for 5 to 6 of them, and a read of log word 0 lasts 8, with 6 of them low.
+``ahb_hreadyout`` low for 5 to 6 of them, and a read of log word 0 lasts 8,
+with 6 of them low.
 
 The link half makes each register or rule word access in one link cycle, its
 access cycle. A write takes effect at the end of its access cycle, except that
