@@ -160,7 +160,7 @@ release 1.1 has any.
        ``INVx2``, ``BUFx4``, two ``NAND2x1``, two ``NOR2x1``, ``AOI22x1``,
        ``OAI22x1``, ``XOR2x1`` and ``DFFHQNx1``, all RVT
    * - count
-     - 86 clusters, 1,032 cells, 1.18% of the placed cells
+     - 86 clusters, 1,032 cells, 1.17% of the placed cells
    * - inputs
      - every input of a cluster, the flop's ``CLK`` and ``D`` too, on the
        net ``spare_N_low`` of its tie cell; outputs open
@@ -346,13 +346,13 @@ layout on the same parasitics (own checks on the layout of record). The
 abstract is the derivative's own; it is not release 1.0's footprint.
 
 Spares. The grade's clusters on its 16.2 um grid, kept out of the port
-bands: 79 clusters, 948 cells (1.08% of the placed cells), every free point
-of the core within 24.3 um of one. Each holds a ``TIELOx1`` tie cell, two
+bands: 88 clusters, 1,056 cells (1.21% of the placed cells), every free point
+of the core within 23.6 um of one. Each holds a ``TIELOx1`` tie cell, two
 ``INVx2``, a ``BUFx4``, two ``NAND2x1``, two ``NOR2x1``, an ``AOI22x1``, an
-``OAI22x1``, an ``XOR2x1`` and a ``DFFHQNx1``, all RVT: 158 ``INVx2``, 79
-``BUFx4``, 158 ``NAND2x1``, 158 ``NOR2x1`` and 79 each of the others. Unlike
+``OAI22x1``, an ``XOR2x1`` and a ``DFFHQNx1``, all RVT: 176 ``INVx2``, 88
+``BUFx4``, 176 ``NAND2x1``, 176 ``NOR2x1`` and 88 each of the others. Unlike
 the grade's, each spare flop is clocked from an ungated leaf net of
-``clk_link`` (44 leaf nets in all), with its data tied low and its output
+``clk_link`` (41 leaf nets in all), with its data tied low and its output
 open, so that a metal-only fix can use a register without new clock wiring;
 no spare flop is in a scan chain. The spare check in ``make compact_checks``
 follows each flop's clock back to the port.
@@ -443,10 +443,10 @@ timing model with the flat layout on the same parasitics.
 
 Spares. The grade's clusters on a 16.2 um grid, kept out of the port bands:
 116 clusters, 1,392 cells (1.24% of the placed cells), every free point of the
-core within 21.7 um of one. Each holds a ``TIELOx1`` tie cell, two ``INVx2``,
+core within 21.9 um of one. Each holds a ``TIELOx1`` tie cell, two ``INVx2``,
 a ``BUFx4``, two ``NAND2x1``, two ``NOR2x1``, an ``AOI22x1``, an ``OAI22x1``,
 an ``XOR2x1`` and a ``DFFHQNx1``. As in release 1.4, each spare flop is
-clocked from an ungated leaf net of ``clk_link`` (49 leaf nets), with its data
+clocked from an ungated leaf net of ``clk_link`` (41 leaf nets), with its data
 tied low and its output open, and no spare flop is in a scan chain.
 
 Pins
