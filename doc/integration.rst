@@ -1132,9 +1132,14 @@ value (the class's zero-slack ratio), the binding path and its slews at the
 memory, and the worst slack of that arc's class at the SS and FF ends of the
 kit's spread. A lower bound of none means that no clock to output fails
 hold. The figures are from ``make memory_budgets`` on the release 1.6 closing
-build (run record Release 1.7, run mb2), and every figure rests on the
-typical-only views, so the budgets are estimates of the view a chip will
-read, not of the memory itself.
+build (run record Release 1.7, run mb2), the layouts of releases 1.0 to 1.5
+before release 1.8, and every figure rests on the typical-only views, so the
+budgets are estimates of the view a chip will read, not of the memory itself.
+On release 1.8's layouts the stage was run for release 1.0 alone (run record
+Release 1.8). Its base run equalled sign-off's, every class kept zero slack
+or more at both ends of the kit's spread, and the least slack there was
+22.79 ps (the single-port memory's input hold at FF). The other releases'
+budgets were not measured again on their new layouts.
 
 No class of any release fails at either end of the kit's spread, so no
 release is at risk there. The least slack at the spread is 18.22 ps (the
