@@ -1,6 +1,65 @@
 Release notes
 =============
 
+Release 1.8
+-----------
+
+Release 1.8 mends the tracker's retry timer in every release. The timer now
+counts the tracker cycles since its last restart or expiry whatever
+``TRK_TIMEOUT`` holds, up to 2^24 - 1, and expires when a nonzero
+``TRK_TIMEOUT`` is reached or passed (Retry protocol and tracker, Retry
+timer). A timeout written below the running count, or written while the
+timer was off with a flit outstanding, therefore expires in time for a
+correct host's timeout replay, which no longer gives code 2. The reference
+model and the bench follow the same rule, and ``+test=protocol`` tests both
+cases.
+
+Releases 1.0 to 1.5 are laid out again from the mended RTL with their own
+flows: release 1.0 and its derivatives 1.2, 1.4 and 1.5 by new runs,
+release 1.1 as its ECO on the new release 1.0 database, and release 1.3 as a
+metal-only revision of the new release 1.2 layout with a new list of spare
+gates. Every release keeps release 1.0's pins, now placed from the release
+1.0 pin list. Release 1.3's revision changes M6 and V5 as well as M1 to M5
+and V1 to V4, since one changed net's M6 wire is cut back to its new reader.
+Release 1.4 places 88 spare clusters. The run record Release 1.8 gives every
+run.
+
+The specification also states what was left open or stated wrongly: the
+cycles of the log's full and drop status bits, of clears and consumes, of
+event counting and of the first flit that an armed rule examines, the
+outputs in the first cycle of a link reset, ``R`` on a nak and its window at
+255 flits outstanding, ``r0`` after a damaged original, the clock gates'
+reset enables, drops in stop mode, writes of ``COUNTS`` and ``GEN``, the
+length of a register transfer, map errors at a fabric reset, ``TIME`` after
+reset, ``LOG_STATE`` full and when the log enable is judged.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - files
+     - release 1.8
+   * - changed
+     - ``rtl/fei_track.sv``, the reference model and its tests, the bench
+       and its notes, release 1.1's bench patch (context only), the
+       specification, the release 1.0 pin step (``flow/pins.tcl``,
+       ``flow/release_pins.tcl``), the spare reach (``flow/fast/spares.tcl``,
+       ``flow/compact/settings.tcl``), release 1.3's gate list and held
+       layers, the response crossing of releases 1.0 and 1.1
+   * - kept outside the build
+     - ``fast_eco/spare_gates_a041619.txt``, release 1.3's gate list on the
+       grade layout of commits a041619 to 60a2d1e, where ``make
+       fast_eco_layout`` runs it
+
+Releases 1.0, 1.2 and 1.4 are signed off on their new layouts (SIGNOFF
+PASS). Release 1.1 is SIGNOFF OPEN on ``equiv`` alone, with 51 registers
+undecided, and the project's own proof in its place. The sign-off runs of
+releases 1.3 and 1.5 had not ended when the release was committed: each had
+passed every check it had reached, but ``equiv`` of release 1.3 is open as
+before, with 16 lane registers undecided. Every release's own checks passed
+on its new layout. The memory budget stage ran on release 1.0's new layout
+alone, and no class is at risk there.
+
 Release 1.7
 -----------
 

@@ -25,22 +25,22 @@ fei_compact,bench_flit_latency_min_cycles,6
 fei_compact,bench_flit_rate_permille,1000
 fei_compact,bench_replay_flag_latency_max_cycles,7
 fei_compact,bench_replay_flag_latency_min_cycles,7
-fei_compact,cell_area_um2,12954.5
+fei_compact,cell_area_um2,12974.5
 fei_compact,core_area_um2,24413.2
 fei_compact,die_area_um2,25790.5
 fei_compact,die_aspect_ratio,1.24625
 fei_compact,excepted_endpoints,180
 fei_compact,exceptions,14
 fei_compact,flit_latency_spread_cycles,0
-fei_compact,hold_slack_ns,0.010383
+fei_compact,hold_slack_ns,0.011495
 fei_compact,link_throughput_gbps,432.024
 fei_compact,max_delays_ns,13.2407
 fei_compact,period_ns,0.7407
-fei_compact,power_mw,240.208
-fei_compact,setup_slack_ns,0.023487
-fei_compact,synth_cells,70165
+fei_compact,power_mw,240.191
+fei_compact,setup_slack_ns,0.030242
+fei_compact,synth_cells,70092
 fei_compact,timed_endpoints,68192
-fei_compact,wire_length_um,706864
+fei_compact,wire_length_um,713085
 fei_eco,bench_flit_latency_max_cycles,6
 fei_eco,bench_flit_latency_min_cycles,6
 fei_eco,bench_flit_rate_permille,1000
@@ -67,22 +67,22 @@ fei_fast,bench_flit_latency_min_cycles,6
 fei_fast,bench_flit_rate_permille,1000
 fei_fast,bench_replay_flag_latency_max_cycles,7
 fei_fast,bench_replay_flag_latency_min_cycles,7
-fei_fast,cell_area_um2,12931.9
+fei_fast,cell_area_um2,12981.8
 fei_fast,core_area_um2,27404.8
 fei_fast,die_area_um2,28863.3
 fei_fast,die_aspect_ratio,1.25178
 fei_fast,excepted_endpoints,180
 fei_fast,exceptions,14
 fei_fast,flit_latency_spread_cycles,0
-fei_fast,hold_slack_ns,0.010921
+fei_fast,hold_slack_ns,0.010313
 fei_fast,link_throughput_gbps,479.976
 fei_fast,max_delays_ns,13.1667
 fei_fast,period_ns,0.6667
-fei_fast,power_mw,267.614
-fei_fast,setup_slack_ns,0.038214
-fei_fast,synth_cells,70617
+fei_fast,power_mw,267.166
+fei_fast,setup_slack_ns,0.02411
+fei_fast,synth_cells,70427
 fei_fast,timed_endpoints,68192
-fei_fast,wire_length_um,754847
+fei_fast,wire_length_um,750021
 fei_fast_eco,bench_flit_latency_max_cycles,6
 fei_fast_eco,bench_flit_latency_min_cycles,6
 fei_fast_eco,bench_flit_rate_permille,1000

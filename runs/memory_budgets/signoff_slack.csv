@@ -12,18 +12,18 @@ fei,shift,SS,hold,0.029317
 fei,shift,SS,setup,4.847805
 fei,shift,TT,hold,0.016795
 fei,shift,TT,setup,4.867212
-fei_compact,func,FF,hold,0.010383
-fei_compact,func,FF,setup,0.227885
-fei_compact,func,SS,hold,0.029880
-fei_compact,func,SS,setup,0.023487
-fei_compact,func,TT,hold,0.018044
-fei_compact,func,TT,setup,0.183599
-fei_compact,shift,FF,hold,0.010383
-fei_compact,shift,FF,setup,4.862201
-fei_compact,shift,SS,hold,0.029880
-fei_compact,shift,SS,setup,4.813995
-fei_compact,shift,TT,hold,0.018044
-fei_compact,shift,TT,setup,4.843904
+fei_compact,func,FF,hold,0.011495
+fei_compact,func,FF,setup,0.225674
+fei_compact,func,SS,hold,0.026347
+fei_compact,func,SS,setup,0.030242
+fei_compact,func,TT,hold,0.017897
+fei_compact,func,TT,setup,0.189910
+fei_compact,shift,FF,hold,0.011495
+fei_compact,shift,FF,setup,4.880487
+fei_compact,shift,SS,hold,0.026347
+fei_compact,shift,SS,setup,4.848929
+fei_compact,shift,TT,hold,0.017897
+fei_compact,shift,TT,setup,4.868042
 fei_eco,func,FF,hold,0.010197
 fei_eco,func,FF,setup,0.201938
 fei_eco,func,SS,hold,0.021436
