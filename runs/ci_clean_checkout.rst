@@ -1,6 +1,17 @@
 CI on a clean checkout
 ======================
 
+Release 1.8
+-----------
+
+The test run of CI (``.ci/run``) on a clean clone of 4130897 (the build
+inputs of release 1.8, bf30968) with an empty ``HOME`` and an empty build
+folder ended with ``104 passed, 0 failed, 0 open``. It took 99 min 50 s of
+wall time, because it shared the machine with the sign-off runs of releases
+1.3 and 1.5 and with memory budget sessions, so the time says nothing of the
+30-minute aim; a run alone was not made. It began with 95.0 GB free and ended
+with 80.7 GB.
+
 Release 1.7
 -----------
 
