@@ -491,8 +491,8 @@ Review of the release 1.3 metal revision
 
 The plan's section on release 1.3 was reviewed first, and gave items 41 to
 45. Its ECO plan (Release 1.3 ECO plan), the gate patch and the stage scripts
-were then read by a reviewer who had not written them, before the first run
-of the routing stage, and gave items 46 to 54. The reviewer evaluated each
+then had an independent review, apart from their writing, before the first run
+of the routing stage, which gave items 46 to 54. The review evaluated each
 tapped net of the grade's netlist over its inputs and simulated the patched
 logic against the wanted next states of the three registers; no fault was
 found in the gates or the loads they move.
@@ -625,8 +625,8 @@ Review of the release 1.4 compact derivative
 
 The plan's section on release 1.4 was reviewed first; its items, with the
 low-power revision that was withdrawn before it, are 55 to 61. The derivative's
-plan (Aricant-FEI compact plan) and its scripts were then read by a reviewer
-who had not written them, after the trial and before the layout of record
+plan (Aricant-FEI compact plan) and its scripts then had an independent review,
+apart from their writing, after the trial and before the layout of record
 (run c6 onward), and gave items 62 to 78.
 
 .. list-table::
@@ -838,7 +838,7 @@ A derivative of release 1.4 on single-port replay memories was planned first
 and withdrawn at its review; its items are 79 to 82. The 16-rule plan's
 section was then reviewed and gave items 83 to 86. The derivative's plan
 (Aricant-FEI 16-rule plan), its patches and scripts and the trial's results
-were read by a reviewer who had not written them, after the trial and before
+had an independent review, apart from their writing, after the trial and before
 the first full layout, and gave items 87 to 96. Item 97 came from the first
 full layout's sign-off run.
 
@@ -1089,8 +1089,8 @@ Review of the release 1.7 memory budgets
 
 Release 1.7 changes no design file. Its item is 101. The method of the
 memory timing budgets (Aricant-FEI integration, Memory timing budgets) was
-read against the constraints, the memory views and sign-off's timing by a
-reviewer who had not written it, before the budget runs, and its findings are
+read against the constraints, the memory views and sign-off's timing in an
+independent review, apart from its writing, before the budget runs; its findings are
 item 102.
 
 .. list-table::

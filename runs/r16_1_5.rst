@@ -114,8 +114,8 @@ The early sign-off on t1's placement (``signoff run signoff/fei_r16.toml
 Review
 ------
 
-The plan, patches, scripts and trial were read by a reviewer who had not
-written them, after t1 and before f1; the findings are design review items
+The plan, patches, scripts and trial had an independent review, apart from
+their writing, after t1 and before f1; the findings are design review items
 87 to 96, with items 79 to 86 from the plan's own review. Before f1 the
 search bound went from 2,000 to 10,000, the own route check took an empty
 pending list, the trial's stage list gained the rule counters, and the plan
