@@ -338,6 +338,7 @@ signoff:
 	signoff run signoff/fei_r16.toml $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) r16_checks || status=1; \
 	$(MAKE) memory_budgets || status=1; \
+	$(MAKE) memory_enable_slews || status=1; \
 	echo "make signoff: $$([ $$status -eq 0 ] && echo every part passed || echo a part failed)"; \
 	exit $$status
 

@@ -5,7 +5,8 @@ MEMORY_BUDGET_RELEASES := fei fei_eco fei_fast fei_fast_eco fei_compact fei_r16
 MEMORY_BUDGET_FIGURES := runs/memory_budgets/signoff_slack.csv
 MEMORY_BUDGET_TABLES := doc/memory_budgets.inc
 
-.PHONY: memory_budgets memory_budgets_ci memory_budgets_case $(addprefix memory_budgets_,$(MEMORY_BUDGET_RELEASES))
+.PHONY: memory_budgets memory_budgets_ci memory_budgets_case memory_enable_slews $(addprefix memory_budgets_,$(MEMORY_BUDGET_RELEASES)) \
+  $(addprefix memory_enable_slews_,$(MEMORY_BUDGET_RELEASES))
 
 # Each release after its sign-off run, whose saved timing the base run is compared with.
 # Two releases at a time keep twelve sessions of one thread busy.
@@ -23,6 +24,15 @@ $(addprefix memory_budgets_,$(MEMORY_BUDGET_RELEASES)): memory_budgets_%:
 	  --signoff-out $(BUILD)/signoff/$* --figures $(MEMORY_BUDGET_FIGURES) --record --jobs $(MEMORY_BUDGET_JOBS) \
 	  --timer "$(TIMER)" > $(MEMORY_BUDGET_DIR)/$*.log 2>&1 || { grep '^FAIL' $(MEMORY_BUDGET_DIR)/$*.log; exit 1; }
 	grep -E '^(PASS|FAIL)' $(MEMORY_BUDGET_DIR)/$*.log
+
+# the largest slew at each memory enable pin of every release, in func at SS, from the stage's
+# parasitics (a release's budget folder is reused as it stands)
+memory_enable_slews: $(addprefix memory_enable_slews_,$(MEMORY_BUDGET_RELEASES))
+
+$(addprefix memory_enable_slews_,$(MEMORY_BUDGET_RELEASES)): memory_enable_slews_%:
+	@mkdir -p $(MEMORY_BUDGET_DIR)
+	$(PYTHON) scripts/memory_budgets.py --config signoff/$*.toml --name $* --out $(MEMORY_BUDGET_DIR)/$* \
+	  --figures $(MEMORY_BUDGET_FIGURES) --enable-slews --timer "$(TIMER)"
 
 # release 1.0 alone: the base run against the recorded figures and one budget pair
 memory_budgets_ci:

@@ -695,6 +695,56 @@ def summary_table(budgets, classes, out):
                                   + ["" if value is None else f"{value:.2f}" for value in spread]) + "\n")
 
 
+# the enable pins of each memory, whose slews the views' tables may not reach
+ENABLES = {"fakeregfile_64x64": "wen_in,ren_in", "fakeram7_128x64": "ce_in,we_in"}
+
+
+def enable_slews(arguments, root, out, definition, spef, lefs, mode, libs):
+    name, sdcs = mode
+    table = os.path.join(out, f"enable_slews_{name}_SS.tsv")
+    environment = {
+        "MEMORY_LIBS": " ".join(libs), "MEMORY_LEFS": " ".join(lefs), "MEMORY_DEF": definition,
+        "MEMORY_SPEF": spef, "MEMORY_MODE": name, "MEMORY_CORNER": "SS", "MEMORY_ROOT": root,
+        "MEMORY_SDCS": " ".join(sdcs), "MEMORY_OUT": table,
+        "MEMORY_ENABLES": " ".join(f"{cell} {pins}" for cell, pins in ENABLES.items()),
+    }
+    if os.path.exists(table):
+        os.remove(table)
+    try:
+        run_session(arguments.timer, os.path.join(root, "scripts", "memory_enable_slews.tcl"), environment,
+                    os.path.join(out, f"enable_slews_{name}_SS.log"))
+    except RuntimeError as error:
+        fail(f"enable slews: {error}")
+        return 1
+    worst = {}
+    ended = False
+    with open(table) as rows:
+        for line in rows:
+            fields = line.rstrip("\n").split("\t")
+            if fields == ["end"]:
+                ended = True
+            elif fields[0] == "slew" and len(fields) == 5:
+                key = (fields[1], fields[2])
+                value = float(fields[4])
+                if key not in worst or value > worst[key][0]:
+                    worst[key] = (value, fields[3], worst.get(key, (0, "", 0))[2] + 1)
+                else:
+                    worst[key] = (worst[key][0], worst[key][1], worst[key][2] + 1)
+            else:
+                fail(f"enable slews: cannot parse '{line.strip()}' in {table}")
+                return 1
+    if not ended:
+        fail(f"enable slews: {table} ended early")
+        return 1
+    expected = {(cell, pin) for cell, pins in ENABLES.items() for pin in pins.split(",")}
+    for key in sorted(expected - set(worst)):
+        fail(f"enable slews: no pin {key[1]} of {key[0]} in the layout")
+    for (cell, pin), (value, where, count) in sorted(worst.items()):
+        note(f"enable slew {cell} {pin} {name} SS: largest {value:.1f} ps of {count} pins, at {where}")
+    note(f"{'PASS' if not failures else 'FAIL'} enable slews of {arguments.name}: {len(failures)} failures")
+    return 1 if failures else 0
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--config", required=True, help="the release's sign-off configuration")
@@ -708,6 +758,8 @@ def main():
     parser.add_argument("--timer", required=True, help="command line of a timing session")
     parser.add_argument("--spread-script", default="scripts/kit_spread.py")
     parser.add_argument("--view-dir", help="memory views to read in place of the configuration's")
+    parser.add_argument("--enable-slews", action="store_true",
+                        help="report the largest slew at each memory enable pin at SS in the first mode, and stop")
     parser.add_argument("--platform", default=os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7"))
     arguments = parser.parse_args()
 
@@ -772,6 +824,10 @@ def main():
                     os.path.join(out, "extract.log"))
         with open(stamp, "w") as stamp_file:
             stamp_file.write(digest)
+
+    if arguments.enable_slews:
+        return enable_slews(arguments, root, out, definition, spef, lefs, modes[0],
+                            cell_libraries(platform, "SS", liberty_dir) + view_libs["SS"])
 
     def session(phase, mode, sdcs, corner, runs):
         name = f"{phase}_{mode}_{corner}"
