@@ -1131,23 +1131,25 @@ view's value, the budget at 5% and at 10%, the budget at 5% over the view's
 value (the class's zero-slack ratio), the binding path and its slews at the
 memory, and the worst slack of that arc's class at the SS and FF ends of the
 kit's spread. A lower bound of none means that no clock to output fails
-hold. The figures are from ``make memory_budgets`` on the release 1.6 closing
-build (run record Release 1.7, run mb2), the layouts of releases 1.0 to 1.5
-before release 1.8, and every figure rests on the typical-only views, so the
-budgets are estimates of the view a chip will read, not of the memory itself.
-On release 1.8's layouts the stage was run for release 1.0 alone (run record
-Release 1.8). Its base run equalled sign-off's, every class kept zero slack
-or more at both ends of the kit's spread, and the least slack there was
-22.79 ps (the single-port memory's input hold at FF). The other releases'
-budgets were not measured again on their new layouts.
+hold. The figures are from ``make memory_budgets`` on release 1.8's layouts
+(run record Release 1.8, Memory budgets), and every figure rests on the
+typical-only views, so the budgets are estimates of the view a chip will
+read, not of the memory itself. In each release the base run equalled
+sign-off's.
 
 No class of any release fails at either end of the kit's spread, so no
-release is at risk there. The least slack at the spread is 18.22 ps (the
-two-port write hold at FF of releases 1.0 and 1.1). The binding setup paths
-of the two-port enables reach ``wen_in`` with up to 324 ps at SS and
-``ren_in`` with 253 ps, beyond the views' last slew index and their 227 ps
+release is at risk there. The least slack at the spread is 22.79 ps (the
+single-port memory's input hold at FF, release 1.0); in releases 1.1 to 1.5
+it lies between 22.82 and 24.18 ps. ``make memory_enable_slews`` gives the
+largest slew at each memory enable in ``func`` at SS from the same
+parasitics: ``wen_in`` reaches 284.0 ps and ``ren_in`` 232.4 ps in
+releases 1.0 and 1.1, ``ren_in`` 237.3 ps in releases 1.2 and 1.3, and
+``wen_in`` 246.8 ps in release 1.5.
+Those lie beyond the views' last slew index and their 227 ps
 ``default_max_transition``, so a characterized view is read there by
-extrapolation, and its own transition limit may flag those pins.
+extrapolation, and its own transition limit may flag those pins. In release
+1.4 every enable stays at or under 205.1 ps, and the single-port memory's
+``ce_in`` and ``we_in`` stay under 140 ps in every release.
 
 .. include:: memory_budgets.inc
 

@@ -24,51 +24,51 @@ fei_compact,shift,SS,hold,0.026347
 fei_compact,shift,SS,setup,4.848929
 fei_compact,shift,TT,hold,0.017897
 fei_compact,shift,TT,setup,4.868042
-fei_eco,func,FF,hold,0.010197
-fei_eco,func,FF,setup,0.201938
-fei_eco,func,SS,hold,0.021436
-fei_eco,func,SS,setup,0.041384
-fei_eco,func,TT,hold,0.015097
-fei_eco,func,TT,setup,0.151375
-fei_eco,shift,FF,hold,0.010197
-fei_eco,shift,FF,setup,4.882493
-fei_eco,shift,SS,hold,0.021436
-fei_eco,shift,SS,setup,4.856229
-fei_eco,shift,TT,hold,0.015097
-fei_eco,shift,TT,setup,4.871581
-fei_fast,func,FF,hold,0.010921
-fei_fast,func,FF,setup,0.179383
-fei_fast,func,SS,hold,0.027998
-fei_fast,func,SS,setup,0.038214
-fei_fast,func,TT,hold,0.017165
-fei_fast,func,TT,setup,0.132778
-fei_fast,shift,FF,hold,0.010921
-fei_fast,shift,FF,setup,4.880467
-fei_fast,shift,SS,hold,0.027998
-fei_fast,shift,SS,setup,4.848693
-fei_fast,shift,TT,hold,0.017165
-fei_fast,shift,TT,setup,4.867956
-fei_fast_eco,func,FF,hold,0.010921
-fei_fast_eco,func,FF,setup,0.180046
-fei_fast_eco,func,SS,hold,0.027996
-fei_fast_eco,func,SS,setup,0.038309
-fei_fast_eco,func,TT,hold,0.017165
-fei_fast_eco,func,TT,setup,0.132303
-fei_fast_eco,shift,FF,hold,0.010921
-fei_fast_eco,shift,FF,setup,4.880467
-fei_fast_eco,shift,SS,hold,0.027996
-fei_fast_eco,shift,SS,setup,4.848693
-fei_fast_eco,shift,TT,hold,0.017165
-fei_fast_eco,shift,TT,setup,4.867956
-fei_r16,func,FF,hold,0.010455
-fei_r16,func,FF,setup,0.224441
-fei_r16,func,SS,hold,0.028275
-fei_r16,func,SS,setup,0.036049
-fei_r16,func,TT,hold,0.017120
-fei_r16,func,TT,setup,0.178448
-fei_r16,shift,FF,hold,0.010455
-fei_r16,shift,FF,setup,4.873706
-fei_r16,shift,SS,hold,0.028275
-fei_r16,shift,SS,setup,4.831378
-fei_r16,shift,TT,hold,0.017120
-fei_r16,shift,TT,setup,4.857884
+fei_eco,func,FF,hold,0.010855
+fei_eco,func,FF,setup,0.193005
+fei_eco,func,SS,hold,0.029317
+fei_eco,func,SS,setup,0.031281
+fei_eco,func,TT,hold,0.016795
+fei_eco,func,TT,setup,0.138126
+fei_eco,shift,FF,hold,0.010855
+fei_eco,shift,FF,setup,4.879741
+fei_eco,shift,SS,hold,0.029317
+fei_eco,shift,SS,setup,4.847805
+fei_eco,shift,TT,hold,0.016795
+fei_eco,shift,TT,setup,4.867212
+fei_fast,func,FF,hold,0.010313
+fei_fast,func,FF,setup,0.166176
+fei_fast,func,SS,hold,0.028553
+fei_fast,func,SS,setup,0.024110
+fei_fast,func,TT,hold,0.016595
+fei_fast,func,TT,setup,0.116273
+fei_fast,shift,FF,hold,0.010313
+fei_fast,shift,FF,setup,4.885133
+fei_fast,shift,SS,hold,0.028553
+fei_fast,shift,SS,setup,4.857629
+fei_fast,shift,TT,hold,0.016595
+fei_fast,shift,TT,setup,4.874247
+fei_fast_eco,func,FF,hold,0.010313
+fei_fast_eco,func,FF,setup,0.166343
+fei_fast_eco,func,SS,hold,0.028553
+fei_fast_eco,func,SS,setup,0.024454
+fei_fast_eco,func,TT,hold,0.016595
+fei_fast_eco,func,TT,setup,0.116139
+fei_fast_eco,shift,FF,hold,0.010313
+fei_fast_eco,shift,FF,setup,4.885133
+fei_fast_eco,shift,SS,hold,0.028553
+fei_fast_eco,shift,SS,setup,4.857629
+fei_fast_eco,shift,TT,hold,0.016595
+fei_fast_eco,shift,TT,setup,4.874247
+fei_r16,func,FF,hold,0.010175
+fei_r16,func,FF,setup,0.225715
+fei_r16,func,SS,hold,0.026559
+fei_r16,func,SS,setup,0.026280
+fei_r16,func,TT,hold,0.016609
+fei_r16,func,TT,setup,0.180387
+fei_r16,shift,FF,hold,0.010175
+fei_r16,shift,FF,setup,4.877206
+fei_r16,shift,SS,hold,0.026559
+fei_r16,shift,SS,setup,4.839452
+fei_r16,shift,TT,hold,0.016609
+fei_r16,shift,TT,setup,4.862982
