@@ -51,14 +51,15 @@ reset, ``LOG_STATE`` full and when the log enable is judged.
        grade layout of commits a041619 to 60a2d1e, where ``make
        fast_eco_layout`` runs it
 
-Releases 1.0, 1.2 and 1.4 are signed off on their new layouts (SIGNOFF
-PASS). Release 1.1 is SIGNOFF OPEN on ``equiv`` alone, with 51 registers
-undecided, and the project's own proof in its place. The sign-off runs of
-releases 1.3 and 1.5 had not ended when the release was committed: each had
-passed every check it had reached, but ``equiv`` of release 1.3 is open as
-before, with 16 lane registers undecided. Every release's own checks passed
-on its new layout. The memory budget stage ran on release 1.0's new layout
-alone, and no class is at risk there.
+Releases 1.0, 1.2, 1.4 and 1.5 are signed off on their new layouts
+(SIGNOFF PASS). Releases 1.1 and 1.3 are SIGNOFF OPEN on ``equiv`` alone,
+with 51 and 16 registers undecided, and the project's own proofs in its
+place. The sign-off runs of releases 1.3 and 1.5 ended after the release
+commit, on its layouts. Every release's own checks passed on its new layout.
+The memory budgets were measured again on every new layout, and no class is
+at risk at either end of the kit's spread (least slack 22.79 ps). The
+largest slew at a two-port enable is now 284.0 ps at SS (``make
+memory_enable_slews``), still beyond the views' 227 ps range.
 
 Release 1.7
 -----------

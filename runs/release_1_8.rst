@@ -11,7 +11,8 @@ tracker, Retry timer: the count runs whatever ``TRK_TIMEOUT`` holds, up to
 2^24 - 1, and expires at or past a nonzero timeout.
 
 Every run below was made in one build folder on commits 17b0572 to the
-release commit, with 8 threads for each layout stage.
+release commit, with 8 threads for each layout stage, but for the sign-off
+runs and memory budgets after it that are named as such.
 
 Tests that fail before the mend
 -------------------------------
@@ -135,16 +136,29 @@ Sign-off
      - SIGNOFF PASS, 29 passed
      - setup +24.1 ps, hold +10.3 ps, 479.98 Gb/s, drop 1.81%
    * - ``fei_fast_eco``
-     - V13
-     - F13
+     - SIGNOFF OPEN on ``equiv`` (16 lane registers undecided), 28 passed
+       (after the release commit)
+     - 20 nets rerouted, no cell added, removed, moved or resized, setup
+       +24.5 ps, hold +10.3 ps, drop 1.81%
    * - ``fei_compact``
      - SIGNOFF PASS, 29 passed (second run)
      - setup +30.2 ps, hold +11.5 ps, drop 1.67%
    * - ``fei_r16``
-     - V15
-     - F15
+     - SIGNOFF PASS, 29 passed (after the release
+       commit)
+     - setup +26.3 ps, hold +10.2 ps, 112,373 cells, drop 1.62%
 
 Each ran with ``--record``, which wrote its figures to ``runs/signoff.csv``.
+The runs of releases 1.3 and 1.5 that had started before the release commit
+ended with the session. The next session ran them again on the release
+commit's layouts in the same build folder, whose stage inputs' content
+hashes were unchanged, the two side by side with ``-j 6`` each: 5,524 s and
+6,219 s. That session also ran release 1.1's ``equiv`` once more on its own
+(``--only equiv``, 1,177 s), with the same 51 registers undecided, and
+release 1.3's whole run left the same 16. Run s2 of release 1.0, alone with
+``-j 8`` and without ``--record`` after the dry run described below, gave
+SIGNOFF PASS with 29 passed, its 23 figures equal to ``runs/signoff.csv``
+(``record`` passed), in 2,908 s.
 The first ``fei_compact`` run was stopped after its ``crossings`` failed, and
 two ``fei_r16`` runs were ended by the machine running out of memory while
 four sign-off runs and the memory budget stage shared it. Their reruns are
@@ -164,6 +178,61 @@ releases 1.2 to 1.5 the crossing does not exist, and sign-off failed the
 entry that matched nothing there (``--only crossings``), so it stands in
 those releases' configurations as before.
 
+Memory budgets
+--------------
+
+After the last sign-off run, ``make memory_budgets`` ran on the six layouts
+(run mb3), two releases at a time with six sessions of one thread each, in
+67 minutes. In every release the base run equalled sign-off's slack of the
+whole block in each mode and corner and at every endpoint of a class, every
+budget was shown by its two runs, and every class kept zero slack or more at
+both ends of the kit's spread (``PASS memory budgets``, 0 failures each).
+``doc/memory_budgets.inc`` holds the tables. ``make memory_enable_slews``
+(run es1) then timed each layout once more in ``func`` at SS with the same
+parasitics for the slew at each memory enable. With a timing command that
+fails (``--timer false``) it failed, "session failed (1)", with exit code 1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 30 30 30
+
+   * - release
+     - the kit's spread, SS/TT and FF/TT
+     - least slack at the spread
+     - largest enable slew at SS
+   * - 1.0
+     - 1.2466 to 1.5244, 0.7080 to 0.8309
+     - 22.79 ps, single-port input hold at FF
+     - ``wen_in`` 284.0 ps, ``ren_in`` 232.4 ps
+   * - 1.1
+     - the same
+     - 23.01 ps, the same class
+     - the same
+   * - 1.2
+     - 1.2244 to 1.5244, 0.7080 to 0.8382
+     - 22.82 ps, the same class
+     - ``ren_in`` 237.3 ps, ``wen_in`` 212.1 ps
+   * - 1.3
+     - the same
+     - 22.82 ps, the same class
+     - the same
+   * - 1.4
+     - 1.2712 to 1.5583, 0.6931 to 0.8246
+     - 24.18 ps, two-port write hold at FF
+     - ``wen_in`` 205.1 ps, ``ren_in`` 189.6 ps
+   * - 1.5
+     - 1.1971 to 1.5162, 0.7051 to 0.8453
+     - 23.89 ps, two-port read input hold at FF
+     - ``wen_in`` 246.8 ps, ``ren_in`` 193.8 ps
+
+The single-port memory's ``ce_in`` and ``we_in`` reach at most 139.7 ps
+(release 1.4). Every enable above 227 ps lies beyond the views' last slew
+index.
+
+``runs/memory_budgets/`` now holds run mb3's log, class table and kit spread
+files under the names that run record Release 1.7 gives (run mb2's are those
+of commit bf30968), and run es1's lines (``enable_slews.txt``).
+
 What failed or went unchecked
 -----------------------------
 
@@ -172,6 +241,12 @@ What failed or went unchecked
   1.4 failed ``crossings``. Each is described above.
 - The sign-off runs shared the machine with layout stages and own checks,
   so their times are not those of a run alone.
+- A dry run of ``make signoff`` (``make -n``) after run es1 still ran the
+  target's recipe line that calls make, and with it the sign-off run of
+  release 1.0, which emptied ``build/signoff/fei`` before it was stopped by
+  its process id. Nothing else was written: the sub-makes ran dry, and the
+  line that clears the build folder does not call make. Release 1.0's
+  sign-off was then run again, alone, without ``--record`` (run s2 below).
 - ``make signoff`` was not rerun whole from a clean build folder. Its
   layouts, sign-off runs and own checks ran one by one on the same commit's
   files.

@@ -88,40 +88,40 @@ fei_fast_eco,bench_flit_latency_min_cycles,6
 fei_fast_eco,bench_flit_rate_permille,1000
 fei_fast_eco,bench_replay_flag_latency_max_cycles,7
 fei_fast_eco,bench_replay_flag_latency_min_cycles,7
-fei_fast_eco,cell_area_um2,12931.9
+fei_fast_eco,cell_area_um2,12981.8
 fei_fast_eco,core_area_um2,27404.8
 fei_fast_eco,die_area_um2,28863.3
 fei_fast_eco,die_aspect_ratio,1.25178
 fei_fast_eco,excepted_endpoints,180
 fei_fast_eco,exceptions,14
 fei_fast_eco,flit_latency_spread_cycles,0
-fei_fast_eco,hold_slack_ns,0.010921
+fei_fast_eco,hold_slack_ns,0.010313
 fei_fast_eco,link_throughput_gbps,479.976
 fei_fast_eco,max_delays_ns,13.1667
 fei_fast_eco,period_ns,0.6667
-fei_fast_eco,power_mw,267.615
-fei_fast_eco,setup_slack_ns,0.038309
-fei_fast_eco,synth_cells,70666
+fei_fast_eco,power_mw,267.167
+fei_fast_eco,setup_slack_ns,0.024454
+fei_fast_eco,synth_cells,70497
 fei_fast_eco,timed_endpoints,68192
-fei_fast_eco,wire_length_um,755088
+fei_fast_eco,wire_length_um,750275
 fei_r16,bench_flit_latency_max_cycles,6
 fei_r16,bench_flit_latency_min_cycles,6
 fei_r16,bench_flit_rate_permille,1000
 fei_r16,bench_replay_flag_latency_max_cycles,7
 fei_r16,bench_replay_flag_latency_min_cycles,7
-fei_r16,cell_area_um2,16541.1
+fei_r16,cell_area_um2,16556.8
 fei_r16,core_area_um2,32238.8
 fei_r16,die_area_um2,33818.6
 fei_r16,die_aspect_ratio,1.24509
 fei_r16,excepted_endpoints,180
 fei_r16,exceptions,14
 fei_r16,flit_latency_spread_cycles,0
-fei_r16,hold_slack_ns,0.010455
+fei_r16,hold_slack_ns,0.010175
 fei_r16,link_throughput_gbps,432.024
 fei_r16,max_delays_ns,13.2407
 fei_r16,period_ns,0.7407
-fei_r16,power_mw,240.742
-fei_r16,setup_slack_ns,0.036049
-fei_r16,synth_cells,90835
+fei_r16,power_mw,240.092
+fei_r16,setup_slack_ns,0.02628
+fei_r16,synth_cells,90636
 fei_r16,timed_endpoints,83400
-fei_r16,wire_length_um,988153
+fei_r16,wire_length_um,952917
